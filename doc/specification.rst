@@ -1,0 +1,352 @@
+Dolina-DLSYNC specification
+===========================
+
+Dolina-DLSYNC (top module ``dlsync``) is the downlink timing synchronizer of a
+5G TDD handset modem. It takes four receive antennas from the digital front
+end, finds the frame timing by correlating against a known preamble, reports
+that timing on the north port and hands a time-aligned, fractionally
+resampled stream to the FFT on the east port. The modem carries two
+instances, one per component carrier, so the block is hardened once as a
+single flat level and delivered with its own abstract and timing views.
+
+The block is built in ASAP7 and closed at 1,062.5 MHz at the SS corner
+(0.63 V, 100 C). Ports, registers and the register-port protocol are in
+:doc:`interface`. The algorithms follow the thesis on downlink timing
+synchronization for the GMC-TDD-XDMA system, chapter 4 (frame
+synchronization, integer and FIR interpolation) and chapter 5 (the
+polyphase correlator and the hardware split).
+
+Data flow and rates
+-------------------
+
+The west port delivers one time sample per ``clk_dfe`` cycle: four antennas of
+16-bit I and Q in 128 bits. At 245.76 MHz that is 983.04 M antenna-samples
+per second. The core runs one antenna-sample per ``clk_core`` cycle, so it is
+busy 983.04 / 1,062.5 = 92.5% of cycles and handles each time sample in four
+consecutive cycles, antenna 0 first. Time samples therefore reach the core at
+least four core cycles apart, and on average 4.32 cycles apart.
+
+.. code-block:: text
+
+   west (clk_dfe) -> input FIFO -> rounding -> correlator -> energy window -> timing controller -> north
+                          \                                                           |
+                           +--> delay buffer -> interpolator -> output stage (clk_half) -> east
+
+===================== ============================================================ ===================== ===========
+Module                Function                                                     Clock                 Plan (cells)
+===================== ============================================================ ===================== ===========
+``dlsync_input``      dual-clock FIFO, restart handling, rounding to 2-bit I/Q     ``clk_dfe``, core     3,000
+``dlsync_correlator`` sample windows, taps, complex products, two adder trees      ``clk_core``          24,000
+``dlsync_energy``     squared magnitude, antenna sum, sliding sum, accumulation    ``clk_core``          6,000
+``dlsync_control``    frames, peaks, fraction, lock, north result                  ``clk_core``          3,000
+``dlsync_resampler``  delay buffer, coefficient phase, 4-tap interpolator          ``clk_core``          10,000
+``dlsync_output``     pairing and the east port                                    core, ``clk_half``    1,000
+``dlsync_registers``  register port, handshake crossing, registers, host access    ``clk_reg``, core     3,000
+===================== ============================================================ ===================== ===========
+
+SRAMs, clock gates and synchronizers are reached only through the wrappers
+``dlsync_sram_*``, ``dlsync_clock_gate``, ``dlsync_sync`` and
+``dlsync_reset_sync``.
+
+Notation
+--------
+
+All arithmetic is on integers. ``>>>`` is an arithmetic shift right,
+``sat(x, lo, hi)`` clamps x to [lo, hi], and ``floor`` rounds toward minus
+infinity. Register fields are written in capitals (``WIN_START``) and are
+defined in :doc:`interface`.
+
+Stream, frames and restarts
+---------------------------
+
+Samples are accepted at the west port on a ``clk_dfe`` edge with ``dfe_valid``
+high. ``dfe_slot`` is read only with ``dfe_valid`` and marks the first sample of
+a frame (the slot marker).
+
+The core keeps a frame sample index *n*. The sample that carries a slot
+marker has n = 0, and every later accepted sample adds one (n saturates at
+65,535).
+
+A *restart* happens after every reset that clears the FIFO (``rst_core_n`` or
+``rst_dfe_n``) and whenever ``ENABLE`` rises. On a restart the core clears the
+correlator's sample windows, the energy history and the delay buffer's fill
+count, and it discards every sample until the first accepted sample that
+carries a slot marker. Samples presented in the first eight ``clk_dfe`` cycles
+after ``rst_dfe_n`` or ``rst_core_n`` is released may be dropped. From the marker
+on, every accepted sample enters the datapath in order. The reference model
+therefore starts each stream at its first slot marker with all history zero.
+
+The FIFO cannot overflow while ``clk_dfe`` is within its specified frequency,
+because the core drains one word every four cycles. The block does not
+detect an overflow.
+
+Input rounding
+--------------
+
+Each antenna's I and Q are rounded to two bits for the correlator:
+
+.. code-block:: text
+
+   half = (ROUND_SHIFT == 0) ? 0 : 1 << (ROUND_SHIFT - 1)
+   r    = sat((v + half) >>> ROUND_SHIFT, -2, 1)
+
+The sum ``v + half`` is formed in 17 bits, so it cannot wrap. The rounded
+sample of antenna a at index n is x_a(n) = rI + j rQ. Samples before the
+latest restart's slot marker are zero.
+
+Correlator
+----------
+
+The taps of the active preamble are 4-bit signed I and Q values t_k = tI_k +
+j tQ_k, k = 0 to ``TAPS`` - 1. The correlation at sample n is
+
+.. code-block:: text
+
+   C_a(n) = sum over k = 0 .. TAPS-1 of  x_a(n - 2k) * conj(t_k)
+   CI = sum(xI * tI + xQ * tQ)
+   CQ = sum(xQ * tI - xI * tQ)
+
+so sample n - 2k meets tap k, and only the 64 samples of the same phase as n
+take part. With x in [-2, 1] and t in [-8, 7] each product lies in [-14, 16],
+each sum holds 2 x ``TAPS`` = 128 terms, and CI and CQ fit 13-bit two's
+complement (at most 2,048 in magnitude). The sample window of each antenna
+holds the 128 newest samples and shifts once per time sample. The products
+are sign and shift selections, and each of the two sums is a carry-save tree
+with one carry-propagate adder at the end.
+
+``TAPS`` is a parameter of ``dlsync``, 48 to 64, planned at 64. A preamble is
+always stored as 64 taps, and a smaller ``TAPS`` uses taps 0 to ``TAPS`` - 1.
+
+Preamble memory and tap loading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 64x256 SRAM holds 32 preambles of two words. Word 2p holds taps 0 to 31 of
+preamble p and word 2p+1 taps 32 to 63. Tap k sits in bits
+[8(k mod 32) + 7 : 8(k mod 32)] of its word, with I in the upper four bits.
+
+The taps are reloaded from preamble ``PREAMBLE`` at every accepted slot marker.
+The new taps are in use from sample n = 2 of the frame, and the taps in use at
+n = 0 and n = 1 are not specified. ``WIN_START`` is at least 33, so every
+position that the controller reads uses the frame's own taps (the sliding sum
+of a position reaches 15 samples back). A change of ``PREAMBLE`` or of the
+preamble memory therefore takes effect at the next slot marker. Before the
+first slot marker after a core reset every tap is zero.
+
+Energy window
+-------------
+
+For each sample n the energy unit forms the antenna-summed energy and its
+sliding sum over 16 path delays:
+
+.. code-block:: text
+
+   E(n) = sum over a = 0..3 of (CI_a(n)^2 + CQ_a(n)^2)        26 bits unsigned
+   W(n) = E(n) + E(n-1) + ... + E(n-15)                        30 bits unsigned
+
+E is formed by an accumulator that sums the four antennas in four consecutive
+cycles, and the accumulator closes in one cycle. W is kept as a running sum
+with a 16-entry history of E. E of samples before the restart's marker is 0.
+
+Search window and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The search window has N = 2^``WIN_LOG2`` positions (32 to 4,096). Position d
+is the sample n = ``WIN_START`` + d, the newest sample of its correlation
+window. Positions 0 and N-1 are guards: they are accumulated but never
+reported.
+
+In search, W is accumulated over F = 2^``FRAMES_LOG2`` frames (1 to 16) in the
+four 256x128 energy SRAMs, 32 bits a position, with saturation at
+2^32 - 1:
+
+.. code-block:: text
+
+   A(d) = W(WIN_START + d)                         first frame of an accumulation
+   A(d) = min(A_old(d) + W(WIN_START + d), 2^32-1) later frames,   d = -1 .. N-1
+
+Position d is held in bank d[3:2], word d[11:4] and lane d[1:0] (bits
+[32 d[1:0] + 31 : 32 d[1:0]]). One read-modify-write serves four positions,
+and consecutive groups of four use different banks. The position just before
+the start guard (d = -1) is accumulated in a register, so that the first
+difference at the start guard uses the same number of frames as every other
+position.
+
+Timing controller
+-----------------
+
+The controller is in one of two states, search and track. After a core reset,
+and whenever ``ENABLE`` rises, it is in search and unlocked. A restart caused
+by ``rst_dfe_n`` alone keeps the state, the lock and the applied delay, but
+voids the frame in progress.
+
+Frames
+~~~~~~
+
+A frame starts at an accepted slot marker. Its window ends with the end
+guard's sample (n = ``WIN_START`` + N - 1 in search). A frame is *void* when a
+restart or another slot marker comes before its end guard. A void frame adds
+nothing that is kept, gives no strobe and counts toward neither lock nor
+loss of lock. In search, a void frame also discards the accumulation: the
+next complete frame is again the first of F. After its window a frame waits
+for the next slot marker. A missing or late marker therefore only delays the
+next frame, and a second marker before the end guard voids the frame and
+starts a new one. Frames must be at least ``WIN_START`` + N + 32 samples long.
+
+Peaks, timing and fraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each evaluated window (the last frame of a search accumulation, or a track
+frame) gives A(d) for d = -1 .. N-1 (N = 32 in track, where A = W of that frame
+alone). The controller forms the first difference
+
+.. code-block:: text
+
+   D(d) = A(d) - A(d-1),  d = 0 .. N-1          33 bits signed
+
+and finds, with the earliest position winning every tie:
+
+#. the peak of the windowed energy, dW = argmax of A(d) over d = 1 .. N-2;
+#. the path entry, m = argmax of D(d) over d = max(1, dW-15) .. dW, which are
+   the positions summed by the peak of W;
+#. the fraction from m's neighbours L = D(m-1), C = D(m), R = D(m+1):
+
+.. code-block:: text
+
+   num = R - L
+   den = 2 * (2C - L - R)
+   q   = 32                                      if 2|num| >= den
+   q   = floor((128 |num| + den) / (2 den))      otherwise
+   t64 = 64 m + sign(num) * q                    in 1/64 of a sample
+
+The timing is ``position`` = t64 >>> 6 and ``fraction`` = t64 mod 64, in search
+coordinates (in track the window's first position p0 is added to the
+position). Taking the timing from D rather than W matters because W is flat
+over the 13 positions that fully contain a path, while D = P(d) - P(d-16)
+peaks where the strongest path enters the window. Restricting m to the 16
+positions summed by the peak of W keeps a strong lone echo away from the
+energy that decides the lock.
+
+Lock test
+~~~~~~~~~
+
+Let k = ``WIN_LOG2`` and f = ``FRAMES_LOG2``. ``THRESH`` is the lock threshold as a
+multiple of the mean energy, in sixteenths.
+
+.. code-block:: text
+
+   search: pass if (A(dW) << (k + 4))     > THRESH * SUMA,   SUMA = sum of A(d), d = 0 .. N-1
+   track:  pass if (A(dW) << (k + 4 + f)) > THRESH * SUMA_held
+
+SUMA is held from the last search evaluation. In track the peak of one frame
+is scaled by the F frames behind the held mean, so an unchanged signal
+passes in track exactly when it passed in search.
+
+States and strobes
+~~~~~~~~~~~~~~~~~~
+
+================ ============================================ ==============================================
+Evaluation       Pass                                         Fail
+================ ============================================ ==============================================
+search           lock, enter track, report and apply timing   stay in search, report timing, restart the
+                                                              accumulation
+track            report and apply timing, clear miss count    count a miss, report the timing in use; after
+                                                              ``LOSS_FRAMES`` misses in a row unlock and
+                                                              return to search
+================ ============================================ ==============================================
+
+Every evaluation gives one ``tim_strobe`` cycle, with ``tim_timing`` =
+{position[11:0], fraction[5:0], sequence[5:0]} and ``tim_lock`` updated in the
+same cycle. The sequence counts strobes from 0 after each restart. In track
+the window is the 32 positions from p0 = sat(position - 16, 0, N - 32) of the
+timing in use, that is samples ``WIN_START`` + p0 to ``WIN_START`` + p0 + 31.
+
+The strobe leaves at most 30 ``clk_core`` cycles after the end guard's sample
+is presented at the west port.
+
+Resampler
+---------
+
+The delay buffer holds the last 1,024 time samples (16-bit I and Q of four
+antennas) in four 256x128 SRAMs. The k-th sample written since a restart goes
+to slot t = k mod 1,024, in bank t[1:0], word t[9:2], with antenna a in bits
+[32a + 31 : 32a].
+
+The applied delay T, in 1/64 of a sample, counts back from the newest sample.
+After a core reset, and whenever ``ENABLE`` rises, T = 64 and no symbol
+alignment holds. A timing that is applied
+gives
+
+.. code-block:: text
+
+   T  = 64 * BASE - (64 * position + fraction)
+   Di = T >> 6                (integer delay)
+   ph = T mod 64              (coefficient phase)
+
+and is applied only if 64 <= T <= 65,407 (Di from 1 to 1,021). Otherwise it is
+reported on the north port but not applied, and the status flag ``RANGE`` is
+set. The frame start then leaves the resampler at sample ``WIN_START`` + ``BASE``
+of the frame, whatever the arrival time. A new T takes effect, together with
+its phase's coefficients, from the 16th sample after the end guard of the
+window that produced it.
+
+Each output sample of antenna a at sample n is
+
+.. code-block:: text
+
+   y = sat((h0 x(n-Di+1) + h1 x(n-Di) + h2 x(n-Di-1) + h3 x(n-Di-2) + 256) >>> 9, -32768, 32767)
+
+for I and Q alike. The coefficients h0 to h3 of phase ph come from the two
+64x21 SRAMs: memory A holds h0 in bits [9:0] and h1 in bits [20:10], memory B
+holds h2 in bits [10:0] and h3 in bits [20:11], all signed, in units of 1/512.
+They are read when a delay is applied (and when ``ENABLE`` rises) and held, so a host
+write to a coefficient takes effect at the next applied delay.
+
+An output is valid when the oldest sample it reads was written after the
+latest restart, that is when at least Di + 3 samples have been written since
+the restart. Once valid, every time sample gives exactly four output
+antenna-samples.
+
+Symbol marker
+~~~~~~~~~~~~~
+
+``fft_sym`` marks the first transfer of a time sample that starts a symbol. A
+symbol counter is cleared at sample n = ``WIN_START`` + ``BASE`` of every frame and
+otherwise counts modulo ``SYM_LEN``. ``fft_sym`` is high when the counter is
+zero, the counter has been cleared since the latest restart, and a locked
+timing has been applied and the lock not lost since.
+
+Output stage
+------------
+
+The resampler makes one antenna-sample per core cycle, and a ``clk_half``
+register samples only every second core cycle, so pairs are formed in
+``clk_core``. Antennas 0 and 1 go out in one transfer with ``fft_ant`` low, then
+antennas 2 and 3 with ``fft_ant`` high. ``fft_data[31:0]`` holds the even antenna
+and ``fft_data[63:32]`` the odd one, I in the upper 16 bits of each. A 64-bit
+pair register loads on the core edge just before a ``clk_half`` edge. A time
+sample whose outputs start on the wrong phase waits one core cycle in a
+one-entry skid register, which never overflows because time samples are at
+least four core cycles apart. The core learns the half-rate phase from a
+toggle register in the ``clk_half`` domain. ``clk_half`` is edge-aligned with
+``clk_core``, so the crossing is a timed synchronous path.
+
+Clocks, resets and modes
+------------------------
+
+============ ============= ============ ===================== ===============================================
+Clock        Frequency     Period (ps)  Source                Notes
+============ ============= ============ ===================== ===============================================
+``clk_core`` 1,062.5 MHz   941.176      modem PLL             most of the logic and every SRAM
+``clk_half`` 531.25 MHz    1,882.353    clock controller      ``clk_core`` / 2, edge-aligned, timed with it
+``clk_dfe``  245.76 MHz    4,069.010    front end             asynchronous
+``clk_reg``  250 MHz       4,000        control fabric        asynchronous
+============ ============= ============ ===================== ===============================================
+
+Each domain has its own active-low reset, synchronized in its own domain and
+then used synchronously, because the kit's scan flip-flops have no
+asynchronous reset. What each reset alone does is stated in :doc:`interface`.
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock port runs at
+100 MHz from one tester source and ``scan_en`` is 1. The design has full scan
+in 16 chains, stitched by location after placement, and the clock gates use
+the kit's ICG cell with its test enable on ``scan_en``.

@@ -166,6 +166,7 @@ Each reset is synchronized in its own domain. A reset of either side of a
 crossing clears both sides of it: each side holds its half in reset until the
 other side has acknowledged, through a synchronizer, that it is in reset too.
 On the FIFO the read side is released first and the west write side last.
+No reset clears the contents of an SRAM.
 
 ================ ==========================================================================================
 Reset            Effect of this reset alone

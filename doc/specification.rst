@@ -71,8 +71,9 @@ A *restart* happens after every reset that clears the FIFO (``rst_core_n`` or
 ``rst_dfe_n``) and whenever ``ENABLE`` rises. On a restart the core clears the
 correlator's sample windows, the energy history and the delay buffer's fill
 count, and it discards every sample until the first accepted sample that
-carries a slot marker. Samples presented in the first eight ``clk_dfe`` cycles
-after ``rst_dfe_n`` or ``rst_core_n`` is released may be dropped. From the marker
+carries a slot marker. Samples presented in the first sixteen ``clk_dfe``
+cycles after ``rst_dfe_n`` or ``rst_core_n`` is released may be dropped, and so
+may samples in flight when either reset arrives. From the marker
 on, every accepted sample enters the datapath in order. The reference model
 therefore starts each stream at its first slot marker with all history zero.
 
@@ -155,7 +156,8 @@ is the sample n = ``WIN_START`` + d, the newest sample of its correlation
 window. Positions 0 and N-1 are guards: they are accumulated but never
 reported.
 
-In search, W is accumulated over F = 2^``FRAMES_LOG2`` frames (1 to 16) in the
+Every search frame writes A(0) to A(N-1) to the SRAMs, and track frames write
+nothing. In search, W is accumulated over F = 2^``FRAMES_LOG2`` frames (1 to 16) in the
 four 256x128 energy SRAMs, 32 bits a position, with saturation at
 2^32 - 1:
 
@@ -256,7 +258,11 @@ track            report and apply timing, clear miss count    count a miss, repo
 
 Every evaluation gives one ``tim_strobe`` cycle, with ``tim_timing`` =
 {position[11:0], fraction[5:0], sequence[5:0]} and ``tim_lock`` updated in the
-same cycle. The sequence counts strobes from 0 after each restart. In track
+same cycle. The sequence counts strobes from 0 after each restart, including
+one caused by ``rst_dfe_n`` alone. The timing in use is the last timing that
+passed its lock test, whether or not its delay was in range. It places the
+track window, and a track miss reports it again. A failed search reports its
+own estimate with ``tim_lock`` low. In track
 the window is the 32 positions from p0 = sat(position - 16, 0, N - 32) of the
 timing in use, that is samples ``WIN_START`` + p0 to ``WIN_START`` + p0 + 31.
 
@@ -285,9 +291,14 @@ gives
 and is applied only if 64 <= T <= 65,407 (Di from 1 to 1,021). Otherwise it is
 reported on the north port but not applied, and the status flag ``RANGE`` is
 set. The frame start then leaves the resampler at sample ``WIN_START`` + ``BASE``
-of the frame, whatever the arrival time. A new T takes effect, together with
+of the frame, whatever the arrival time. T is signed, so a position beyond
+``BASE`` gives a negative T, which is out of range. ``RANGE`` is set only by a
+timing that passed its lock test. A new T takes effect, together with
 its phase's coefficients, from the 16th sample after the end guard of the
-window that produced it.
+window that produced it. ``ALIGNED`` and ``APPLIED`` change at that sample.
+A loss of lock clears ``ALIGNED`` at its strobe. The outcome of a restart, or
+of ``ENABLE`` falling, between an end guard and its apply point is not
+specified.
 
 Each output sample of antenna a at sample n is
 

@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who had only the
+requirements and the plan. Each row below is a fault that a reviewer showed
+with a concrete case, the fix that went into :doc:`specification`, and the
+bench run or flow run that covers it. Bench runs are named as in
+``tb/README.rst``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A path at 1,000.3 samples makes W equal over 13 positions, so a fit on
+       W's peak returns 32/64 for every fraction.
+     - serious
+     - Timing and fraction come from the first difference D. W's peak serves
+       the lock test. One guard position at each end.
+     - bench ``fraction``
+   * - DR-2
+     - The latency table started at the FIFO write edge. With the 2,000 ps
+       input delay and an extra input register the strobe came 33.5 cycles
+       after the sample was presented.
+     - serious
+     - The FIFO entries and write pointer are the west boundary registers. The
+       budget counts from the moment the sample is presented (26.3 cycles).
+     - every bench run prints ``strobe_latency_cycles``; the locked goal
+       holds its maximum to 30
+   * - DR-3
+     - A ``clk_half`` register samples every second core cycle, so half of the
+       antenna-samples were lost and an odd start split a pair.
+     - serious
+     - Pairs are formed in ``clk_core`` from the half-rate phase, with a
+       one-entry skid.
+     - bench ``workload`` (both phases, every sample checked)
+   * - DR-4
+     - A 12-bit position used as the read offset of a 1,024-sample buffer
+       reads the wrong sample. A fraction wrap needs two new samples in one
+       time sample.
+     - serious
+     - The delay is defined from a programmable base and range-checked. Delay
+       and phase change together, and the whole history is refilled.
+     - bench ``fraction`` (wraps both ways, jump at lock), ``range``
+   * - DR-5
+     - In track, the peak of a 17-position window is only 1.07 times its own
+       mean, so a clean signal loses lock.
+     - serious
+     - Track compares its peak with the mean held from the last search.
+     - bench ``track``
+   * - DR-6
+     - A short ``rst_dfe_n`` pulse drops samples, and every later position is
+       reported early while locked.
+     - serious
+     - A frame in which the stream broke is void, and the controller waits for
+       the next slot marker.
+     - bench ``void``, ``resets``
+   * - DR-7
+     - A host write to an energy SRAM is itself a read-modify-write and can
+       lose the datapath's update while ``reg_ack`` is returned.
+     - serious
+     - Host writes to the energy and delay SRAMs land only while the datapath
+       is stopped, and otherwise set ``HOST_ERROR``.
+     - bench ``host``
+   * - DR-8
+     - 775 ps of logic per stage gives -11 ps at SS with 5% OCV before skew.
+     - serious
+     - At most 700 ps of logic and wire per stage, 620 ps on clock-gate
+       enables.
+     - placed timing at SS (``runs/``)
+   * - DR-9
+     - A 30 ps SRAM clock advance is 18 ps at FF, short of the SRAMs' 50 ps
+       hold by about 4 ps on all 1,426 input pins.
+     - serious
+     - About 45 ps of advance at SS, with one delay cell per SRAM input as a
+       fallback.
+     - hold at FF in sign-off and the SRAM row of the hold report (not run
+       yet)
+   * - DR-10
+     - With 5% OCV on two unshared trees, the ``clk_core`` to ``clk_half``
+       crossing has -22 ps of hold at FF when ``clk_half`` is 25 ps late.
+     - minor
+     - About two delay cells per crossing bit, reported under that clock pair.
+     - hold at FF in sign-off and the clock-pair rows of the hold report (not
+       run yet)
+   * - DR-11
+     - The full insertion delay added to the 420 ps ``tim_*`` budget gives
+       -14 ps.
+     - none
+     - No change: port budgets count from the mean clock arrival at the
+       boundary registers.
+     - sign-off port budget and port skew items (not run yet)
+   * - DR-12
+     - A 3 ns ``rst_core_n`` pulse is missed by the ``clk_dfe`` side about 31% of
+       the time, which leaves the FIFO pointers out of step.
+     - minor
+     - Each side of a crossing holds its half in reset until the other side
+       acknowledges (see SR-4), which also stretches a short pulse.
+     - bench ``resets`` (one-cycle pulses)
+   * - DR-13
+     - At phase 32 a full-scale history gives 40,959, which wraps to -24,577.
+     - minor
+     - Round and saturate to 16 bits.
+     - bench ``range``; model test
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - After a 16-frame search, track compared one frame's peak (1,000) with the
+       16-frame mean times 4 (6,400), so a clean signal lost and regained lock
+       forever.
+     - serious
+     - The track test scales the one-frame peak by the number of search
+       frames.
+     - bench ``track`` (four search frames); model test
+   * - SR-2
+     - The read offset "position minus base" grows when the signal arrives
+       later, so a timing error doubled instead of cancelling.
+     - serious
+     - The delay behind the newest sample is base minus (position +
+       fraction/64), and the integer delay, phase and range check derive from
+       it.
+     - bench ``fraction``, ``workload`` (the symbol start stays put while the
+       path moves)
+   * - SR-3
+     - Lock came from the peak of W and timing from the global peak of D, so a
+       lone echo far from a four-path group was reported.
+     - serious
+     - The timing comes from the largest D among the 16 positions summed by the
+       peak of W.
+     - bench ``multipath``; model test
+   * - SR-4
+     - A core reset stretched to two ``clk_dfe`` periods released the read side
+       before the write pointer cleared, so the core read stale words for about
+       800 cycles.
+     - serious
+     - Each side holds its half of the FIFO in reset until the other side's
+       reset has been acknowledged through a synchronizer. The west write side
+       is released last.
+     - bench ``resets`` (one-cycle pulses of each reset)
+   * - SR-5
+     - A void frame in the middle of a four-frame search had already added
+       energy to half of the positions, so a weaker path was reported.
+     - serious
+     - A void frame discards the whole accumulation, and the next complete
+       frame overwrites the SRAMs.
+     - bench ``void``; model test
+   * - SR-6
+     - The first reportable position needs D(0), which needs W(-1) summed over
+       the same frames. Only the last frame's W(-1) was at hand.
+     - serious
+     - W(-1) is accumulated in a register over the search frames.
+     - bench ``edge``; model test

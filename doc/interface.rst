@@ -155,7 +155,8 @@ Slot marker twice                           As early: the second marker starts a
 Slot marker late or missing                 The window still closes at its end guard; the next frame starts
                                             at the next marker, whenever it comes.
 ``ENABLE`` falls                            The datapath stops, ``tim_lock`` falls without a strobe, the east
-                                            port stops. Samples are read and discarded.
+                                            port stops after the time samples already in flight. Samples are
+                                            read and discarded.
 ``ENABLE`` rises                            A restart.
 =========================================== ===================================================================
 

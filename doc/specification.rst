@@ -72,8 +72,9 @@ A *restart* happens after every reset that clears the FIFO (``rst_core_n`` or
 correlator's sample windows, the energy history and the delay buffer's fill
 count, and it discards every sample until the first accepted sample that
 carries a slot marker. Samples presented in the first sixteen ``clk_dfe``
-cycles after ``rst_dfe_n`` or ``rst_core_n`` is released may be dropped, and so
-may samples in flight when either reset arrives. From the marker
+cycles after ``rst_dfe_n`` or ``rst_core_n`` is released may be dropped or may
+get through ahead of the restart, and so may samples in flight when either
+reset arrives. From the marker
 on, every accepted sample enters the datapath in order. The reference model
 therefore starts each stream at its first slot marker with all history zero.
 

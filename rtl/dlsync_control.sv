@@ -429,7 +429,7 @@ module dlsync_control (
   end
 
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (clear) begin
       delay_applied <= 16'd64;
     end else if (rs_apply) begin
       delay_applied <= delay_next;

@@ -1,0 +1,73 @@
+# Dolina-DLSYNC build
+
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+BUILD := build
+RUNS := workload fraction track multipath void edge resets host range
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SIGNOFF_CONFIG := signoff/dlsync.toml
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/flow.mk
+
+.PHONY: help cases test-model lint sim bench-verilator signoff-ci signoff-early check-targets ci signoff
+
+help:
+	@echo "make cases          regenerate tests/cases from the reference model"
+	@echo "make test-model     checks of the reference model"
+	@echo "make lint           lint the RTL"
+	@echo "make sim            every bench run in the simulator (four states)"
+	@echo "make bench-verilator every bench run in Verilator"
+	@echo "make synth | floorplan | place | place-report | place-check | layout-picture"
+	@echo "make signoff-ci     sign-off of lock, design, bench and mutants"
+	@echo "make signoff-early  sign-off's early checks on the placed DEF"
+	@echo "make check-targets  floorplan and scan targets of the placed design"
+	@echo "make ci             everything that CI runs"
+
+# Reference model and generated cases
+cases:
+	python3 model/cases.py
+
+test-model:
+	python3 -m pytest -q tests/test_model.py
+
+# RTL lint
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module dlsync $(RTL_FILES)
+
+# Bench in the simulator, one log a run
+sim: $(addprefix $(BUILD)/sim/,$(addsuffix .log,$(RUNS)))
+
+$(BUILD)/sim/%.log: $(RTL_FILES) tb/dlsync_tb.sv $(wildcard tb/models/*.v) tests/cases/%/meta.hex
+	@echo "sim: run $*"
+	$(call RUN_BENCH,$*,$@.tmp)
+	mv $@.tmp $@
+
+# Bench in Verilator, as sign-off runs it
+bench-verilator: $(addprefix $(BUILD)/verilator/,$(addsuffix .log,$(RUNS)))
+
+$(BUILD)/verilator/dlsync_tb: $(SIM_SOURCES)
+	$(call BUILD_BENCH_VERILATOR,$(BUILD)/verilator)
+
+$(BUILD)/verilator/%.log: $(BUILD)/verilator/dlsync_tb tests/cases/%/meta.hex
+	@echo "verilator: run $*"
+	$(call RUN_BENCH_VERILATOR,$<,$*,$@.tmp)
+	mv $@.tmp $@
+
+# Sign-off of the sources, and of the placed design's constraints
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+signoff-early: place-report
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
+
+# Floorplan and scan targets of the placed design
+check-targets: place-report
+	python3 scripts/check_targets.py --def $(RESULTS)/3_place.def --config flow/config.mk
+
+# Everything that CI runs
+ci: test-model signoff-ci flow-place eqcheck signoff-early check-targets
+	@echo "ci: all steps passed"

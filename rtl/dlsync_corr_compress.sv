@@ -12,7 +12,7 @@ module dlsync_corr_compress #(
   output logic [WIDTH-1:0] row_carry
 );
 
-  // Dadda height limit d(k): 2, 3, 4, 6, 9, 13, 19, 28, ...
+  // Give the Dadda height limits 2, 3, 4, 6, 9, 13, 19, 28 and so on
   function automatic int limit(input int index);
     int height;
     height = 2;
@@ -45,8 +45,8 @@ module dlsync_corr_compress #(
   localparam int STEPS = step_count();
   localparam int CUT = STEPS - TAIL;
 
-  // Plan every column of every step once: height, full adders, half adders
-  // and the column's first bit in the level
+  // Plan every column of every step once (height, full adders, half adders
+  // and the first bit of the column)
   typedef logic [STEPS:0][WIDTH:0][3:0][15:0] plan_t;
 
   function automatic plan_t make_plan();
@@ -125,7 +125,7 @@ module dlsync_corr_compress #(
         localparam int NEXT_OWN = (c == WIDTH - 1) ? 0 :
                                    plan(s - 1, c + 1, 0) - 2 * plan(s - 1, c + 1, 1) - plan(s - 1, c + 1, 2);
 
-        // Pass the remaining bits first, they arrive early
+        // Pass the untouched bits first, because they arrive early
         if (PASS > 0) begin : pass
           assign node[PLACE +: PASS] = operand[BASE + 3 * FULL + 2 * HALF +: PASS];
         end

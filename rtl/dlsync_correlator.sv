@@ -41,7 +41,7 @@ module dlsync_correlator #(
   // Each product leaves its sign bit inverted, which costs -16 per product
   localparam logic [12:0] BIAS = 13'(-32 * TAPS);
 
-  // Tree shape: four product bits a tap in weight 1, two in weights 2 to 16
+  // Count the tree bits, four a tap in weight 1 and two in weights 2 to 16
   function automatic int tree_height(input int column);
     int height;
     height = (column == 0) ? 4 * TAPS : (column <= 4) ? 2 * TAPS : 0;
@@ -129,12 +129,14 @@ module dlsync_correlator #(
     .gated_clk   (window_clk)
   );
 
-  // Shift the new sample into every antenna window
+  // Shift the new sample into every antenna window. Odd positions hold the
+  // complement, so that each stage loads the inverted output of the stage
+  // before it, which the kit's flip-flops provide without an inverter.
   always_ff @(posedge window_clk) begin
     for (int a = 0; a < 4; a++) begin
       window[a][0] <= smp_round[4*a +: 4];
       for (int j = 1; j < LENGTH; j++) begin
-        window[a][j] <= window[a][j-1];
+        window[a][j] <= ~window[a][j-1];
       end
     end
   end
@@ -157,7 +159,7 @@ module dlsync_correlator #(
     end
   end
 
-  // Reload the taps at a slot marker: word 2p, then word 2p+1
+  // Reload the taps at a slot marker, word 2p and then word 2p+1
   assign reload = smp_valid & smp_slot;
 
   always_ff @(posedge clk_core) begin
@@ -267,7 +269,7 @@ module dlsync_correlator #(
     assign q_minus = live & sample[1] & sample[0];
     assign q_two = live & sample[1] & ~sample[0];
 
-    // CI terms: xI tI + xQ tQ
+    // Form the CI terms xI tI and xQ tQ
     dlsync_corr_product ii (
       .one      (i_one),
       .minus    (i_minus),
@@ -288,7 +290,7 @@ module dlsync_correlator #(
       .negative (qq_negative)
     );
 
-    // CQ terms: xQ tI - xI tQ
+    // Form the CQ terms xQ tI and -xI tQ
     dlsync_corr_product qi (
       .one      (q_one),
       .minus    (q_minus),
@@ -322,7 +324,7 @@ module dlsync_correlator #(
     assign q_bits[tree_base(4) + 2*k +: 2] = {iq_sign_n, qi_sign_n};
   end
 
-  // Add the sign constant
+  // Add the constant of the inverted sign bits
   for (genvar c = 0; c < 13; c++) begin : bias
     if (BIAS[c]) begin : one
       assign i_bits[tree_base(c + 1) - 1] = 1'b1;
@@ -373,7 +375,7 @@ module dlsync_correlator #(
     {corr_tag_win, corr_tag_pos, corr_tag_first, corr_tag_sram, corr_tag_last} <= tag_sample;
   end
 
-  // Preamble SRAM
+  // Keep the preambles
   dlsync_sram_64x256 preamble_ram (
     .clk   (clk_core),
     .ce    (ram_ce),
@@ -409,7 +411,7 @@ module dlsync_correlator #(
     end
   end
 
-  // Step the host access: read, then merge and write for a lane write
+  // Step the host access, a read and for a write also a merge and a write
   always_comb begin
     host_next = host_state;
     case (host_state)

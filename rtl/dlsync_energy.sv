@@ -27,9 +27,9 @@ module dlsync_energy (
   output logic        acc_first
 );
 
-  // The restart clears the window sum at the edge between the last old
-  // sample and the first new one: W is written 8 cycles after smp_valid,
-  // and samples are at least 4 cycles apart, with the restart in between.
+  // The restart clears the window sum between the last old sample and the
+  // first new one. W is written 8 cycles after smp_valid, and samples are at
+  // least 4 cycles apart with the restart in between.
   localparam int RESTART_DELAY = 8;
 
   // Host access states
@@ -46,8 +46,8 @@ module dlsync_energy (
   host_state_t host_next;
 
   // Squares and antenna sum
-  logic [23:0]  square_sum;
-  logic [23:0]  square_carry;
+  logic [25:0]  square_sum;
+  logic [25:0]  square_carry;
   logic         square_valid;
   logic         square_first;
   logic         square_last;
@@ -138,10 +138,10 @@ module dlsync_energy (
     square_last <= corr_ant == 2'd3;
   end
 
-  // Sum the antennas: one carry-save level and one adder, closed in a cycle
+  // Sum the antennas in one cycle
   assign energy_base = square_first ? '0 : energy;
-  assign energy_fold_sum = energy_base ^ {2'b00, square_sum} ^ {2'b00, square_carry};
-  assign energy_fold_carry = {(energy_base[24:0] & {1'b0, square_sum}) | (energy_base[24:0] & {1'b0, square_carry}) | ({1'b0, square_sum} & {1'b0, square_carry}), 1'b0};
+  assign energy_fold_sum = energy_base ^ square_sum ^ square_carry;
+  assign energy_fold_carry = {(energy_base[24:0] & square_sum[24:0]) | (energy_base[24:0] & square_carry[24:0]) | (square_sum[24:0] & square_carry[24:0]), 1'b0};
 
   dlsync_clock_gate energy_gate (
     .clk         (clk_core),
@@ -173,15 +173,18 @@ module dlsync_energy (
     .gated_clk   (history_clk)
   );
 
+  // Odd entries hold the complement, so that each stage loads the inverted
+  // output of the stage before it. Entry 15 then holds ~E(n-16), the
+  // operand of the subtraction.
   always_ff @(posedge history_clk) begin
     history[0] <= energy;
     for (int k = 1; k < 16; k++) begin
-      history[k] <= history[k-1];
+      history[k] <= ~history[k-1];
     end
   end
 
   // Update the running sum, W + E - E(n-16), with E before the restart zero
-  assign oldest = fill[4] ? {4'hf, ~history[15]} : '1;
+  assign oldest = fill[4] ? {4'hf, history[15]} : '1;
   assign window_fold_sum = window_sum ^ {4'h0, energy} ^ oldest;
   assign window_fold_carry = {(window_sum[28:0] & {3'h0, energy}) | (window_sum[28:0] & oldest[28:0]) | ({3'h0, energy} & oldest[28:0]), 1'b1};
 
@@ -244,7 +247,7 @@ module dlsync_energy (
     prior <= accumulated;
   end
 
-  // Read a group of four positions prior its first one, write it after its last
+  // Read a group of four positions before its first one, write it after its last
   assign fetch = corr_valid & (corr_ant == 2'd3) & corr_tag_win & corr_tag_sram & ~corr_tag_first & ~corr_tag_pos[12] & (corr_tag_pos[1:0] == 2'd0);
   assign update = window_done & tag_win & tag_sram & ~tag_pos[12];
   assign store = update & (tag_pos[1:0] == 2'd3);
@@ -321,7 +324,7 @@ module dlsync_energy (
     assign word[32*l +: 32] = value;
   end
 
-  // Step the host access: read, then merge and write for a lane write
+  // Step the host access, a read and for a write also a merge and a write
   always_comb begin
     host_next = host_state;
     case (host_state)

@@ -4,18 +4,18 @@ module dlsync_energy_square (
   input  logic        clk,
   input  logic [12:0] value_i,
   input  logic [12:0] value_q,
-  output logic [23:0] row_sum,
-  output logic [23:0] row_carry
+  output logic [25:0] row_sum,
+  output logic [25:0] row_carry
 );
 
-  // Both magnitudes are at most 2,048, so the sum is kept modulo 2^24. Bit
-  // pairs x_i x_j with i < j fold into one term of twice the weight, and the
-  // pairs with the sign bit are complemented. Their constant 2^13 per square
-  // wraps to a single bit in column 14.
+  // The rows are kept modulo 2^26, the width of the antenna sum. Bit pairs
+  // x_i x_j with i < j fold into one term of twice the weight, and the pairs
+  // with the sign bit are complemented. Their constant 2^25 + 2^13 per
+  // square wraps to a single bit in column 14.
   function automatic int term_column(input int i, input int j);
     int column;
     column = (i == j) ? 2 * i : i + j + 1;
-    return (column < 24) ? column : -1;
+    return (column < 26) ? column : -1;
   endfunction
 
   function automatic int term_rank(input int i, input int j);
@@ -57,15 +57,15 @@ module dlsync_energy_square (
     return total;
   endfunction
 
-  function automatic logic [239:0] column_heights();
-    logic [239:0] heights;
-    for (int c = 0; c < 24; c++) begin
+  function automatic logic [259:0] column_heights();
+    logic [259:0] heights;
+    for (int c = 0; c < 26; c++) begin
       heights[10*c +: 10] = 10'(column_height(c));
     end
     return heights;
   endfunction
 
-  localparam int BITS = column_base(24);
+  localparam int BITS = column_base(26);
 
   logic [BITS-1:0] bits;
 
@@ -94,7 +94,7 @@ module dlsync_energy_square (
 
   // Reduce to two registered rows
   dlsync_corr_compress #(
-    .WIDTH   (24),
+    .WIDTH   (26),
     .BITS    (BITS),
     .HEIGHTS (column_heights()),
     .TAIL    (0)

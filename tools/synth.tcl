@@ -1,0 +1,57 @@
+# Synthesis with gatesyn
+
+set top       $::env(SYNTH_TOP)
+set out_dir   $::env(SYNTH_OUT_DIR)
+set threads   $::env(SYNTH_THREADS)
+file mkdir $out_dir
+
+# Read the slow corner, LVT first so that it sets the units
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+
+# Bar the flop without a scan twin and the platform's barred cells
+set_dont_use $::env(SYNTH_DONT_USE)
+set_thread_count $threads
+
+# Keep every register of the text for the RTL check of sign-off
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Keep the units apart only for the count by unit
+set counting [expr {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS) ne ""}]
+if {$counting} {
+  set_keep_hierarchy {*}$::env(SYNTH_UNITS)
+}
+
+# Read the sources
+read_rtl -top $top {*}$::env(SYNTH_SOURCES)
+
+# Read the functional constraints
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Keep every instantiated clock gate, also one whose enable is constant
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+puts "synth: keeping [llength $clock_gates] clock gates"
+if {[llength $clock_gates] > 0} {
+  set_dont_touch $clock_gates
+}
+
+# Count the units and stop there
+if {$counting} {
+  synthesize
+  report_cell_usage > $out_dir/unit_usage.txt
+  exit
+}
+
+# Build with the stages that guide the equivalence check
+synthesize -stages $out_dir/stages
+
+# Write the netlist and the reports
+write_netlist $out_dir/$top.v
+report_results > $out_dir/results.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
+report_cell_usage -flat > $out_dir/cell_usage.txt
+report_design_area > $out_dir/area.txt
+report_checks -path_count 20 > $out_dir/checks.txt

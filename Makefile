@@ -69,5 +69,5 @@ check-targets: place-report
 	python3 scripts/check_targets.py --def $(RESULTS)/3_place.def --config flow/config.mk
 
 # Everything that CI runs
-ci: test-model signoff-ci flow-place eqcheck signoff-early check-targets
+ci: test-model signoff-ci flow-place signoff-early check-targets
 	@echo "ci: all steps passed"

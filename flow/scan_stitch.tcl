@@ -1,0 +1,281 @@
+# Scan chain stitch
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Trace a clock pin's net up through buffers and clock gates to its port
+proc scan_clock_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|CKBUF)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Remove a net that nothing reads, with the tie and buffer cells that drove it
+proc scan_prune_net {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        return
+      }
+    }
+    set next "NULL"
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        set next [[$inst findITerm A] getNet]
+      } elseif {![regexp {^TIE(LO|HI)} $master]} {
+        return
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+proc scan_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Sort each domain's flops by clock port
+set domain_of {}
+set domain_flops {}
+set untraced {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [scan_clock_port [[$inst findITerm CLK] getNet]]
+  if {$port eq ""} {
+    lappend untraced [$inst getName]
+    continue
+  }
+  dict set domain_of $inst $port
+  dict lappend domain_flops $port $inst
+}
+if {[llength $untraced] > 0} {
+  error "scan_stitch: [llength $untraced] scan flops have no clock port behind them, such as [lrange $untraced 0 4]"
+}
+set flop_count [dict size $domain_of]
+set chain_count 16
+if {$flop_count < 2 * $chain_count} {
+  error "scan_stitch: only $flop_count scan flops for $chain_count chains; was the swap run?"
+}
+
+# Keep each synchronizer's stages together, first stage ahead, so that no chain ends on a first stage and a
+# first stage feeds nothing but its own second stage
+set stage_pattern {^(.*[./])stage([12])(\\?\[[0-9]+\\?\])?(\$.*)?$}
+set units_of {}
+dict for {port insts} $domain_flops {
+  set second {}
+  foreach inst $insts {
+    if {[regexp $stage_pattern [$inst getName] -> head stage index] && $stage == 2} {
+      dict set second "$head|$index" $inst
+    }
+  }
+  set taken {}
+  foreach inst $insts {
+    if {[regexp $stage_pattern [$inst getName] -> head stage index] && $stage == 1
+        && [dict exists $second "$head|$index"]} {
+      set partner [dict get $second "$head|$index"]
+      dict set taken $inst 1
+      dict set taken $partner 1
+      dict lappend units_of $port [list $inst $partner]
+    }
+  }
+  foreach inst $insts {
+    if {![dict exists $taken $inst]} {
+      dict lappend units_of $port [list $inst]
+    }
+  }
+}
+
+# Order the domains from west to east by their mean x, and each domain's units in a serpentine of narrow
+# vertical strips, so that neighbours in a chain are neighbours on the die
+set strip_width [expr {round(4.0 * $dbu)}]
+set ranked {}
+dict for {port units} $units_of {
+  set sum 0.0
+  foreach unit $units {
+    set sum [expr {$sum + [lindex [scan_center [lindex $unit 0]] 0]}]
+  }
+  lappend ranked [list [expr {$sum / [llength $units]}] $port]
+}
+set order {}
+foreach entry [lsort -real -index 0 $ranked] {
+  set port [lindex $entry 1]
+  set keyed {}
+  set x_min ""
+  foreach unit [dict get $units_of $port] {
+    set x [lindex [scan_center [lindex $unit 0]] 0]
+    if {$x_min eq "" || $x < $x_min} {
+      set x_min $x
+    }
+  }
+  foreach unit [dict get $units_of $port] {
+    lassign [scan_center [lindex $unit 0]] x y
+    set strip [expr {($x - $x_min) / $strip_width}]
+    set along [expr {$strip % 2 ? -$y : $y}]
+    lappend keyed [list $strip $along $unit]
+  }
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $entry 2]
+  }
+}
+
+# Cut the order into balanced chains
+set chains {}
+set current {}
+set count 0
+set remaining $flop_count
+set chains_left $chain_count
+set target [expr {($remaining + $chains_left - 1) / $chains_left}]
+foreach unit $order {
+  lappend current {*}$unit
+  incr count [llength $unit]
+  if {$count >= $target && $chains_left > 1} {
+    lappend chains $current
+    set remaining [expr {$remaining - $count}]
+    incr chains_left -1
+    set target [expr {($remaining + $chains_left - 1) / $chains_left}]
+    set current {}
+    set count 0
+  }
+}
+lappend chains $current
+set placed [tcl::mathop::+ {*}[lmap chain $chains {llength $chain}]]
+if {[llength $chains] != $chain_count || $placed != $flop_count} {
+  error "scan_stitch: the order gave [llength $chains] chains of $placed flops, not $chain_count of $flop_count"
+}
+
+# Connect the chains. A lockup latch, transparent while the launching clock is low, sits at each change of
+# domain, so the next domain's flop gets half a cycle of hold margin.
+set report {}
+set latch_count 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set in_port [$block findBTerm [format {scan_in[%d]} $chain]]
+  set out_port [$block findBTerm [format {scan_out[%d]} $chain]]
+  if {$in_port eq "NULL" || $out_port eq "NULL"} {
+    error "scan_stitch: the design lacks scan_in\[$chain\] or scan_out\[$chain\]"
+  }
+  set net [$in_port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [format {scan_in_%d} $chain]]
+    $in_port connect $net
+  }
+
+  set previous ""
+  set previous_port ""
+  set joins 0
+  set lines {}
+  foreach inst [lindex $chains $chain] {
+    set port [dict get $domain_of $inst]
+    if {$previous ne "" && $port ne $previous_port} {
+      regexp {_ASAP7_75t_(\w+)$} [[$previous getMaster] getName] -> flavour
+      set latch_master [$db findMaster DLLx1_ASAP7_75t_$flavour]
+      if {$latch_master eq "NULL"} {
+        error "scan_stitch: DLLx1_ASAP7_75t_$flavour is not in the loaded LEF"
+      }
+      incr joins
+      set latch [odb::dbInst_create $block $latch_master [format {scan_lockup_%d_%d} $chain $joins]]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      set net [odb::dbNet_create $block [format {scan_lockup_%d_%d_q} $chain $joins]]
+      [$latch findITerm Q] connect $net
+      $latch setLocation {*}[$previous getLocation]
+      $latch setPlacementStatus PLACED
+      lappend lines "lockup [$latch getName] $previous_port"
+      incr latch_count
+    }
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      $scan_input disconnect
+    }
+    $scan_input connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [format {scan_net_%d_%d} $chain [llength $lines]]]
+      [$inst findITerm QN] connect $net
+    }
+    lappend lines "flop [$inst getName] $port"
+    set previous $inst
+    set previous_port $port
+  }
+
+  # Hand the end of the chain to its port and drop the RTL's tie-off
+  set old [$out_port getNet]
+  if {$old ne "NULL"} {
+    $out_port disconnect
+    scan_prune_net $old
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    regexp {_ASAP7_75t_(\w+)$} [[$previous getMaster] getName] -> flavour
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_$flavour] [format {scan_out_buffer_%d} $chain]]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block [format {scan_out_%d} $chain]]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$previous getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  $out_port connect $net
+
+  set flops [llength [lindex $chains $chain]]
+  set domains {}
+  foreach line $lines {
+    if {[lindex $line 0] eq "flop" && [lindex $line 2] ni $domains} {
+      lappend domains [lindex $line 2]
+    }
+  }
+  lappend report "chain $chain flops $flops lockups $joins domains [join $domains ,]"
+  lappend report {*}$lines
+  puts [format "scan_stitch: chain %2d  %5d flops  %d lockups  %s" $chain $flops $joins [join $domains ", "]]
+}
+
+# Check that every scan flop is on a chain
+set loose 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+    incr loose
+  }
+}
+if {$loose > 0} {
+  error "scan_stitch: $loose scan flops are on no chain"
+}
+
+# Write the chain report
+if {[info exists ::env(REPORTS_DIR)]} {
+  set report_file $::env(REPORTS_DIR)/scan_chains.txt
+} else {
+  set report_file scan_chains.txt
+}
+set stream [open $report_file w]
+puts $stream [join $report "\n"]
+close $stream
+puts "scan_stitch: $flop_count flops in $chain_count chains with $latch_count lockup latches; report in $report_file"

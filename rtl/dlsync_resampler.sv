@@ -463,9 +463,15 @@ module dlsync_resampler (
   // Merge the lane into the word read back
   always_comb begin
     host_word_data = bank_rdata[host_bank];
-    host_merged = host_word_data;
-    host_merged[32*host_lane +: 32] = hm_res_wdata;
-    host_lane_data = host_word_data[32*host_lane +: 32];
+    host_lane_data = '0;
+    for (int l = 0; l < 4; l++) begin
+      if (host_lane == 2'(l)) begin
+        host_merged[32*l +: 32] = hm_res_wdata;
+        host_lane_data = host_word_data[32*l +: 32];
+      end else begin
+        host_merged[32*l +: 32] = host_word_data[32*l +: 32];
+      end
+    end
   end
 
   always_ff @(posedge clk_core) begin

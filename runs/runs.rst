@@ -1,0 +1,28 @@
+Runs
+====
+
+One row per flow or sign-off run that decided something. Slack figures are in
+ps at the SS corner unless stated. The record of each run is in the file of
+its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (clk_core)
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - place-1
+     - d5b604a
+     - detailed placement
+     - -32.4
+     - -71.4 (all clocks -366.5)
+     - not timed
+     - 0.0995 (global placement)
+     - not routed
+     - 5,354.5 at synthesis

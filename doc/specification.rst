@@ -362,3 +362,121 @@ The modes are ``func`` and ``shift``. In ``shift`` every clock port runs at
 100 MHz from one tester source and ``scan_en`` is 1. The design has full scan
 in 16 chains, stitched by location after placement, and the clock gates use
 the kit's ICG cell with its test enable on ``scan_en``.
+
+Timing budgets
+--------------
+
+Per-stage budget
+~~~~~~~~~~~~~~~~
+
+A register-to-register stage on ``clk_core`` at SS must fit
+
+.. code-block:: text
+
+   941.2 - 30 (setup uncertainty) - 25 (scan flip-flop setup) >= 1.05 x (clock-to-Q + logic + wire)
+
+With a clock-to-Q of about 80 ps this leaves 764 ps for logic and wire, before
+clock skew and the spread of the tree. Every stage is therefore designed for at
+most 700 ps of logic and wire. A clock-gate enable must arrive earlier, because
+the gate's latch closes on the rising edge and its own setup is larger, so its
+budget is 620 ps. SRAM read data leaves the macro 218 ps after the clock and
+needs 50 ps of setup, so it is registered right after the macro, and every
+SRAM input is driven from a register.
+
+Strobe latency
+~~~~~~~~~~~~~~
+
+The frame strobe must leave at most 30 ``clk_core`` cycles after the end guard's
+sample is presented at the west port. The FIFO entries are the west boundary
+registers, so the budget starts at the port. The plan and the cycles that the
+bench measured on the RTL are:
+
+============================================================= ======= =======================
+Step                                                          Plan    RTL
+============================================================= ======= =======================
+presented at the port until the ``clk_dfe`` capture edge       4.3     4.3 at most
+FIFO crossing, read, rounding and window shift                3       included in the total
+correlator, antenna 0, plus three cycles until antenna 3      5 + 3   3 + 3
+squared magnitude, antenna sum, sliding sum, accumulation     5       4
+peak update, fraction, output register                        6       5
+margin                                                        3.7
+total                                                         30      23 to 24
+============================================================= ======= =======================
+
+The total is the maximum of ``FIGURE strobe_latency_cycles`` over the nine
+bench runs at commit ``f1708de``.
+
+Floorplan
+---------
+
+The utilization is 56% (cells, taps and macros over the core) and the core is
+1.4 wide by 1 high. The eleven macros take
+
+.. code-block:: text
+
+   8 x 16.72 x 84.00 + 33.25 x 46.80 + 2 x 5.51 x 11.20 = 12,915.3 um2
+
+With the 5,354.5 um2 of cells of the first synthesis (run ``place-1``), the
+core is (5,354.5 + 12,915.3) / 0.56 = 32,625 um2, that is 213.7 x 152.7 um. The
+flow computes the outline from the netlist in the same way, with the taps
+included, and the first run gave a core of 214.5 x 153.4 um.
+
+The 256x128 macros are 84 um tall and have all pins on their west edge in M4,
+which runs horizontally, so they stay upright (R0 or MY). Two rows would not
+fit in the height, so all eight stand in one row along the south edge, as four
+pairs facing each other across a shared pin channel of about 20 um (MY on the
+left of each pair, R0 on the right). The energy pairs are in the west half
+under the energy window, and the delay pairs in the east half under the
+resampler. The channels hold the SRAM interface registers. The preamble SRAM
+stands on the north edge west of centre with its pins toward the correlator,
+and the coefficient SRAMs stand in the north-east next to the interpolator.
+
+The logic above the macro row runs west to east in data-flow order: the input
+FIFO at the west edge, the correlator west of centre, the energy window and the
+controller in the middle (the controller close to the ``tim_*`` pins), and the
+resampler and the output stage at the east edge. The register block sits near
+the ``reg_*`` pins in the north-west. ``clk_core`` and ``clk_half`` enter side by
+side at the middle of the north edge, so that their trees start together.
+
+============ ======== ==============================================================
+Interface    Edge     Pins
+============ ======== ==============================================================
+sample       west     ``dfe_*``, ``clk_dfe``, ``rst_dfe_n``
+resampled    east     ``fft_*``
+timing       north    ``tim_*``
+register     north    ``reg_*``, ``clk_reg``, ``rst_reg_n`` (north-west)
+clocks       north    ``clk_core``, ``clk_half`` side by side at the middle
+test         north    ``scan_*``
+============ ======== ==============================================================
+
+Clock trees, power and hold
+---------------------------
+
+Signals route on M1 to M7. Power uses M8 and M9, with the block's supply pins
+on M9, followpins on M1 and M2, and M5 and M6 straps that also cross the
+macros to reach their M4 supply pins. Static IR drop must stay within 3% on
+each rail, with the SRAM power taken as 4 mW per 256x128, 2 mW for the 64x256
+and 0.5 mW per 64x21. Where the block sits in a hierarchy, the 3% is shared
+between the levels, because their drops add.
+
+Skew must be at most 80 ps in every domain, SRAM clock pins included, and
+insertion delay at most 350 ps. The ``clk_core`` and ``clk_half`` insertion
+delays must lie within 25 ps of each other, so the smaller ``clk_half`` tree is
+padded at its root. The SRAMs' Liberty has one table, so their 50 ps hold
+applies at every corner while the flip-flops and the tree get faster at FF.
+The SRAM clock pins are therefore driven about 45 ps ahead of the flip-flops at
+SS, which is still at least 27 ps at FF. That meets the hold with the
+flip-flops' minimum clock-to-Q and helps the read paths.
+
+Hold buffers must stay under 10% of the standard-cell area. The plan spends
+it as follows, with the delay cell ``HB1xp67`` of 0.058 um2:
+
+=========================================== ================================ ==============
+Source                                      Plan                             Share
+=========================================== ================================ ==============
+SRAM inputs, fallback of one cell a pin     1,426 pins x 0.058 = 83 um2      1.6%
+``clk_core`` to ``clk_half``, two a bit      about 70 bits x 2 x 0.058        0.2%
+scan chains, by chain order                 a few per domain join            under 0.1%
+=========================================== ================================ ==============
+
+The shares are of the 5,354.5 um2 of cells of run ``place-1``.

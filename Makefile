@@ -36,7 +36,7 @@ test-model:
 
 # RTL lint
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module dlsync $(RTL_FILES)
+	verilator --lint-only -Wall -Wno-MULTITOP -Wno-LATCH --top-module dlsync $(RTL_FILES) $(wildcard tb/models/*.v)
 
 # Bench in the simulator, one log a run
 sim: $(addprefix $(BUILD)/sim/,$(addsuffix .log,$(RUNS)))

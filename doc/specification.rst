@@ -398,13 +398,14 @@ presented at the port until the ``clk_dfe`` capture edge       4.3     4.3 at mo
 FIFO crossing, read, rounding and window shift                3       included in the total
 correlator, antenna 0, plus three cycles until antenna 3      5 + 3   3 + 3
 squared magnitude, antenna sum, sliding sum, accumulation     5       4
-peak update, fraction, output register                        6       5
+peak update, fraction, output register                        6       7
 margin                                                        3.7
-total                                                         30      23 to 24
+total                                                         30      25 to 26
 ============================================================= ======= =======================
 
-The total is the maximum of ``FIGURE strobe_latency_cycles`` over the nine
-bench runs at commit ``f1708de``.
+The total is the range of ``FIGURE strobe_latency_cycles`` over the nine bench
+runs, after the controller's fraction divider was split over more stages so
+that synthesis meets the clock.
 
 Floorplan
 ---------

@@ -81,17 +81,15 @@ module dlsync_control (
   logic [32:0] fraction_num;
   logic        fraction_neg;
   logic [35:0] fraction_den;
-  logic [36:0] fraction_den3;
   logic [43:0] energy_sum;
-  logic [5:0]  quotient;
-  logic        saturate;
-  logic        zero;
+  logic [5:0]  step;
 
   // Lock test
   logic [4:0]  lock_shift;
   logic [51:0] peak_scaled;
   logic [43:0] sum_held;
   logic [43:0] sum_select;
+  logic [43:0] lock_sum;
   logic [47:0] product_low;
   logic [47:0] product_high;
   logic [51:0] product;
@@ -100,13 +98,11 @@ module dlsync_control (
   // Evaluation
   logic        eval_pending;
   logic        eval_start;
-  logic [3:0]  eval_stage;
+  logic [5:0]  eval_stage;
   logic        eval_done;
   logic [11:0] window_base;
   logic [11:0] position_high;
   logic [11:0] position_low;
-  logic [5:0]  quotient_round;
-  logic [5:0]  step;
   logic        step_down;
   logic [11:0] new_position;
   logic [5:0]  new_fraction;
@@ -257,7 +253,6 @@ module dlsync_control (
     .fraction_num  (fraction_num),
     .fraction_neg  (fraction_neg),
     .fraction_den  (fraction_den),
-    .fraction_den3 (fraction_den3),
     .energy_sum    (energy_sum)
   );
 
@@ -265,10 +260,7 @@ module dlsync_control (
     .clk_core      (clk_core),
     .fraction_num  (fraction_num),
     .fraction_den  (fraction_den),
-    .fraction_den3 (fraction_den3),
-    .quotient      (quotient),
-    .saturate      (saturate),
-    .zero          (zero)
+    .step          (step)
   );
 
   // Compare the scaled peak with the threshold times the window sum
@@ -277,21 +269,22 @@ module dlsync_control (
 
   always_ff @(posedge clk_core) begin
     peak_scaled <= {20'd0, peak_value} << lock_shift;
-    product_low <= sum_select * thresh[3:0];
-    product_high <= sum_select * thresh[7:4];
+    lock_sum <= sum_select;
+    product_low <= lock_sum * thresh[3:0];
+    product_high <= lock_sum * thresh[7:4];
     product <= {4'd0, product_low} + {product_high, 4'd0};
     pass <= (peak_scaled > product);
   end
 
   // Time the evaluation from the end guard's window value
   assign eval_start = acc_valid & acc_last & eval_pending;
-  assign eval_done = eval_stage[3];
+  assign eval_done = eval_stage[5];
 
   always_ff @(posedge clk_core) begin
     if (clear) begin
       eval_stage <= '0;
     end else begin
-      eval_stage <= {eval_stage[2:0], eval_start};
+      eval_stage <= {eval_stage[4:0], eval_start};
     end
   end
 
@@ -302,9 +295,7 @@ module dlsync_control (
     miss_limit <= ({1'b0, miss_count} + 5'd1 >= {1'b0, loss_frames});
   end
 
-  // Round the quotient: floor((128 |num| + den) / (2 den)) equals (floor(128 |num| / den) + 1) >> 1
-  assign quotient_round = {1'b0, quotient[5:1]} + {5'd0, quotient[0]};
-  assign step = zero ? 6'd0 : (saturate ? 6'd32 : quotient_round);
+  // Step back from the entry for a negative numerator
   assign step_down = fraction_neg & (step != 6'd0);
   assign new_position = step_down ? position_low : position_high;
   assign new_fraction = step_down ? 6'd0 - step : step;

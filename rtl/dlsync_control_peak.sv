@@ -13,7 +13,6 @@ module dlsync_control_peak (
   output logic [32:0] fraction_num,
   output logic        fraction_neg,
   output logic [35:0] fraction_den,
-  output logic [36:0] fraction_den3,
   output logic [43:0] energy_sum
 );
 
@@ -28,12 +27,14 @@ module dlsync_control_peak (
 
   // Path entry candidates of the last 16 positions
   logic [15:0] candidate;
+  logic [15:1] beaten;
   logic [15:0] survivor;
   logic [3:0]  entry_offset;
 
   // Peak of the windowed energy
   logic        peak_seen;
   logic        peak_better;
+  logic        peak_moved;
   logic        capture;
 
   // Captured path entry
@@ -46,27 +47,22 @@ module dlsync_control_peak (
   logic        fetch_done;
   logic [32:0] older [16];
   logic [32:0] newer [16];
+  logic [32:0] fetch_left;
+  logic [32:0] fetch_center;
+  logic [32:0] fetch_right;
+
+  // Right neighbour still to come
+  logic        pending;
+  logic        consume;
+  logic        consumed;
+
+  // Fraction operands
   logic [32:0] left;
   logic [32:0] center;
   logic [32:0] right;
   logic [33:0] num_up;
   logic [32:0] num_down;
   logic [35:0] den_sum;
-  logic [36:0] den_sum3;
-
-  // Right neighbour still to come
-  logic        pending;
-  logic        pending_clk;
-  logic [33:0] pending_base;
-  logic [36:0] pending_den;
-  logic [36:0] pending_den3;
-  logic        consume;
-  logic [33:0] late_up;
-  logic [32:0] late_down;
-  logic [35:0] late_den;
-  logic [36:0] late_den3;
-
-  // Fraction operands
   logic        result_load;
   logic        result_clk;
 
@@ -97,11 +93,18 @@ module dlsync_control_peak (
     end
   end
 
+  // Compare the newest difference with the older ones, one cycle behind the shift
+  always_ff @(posedge clk_core) begin
+    for (int j = 1; j < 16; j++) begin
+      beaten[j] <= ($signed(history[0]) > $signed(history[j]));
+    end
+  end
+
   // Drop older candidates below the newest difference, so that an equal older one wins
   always_comb begin
     survivor[0] = candidate[0];
     for (int j = 1; j < 16; j++) begin
-      survivor[j] = candidate[j] & ~($signed(history[0]) > $signed(history[j]));
+      survivor[j] = candidate[j] & ~beaten[j];
     end
   end
 
@@ -115,7 +118,8 @@ module dlsync_control_peak (
     end
   end
 
-  // Admit positions from 1 on. The pruning repeats every cycle until the next shift, which is harmless.
+  // Admit positions from 1 on. The comparisons are one cycle late after a shift, and window values come at
+  // least four cycles apart, so the candidates are pruned only when the next value shifts in.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       candidate <= '0;
@@ -123,8 +127,6 @@ module dlsync_control_peak (
       candidate <= '0;
     end else if (shift) begin
       candidate <= {survivor[14:0], ~acc_pos[12] & (acc_pos != 13'd0)};
-    end else begin
-      candidate <= survivor;
     end
   end
 
@@ -145,9 +147,11 @@ module dlsync_control_peak (
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       peak_seen <= 1'b0;
+      peak_moved <= 1'b0;
       capture <= 1'b0;
     end else begin
-      capture <= acc_valid & peak_better;
+      peak_moved <= acc_valid & peak_better;
+      capture <= peak_moved;
       if (acc_valid & window_start) begin
         peak_seen <= 1'b0;
       end else if (acc_valid & peak_better) begin
@@ -162,7 +166,7 @@ module dlsync_control_peak (
     end
   end
 
-  // Pick the path entry when the peak moves
+  // Pick the path entry two cycles after the peak moves
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       captured <= 1'b0;
@@ -206,55 +210,41 @@ module dlsync_control_peak (
   );
 
   always_ff @(posedge fetch_clk) begin
-    left <= older[capture_offset];
-    center <= newer[capture_offset];
-    right <= newer[capture_offset - 4'd1];
+    fetch_left <= older[capture_offset];
+    fetch_center <= newer[capture_offset];
+    fetch_right <= newer[capture_offset - 4'd1];
   end
 
-  assign num_up = {right[32], right} - {left[32], left};
-  assign num_down = left - right;
-  assign den_sum = {center[32], center, 2'b00} - {{2{left[32]}}, left, 1'b0} - {{2{right[32]}}, right, 1'b0};
-  assign den_sum3 = {center[32], center, 3'b000} + {{2{center[32]}}, center, 2'b00}
-                  - {{2{left[32]}}, left, 2'b00} - {{3{left[32]}}, left, 1'b0}
-                  - {{2{right[32]}}, right, 2'b00} - {{3{right[32]}}, right, 1'b0};
-
-  // Prepare the newest entry, whose right neighbour comes with the next position
+  // Wait for the right neighbour of the newest entry, which is in the history one cycle after the next shift
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       pending <= 1'b0;
-    end else if (capture) begin
-      pending <= (entry_offset == 4'd0);
-    end else if (acc_valid) begin
-      pending <= 1'b0;
+      consumed <= 1'b0;
+    end else begin
+      consumed <= consume;
+      if (capture) begin
+        pending <= (entry_offset == 4'd0);
+      end else if (acc_valid) begin
+        pending <= 1'b0;
+      end
     end
   end
 
-  dlsync_clock_gate pending_gate (
-    .clk         (clk_core),
-    .enable      (captured_newest),
-    .test_enable (scan_en),
-    .gated_clk   (pending_clk)
-  );
-
-  always_ff @(posedge pending_clk) begin
-    pending_base <= {{2{history[1][32]}}, history[1][31:0]} + {2'b00, value_last};
-    pending_den <= {{2{history[0][32]}}, history[0], 2'b00}
-                 - {{3{history[1][32]}}, history[1], 1'b0}
-                 + {4'b0000, value_last, 1'b0};
-  end
-
-  always_ff @(posedge clk_core) begin
-    pending_den3 <= pending_den + {pending_den[35:0], 1'b0};
-  end
-
   assign consume = acc_valid & pending & ~window_start;
-  assign late_up = {2'b00, acc_value} - pending_base;
-  assign late_down = pending_base[32:0] - {1'b0, acc_value};
-  assign late_den = pending_den[35:0] - {3'b000, acc_value, 1'b0};
-  assign late_den3 = pending_den3 - {4'b0000, acc_value, 1'b0} - {3'b000, acc_value, 2'b00};
+
+  // Form the numerator's magnitude and sign and the denominator
+  assign left = consumed ? history[2] : fetch_left;
+  assign center = consumed ? history[1] : fetch_center;
+  assign right = consumed ? history[0] : fetch_right;
+  assign num_up = {right[32], right} - {left[32], left};
+
+  // Write the reverse difference with its own inversion, which keeps synthesis from sharing one slow carry
+  // network between both differences
+  assign num_down = left + ~right + 33'd1;
+  assign den_sum = {center[32], center, 2'b00} - {{2{left[32]}}, left, 1'b0} - {{2{right[32]}}, right, 1'b0};
 
   // Load the fraction operands
-  assign result_load = consume | fetch_done;
+  assign result_load = consumed | fetch_done;
 
   dlsync_clock_gate result_gate (
     .clk         (clk_core),
@@ -264,17 +254,9 @@ module dlsync_control_peak (
   );
 
   always_ff @(posedge result_clk) begin
-    if (pending) begin
-      fraction_num <= late_up[33] ? late_down : late_up[32:0];
-      fraction_neg <= late_up[33];
-      fraction_den <= late_den;
-      fraction_den3 <= late_den3;
-    end else begin
-      fraction_num <= num_up[33] ? num_down : num_up[32:0];
-      fraction_neg <= num_up[33];
-      fraction_den <= den_sum;
-      fraction_den3 <= den_sum3;
-    end
+    fraction_num <= num_up[33] ? num_down : num_up[32:0];
+    fraction_neg <= num_up[33];
+    fraction_den <= den_sum;
   end
 
 endmodule

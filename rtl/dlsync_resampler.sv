@@ -84,6 +84,7 @@ module dlsync_resampler (
   logic [20:0]  coef_b_rdata;
 
   // History and coefficients
+  logic         history_shift;
   logic         history_clk;
   logic [127:0] history [4];
   logic [3:0][5:0][2:0] digits;
@@ -313,17 +314,24 @@ module dlsync_resampler (
     end
   end
 
-  // Capture the four taps, newest first
+  // Capture the four taps, newest first, and rotate the next antenna into the low lane during the burst.
+  // The rotation keeps the antenna select out of the product stage.
+  assign history_shift = stage3_valid | burst_active;
+
   dlsync_clock_gate history_gate (
     .clk         (clk_core),
-    .enable      (stage3_valid),
+    .enable      (history_shift),
     .test_enable (scan_en),
     .gated_clk   (history_clk)
   );
 
   always_ff @(posedge history_clk) begin
     for (int j = 0; j < 4; j++) begin
-      history[j] <= bank_rdata[2'(stage3_rotate + 2'd3 - j[1:0])];
+      if (stage3_valid) begin
+        history[j] <= bank_rdata[2'(stage3_rotate + 2'd3 - j[1:0])];
+      end else begin
+        history[j] <= {history[j][31:0], history[j][127:32]};
+      end
     end
   end
 
@@ -402,8 +410,8 @@ module dlsync_resampler (
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      samples_i[j] = history[j][32*antenna+16 +: 16];
-      samples_q[j] = history[j][32*antenna +: 16];
+      samples_i[j] = history[j][31:16];
+      samples_q[j] = history[j][15:0];
     end
   end
 

@@ -38,6 +38,11 @@ if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
 }
 
+# Keep the reset synchronizers' test bypass as built, so that the raw reset reaches only its synchronizer
+set reset_bypass [get_cells -hierarchical -filter "ref_name =~ AO22x1_ASAP7_75t_R" *]
+puts "synth: keeping [llength $reset_bypass] reset bypass cells"
+set_dont_touch $reset_bypass
+
 # Count the units and stop there
 if {$counting} {
   synthesize

@@ -12,22 +12,22 @@ CORE_PERIOD_NS = 0.941177
 
 # Bench run in the simulator: $(1) run name, $(2) log
 define RUN_BENCH
-mkdir -p $(dir $(2))
-$(POPPY) sim --top dlsync_tb --threads 1 --seed 1 $(SIM_SOURCES) +test=$(1) +period_ns=$(CORE_PERIOD_NS) > $(2) 2>&1 || (tail -30 $(2); false)
-grep -q '^BENCH FAIL' $(2) && false || grep -qx 'BENCH PASS' $(2) || (tail -30 $(2); false)
-grep '^FIGURE' $(2) || true
+@mkdir -p $(dir $(2))
+@$(POPPY) sim --top dlsync_tb --threads 1 --seed 1 $(SIM_SOURCES) +test=$(1) +period_ns=$(CORE_PERIOD_NS) > $(2) 2>&1 || (tail -30 $(2); false)
+@if grep -q '^BENCH FAIL' $(2) || ! grep -qx 'BENCH PASS' $(2); then tail -30 $(2); false; fi
+@grep '^FIGURE' $(2) || true
 endef
 
 # Bench build in Verilator: $(1) build folder
 define BUILD_BENCH_VERILATOR
-mkdir -p $(1)
-$(VERILATOR) --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module dlsync_tb \
+@mkdir -p $(1)
+@$(VERILATOR) --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module dlsync_tb \
   -Mdir $(1) -o dlsync_tb $(SIM_SOURCES) > $(1)/build.log 2>&1 || (tail -30 $(1)/build.log; false)
 endef
 
 # Bench run in Verilator: $(1) bench binary, $(2) run name, $(3) log
 define RUN_BENCH_VERILATOR
-$(1) +test=$(2) +period_ns=$(CORE_PERIOD_NS) > $(3) 2>&1 || (tail -30 $(3); false)
-grep -q '^BENCH FAIL' $(3) && false || grep -qx 'BENCH PASS' $(3) || (tail -30 $(3); false)
-grep '^FIGURE' $(3) || true
+@$(1) +test=$(2) +period_ns=$(CORE_PERIOD_NS) > $(3) 2>&1 || (tail -30 $(3); false)
+@if grep -q '^BENCH FAIL' $(3) || ! grep -qx 'BENCH PASS' $(3); then tail -30 $(3); false; fi
+@grep '^FIGURE' $(3) || true
 endef

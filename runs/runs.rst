@@ -26,3 +26,12 @@ its name.
      - 0.0995 (global placement)
      - not routed
      - 5,354.5 at synthesis
+   * - synth-2
+     - 5974df2
+     - synthesis
+     - +4 (estimate)
+     - 0
+     - not timed
+     - not placed
+     - not routed
+     - 5,057 cells + 12,915 SRAM (17,972 total)

@@ -65,6 +65,7 @@ class Case:
         self.flags = 0
         self.preambles = [self.config['preamble']]
         self.patterns = []
+        self.scan_at = 0
 
     # Stream
 
@@ -289,13 +290,18 @@ def run_void():
 
 
 def run_edge():
-    case = Case('edge', 6, dict(win_log2=6, frames_log2=2, base=20, sym_len=60, thresh=28),
-                'path at the first reportable positions, so that D(0) uses the accumulated A(-1)')
+    case = Case('edge', 6, dict(win_log2=6, frames_log2=2, base=100, sym_len=100, thresh=28),
+                'path at the first reportable positions, so that D(0) uses the accumulated A(-1), '
+                'then at the last ones, so that the fraction and the lock test need the end guard')
     common_setup(case)
     case.noise = 0.8
     gains = case.gains()
     for index in range(8):
-        case.add_frame(200, [Path(0.6, 1.0, gains)])
+        case.add_frame(200, [Path(0.6, 1.0, gains)], note='first positions')
+
+    # Move the path next to the end guard, where track loses it and the next search finds it
+    for index in range(11):
+        case.add_frame(200, [Path(61.4, 1.0, gains)], note='last positions')
     return case
 
 
@@ -330,12 +336,20 @@ def run_range():
 
 def run_resets():
     case = Case('resets', 8, dict(win_log2=6, base=40, sym_len=56, thresh=28),
-                'each reset alone in mid-traffic, long and one-cycle pulses')
+                'each reset alone in mid-traffic, long and one-cycle pulses, then again with scan_mode high')
     common_setup(case)
     case.flags = 1
     gains = case.gains()
     plan = [(None, 0), (None, 0), (1, 6), (3, 4), (2, 3), (None, 0), (0, 8), (None, 0), (None, 0),
             (1, 1), (3, 1), (2, 1), (None, 0), (0, 1), (None, 0), (None, 0)]
+
+    # Start a coefficient read just before these two pulses, so that the core is carrying it out when they come
+    in_flight = {len(plan): 1, len(plan) + 1: 4}
+    plan += [(3, 2), (0, 2), (None, 0)]
+
+    # Raise scan_mode after the normal plan, so that every later reset bypasses its synchronizer
+    scan_frame = len(plan)
+    plan += [(None, 0), (2, 3), (None, 0), (3, 2), (None, 0), (1, 4), (None, 0), (0, 4), (None, 0), (None, 0)]
     for which, _ in plan:
         case.add_frame(560 if which == 0 else 300, [Path(20.4, 1.0, gains)])
     case.layout()
@@ -347,7 +361,12 @@ def run_resets():
         resets.append((case.frames[index].start + n, which, cycles))
     case.resets = resets
     case.layout()
-    for event in case.reset_events:
+    case.scan_at = case.cycle(scan_frame, 150)
+    pulsed = [index for index, (which, _) in enumerate(plan) if which is not None]
+    for index, event in zip(pulsed, case.reset_events):
+        if index in in_flight:
+            case.read(event.at - in_flight[index], model.ADDR_COEF_A + 5,
+                      note='in flight at %s' % model.RESET_NAMES[event.which])
         case.read(event.end, model.ADDR_ID, note='first cycle after %s' % model.RESET_NAMES[event.which])
         if event.which == 0:
             case.configuration(event.end + 1)
@@ -422,7 +441,10 @@ def register_patterns(case, at):
 def sram_landing(case, at, values):
     """Write energy and delay SRAM lanes with ENABLE low and read them back."""
     energy = [0, 1, 2, 3, 4, 0x7FF, 0x800, 0xFFF]
-    delay = [0, 1, 2, 3, 4, 0x555, 0xAAA, 0xFFF]
+
+    # Fill two words in every delay bank before reading any, so that a read which wrote the last merged
+    # word back would show in the next lane read of its own word
+    delay = list(range(16)) + [0x555, 0xAAA] + list(range(0xFF0, 0x1000))
     for memory, indexes in ((0, energy), (1, delay)):
         for position, index in enumerate(indexes):
             case.write(at, model.ADDR_MEM_SEL, (memory << 12) | index)
@@ -555,7 +577,7 @@ RUNS = {
 
 def expected_files(case, samples, ops, result):
     meta = [len(samples), len(ops), len(case.reset_events), len(result.strobes), len(result.transfers),
-            case.flags]
+            case.flags, case.scan_at]
     files = {
         'meta.hex': ['%08x' % value for value in meta],
         'samples.hex': ['%x%08x%08x%08x%08x' % ((valid << 1) | slot, (data >> 96) & 0xFFFFFFFF,

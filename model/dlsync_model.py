@@ -900,6 +900,13 @@ def schedule_ops(host_ops):
         previous_at = op.at
 
 
+def steady_under_reset(op):
+    """A read of a value that no reset changes, which may overlap a reset of the core or of the port."""
+    if op.op not in (OP_READ_CHECK, OP_READ):
+        return False
+    return op.addr == ADDR_ID or ADDR_COEF_A <= op.addr < ADDR_PREAMBLE + 512
+
+
 def check_timing_rules(result, host_ops, resets):
     """Raise when an outcome would depend on where in its window an op or reset falls."""
     events = result.events
@@ -923,7 +930,8 @@ def check_timing_rules(result, host_ops, resets):
                     problems.append('read at %d of 0x%03x (%s) changes at %d' % (op.at, op.addr, op.key, cycle))
                     break
         for event in resets:
-            if event.which in (0, 3) and op.at < event.end and op.end >= event.at - SAFETY:
+            overlaps = op.at < event.end and op.end >= event.at - SAFETY
+            if event.which in (0, 3) and overlaps and not steady_under_reset(op):
                 problems.append('op at %d overlaps %s at %d' % (op.at, RESET_NAMES[event.which], event.at))
     for event in resets:
         if event.which in (0, 2) and near('slot_line', event.at - SAFETY, event.end + MARGIN):

@@ -97,6 +97,7 @@ module dlsync_tb;
   int n_strobes = 0;
   int n_transfers = 0;
   logic [31:0] case_flags = '0;
+  int scan_at = 0;
   bit loaded = 1'b0;
   longint watchdog_cycle = 0;
 
@@ -252,6 +253,7 @@ module dlsync_tb;
     n_strobes = meta_mem[3];
     n_transfers = meta_mem[4];
     case_flags = meta_mem[5];
+    scan_at = meta_mem[6];
     if (n_samples <= 0 || n_samples > MAX_SAMPLES || n_host < 0 || n_host > MAX_HOST || n_resets < 0 ||
         n_resets > MAX_RESETS || n_strobes < 0 || n_strobes > MAX_STROBES || n_transfers < 0 ||
         n_transfers > MAX_TRANSFERS) begin
@@ -270,7 +272,7 @@ module dlsync_tb;
       $readmemh({case_dir, "out.hex"}, out_mem, 0, n_transfers - 1);
 
     // Check that every file held the lines that meta.hex counts
-    if (meta_mem[5] == '1 || sample_mem[n_samples - 1][131:130] != 2'b00 ||
+    if (meta_mem[6] == '1 || sample_mem[n_samples - 1][131:130] != 2'b00 ||
         (n_host > 0 && host_mem[n_host - 1][127:96] == '1) ||
         (n_resets > 0 && reset_mem[n_resets - 1][63:32] == '1) ||
         (n_strobes > 0 && strobe_mem[n_strobes - 1][63:56] != '0) ||
@@ -292,8 +294,8 @@ module dlsync_tb;
     end
     watchdog_cycle += 4000;
 
-    $display("[%s] clk_core %0.6f ns: %0d samples, %0d host ops, %0d resets, %0d strobes, %0d transfers, flags %0h",
-             test_name, core_period, n_samples, n_host, n_resets, n_strobes, n_transfers, case_flags);
+    $display("[%s] clk_core %0.6f ns: %0d samples, %0d host ops, %0d resets, %0d strobes, %0d transfers, flags %0h, scan_mode from cycle %0d",
+             test_name, core_period, n_samples, n_host, n_resets, n_strobes, n_transfers, case_flags, scan_at);
   endtask
 
   initial begin
@@ -461,6 +463,18 @@ module dlsync_tb;
         if (which == 0 || which == 2)
           close_lenient_window();
       end
+    end
+  end
+
+  // Test mode for the rest of the run, so that every later reset bypasses its synchronizer
+  initial begin
+    wait (released);
+    if (scan_at > 0) begin
+      wait_for_cycle(longint'(scan_at));
+      @(negedge clk_core);
+      scan_mode = 1'b1;
+      if (!finished)
+        $display("[%s] scan_mode high from clk_dfe cycle %0d", test_name, dfe_cycle_now() + 1);
     end
   end
 

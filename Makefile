@@ -12,6 +12,7 @@ SIGNOFF_CONFIG := signoff/dlsync.toml
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: help cases test-model lint sim bench-verilator signoff-ci signoff-early check-targets ci signoff
 

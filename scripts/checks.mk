@@ -1,0 +1,58 @@
+# Own checks of the layout
+
+CHECKS_RESULTS    ?= build/flow/results/asap7/dlsync/base
+CHECKS_REPORTS    ?= $(subst /results/,/reports/,$(CHECKS_RESULTS))
+CHECKS_LOGS       ?= $(subst /results/,/logs/,$(CHECKS_RESULTS))
+CHECKS_PARASITICS ?= build/signoff/dlsync/parasitics
+CHECKS_BUILD      ?= build/checks
+CHECKS_THREADS    ?= 2
+CHECKS_DEF        ?= $(CHECKS_RESULTS)/6_final.def
+CHECKS_NETLIST    ?= $(CHECKS_RESULTS)/6_final.v
+CHECKS_CHAINS     ?= $(CHECKS_REPORTS)/scan_chains.txt
+CHECKS_TARGETS     = hold-report clock-report vt-share scan-shift xprop
+
+include tools/checks.mk
+
+.PHONY: $(CHECKS_TARGETS) own-checks own-checks-faults
+
+# Hold at TT in both modes is an item of sign-off's slack check (hold/func/TT, hold/shift/TT),
+# so it has no script here
+
+# Hold-buffer area by the ends it serves
+hold-report:
+	python3 scripts/hold_report.py --def $(CHECKS_DEF) --spef $(CHECKS_PARASITICS)/FF.spef --logs $(CHECKS_LOGS) \
+	  --work $(CHECKS_BUILD)/hold_report --threads $(CHECKS_THREADS)
+
+# Clock skew and insertion of every domain at every corner
+clock-report:
+	python3 scripts/clock_report.py --def $(CHECKS_DEF) --spef-dir $(CHECKS_PARASITICS) \
+	  --work $(CHECKS_BUILD)/clock_report --threads $(CHECKS_THREADS)
+
+# Share of SLVT cells
+vt-share:
+	python3 scripts/vt_share.py --def $(CHECKS_DEF)
+
+# Shift a pattern through every scan chain of the final netlist
+scan-shift:
+	python3 scripts/cell_models.py --netlist $(CHECKS_NETLIST) --output $(CHECKS_BUILD)/sim/cells.v
+	python3 tests/scan_shift/chain_lengths.py --report $(CHECKS_CHAINS) --output $(CHECKS_BUILD)/sim/chains.hex
+	$(call RUN_SCAN_SHIFT,$(CHECKS_BUILD)/sim/cells.v,$(CHECKS_NETLIST),$(CHECKS_BUILD)/sim/chains.hex,$(CHECKS_BUILD)/sim/scan_shift.log)
+
+# No unknown control output after reset, in four states
+xprop:
+	python3 scripts/cell_models.py --netlist $(CHECKS_NETLIST) --output $(CHECKS_BUILD)/sim/cells.v
+	$(call RUN_XPROP,$(CHECKS_BUILD)/sim/cells.v,$(CHECKS_NETLIST),$(CHECKS_BUILD)/sim/xprop.log)
+
+# Every own check, each run even where another failed
+own-checks:
+	@failed=""; \
+	for target in $(CHECKS_TARGETS); do \
+	  echo "own-checks: $$target"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
+	echo "own-checks: PASS $(CHECKS_TARGETS)"
+
+# Each own check on its bad inputs, where it must fail
+own-checks-faults:
+	python3 tests/checks/run_own_checks.py --results $(CHECKS_RESULTS) --work $(CHECKS_BUILD)/faults

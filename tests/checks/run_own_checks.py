@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+"""Each own layout check passes a good input and fails its bad ones."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parent.parent
+SCRIPTS = ROOT / "scripts"
+CASE_SDC = HERE / "layout_case.sdc"
+
+
+def run(words, log):
+    """Run a command from the project's root; returns its exit code and output."""
+    result = subprocess.run([str(word) for word in words], capture_output=True, text=True, cwd=ROOT)
+    text = result.stdout + result.stderr
+    log.parent.mkdir(parents=True, exist_ok=True)
+    log.write_text(text)
+    return result.returncode, text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--results", type=Path, default=ROOT / "build/flow/results/asap7/dlsync/base")
+    parser.add_argument("--netlist", type=Path, help="default: 6_final.v of --results")
+    parser.add_argument("--chains", type=Path, help="default: the stitch's scan_chains.txt beside --results")
+    parser.add_argument("--work", type=Path, default=ROOT / "build/checks/faults")
+    args = parser.parse_args()
+    netlist = args.netlist or args.results / "6_final.v"
+    chains = args.chains or Path(str(args.results).replace("/results/", "/reports/")) / "scan_chains.txt"
+    work = args.work.resolve()
+    cases = work / "cases"
+    os.environ.setdefault("FLOW_HOME", "/opt/orfs/flow")
+
+    outcomes = []
+
+    def judge(name, code, text, expect_fail, says=None):
+        if expect_fail:
+            good = code != 0 and (says is None or re.search(says, text, re.M) is not None)
+        else:
+            good = code == 0
+        seen = f"exit {code}" + (f", says '{says}'" if says and good and expect_fail else "")
+        print(f"run_own_checks: {'pass' if good else 'FAIL'} {name}: {seen}", flush=True)
+        outcomes.append(good)
+
+    # Small layouts: good, with many hold buffers, and with a skewed clock
+    code, text = run([sys.executable, HERE / "layout_case.py", "--out", cases], work / "layout_case.log")
+    print(text.strip(), flush=True)
+    if code != 0:
+        print("run_own_checks: FAIL the small layouts could not be built", flush=True)
+        print("0 passed, 1 failed")
+        return 1
+    good = cases / "good"
+    def hold_report(variant, logs, *extra):
+        folder = cases / variant
+        return [sys.executable, SCRIPTS / "hold_report.py", "--def", folder / "layout.def", "--spef", folder / "FF.spef",
+                "--sdc", CASE_SDC, "--logs", logs or folder / "logs", "--work", work / f"hold_report_{variant}", *extra]
+    judge("hold_report good", *run(hold_report("good", None), work / "hold_report_good.log"), False)
+    judge("hold_report many buffers", *run(hold_report("many_hold", None), work / "hold_report_many.log"),
+          True, r"^hold_report: FAIL hold buffers are [\d.]+% of standard-cell area")
+    judge("hold_report no repair in logs", *run(hold_report("good", HERE / "no_hold_repair_logs"),
+                                                work / "hold_report_logs.log"),
+          True, r"^hold_report: FAIL cannot run: no log .* shows a hold repair")
+    judge("hold_report wrong names", *run(hold_report("good", None, "--pattern", r"^hb\d+$"),
+                                          work / "hold_report_names.log"),
+          True, r"^hold_report: FAIL 0 cells match")
+
+    def clock_report(variant):
+        folder = cases / variant
+        return [sys.executable, SCRIPTS / "clock_report.py", "--def", folder / "layout.def", "--spef-dir", folder,
+                "--sdc", CASE_SDC, "--clocks", "clk_core", "clk_half", "--work", work / f"clock_report_{variant}"]
+    judge("clock_report good", *run(clock_report("good"), work / "clock_report_good.log"), False)
+    judge("clock_report skewed", *run(clock_report("skewed"), work / "clock_report_skewed.log"),
+          True, r"^clock_report: FAIL .*missed: .*TT clk_core.*TT core-half")
+
+    vt_share = [sys.executable, SCRIPTS / "vt_share.py", "--def"]
+    judge("vt_share good", *run(vt_share + [good / "layout.def"], work / "vt_share_good.log"), False)
+    judge("vt_share SLVT", *run(vt_share + [HERE / "bad_vt_share.def"], work / "vt_share_slvt.log"),
+          True, r"^vt_share: FAIL SLVT is 60.00%")
+    judge("vt_share not a layout", *run(vt_share + [CASE_SDC], work / "vt_share_text.log"),
+          True, r"^vt_share: FAIL cannot run: .* has no COMPONENTS section")
+
+    # Faults in the final netlist for the two benches, run through their make targets
+    def bench(target, folder, **settings):
+        words = ["make", "--no-print-directory", "-f", ROOT / "scripts/checks.mk", target, f"CHECKS_BUILD={work / folder}"]
+        return run(words + [f"CHECKS_{key}={value}" for key, value in settings.items()], work / f"{folder}.log")
+
+    if not netlist.is_file() or not chains.is_file():
+        print(f"run_own_checks: FAIL no final netlist {netlist} or chain report {chains}", flush=True)
+        outcomes.append(False)
+    else:
+        # A chain cut in the middle
+        code, text = run([sys.executable, HERE / "netlist_fault.py", "--netlist", netlist, "--report", chains,
+                          "--break-chain", "7", "--output", work / "broken_chain.v"], work / "fault_chain.log")
+        judge("fault: chain 7 cut", code, text, False)
+        judge("scan_shift cut chain", *bench("scan-shift", "scan_shift_cut", NETLIST=work / "broken_chain.v",
+                                             CHAINS=chains), True, r"^scan_shift: chain  7: FAIL")
+
+        # A chain length that the netlist does not have
+        heads = [line for line in chains.read_text().splitlines() if line.startswith("chain ")]
+        words = heads[3].split()
+        words[3] = str(int(words[3]) - 1)
+        heads[3] = " ".join(words)
+        (work / "short_chain.txt").write_text("\n".join(heads) + "\n")
+        judge("scan_shift wrong length", *bench("scan-shift", "scan_shift_length", NETLIST=netlist,
+                                                CHAINS=work / "short_chain.txt"), True, r"^scan_shift: chain  3: FAIL")
+
+        # A control output left open
+        code, text = run([sys.executable, HERE / "netlist_fault.py", "--netlist", netlist, "--open-output", "tim_lock",
+                          "--output", work / "open_output.v"], work / "fault_output.log")
+        judge("fault: tim_lock open", code, text, False)
+        judge("xprop open output", *bench("xprop", "xprop_open", NETLIST=work / "open_output.v"),
+              True, r"xprop: FAIL unknown control outputs .*tim_lock")
+
+    passed = sum(outcomes)
+    print(f"{passed} passed, {len(outcomes) - passed} failed")
+    return 0 if passed == len(outcomes) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -50,10 +50,15 @@ endef
 
 # OpenROAD-flow-scripts on the place-and-route tool: $(1) work folder, $(2) targets
 ORFS_RESULTS = $(1)/results/asap7/dlsync/base
+ORFS_LOGS    = $(1)/logs/asap7/dlsync/base
+
+# The tree builder's own options: a bound on skew, without which it spends skew on timing
+LAYPNR_CTS_OPTIONS = -max_skew 20
+
 define RUN_ORFS
 mkdir -p $(1) && cd $(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOOLS_ROOT)/flow/config.mk WORK_HOME=$(1) FLOW_HOME=$(FLOW_HOME) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DLSYNC_CTS_OPTIONS='$(LAYPNR_CTS_OPTIONS)' \
   -o $(call ORFS_RESULTS,$(1))/1_2_yosys.v -o $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc $(2)
 endef
 
@@ -61,9 +66,15 @@ endef
 define RUN_PNR_SCRIPT
 cd $(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOOLS_ROOT)/flow/config.mk WORK_HOME=$(1) FLOW_HOME=$(FLOW_HOME) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DLSYNC_CTS_OPTIONS='$(LAYPNR_CTS_OPTIONS)' \
   -o $(call ORFS_RESULTS,$(1))/1_2_yosys.v -o $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc \
   run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
+endef
+
+# A layout picture from a DEF, drawn by OpenROAD: $(1) DEF, $(2) image, $(3) script
+define RUN_PICTURE
+QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$(2) PLATFORM_LEF_DIR=$(PLATFORM_LEF) \
+  openroad -exit -no_splash $(3)
 endef
 
 # Equivalence of a netlist with the RTL: $(1) top, $(2) sources, $(3) netlist, $(4) stages folder,
@@ -96,10 +107,61 @@ cd $$(realpath $(5)) && { \
   echo "threads: $(FLOW_THREADS)"; \
   echo "report_json: report.json"; \
   echo "log_file: eqcheck.log"; \
-} > job.yaml && $(EQCHECK) --config job.yaml > verdict.txt 2>&1; \
-  status=$$?; tail -3 verdict.txt; echo "equivalence: exit $$status (only 0 passes)"; exit $$status
+} > job.yaml && status=0 && { $(EQCHECK) --config job.yaml > verdict.txt 2>&1 || status=$$?; }; \
+  tail -3 verdict.txt; echo "equivalence: exit $$status (only 0 passes)"; exit $$status
 endef
 
-# The name that CI calls
-.PHONY: eqcheck
-eqcheck: equivalence
+# Fail on any overflow left in the router's last congestion report: $(1) global route log
+define CHECK_OVERFLOW
+awk '/GRT-0096/ { report = 1 } report && /^Total/ { last = $$0; overflow = $$NF; report = 0 } \
+  /GRT-9010/ { last = $$0; overflow = $$3 } \
+  END { if (last == "") { print "overflow: no congestion report in $(1)"; exit 1 } \
+        print "overflow: " last; if (overflow != 0) { print "overflow: " overflow " gcell edges over capacity"; exit 1 } }' $(1)
+endef
+
+# ---------------------------------------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL (target equivalence-placed in flow/flow.mk)
+
+EQCHECK_PLACED_WALL_S  ?= 240
+EQCHECK_PLACED_THREADS ?= $(FLOW_THREADS)
+
+# Placed netlist from the placed database: $(1) database, $(2) whole netlist, $(3) netlist for the check,
+# $(4) outputs that the check leaves out, $(5) log
+define WRITE_PLACED_NETLIST
+mkdir -p $(dir $(2)) $(dir $(3))
+PLACED_DB=$(1) PLACED_NETLIST=$(2) PLACED_CHECK_NETLIST=$(3) PLACED_REMOVE_PORTS='$(4)' \
+  $(LAYPNR) -exit -no_splash -threads 1 $(TOOLS_ROOT)/flow/placed_netlist.tcl > $(5) 2>&1 || (tail -20 $(5); false)
+grep '^placed_netlist:' $(5)
+endef
+
+# Placed netlist against the RTL: $(1) top, $(2) sources, $(3) netlist for the check, $(4) stages folder,
+# $(5) work folder, $(6) outputs left out of both. The scan outputs carry the chains, which the RTL ties off,
+# and scan_en is held low, so the scan flops, chains and lockup latches are checked in functional mode only.
+define RUN_EQUIVALENCE_PLACED
+rm -rf $(5) && mkdir -p $(5)/in
+cp $(3) $(5)/in/net.v
+cp -r $(4) $(5)/in/stages
+$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(6)) \
+  -o $(5)/in/ref.v --findings $(5)/in/findings.txt $(2) > $(5)/ref.log 2>&1 || (tail -20 $(5)/ref.log; false)
+cd $$(realpath $(5)) && { \
+  echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(1)'"; \
+  echo "verilog_design2_top: '$(1)'"; \
+  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(EQCHECK_CLOCKS),'$(clock)'))]"; \
+  echo "hints: ['in/stages']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "budget_wall_s: $(EQCHECK_PLACED_WALL_S)"; \
+  echo "threads: $(EQCHECK_PLACED_THREADS)"; \
+  echo "report_json: report.json"; \
+  echo "log_file: eqcheck.log"; \
+} > job.yaml && echo "equivalence-placed: checking $(3) in $(5), budget $(EQCHECK_PLACED_WALL_S) s" && \
+  status=0; $(EQCHECK) --config job.yaml > verdict.txt 2>&1 || status=$$?; \
+  tail -3 verdict.txt; echo "equivalence-placed: exit $$status (only 0 passes)"; exit $$status
+endef

@@ -47,7 +47,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # Placement
-export PLACE_DENSITY                  = 0.66
+export PLACE_DENSITY                  = 0.60
 export GPL_TIMING_DRIVEN              = 1
 export GPL_ROUTABILITY_DRIVEN         = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/hooks/place_skip_io_post.tcl
@@ -56,15 +56,24 @@ export POST_RESIZE_TCL                = $(FLOW_DIR)/hooks/resize_post.tcl
 export IO_PLACER_H                    = M4
 export IO_PLACER_V                    = M5
 
-# Clock tree, repair and final report, for the later stages
+# Clock tree: the router's own tree options come from the tool settings
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/hooks/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/hooks/cts_post.tcl
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export DLSYNC_CTS_OPTIONS    ?=
+
+# Repair after the tree and at global route, setup and hold at both corners
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
 export SKIP_REPORT_METRICS    = 1
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
+
+# Routing, routed ECO, fill and final report
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/hooks/grt_pre.tcl
+export DLSYNC_ECO_HOLD_MARGIN = 10
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/hooks/final_report_pre.tcl
 
 # Scan swap and stitch come from their own scripts

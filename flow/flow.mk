@@ -6,7 +6,8 @@ FLOW_TOP     = dlsync
 FLOW_RTL    ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_SDC    ?= $(FLOW_ROOT)/constraints/func.sdc
 FLOW_SCAN   ?= 1
-FLOW_SCRIPTS = $(wildcard $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.mk macros.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl hooks/*.tcl))
+FLOW_SCRIPTS = $(wildcard $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.mk macros.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl \
+  hooks/floorplan_post.tcl hooks/place_skip_io_post.tcl hooks/resize_post.tcl))
 
 SYNTH_DIR    = $(FLOW_BUILD)/synth
 NETLIST      = $(SYNTH_DIR)/$(FLOW_TOP).v
@@ -21,6 +22,7 @@ export DLSYNC_SDC_FILE = $(FLOW_SDC)
 export DLSYNC_REPORTS  = $(REPORTS)
 
 .PHONY: synth synth-counts floorplan place place-report place-check layout-picture flow-place equivalence
+.PHONY: cts route eco finish gds final-report layout-routed-picture layout
 
 # Synthesis
 synth: $(NETLIST)
@@ -74,8 +76,7 @@ place-check: place
 
 # Picture of the placed layout
 layout-picture: place-report
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=$(FLOW_ROOT)/doc/layout_placed.png \
-	  PLATFORM_LEF_DIR=$(PLATFORM_LEF) openroad -exit -no_splash $(FLOW_ROOT)/flow/picture.tcl
+	$(call RUN_PICTURE,$(RESULTS)/3_place.def,$(FLOW_ROOT)/doc/layout_placed.png,$(FLOW_ROOT)/flow/picture.tcl)
 
 # Everything through placement, as CI runs it
 flow-place: place-check place-report equivalence
@@ -83,3 +84,85 @@ flow-place: place-check place-report equivalence
 # Equivalence of the synthesized netlist with the RTL
 equivalence: $(NETLIST)
 	$(call RUN_EQUIVALENCE,$(FLOW_TOP),$(FLOW_RTL),$(NETLIST),$(SYNTH_DIR)/stages,$(FLOW_BUILD)/equivalence)
+
+# A stage's scripts are noted in a stamp, and a change to them drops that stage's results and all later ones
+STAMPS = $(FLOW_BUILD)/stamps
+LOGS   = $(call ORFS_LOGS,$(FLOW_BUILD))
+CTS_SCRIPTS    = $(addprefix $(FLOW_ROOT)/flow/,hooks/cts_pre.tcl hooks/cts_post.tcl clock_sram.tcl clock_half.tcl clock_report.tcl)
+ROUTE_SCRIPTS  = $(FLOW_ROOT)/flow/hooks/grt_pre.tcl
+FINISH_SCRIPTS = $(FLOW_ROOT)/flow/hooks/final_report_pre.tcl
+
+$(STAMPS)/cts: $(CTS_SCRIPTS)
+	mkdir -p $(STAMPS) && rm -f $(RESULTS)/4_*.odb $(RESULTS)/4_*.sdc && touch $@
+
+$(STAMPS)/route: $(ROUTE_SCRIPTS) $(STAMPS)/cts
+	mkdir -p $(STAMPS) && rm -f $(RESULTS)/5_*.odb $(RESULTS)/5_*.sdc && touch $@
+
+$(STAMPS)/finish: $(FINISH_SCRIPTS) $(STAMPS)/route
+	mkdir -p $(STAMPS) && rm -f $(RESULTS)/6_*.odb $(RESULTS)/6_*.sdc && touch $@
+
+# Clock tree: SRAMs ahead of the flops, clk_half padded, setup and hold repaired at both corners
+cts: place $(STAMPS)/cts
+	$(call RUN_ORFS,$(FLOW_BUILD),cts)
+
+# Global route, judged for overflow before the detailed route, then the detailed route and filler cells
+route: cts $(STAMPS)/route
+	$(call RUN_ORFS,$(FLOW_BUILD),grt)
+	$(call CHECK_OVERFLOW,$(LOGS)/5_1_grt.log)
+	$(call RUN_ORFS,$(FLOW_BUILD),route)
+
+# Final timing with extracted parasitics at both corners, router checks and the clock report
+final-report: finish
+	mkdir -p $(REPORTS)
+	$(call RUN_PNR_SCRIPT,$(FLOW_BUILD),$(FLOW_ROOT)/flow/report_routed.tcl,6_report_routed)
+
+# Repair the routed database against extracted parasitics, in each mode's own constraints, only where setup,
+# hold, slews or loads still fail. The result replaces the routed database, so the final stage runs again.
+FLOW_ECO_MODES ?= func:$(FLOW_SDC) shift:$(FLOW_ROOT)/constraints/shift.sdc
+eco: route
+	@if [ ! -f $(STAMPS)/eco ] || [ $(RESULTS)/5_route.odb -nt $(STAMPS)/eco ] || \
+	    [ $(FLOW_ROOT)/flow/eco.tcl -nt $(STAMPS)/eco ]; then \
+	  for entry in $(FLOW_ECO_MODES); do \
+	    ( export DLSYNC_ECO_MODE=$${entry%%:*} DLSYNC_ECO_SDC=$${entry#*:}; \
+	      $(call RUN_PNR_SCRIPT,$(FLOW_BUILD),$(FLOW_ROOT)/flow/eco.tcl,5_4_eco_$${entry%%:*}) ) || exit 1; \
+	  done; \
+	  touch $(STAMPS)/eco; \
+	else \
+	  echo "eco: the routed database is unchanged since the last ECO"; \
+	fi
+
+# Final database, DEF and netlist, with the final report
+finish: eco $(STAMPS)/finish
+	$(call RUN_ORFS,$(FLOW_BUILD),$(LOGS)/6_report.log $(RESULTS)/6_final.sdc)
+
+# Merged GDS, streamed from the final DEF in its own folder so that the vias keep their LEF
+gds: finish
+	$(call RUN_ORFS,$(FLOW_BUILD),$(RESULTS)/6_final.gds)
+
+# Picture of the routed layout
+layout-routed-picture: finish
+	PICTURE_RESOLUTION=0.33 $(call RUN_PICTURE,$(RESULTS)/6_final.def,$(FLOW_ROOT)/doc/layout_routed.png,$(FLOW_ROOT)/flow/picture.tcl)
+
+# Everything from placement to the GDS
+layout: gds final-report layout-routed-picture
+
+# ---------------------------------------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL: the last netlist through placement, after the scan swap, the
+# scan stitch and the placement repair
+
+PLACED_NETLIST_DIR  = $(FLOW_BUILD)/placed_netlist
+PLACED_NETLIST      = $(PLACED_NETLIST_DIR)/$(FLOW_TOP).v
+PLACED_EQ_NETLIST   = $(PLACED_NETLIST_DIR)/$(FLOW_TOP)_check.v
+PLACED_EQ_DIR       = $(FLOW_BUILD)/equivalence_placed
+PLACED_EQ_LEFT_OUT  = scan_out
+
+.PHONY: equivalence-placed
+equivalence-placed: place
+	@stale="$$(find $(FLOW_RTL) -newer $(NETLIST))"; if [ -n "$$stale" ]; then \
+	  echo "equivalence-placed: RTL changed after synthesis, rerun synth and place: $$stale"; exit 1; fi
+	@cmp -s $(NETLIST) $(RESULTS)/1_2_yosys.v || \
+	  { echo "equivalence-placed: the placed design was not made from $(NETLIST)"; exit 1; }
+	$(call WRITE_PLACED_NETLIST,$(RESULTS)/3_place.odb,$(PLACED_NETLIST),$(PLACED_EQ_NETLIST),$(PLACED_EQ_LEFT_OUT),$(PLACED_NETLIST_DIR)/write.log)
+	$(call RUN_EQUIVALENCE_PLACED,$(FLOW_TOP),$(FLOW_RTL),$(PLACED_EQ_NETLIST),$(SYNTH_DIR)/stages,$(PLACED_EQ_DIR),$(PLACED_EQ_LEFT_OUT))
+
+flow-place: equivalence-placed

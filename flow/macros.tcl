@@ -99,13 +99,15 @@ if {$spare < 0} {
   error "macros: core width $core_width um cannot hold the south row"
 }
 
-# Keep a gap between the halves only if its rows are long enough for taps, else widen the channels
+# Keep a gap between the halves only if its rows are long enough for taps, else widen the channels. The two
+# middle SRAMs still stand a micron apart, because their M4 obstructions at a few tens of nm break the
+# spacing rule.
+set middle_gap_min 1.08
 if {$spare >= $min_row_piece} {
   set middle_gap $spare
 } else {
-  set middle_gap 0.0
-  set pin_channel [snap [expr {$pin_channel + $spare / 4.0}] $site_width]
-  set pin_channel [expr {min($pin_channel, ($core_width - 8 * $bank_width) / 4.0)}]
+  set pin_channel [snap_down [expr {($core_width - 8 * $bank_width - $middle_gap_min) / 4.0}] $site_width]
+  set middle_gap [expr {$core_width - 8 * $bank_width - 4 * $pin_channel}]
 }
 set pair_width [expr {2 * $bank_width + $pin_channel}]
 puts [format "macros: pin channel %.3f um, gap between the halves %.3f um" $pin_channel $middle_gap]

@@ -22,6 +22,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Draw four pixels a micron: at fewer the rows fall under a pixel and the cells are not drawn
-save_image -resolution 0.25 $::env(IMAGE_FILE)
+# Draw four pixels a micron: at fewer the rows fall under a pixel and the cells are not drawn. A routed
+# layout is drawn coarser, which keeps its picture small.
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)
 puts "picture: wrote $::env(IMAGE_FILE)"

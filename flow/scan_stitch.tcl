@@ -91,7 +91,13 @@ if {$flop_count < 2 * $chain_count} {
 
 # Keep each synchronizer's stages together, first stage ahead, so that no chain ends on a first stage and a
 # first stage feeds nothing but its own second stage
-set stage_pattern {^(.*[./])stage([12])(\\?\[[0-9]+\\?\])?(\$.*)?$}
+# The hook runs inside a procedure, so the pattern that the procedure below reads is global
+set ::scan_stage_pattern {^(.*[./])stage([12])(\\?\[[0-9]+\\?\])?(\$.*)?$}
+set stage_pattern $::scan_stage_pattern
+proc scan_first_stage {inst} {
+  expr {[regexp $::scan_stage_pattern [$inst getName] -> head stage] && $stage == 1}
+}
+
 set units_of {}
 dict for {port insts} $domain_flops {
   set second {}
@@ -145,9 +151,25 @@ foreach entry [lsort -real -index 0 $ranked] {
     set along [expr {$strip % 2 ? -$y : $y}]
     lappend keyed [list $strip $along $unit]
   }
+  set domain_order {}
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order [lindex $entry 2]
+    lappend domain_order [lindex $entry 2]
   }
+
+  # Start the domain on a plain flop, since a lockup latch or a scan port ahead of a synchronizer's first stage
+  # would time as a crossing into it
+  set head 0
+  while {$head < [llength $domain_order] && [scan_first_stage [lindex $domain_order $head 0]]} {
+    incr head
+  }
+  if {$head == [llength $domain_order]} {
+    error "scan_stitch: domain $port holds only synchronizers, so its chain segment would start on a first stage"
+  }
+  if {$head > 0} {
+    set domain_order [concat [list [lindex $domain_order $head]] [lrange $domain_order 0 [expr {$head - 1}]] \
+      [lrange $domain_order [expr {$head + 1}] end]]
+  }
+  lappend order {*}$domain_order
 }
 
 # Cut the order into balanced chains
@@ -157,10 +179,15 @@ set count 0
 set remaining $flop_count
 set chains_left $chain_count
 set target [expr {($remaining + $chains_left - 1) / $chains_left}]
-foreach unit $order {
+set unit_count [llength $order]
+for {set i 0} {$i < $unit_count} {incr i} {
+  set unit [lindex $order $i]
   lappend current {*}$unit
   incr count [llength $unit]
-  if {$count >= $target && $chains_left > 1} {
+
+  # Cut only ahead of a plain flop, so that no chain starts on a synchronizer's first stage
+  set next [lindex $order [expr {$i + 1}]]
+  if {$count >= $target && $chains_left > 1 && $next ne "" && ![scan_first_stage [lindex $next 0]]} {
     lappend chains $current
     set remaining [expr {$remaining - $count}]
     incr chains_left -1
@@ -267,6 +294,24 @@ foreach inst [$block getInsts] {
 }
 if {$loose > 0} {
   error "scan_stitch: $loose scan flops are on no chain"
+}
+
+# Check that every synchronizer's first stage takes its scan input from a flop of its own domain
+set exposed {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || ![scan_first_stage $inst]} {
+    continue
+  }
+  set net [[$inst findITerm SI] getNet]
+  set driver [$net getFirstOutput]
+  if {[llength [$net getBTerms]] > 0 || $driver eq "NULL"
+      || ![string match SDFH* [[[$driver getInst] getMaster] getName]]
+      || [dict get $domain_of [$driver getInst]] ne [dict get $domain_of $inst]} {
+    lappend exposed [$inst getName]
+  }
+}
+if {[llength $exposed] > 0} {
+  error "scan_stitch: [llength $exposed] synchronizer first stages start a chain or follow a domain join: $exposed"
 }
 
 # Write the chain report

@@ -1,14 +1,28 @@
 # After the clock tree
 
+# Hang the SRAMs back on the register tree, ahead of the flops
+source $::env(DLSYNC_FLOW_DIR)/clock_sram.tcl
+
+# Pad clk_half at its root to clk_core's insertion delay
+source $::env(DLSYNC_FLOW_DIR)/clock_half.tcl
+
 # Time against the built tree, so port budgets follow the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(DLSYNC_SDC)
 set_propagated_clock [all_clocks]
+
+# Leave scan_en free for the rest of the flow. The constraints hold it at 0, which makes its buffer tree a
+# constant net whose slews no repair sees, while sign-off judges them.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# Repair setup and hold, then legalize
+# Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# Report the tree
+set ::env(DLSYNC_CLOCK_REPORT) $::env(DLSYNC_REPORTS)/clock_tree_cts.txt
+source $::env(DLSYNC_FLOW_DIR)/clock_report.tcl

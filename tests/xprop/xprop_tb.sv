@@ -77,8 +77,6 @@ module xprop_tb;
     if ($isunknown(fft_sym)) names = {names, " fft_sym"};
     if ($isunknown(fft_ant)) names = {names, " fft_ant"};
     if ($isunknown(reg_ack)) names = {names, " reg_ack"};
-    for (int bit_index = 0; bit_index < 16; bit_index++)
-      if ($isunknown(scan_out[bit_index])) names = {names, $sformatf(" scan_out[%0d]", bit_index)};
     return names;
   endfunction
 
@@ -110,6 +108,9 @@ module xprop_tb;
       end
     end
     $display("xprop: watched %0d clk_core cycles, from %0t ps", WATCHED_CYCLES, $time - WATCHED_CYCLES * CORE_PERIOD);
+    // Report the scan outputs apart: in functional mode they carry the last flip-flop of each chain, which
+    // need not have a reset, so they are test outputs and not control outputs
+    $display("xprop: scan_out after reset %b (not judged)", scan_out);
     if (unknown_cycles > 0)
       $error("xprop: FAIL unknown control outputs in %0d cycles, first %s", unknown_cycles, first);
     else

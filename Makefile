@@ -14,7 +14,7 @@ include tools/sim.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: help cases test-model lint sim bench-verilator signoff-ci signoff-early check-targets ci signoff
+.PHONY: help cases test-model lint sim bench-verilator signoff-ci signoff-early check-targets ci signoff signoff-run
 
 help:
 	@echo "make cases          regenerate tests/cases from the reference model"
@@ -26,6 +26,9 @@ help:
 	@echo "make signoff-ci     sign-off of lock, design, bench and mutants"
 	@echo "make signoff-early  sign-off's early checks on the placed DEF"
 	@echo "make check-targets  floorplan and scan targets of the placed design"
+	@echo "make layout         the flow from synthesis to the routed, filled GDS"
+	@echo "make own-checks     the project's own checks of the routed design"
+	@echo "make signoff        layout, the whole sign-off run, own checks and hand-off views"
 	@echo "make ci             everything that CI runs"
 
 # Reference model and generated cases
@@ -68,6 +71,18 @@ signoff-early: place-report
 # Floorplan and scan targets of the placed design
 check-targets: place-report
 	python3 scripts/check_targets.py --def $(RESULTS)/3_place.def --config flow/config.mk
+
+# Whole sign-off: the layout from a clean checkout, the command, the project's own checks and the views
+signoff: layout
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECKS_PARASITICS=$(BUILD)/signoff/dlsync/parasitics || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see above and signoff/pending"; fi; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 8
 
 # Everything that CI runs
 ci: test-model signoff-ci flow-place signoff-early check-targets

@@ -35,3 +35,30 @@ its name.
      - not placed
      - not routed
      - 5,057 cells + 12,915 SRAM (17,972 total)
+   * - route-1
+     - 2f5ed2a without its fixes
+     - GDS
+     - not recorded
+     - not recorded
+     - -23.7 (shift, SS)
+     - 19 to 29 edges
+     - 1
+     - not recorded
+   * - route-2
+     - 5974df2 (RTL)
+     - GDS, ECO
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - not recorded
+   * - route-3
+     - 5974df2 (RTL), 2f5ed2a (flow)
+     - GDS, ECO
+     - +32.8
+     - 0
+     - +17.9 (FF)
+     - 0
+     - 0
+     - 6,597

@@ -13,6 +13,8 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include scripts/checks.mk
+include tools/views.mk
+include flow/views.mk
 
 .PHONY: help cases test-model lint sim bench-verilator signoff-ci signoff-early check-targets ci signoff signoff-run
 
@@ -28,6 +30,7 @@ help:
 	@echo "make check-targets  floorplan and scan targets of the placed design"
 	@echo "make layout         the flow from synthesis to the routed, filled GDS"
 	@echo "make own-checks     the project's own checks of the routed design"
+	@echo "make views          hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC"
 	@echo "make signoff        layout, the whole sign-off run, own checks and hand-off views"
 	@echo "make ci             everything that CI runs"
 

@@ -99,9 +99,9 @@ $(VIEWS_DIR)/dlsync_$(1).spef: $(VIEWS_DB) $(VIEWS_DEF) $(VIEWS_SCRIPTS)/parasit
 	  cp $$(call views_signoff_spef,$(1)) $$@.tmp; \
 	  echo "from sign-off, $$(call views_signoff_spef,$(1))" > $(VIEWS_WORK)/dlsync_$(1).spef.source; \
 	else \
+	  echo "extracted here with model $(VIEWS_RC_MODEL_$(1)) of $(VIEWS_RC_RULES)" > $(VIEWS_WORK)/dlsync_$(1).spef.source; \
 	  $$(call RUN_VIEW_SCRIPT,$(VIEWS_SCRIPTS)/parasitics.tcl,$(VIEWS_WORK)/parasitics_$(1).log,VIEWS_DB=$(VIEWS_DB) \
 	    VIEWS_CORNER=$(1) VIEWS_RC_MODEL=$(VIEWS_RC_MODEL_$(1)) VIEWS_RC_RULES=$(VIEWS_RC_RULES) VIEWS_SPEF=$$@.tmp); \
-	  echo "extracted here with model $(VIEWS_RC_MODEL_$(1)) of $(VIEWS_RC_RULES)" > $(VIEWS_WORK)/dlsync_$(1).spef.source; \
 	fi
 	@echo "views: $(1) parasitics $$$$(cat $(VIEWS_WORK)/dlsync_$(1).spef.source)"
 	mv $$@.tmp $$@

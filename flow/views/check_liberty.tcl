@@ -148,6 +148,7 @@ foreach corner $corners library $libraries {
         error "views: the $corner model gives $clock no $kind"
       }
     }
+    dict set figure $corner $clock late [dict get $clock_figures $clock minimum_period]
     report $figures [format "liberty %s %-8s insertion %6.1f to %6.1f ps, minimum period %6.1f ps" $corner $clock \
       [dict get $clock_figures $clock min_clock_tree_path] [dict get $clock_figures $clock max_clock_tree_path] \
       [dict get $clock_figures $clock minimum_period]]
@@ -155,19 +156,16 @@ foreach corner $corners library $libraries {
 }
 
 # Fail where a faster corner's model is not faster. A model written with several corners loaded carries
-# the slow clock-to-output at every corner.
+# the slow corner's figures.
 set slow [lindex $corners 0]
 set fast [lindex $corners end]
 set faults 0
-foreach {group clock direction patterns} $groups {
-  if {$direction ne "output"} {
-    continue
-  }
+foreach item {tim fft reg_out clk_core clk_half clk_dfe clk_reg} {
   set previous ""
   foreach corner $corners {
-    set late [dict get $figure $corner $group late]
+    set late [dict get $figure $corner $item late]
     if {$previous ne "" && $late >= $previous} {
-      puts "views: $group clock-to-output at $corner ([format %.1f $late] ps) is not below the corner before it"
+      puts "views: $item at $corner ([format %.1f $late] ps) is not below the corner before it"
       incr faults
     }
     set previous $late
@@ -175,6 +173,6 @@ foreach {group clock direction patterns} $groups {
 }
 close $figures
 if {$faults > 0} {
-  error "views: $faults clock-to-output figures do not fall from $slow to $fast"
+  error "views: $faults figures do not fall from $slow to $fast"
 }
-puts "views: timing models read back, clock-to-output falls from $slow to $fast in every group"
+puts "views: timing models read back, clock-to-output and minimum period fall from $slow to $fast"

@@ -16,7 +16,22 @@ foreach library $::env(VIEWS_LIBS) {
 }
 read_db $::env(VIEWS_DB)
 
-# Read the functional constraints without the port driving cell, which the model would count into every arc.
+# Stop on a cell without timing, which the model would leave out silently
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isFiller] && [$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+    dict set masters [$master getName] 1
+  }
+}
+foreach name [dict keys $masters] {
+  if {[get_lib_cells -quiet */$name] eq ""} {
+    error "views: no $corner library holds $name"
+  }
+}
+puts "views: [dict size $masters] masters, each in a $corner library"
+
+# Read the functional constraints without the port driving cell, so that no arc holds that cell's delay.
 # The port budgets follow the built tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)

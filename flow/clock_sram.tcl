@@ -92,7 +92,7 @@ foreach entry $::dlsync_sram_clock_pins {
   $iterm connect $net
 
   set feed [odb::dbInst_create $block $buffer_master "sram_clock_feed_$index"]
-  set net [odb::dbNet_create $block "sram_clock_feed_$index"]
+  set net [odb::dbNet_create $block "sram_clock_tap_$index"]
   $net setSigType CLOCK
   [$feed findITerm Y] connect $net
   [$driver findITerm A] connect $net

@@ -363,6 +363,38 @@ The modes are ``func`` and ``shift``. In ``shift`` every clock port runs at
 in 16 chains, stitched by location after placement, and the clock gates use
 the kit's ICG cell with its test enable on ``scan_en``.
 
+Size
+----
+
+The first synthesis counted the cells of each unit with the units kept apart
+(``make synth-counts``, RTL of commit ``5974df2``). ``TAPS`` is at its largest
+legal value of 64, so the design cannot come nearer the planned 50,000 cells by
+this parameter. It stays at 33,406 cells after flat synthesis and about 41,000
+placed cells after scan, the clock tree and repair (run ``route-3``), with
+every function whole. No logic is added to reach a size.
+
+===================== ======= ======== ========== ========== ========
+Unit                  Plan    Cells    Registers  Area (um2) To plan
+===================== ======= ======== ========== ========== ========
+``dlsync_correlator`` 24,000  11,036   3,344      1,900.2    -54%
+``dlsync_energy``     6,000   2,606    802        434.8      -57%
+``dlsync_control``    3,000   8,817    1,634      1,246.0    +194%
+``dlsync_resampler``  10,000  8,129    1,048      1,139.4    -19%
+``dlsync_input``      3,000   2,943    1,219      554.3      -2%
+``dlsync_output``     1,000   545      211        84.9       -46%
+``dlsync_registers``  3,000   1,099    319        161.6      -63%
+top and wrappers              55
+total                 50,000  35,230
+===================== ======= ======== ========== ========== ========
+
+The correlator is smaller than planned because each product of a 2-bit
+sample and a 4-bit tap is a sign and shift selection that feeds a carry-save
+tree directly, and half of each window's stages need no inverter. The
+controller is larger because the path entry is searched over the 16 positions
+summed by the peak of W with both neighbours kept, and the fraction is an
+exact division over several stages. The flat netlist has fewer cells than the
+sum, because synthesis merges across unit boundaries.
+
 Timing budgets
 --------------
 

@@ -66,7 +66,7 @@ $(BUILD)/verilator/%.log: $(BUILD)/verilator/dlsync_tb tests/cases/%/meta.hex
 
 # Sign-off of the sources, and of the placed design's constraints
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 signoff-early: place-report
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early

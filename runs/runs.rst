@@ -62,3 +62,12 @@ its name.
      - 0
      - 0
      - 6,597
+   * - signoff-1
+     - 22ccf3c
+     - whole sign-off run
+     - +32.8
+     - 0
+     - +17.9 (FF)
+     - 0
+     - 1,122 markers (M7.W.2, V6.S)
+     - 6,597.2

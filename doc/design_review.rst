@@ -75,29 +75,31 @@ First review
      - serious
      - At most 700 ps of logic and wire per stage, 620 ps on clock-gate
        enables.
-     - placed timing at SS (``runs/``)
+     - placed timing at SS (runs ``place-1``, ``synth-2``) and setup in
+       sign-off (run ``signoff-1``)
    * - DR-9
      - A 30 ps SRAM clock advance is 18 ps at FF, short of the SRAMs' 50 ps
        hold by about 4 ps on all 1,426 input pins.
      - serious
      - About 45 ps of advance at SS, with one delay cell per SRAM input as a
        fallback.
-     - hold at FF in sign-off and the SRAM row of the hold report (not run
-       yet)
+     - hold at FF in sign-off (run ``signoff-1``) and the SRAM row of
+       the hold report (``make hold-report``)
    * - DR-10
      - With 5% OCV on two unshared trees, the ``clk_core`` to ``clk_half``
        crossing has -22 ps of hold at FF when ``clk_half`` is 25 ps late.
      - minor
      - About two delay cells per crossing bit, reported under that clock pair.
-     - hold at FF in sign-off and the clock-pair rows of the hold report (not
-       run yet)
+     - hold at FF in sign-off (run ``signoff-1``) and the clock-pair rows
+       of the hold report (``make hold-report``)
    * - DR-11
      - The full insertion delay added to the 420 ps ``tim_*`` budget gives
        -14 ps.
      - none
      - No change: port budgets count from the mean clock arrival at the
        boundary registers.
-     - sign-off port budget and port skew items (not run yet)
+     - sign-off's sdc and clocks checks (run ``signoff-1``, port skew
+       10.3 ps)
    * - DR-12
      - A 3 ns ``rst_core_n`` pulse is missed by the ``clk_dfe`` side about 31% of
        the time, which leaves the FIFO pointers out of step.

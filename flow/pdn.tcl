@@ -17,13 +17,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Narrow M7 straps under the M9 straps, because a via stack from M6 straight to
-# M9 leaves an M7 landing as wide as the M9 strap, over M7's 640 nm limit
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 19.2 -offset 4.528
+# Narrow M7 straps, because a via stack from M6 straight to M9 leaves an M7
+# landing as wide as the M9 strap, over M7's 640 nm limit. M7 to M9 run at a
+# 9.6 um pitch, so that the current from M6 reaches a thick layer within 5 um
+# and each rail has 22 supply pins on M9.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 9.6 -offset 4.528
 
 # Mesh on M8 and M9
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 19.2 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 19.2 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 9.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 9.6 -offset 4.0
 
 # Vias, one layer pair at a time. The cut pitches keep the cuts of V6 at 45 nm
 # and of V8 at the spacing that the rule deck asks.

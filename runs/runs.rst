@@ -71,3 +71,12 @@ its name.
      - 0
      - 1,122 markers (M7.W.2, V6.S)
      - 6,597.2
+   * - signoff-2
+     - c76101a
+     - whole sign-off run
+     - +21.3
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 6,614.8

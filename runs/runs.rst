@@ -80,3 +80,12 @@ its name.
      - 0
      - 0
      - 6,614.8
+   * - signoff-3
+     - 0d2c3ee
+     - make signoff, SIGNOFF PASS
+     - +17.4
+     - 0
+     - +18.3 (FF)
+     - 0
+     - 0
+     - 6,616.7

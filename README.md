@@ -10,33 +10,37 @@ instances, one per component carrier.
 
 ![Routed layout](doc/layout_routed.png)
 
-**The design is not signed off.** The last whole sign-off run is named below with its
-verdict, and `signoff/pending` lists what is open.
+**Sign-off:** `make signoff` from a clean checkout of commit `0d2c3ee` gave
+`SIGNOFF PASS dlsync: 29 passed` (run `signoff-3`, record in `runs/signoff-3.rst`).
+The project's own checks of that run are listed below with their results.
 
 ## Targets and results
 
-Each figure names the commit of the layout and the run that produced it. The records
-are in `runs/`, and `runs/runs.rst` has the table of runs.
+Every figure comes from run `signoff-3` (commit `0d2c3ee`): from the sign-off report,
+from the bench runs inside it, or from the project's own checks that `make signoff`
+ran on the same layout. The table of all runs is `runs/runs.rst`.
 
-| Target | Limit | Result | Commit, run |
+| Target | Limit | Result | Source |
 |---|---|---|---|
-| Sustained throughput | 983.04 Msample/s | 983.04 | 22ccf3c, `signoff-1` (bench `workload`) |
-| Strobe latency after the window's last sample | at most 30 `clk_core` cycles | 25 to 26 | 22ccf3c, `signoff-1` (all bench runs) |
-| Setup at SS with 5% OCV, both modes | met | +32.8 ps (func), +4,507.7 ps (shift) | 22ccf3c, `signoff-1` |
-| Hold at SS, TT and FF, both modes | met | +17.9 ps worst (FF) | 22ccf3c, `signoff-1` |
-| Hold at TT, both modes | met | +28.6 ps (func), +28.5 ps (shift) | 22ccf3c, `signoff-1` |
-| Hold-buffer area | under 10% of cell area | 4.41% | route-3 layout, `make hold-report` |
-| Clock skew per domain, SRAM pins included | at most 80 ps | `clk_core` 104 / 87 / 78.6 ps (SS / TT / FF): **missed** | route-3 layout, `make clock-report` |
-| Insertion delay | at most 350 ps | 286 ps at most | route-3 layout, `make clock-report` |
-| `clk_core` to `clk_half` insertion | within 25 ps | 10 to 12 ps | route-3 layout, `make clock-report` |
-| SLVT share | at most 35% of cells | 9.15% | route-3 layout, `make vt-share` |
-| Starting utilization, aspect | 56%, 1.4 | 56.0%, 1.40 | 22ccf3c, `make check-targets` |
-| Static IR drop | at most 3% per rail | 1.95% | 22ccf3c, `signoff-1` |
-| Signal and power layers | M1 to M7, M8 and M9 | M2 to M7 signal | 22ccf3c, `signoff-1` |
-| Mutants caught | 85% overall, 70% control | 93%, 85% | 22ccf3c, `signoff-1` |
-| RTL lines and branches covered | 90% | 98.6%, 97.2% | 22ccf3c, `signoff-1` |
-| Cells | about 50,000 placed | 41,004 placed (`TAPS` = 64, the largest) | 22ccf3c, `signoff-1` |
-| DRC | no class beyond a stock block's | 2 rules in the power grid: **failed** | 22ccf3c, `signoff-1` |
+| Sustained throughput | 983.04 Msample/s | 983.04 | bench `workload` |
+| Strobe latency after the window's last sample | at most 30 `clk_core` cycles | 25 to 26 | all bench runs |
+| Setup at SS with 5% OCV, both modes | met | +17.4 ps (func), +4,521.5 ps (shift) | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | met | +18.3 ps worst (FF) | sign-off `slack` |
+| Hold at TT, both modes | met | +30.7 ps | sign-off `slack` (items hold/func/TT, hold/shift/TT) |
+| Hold-buffer area | under 10% of cell area | 4.33% | `make hold-report` |
+| Clock skew per domain, SRAM pins included | at most 80 ps | 67.9 ps worst (`clk_core` at SS) | `make clock-report` |
+| Insertion delay | at most 350 ps | 271.5 ps worst (`clk_core` at SS) | `make clock-report` |
+| `clk_core` to `clk_half` insertion | within 25 ps | 4.6 ps worst (SS) | `make clock-report` |
+| SLVT share | at most 35% of cells | 7.69% | `make vt-share` |
+| Starting utilization, aspect | 56%, 1.4 | 56.0%, 1.40 | `make check-targets` |
+| Static IR drop | at most 3% per rail | VDD 1.78%, VSS 1.97% | sign-off `ir` |
+| Signal and power layers | M1 to M7, M8 and M9 | signals on M2 to M7 | sign-off `routing` |
+| Mutants caught | 85% overall, 70% control | 93%, 85% | sign-off `mutants` |
+| RTL lines and branches covered | 90% | 98.6%, 97.2% | sign-off `coverage` |
+| Cells | about 50,000 placed | 41,067 placed (`TAPS` = 64, the largest) | sign-off `placement` |
+| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
+| Scan shift through all 16 chains | every chain shifts | passed | `make scan-shift` |
+| No unknown control output after reset | none | none | `make xprop` |
 
 The SRAMs have abstract, typical-only timing views, so every timing figure that involves
 an SRAM path is an estimate.
@@ -44,27 +48,14 @@ an SRAM path is an estimate.
 ## Status
 
 RTL freeze: the RTL is frozen at commit `5974df2`. Later RTL changes need a reason from
-a report, a review or a failing test. The outline at 56% utilization and aspect 1.4 is
-then a die of 218.70 x 157.41 um (34,425.6 um2) and a core of 214.38 x 153.09 um
+a report, a review or a failing test. The outline at 56% utilization and aspect 1.4 is a
+die of 218.70 x 157.41 um (34,425.6 um2) with a core of 214.38 x 153.09 um
 (32,819.4 um2), kept in `flow/outline.mk`.
-
-Closed: specification and review table, reference model, RTL of every unit, testbench
-(nine runs, in the four-state simulator and in Verilator), coverage and mutants, the
-constraints of both modes, the flow from synthesis to a routed and filled GDS with scan,
-SRAM clock advance and an ECO stage, the project's own checks, and the hand-off views.
-
-Open, from `signoff-1`:
-
-- DRC in the power grid (M7 width and V6 spacing where the grid climbed from M6 to M9).
-  The grid now has narrow M7 straps; the run that judges it follows.
-- `clk_core` skew with the SRAM clock pins included misses 80 ps at SS and TT, because
-  the SRAM clock pins are driven about 61 ps ahead of the flip-flops to keep 27 ps of
-  advance at FF (see `runs/route-3.rst`).
-- `runs/signoff.csv` had no row yet for the record check.
 
 The design is one flat level, so there is no hierarchy to time flat. The four-state
 check of the netlist reports the scan outputs without judging them, since in functional
-mode they carry the chains' last flip-flops.
+mode they carry the chains' last flip-flops. Hold at TT has no script of the project's
+own, because sign-off's slack check times TT in both modes.
 
 ## Using it
 
@@ -82,7 +73,8 @@ lock,design,bench,coverage,mutants`, the flow through placement with its checks 
 equivalence of the synthesized and the placed netlist with the RTL, sign-off's early
 checks on the placed DEF, and the floorplan and scan target check. `make signoff` builds
 the layout from a clean checkout, runs the whole sign-off, the project's own checks and
-the hand-off views. `make help` lists the other targets.
+the hand-off views (`build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
+SDC). `make help` lists the other targets, and `doc/integration.rst` explains the views.
 
 ## Layout of the repository
 

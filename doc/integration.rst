@@ -42,8 +42,8 @@ names. They come from sign-off's extraction when it is newer than the routed
 DEF, and otherwise ``make views`` extracts them with the kit's rules.
 ``figures.txt`` says which.
 
-``dlsync.sdc`` sources the sign-off command's SDC helper for the port budgets
-(``at_mean_arrival``), so read it where that helper is installed.
+``dlsync.sdc`` sources the sign-off command's SDC procedures for the port budgets
+(``at_mean_arrival``), so read it where those procedures are installed.
 
 Outline and pins
 ----------------
@@ -88,7 +88,7 @@ Pin             Frequency     Relation
 =============== ============= =================================================================
 
 Inside the block the ``clk_core`` and ``clk_half`` trees are matched to within
-25 ps from their pins (8.8 ps apart at SS in run ``route-3``). The paths between the two domains are inside the block
+25 ps from their pins (4.6 ps apart at SS in run ``signoff-3``). The paths between the two domains are inside the block
 and are not in the timing models, so timing with the models cannot see skew
 between the two pins. Deliver both clocks to their pins with the same arrival,
 and check the crossing in flat timing with ``dlsync.v`` and the SPEF of each
@@ -122,22 +122,22 @@ The table gives the models' figures at the pins, with no slew at the clock and
 data pins and 10 fF on each output. A setup time is how long before the clock
 edge at the pin the data must arrive, and a hold time how long after it the
 data must stay. Each output has an early and a late arc from its clock. The
-figures come from ``make views`` on the routed database that sign-off judged
-after run ``route-3``, with sign-off's extraction.
+figures come from ``make views`` in run ``signoff-3`` (commit ``0d2c3ee``), with
+sign-off's extraction.
 
 =================================================== ================ ================ ================
 Figure (ps)                                         SS               TT               FF
 =================================================== ================ ================ ================
-``clk_core`` to ``tim_*``, late and early           513.3, 413.0     363.0, 294.6     277.4, 227.0
-``clk_half`` to ``fft_*``, late and early           478.5, 423.7     338.2, 305.5     257.3, 236.0
-``clk_reg`` to ``reg_ack``, ``reg_rdata``           496.8, 341.0     335.6, 244.5     244.8, 189.6
-``dfe_*`` setup and hold at ``clk_dfe``             238.0, 149.9     150.1, 114.3     104.1, 95.6
-``reg_*`` inputs, setup and hold at ``clk_reg``     3.5, 99.0        -9.4, 75.2       -13.5, 61.2
-``clk_core`` insertion, earliest to latest          200.1 to 276.7   144.8 to 209.2   110.8 to 172.3
-``clk_half`` insertion                              272.1 to 278.9   204.2 to 209.0   163.7 to 167.2
-``clk_dfe`` insertion                               188.4 to 208.9   143.5 to 159.3   117.8 to 130.8
-``clk_reg`` insertion                               126.8 to 140.4   95.5 to 105.8    77.8 to 85.9
-``clk_core`` minimum period (estimate)              914.9            668.5            548.5
+``clk_core`` to ``tim_*``, late and early           515.9, 410.3     358.5, 290.2     269.0, 221.3
+``clk_half`` to ``fft_*``, late and early           456.1, 398.3     321.2, 286.3     243.4, 220.5
+``clk_reg`` to ``reg_ack``, ``reg_rdata``           525.8, 364.4     357.0, 258.7     260.1, 197.8
+``dfe_*`` setup and hold at ``clk_dfe``             251.1, 163.2     159.6, 123.4     111.3, 103.0
+``reg_*`` inputs, setup and hold at ``clk_reg``     12.7, 133.3      -4.7, 95.8       -10.5, 74.2
+``clk_core`` insertion, earliest to latest          194.9 to 270.6   138.4 to 198.4   105.2 to 160.2
+``clk_half`` insertion                              245.7 to 252.5   184.4 to 189.4   147.7 to 151.7
+``clk_dfe`` insertion                               206.1 to 226.5   157.4 to 171.8   129.4 to 140.0
+``clk_reg`` insertion                               154.6 to 165.5   112.9 to 121.7   88.4 to 96.7
+``clk_core`` minimum period (estimate)              923.9            673.2            550.5
 =================================================== ================ ================ ================
 
 The arcs come out the same with and without the constraints' 5% derate, so

@@ -66,8 +66,8 @@ north    M5    ``clk_core``, ``clk_half``, side by side                     111.
 north    M5    ``tim_strobe``, ``tim_lock``, ``tim_timing[23:0]``           116.0 to 118.4
 ======== ===== ============================================================ ==================
 
-The supply pins are on M9 alone: 11 straps of ``VDD`` and 11 of ``VSS``, each
-1.6 um wide, from y = 2.151 to 155.259 um, at a pitch of 19.2 um. ``VSS`` starts
+The supply pins are on M9 alone: 22 straps of ``VDD`` and 22 of ``VSS``, each
+1.6 um wide, from y = 2.151 to 155.259 um, at a pitch of 9.6 um. ``VSS`` starts
 at x = 5.36 um and ``VDD`` at x = 8.56 um. Your grid must land on these straps,
 because the abstract blocks M9 everywhere else.
 
@@ -174,8 +174,10 @@ The static IR drop must stay within 3% of the supply on each rail, measured
 from the modem's supply to the cells. The drops of the levels add, so the 3%
 is shared. Sign-off measures the block's own drop with the supply held at its
 M9 pins. Your grid may then lose at most 3% minus that figure between the
-supply and the block's pins, with both instances drawing their power. The
-block's drop has not yet been measured on this layout. For the analysis, each
+supply and the block's pins, with both instances drawing their power. In run
+``signoff-3`` the block's own drop was 1.78% on ``VDD`` and 1.97% on ``VSS``
+(13.8 mV, at the coefficient SRAMs in the north-east corner), so your grid may
+lose at most 1.03% (7.2 mV at 0.7 V) on ``VSS`` and 1.22% on ``VDD``. For the analysis, each
 instance's SRAMs draw 35 mW (4 mW for each 256x128, 2 mW for the 64x256 and
 0.5 mW for each 64x21), so the two instances draw 70 mW in SRAMs before the
 logic.

@@ -369,8 +369,8 @@ Size
 The first synthesis counted the cells of each unit with the units kept apart
 (``make synth-counts``, RTL of commit ``5974df2``). ``TAPS`` is at its largest
 legal value of 64, so the design cannot come nearer the planned 50,000 cells by
-this parameter. It stays at 33,406 cells after flat synthesis and about 41,000
-placed cells after scan, the clock tree and repair (run ``route-3``), with
+this parameter. It stays at 33,406 cells after flat synthesis and 41,067
+placed cells after scan, the clock tree and repair (run ``signoff-3``), with
 every function whole. No logic is added to reach a size.
 
 ===================== ======= ======== ========== ========== ========
@@ -512,4 +512,9 @@ SRAM inputs, fallback of one cell a pin     1,426 pins x 0.058 = 83 um2      1.6
 scan chains, by chain order                 a few per domain join            under 0.1%
 =========================================== ================================ ==============
 
-The shares are of the 5,354.5 um2 of cells of run ``place-1``.
+The shares are of the 5,354.5 um2 of cells of run ``place-1``. Run
+``signoff-3`` measured 4.33% in all (``make hold-report``): 3.85% on scan inputs,
+where each flip-flop feeds the next scan input over a short wire, 0.24% within
+``clk_core``, 0.16% within ``clk_reg``, 0.04% from ``clk_core`` to ``clk_half`` and
+0.03% at SRAM inputs. The SRAM clock advance made the fallback of one cell a pin
+unnecessary, and the scan chains took more than the plan allowed.

@@ -497,9 +497,12 @@ insertion delay at most 350 ps. The ``clk_core`` and ``clk_half`` insertion
 delays must lie within 25 ps of each other, so the smaller ``clk_half`` tree is
 padded at its root. The SRAMs' Liberty has one table, so their 50 ps hold
 applies at every corner while the flip-flops and the tree get faster at FF.
-The SRAM clock pins are therefore driven about 45 ps ahead of the flip-flops at
-SS, which is still at least 27 ps at FF. That meets the hold with the
-flip-flops' minimum clock-to-Q and helps the read paths.
+The SRAM clock pins must therefore be driven at least 27 ps ahead of the
+flip-flops at FF, which meets the hold with the flip-flops' minimum
+clock-to-Q and helps the read paths. The tree at FF is only 0.45 to 0.5 times
+as fast as at SS, so the flow aims at about 61 ps of advance at SS rather than
+the 45 ps of the plan. The spread of all sinks, SRAM pins included, must still
+stay within 80 ps (67.9 ps at SS in run ``signoff-3``).
 
 Hold buffers must stay under 10% of the standard-cell area. The plan spends
 it as follows, with the delay cell ``HB1xp67`` of 0.058 um2:

@@ -499,9 +499,9 @@ padded at its root. The SRAMs' Liberty has one table, so their 50 ps hold
 applies at every corner while the flip-flops and the tree get faster at FF.
 The SRAM clock pins must therefore be driven at least 27 ps ahead of the
 flip-flops at FF, which meets the hold with the flip-flops' minimum
-clock-to-Q and helps the read paths. The tree at FF is only 0.45 to 0.5 times
-as fast as at SS, so the flow aims at about 61 ps of advance at SS rather than
-the 45 ps of the plan. The spread of all sinks, SRAM pins included, must still
+clock-to-Q and helps the read paths. The tree's delays at FF are about half of
+those at SS, and the advance shrinks with them, so the flow aims at about 61 ps
+of advance at SS. The 45 ps of the plan would leave about 23 ps at FF. The spread of all sinks, SRAM pins included, must still
 stay within 80 ps (67.9 ps at SS in run ``signoff-3``).
 
 Hold buffers must stay under 10% of the standard-cell area. The plan spends

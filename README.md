@@ -52,6 +52,14 @@ a report, a review or a failing test. The outline at 56% utilization and aspect 
 die of 218.70 x 157.41 um (34,425.6 um2) with a core of 214.38 x 153.09 um
 (32,819.4 um2), kept in `flow/outline.mk`.
 
+Closed: every check of sign-off and every own check above, in run `signoff-3`, so
+`signoff/pending` is empty. Open items are weak points rather than misses: five
+mutants survive because they change no output (reasoning in `tb/README.rst`), the
+cell count stays near 41,000 with `TAPS` at its largest value, hold buffers on scan
+inputs are 3.85% of cell area (more than the plan assumed), the DRC deck runs on a
+sample of the die's windows as sign-off draws them, and the timing models cover the
+functional mode only.
+
 The design is one flat level, so there is no hierarchy to time flat. The four-state
 check of the netlist reports the scan outputs without judging them, since in functional
 mode they carry the chains' last flip-flops. Hold at TT has no script of the project's

@@ -16,9 +16,9 @@ The project's own checks of that run are listed below with their results.
 
 ## Targets and results
 
-Every figure comes from run `signoff-3` (commit `0d2c3ee`): from the sign-off report,
-from the bench runs inside it, or from the project's own checks that `make signoff`
-ran on the same layout. The table of all runs is `runs/runs.rst`.
+Every figure but one comes from run `signoff-3` (commit `0d2c3ee`): from the sign-off
+report, from the bench runs inside it, or from the project's own checks that `make
+signoff` ran on the same layout. The row that names another run says so. The table of all runs is `runs/runs.rst`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -32,7 +32,7 @@ ran on the same layout. The table of all runs is `runs/runs.rst`.
 | Insertion delay | at most 350 ps | 271.5 ps worst (`clk_core` at SS) | `make clock-report` |
 | `clk_core` to `clk_half` insertion | within 25 ps | 4.6 ps worst (SS) | `make clock-report` |
 | SLVT share | at most 35% of cells | 7.69% | `make vt-share` |
-| Starting utilization, aspect | 56%, 1.4 | 56.0%, 1.40 | `make check-targets` |
+| Starting utilization, aspect | 56%, 1.4 | 56.00%, 1.400 | `make check-targets` in the CI run of commit `331bbfe` (same floorplan as `0d2c3ee`) |
 | Static IR drop | at most 3% per rail | VDD 1.78%, VSS 1.97% | sign-off `ir` |
 | Signal and power layers | M1 to M7, M8 and M9 | signals on M2 to M7 | sign-off `routing` |
 | Mutants caught | 85% overall, 70% control | 93%, 85% | sign-off `mutants` |

@@ -107,3 +107,8 @@ min = 983.04
 [[goal]]
 figure = "bench_max_strobe_latency_cycles"
 max = 30
+
+# Outline at 56% utilization and aspect 1.4, fixed at RTL freeze (die 218.700 x 157.410 um)
+[[goal]]
+figure = "die_area_um2"
+max = 34426

@@ -7,13 +7,10 @@ of the ``func`` mode (``make FLOW_THREADS=4 synth``).
 Cause
 -----
 
-In ``place-1`` synthesis reported that the clock of 941 ps was out of reach:
-
-.. code-block:: text
-
-   [FLOW-040] 33052 cells, 8593 of them registers, area 17992.3; the clock of 941 ps is
-              missed by 416 ps, by an estimate of the layout
-   [FLOW-042] the clock is out of reach, so synthesis aims at what is in reach
+In ``place-1`` synthesis reported 33,052 cells (8,593 of them registers, area
+17,992.3 um2) and estimated that the clock of 941 ps was missed by 416 ps after
+layout. With the clock out of reach, synthesis aimed at what it could reach
+instead. The two log lines are kept with the tool notes in ``tools/logs/``.
 
 The numerator of the fraction, R - L, was written beside L - R and a choice of
 the two, and synthesis built both as one shared carry network of about 2.3 ns.

@@ -25,6 +25,7 @@ help:
 	@echo "make sim            every bench run in the simulator (four states)"
 	@echo "make bench-verilator every bench run in Verilator"
 	@echo "make synth | floorplan | place | place-report | place-check | layout-picture"
+	@echo "make layout-floorplan-picture  the routed block with SRAMs, units and pin groups"
 	@echo "make signoff-ci     sign-off of lock, design, bench and mutants"
 	@echo "make signoff-early  sign-off's early checks on the placed DEF"
 	@echo "make check-targets  floorplan and scan targets of the placed design"

@@ -22,7 +22,7 @@ export DLSYNC_SDC_FILE = $(FLOW_SDC)
 export DLSYNC_REPORTS  = $(REPORTS)
 
 .PHONY: synth synth-counts floorplan place place-report place-check layout-picture flow-place equivalence
-.PHONY: cts route eco finish gds final-report layout-routed-picture layout
+.PHONY: cts route eco finish gds final-report layout-routed-picture layout-floorplan-picture layout
 
 # Synthesis
 synth: $(NETLIST)
@@ -143,8 +143,15 @@ gds: finish
 layout-routed-picture: finish
 	PICTURE_RESOLUTION=0.33 $(call RUN_PICTURE,$(RESULTS)/6_final.def,$(FLOW_ROOT)/doc/layout_routed.png,$(FLOW_ROOT)/flow/picture.tcl)
 
+# Floorplan picture of the routed layout: SRAMs, cells coloured by unit and pin groups
+PICTURE_LEF = $(addprefix $(PLATFORM_LEF)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef fakeram7_64x21.lef)
+layout-floorplan-picture: finish
+	python3 $(FLOW_ROOT)/flow/picture_floorplan.py --def $(RESULTS)/6_final.def --lef $(PICTURE_LEF) \
+	  --output $(FLOW_ROOT)/doc/layout_floorplan.png
+
 # Everything from placement to the GDS
-layout: gds final-report layout-routed-picture
+layout: gds final-report layout-routed-picture layout-floorplan-picture
 
 # ---------------------------------------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL: the last netlist through placement, after the scan swap, the

@@ -63,8 +63,10 @@ export POST_CTS_TCL           = $(FLOW_DIR)/hooks/cts_post.tcl
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export DLSYNC_CTS_OPTIONS    ?=
 
-# Repair after the tree and at global route, setup and hold at both corners
-export HOLD_SLACK_MARGIN      = 20
+# Repair after the tree and at global route, setup and hold at both corners. The hold margin covers the
+# estimate's error against extraction (3 ps at 95% of the scan inputs, run hold-1) and the 5 ps that flat
+# timing at the chip takes from a block's hold.
+export HOLD_SLACK_MARGIN      = 8
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
 export SKIP_REPORT_METRICS    = 1
@@ -73,7 +75,8 @@ export CAP_MARGIN             = 10
 
 # Routing, routed ECO, fill and final report
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/hooks/grt_pre.tcl
-export DLSYNC_ECO_HOLD_MARGIN = 10
+# The ECO times extracted wires, so its hold margin is only what the chip takes
+export DLSYNC_ECO_HOLD_MARGIN = 5
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/hooks/final_report_pre.tcl
 
 # Scan swap and stitch come from their own scripts

@@ -6,6 +6,11 @@ source $::env(DLSYNC_FLOW_DIR)/clock_sram.tcl
 # Pad clk_half at its root to clk_core's insertion delay
 source $::env(DLSYNC_FLOW_DIR)/clock_half.tcl
 
+# Order each scan chain by clock leaf, now that the leaves exist
+if {$::env(DLSYNC_SCAN)} {
+  source $::env(DLSYNC_FLOW_DIR)/scan_reorder.tcl
+}
+
 # Time against the built tree, so port budgets follow the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(DLSYNC_SDC)

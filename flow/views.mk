@@ -5,28 +5,28 @@ VIEWS_WORK     = $(VIEWS_DIR)/work
 VIEWS_FROM    ?= $(RESULTS)
 VIEWS_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/dlsync/parasitics
 VIEWS_SCRIPTS  = $(FLOW_ROOT)/flow/views
+VIEWS_MODES    = func shift
 VIEWS_CORNERS  = SS TT FF
 
 VIEWS_DB  = $(VIEWS_FROM)/6_final.odb
 VIEWS_DEF = $(VIEWS_FROM)/6_final.def
 
 VIEWS_LEF      = $(VIEWS_DIR)/dlsync.lef
-VIEWS_LIBERTY  = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dlsync_$(corner).lib)
+VIEWS_NETLIST  = $(VIEWS_DIR)/dlsync.v
+VIEWS_LIBERTY  = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
+                   $(VIEWS_DIR)/dlsync_$(mode)_$(corner).lib))
 VIEWS_SPEF     = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dlsync_$(corner).spef)
-VIEWS_FILES    = $(VIEWS_DIR)/dlsync.gds $(VIEWS_LEF) $(VIEWS_LIBERTY) $(VIEWS_DIR)/dlsync.v $(VIEWS_SPEF) \
-                 $(VIEWS_DIR)/dlsync.sdc
+VIEWS_SDC      = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/dlsync_$(mode).sdc)
+VIEWS_HOLD     = $(VIEWS_DIR)/dlsync_hold.rst
+VIEWS_FILES    = $(VIEWS_DIR)/dlsync.gds $(VIEWS_LEF) $(VIEWS_LIBERTY) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC) \
+                 $(VIEWS_HOLD)
 VIEWS_FIGURES  = $(VIEWS_DIR)/figures.txt
 
-# Kit libraries of one corner: every threshold voltage that the layout uses, and the SRAMs' only view
-VIEWS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-VIEWS_VTS     = LVT RVT SLVT
-views_libs = $(foreach vt,$(VIEWS_VTS), \
-  $(VIEWS_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
-  $(VIEWS_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(VIEWS_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(VIEWS_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
-  $(foreach sram,fakeram_256x128 fakeram7_64x256 fakeram7_64x21,$(VIEWS_LIB_DIR)/$(sram).lib)
+# Kit views: the LEFs, and each corner's Liberty with run-time copies of the clock gates, whose rising arc the
+# timer would drop while scan_en holds SE at 1
+VIEWS_KIT_SCRIPT = $(FLOW_ROOT)/scripts/layout_views.py
+views_kit_libs   = $(VIEWS_WORK)/liberty_$(1).txt
+VIEWS_KIT_LEFS   = $(VIEWS_WORK)/lef.txt
 
 # Extraction rules. The kit's file holds one model, so every corner takes model 0.
 VIEWS_RC_RULES    = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -36,20 +36,21 @@ VIEWS_RC_MODEL_FF = 0
 
 VIEWS_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-# Constraints for the timing models: the functional SDC without its set_driving_cell commands
-VIEWS_SDC_SOURCE = $(FLOW_ROOT)/constraints/func.sdc
-VIEWS_SDC        = $(VIEWS_WORK)/func_no_driving_cell.sdc
+# Timing sessions of the hold report, side by side
+VIEWS_HOLD_JOBS    ?= 2
+VIEWS_HOLD_THREADS ?= 2
 
-.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-check
+.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-hold views-check views-sdc-faults
 
 views: views-check
 
 views-gds: $(VIEWS_DIR)/dlsync.gds
 views-lef: $(VIEWS_LEF)
 views-lib: $(VIEWS_LIBERTY)
-views-netlist: $(VIEWS_DIR)/dlsync.v
+views-netlist: $(VIEWS_NETLIST)
 views-spef: $(VIEWS_SPEF)
-views-sdc: $(VIEWS_DIR)/dlsync.sdc
+views-sdc: $(VIEWS_SDC)
+views-hold: $(VIEWS_HOLD)
 views-check: $(VIEWS_FIGURES)
 
 # Stop early where the layout has not been built
@@ -63,32 +64,28 @@ $(VIEWS_DIR)/dlsync.gds: $(VIEWS_FROM)/6_final.gds $(VIEWS_DEF)
 	cp $< $@
 
 # Final netlist
-$(VIEWS_DIR)/dlsync.v: $(VIEWS_FROM)/6_final.v
+$(VIEWS_NETLIST): $(VIEWS_FROM)/6_final.v
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Functional constraints as delivered
-$(VIEWS_DIR)/dlsync.sdc: $(VIEWS_SDC_SOURCE)
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# List the kit's views
+$(VIEWS_KIT_LEFS): $(VIEWS_KIT_SCRIPT)
+	mkdir -p $(VIEWS_WORK)
+	python3 $< > $@.tmp
+	mv $@.tmp $@
+
+$(VIEWS_WORK)/liberty_%.txt: $(VIEWS_KIT_SCRIPT)
+	mkdir -p $(VIEWS_WORK)
+	python3 $< --corner $* --work $(VIEWS_WORK) > $@.tmp
+	mv $@.tmp $@
 
 # Abstract of the routed block
 $(VIEWS_LEF): $(VIEWS_DB) $(VIEWS_SCRIPTS)/abstract.tcl
 	$(call RUN_VIEW_SCRIPT,$(VIEWS_SCRIPTS)/abstract.tcl,$(VIEWS_WORK)/abstract.log,VIEWS_DB=$(VIEWS_DB) VIEWS_LEF=$@.tmp)
 	mv $@.tmp $@
 
-# Drop every set_driving_cell command, continuation lines included, and check that none is left
-$(VIEWS_SDC): $(VIEWS_SDC_SOURCE)
-	mkdir -p $(VIEWS_WORK)
-	awk '/^[[:space:]]*set_driving_cell/ { dropped++; skip = 1 } \
-	     skip { skip = /\\$$/; next } { print } \
-	     END { print "views: " dropped + 0 " set_driving_cell commands left out of the constraints for the timing models" > "/dev/stderr" }' \
-	  $< > $@.tmp
-	@if grep -q set_driving_cell $@.tmp; then echo "views: set_driving_cell is still in $@.tmp"; exit 1; fi
-	mv $@.tmp $@
-
-# Parasitics and timing model of each corner. Sign-off's extraction is taken where it is newer than the
-# routed DEF, since sign-off reads that DEF. Otherwise the corner is extracted here.
+# Parasitics of each corner. Sign-off's extraction is taken where it is newer than the routed DEF, since
+# sign-off reads that DEF. Otherwise the corner is extracted here.
 views_signoff_spef = $(shell test -f $(VIEWS_SIGNOFF)/$(1).spef && test $(VIEWS_SIGNOFF)/$(1).spef -nt $(VIEWS_DEF) \
   && echo $(VIEWS_SIGNOFF)/$(1).spef)
 
@@ -105,27 +102,124 @@ $(VIEWS_DIR)/dlsync_$(1).spef: $(VIEWS_DB) $(VIEWS_DEF) $(VIEWS_SCRIPTS)/parasit
 	fi
 	@echo "views: $(1) parasitics $$$$(cat $(VIEWS_WORK)/dlsync_$(1).spef.source)"
 	mv $$@.tmp $$@
-
-$(VIEWS_DIR)/dlsync_$(1).lib: $(VIEWS_DB) $(VIEWS_DIR)/dlsync_$(1).spef $(VIEWS_SDC) $(VIEWS_SCRIPTS)/timing_model.tcl
-	$$(call RUN_VIEW_SCRIPT,$(VIEWS_SCRIPTS)/timing_model.tcl,$(VIEWS_WORK)/timing_model_$(1).log,VIEWS_DB=$(VIEWS_DB) \
-	  VIEWS_CORNER=$(1) VIEWS_LIBS='$$(strip $$(call views_libs,$(1)))' VIEWS_SDC=$(VIEWS_SDC) \
-	  VIEWS_SPEF=$(VIEWS_DIR)/dlsync_$(1).spef VIEWS_LIB=$$@.tmp)
-	mv $$@.tmp $$@
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call VIEWS_CORNER_RULES,$(corner))))
 
-# Read every view back: the abstract in OpenROAD against the routed DEF, the timing models in OpenSTA
-$(VIEWS_FIGURES): $(VIEWS_FILES) $(VIEWS_SCRIPTS)/check_abstract.tcl $(VIEWS_SCRIPTS)/check_liberty.tcl
+# Constraints of each mode, read with the built tree at every corner at once, so that each port budget's
+# reference pin suits all three. The model's copy leaves out the set_driving_cell commands, which would put
+# the driving cell's delay into every arc, and the script checks that none is left.
+define VIEWS_MODE_RULES
+$(VIEWS_DIR)/dlsync_$(1).sdc: $(FLOW_ROOT)/constraints/$(1).sdc $(VIEWS_DEF) $(VIEWS_SPEF) $(VIEWS_KIT_LEFS) \
+  $(foreach corner,$(VIEWS_CORNERS),$(call views_kit_libs,$(corner))) $(VIEWS_SCRIPTS)/resolve_sdc.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_MODE=$(1) VIEWS_CORNERS='$(VIEWS_CORNERS)' VIEWS_SDC_SOURCE=$$< VIEWS_LEFS="$$$$(cat $(VIEWS_KIT_LEFS))" \
+	  $(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBS_$(corner)="$$$$(cat $(call views_kit_libs,$(corner)))" \
+	  VIEWS_SPEF_$(corner)=$(VIEWS_DIR)/dlsync_$(corner).spef) VIEWS_DEF=$(VIEWS_DEF) \
+	  VIEWS_FIGURES=$(VIEWS_WORK)/resolve_$(1).txt VIEWS_SDC=$$@.tmp \
+	  openroad -no_splash -exit -threads $(VIEWS_THREADS) $(VIEWS_SCRIPTS)/resolve_sdc.tcl \
+	  > $(VIEWS_WORK)/resolve_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/resolve_$(1).log; false; }
+	grep '^views:' $(VIEWS_WORK)/resolve_$(1).log
+	mv $$@.tmp $$@
+
+$(VIEWS_WORK)/dlsync_$(1)_no_driving_cell.sdc: $(VIEWS_DIR)/dlsync_$(1).sdc
+	mkdir -p $(VIEWS_WORK)
+	awk '/^[[:space:]]*set_driving_cell/ { dropped++; skip = 1 } \
+	     skip { skip = /\\$$$$/; next } { print } \
+	     END { print "views: " dropped + 0 " set_driving_cell commands left out of the $(1) constraints for the timing models" > "/dev/stderr" }' \
+	  $$< > $$@.tmp
+	@if grep -q set_driving_cell $$@.tmp; then echo "views: set_driving_cell is still in $$@.tmp"; exit 1; fi
+	mv $$@.tmp $$@
+
+# Read the delivered constraints back in plain OpenSTA against the delivered netlist
+$(VIEWS_WORK)/sdc_$(1).txt: $(VIEWS_DIR)/dlsync_$(1).sdc $(VIEWS_NETLIST) $(call views_kit_libs,TT) \
+  $(VIEWS_SCRIPTS)/check_sdc.tcl
+	$$(call VIEWS_CHECK_SDC,$$<,$(1),$$@,$(VIEWS_WORK)/check_sdc_$(1).log)
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call VIEWS_MODE_RULES,$(mode))))
+
+# Plain OpenSTA on one corner's kit Liberty: $(1) constraints, $(2) mode, $(3) figures, $(4) log
+define VIEWS_CHECK_SDC
+mkdir -p $(dir $(3)) $(dir $(4))
+VIEWS_SDC=$(1) VIEWS_MODE=$(2) VIEWS_FIGURES=$(3).tmp VIEWS_NETLIST=$(VIEWS_NETLIST) \
+  VIEWS_LIBS="$$(cat $(call views_kit_libs,TT))" \
+  sta -no_init -exit $(VIEWS_SCRIPTS)/check_sdc.tcl > $(4) 2>&1 \
+  || { grep -E '^(views|Warning|Error)' $(4) | tail -20; false; }
+grep '^views:' $(4)
+mv $(3).tmp $(3)
+endef
+
+# Timing model of each mode and corner, each in a session that holds that corner's libraries alone
+define VIEWS_MODEL_RULES
+$(VIEWS_DIR)/dlsync_$(1)_$(2).lib: $(VIEWS_DB) $(VIEWS_DIR)/dlsync_$(2).spef \
+  $(VIEWS_WORK)/dlsync_$(1)_no_driving_cell.sdc $(call views_kit_libs,$(2)) $(VIEWS_SCRIPTS)/timing_model.tcl
+	$$(call RUN_VIEW_SCRIPT,$(VIEWS_SCRIPTS)/timing_model.tcl,$(VIEWS_WORK)/timing_model_$(1)_$(2).log, \
+	  VIEWS_DB=$(VIEWS_DB) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$$$$(cat $(call views_kit_libs,$(2)))" \
+	  VIEWS_SDC=$(VIEWS_WORK)/dlsync_$(1)_no_driving_cell.sdc VIEWS_SPEF=$(VIEWS_DIR)/dlsync_$(2).spef \
+	  VIEWS_LIBRARY=dlsync_$(1)_$(2) VIEWS_LIB=$$@.tmp)
+	mv $$@.tmp $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call VIEWS_MODEL_RULES,$(mode),$(corner)))))
+
+# Hold buffers and hold WNS of the routed block, with the block's own constraints of each mode, one corner a session
+$(VIEWS_HOLD): $(VIEWS_DEF) $(VIEWS_SPEF) $(foreach mode,$(VIEWS_MODES),$(FLOW_ROOT)/constraints/$(mode).sdc) \
+  $(addprefix $(FLOW_ROOT)/scripts/,hold_report.py hold_report.tcl load_layout.tcl layout_views.py)
+	mkdir -p $(VIEWS_WORK)
+	python3 $(FLOW_ROOT)/scripts/hold_report.py --def $(VIEWS_DEF) --spef $(VIEWS_DIR)/dlsync_FF.spef \
+	  $(foreach corner,$(VIEWS_CORNERS),--hold-spef $(corner)=$(VIEWS_DIR)/dlsync_$(corner).spef) \
+	  --work $(VIEWS_WORK)/hold_report --output $@.tmp --jobs $(VIEWS_HOLD_JOBS) --threads $(VIEWS_HOLD_THREADS) \
+	  | tee $(VIEWS_WORK)/hold_report.log
+	mv $@.tmp $@
+
+# Read every view back: the abstract in OpenROAD against the routed DEF, each mode's timing models and
+# constraints in OpenSTA
+$(VIEWS_FIGURES): $(VIEWS_FILES) $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/sdc_$(mode).txt) \
+  $(VIEWS_SCRIPTS)/check_abstract.tcl $(VIEWS_SCRIPTS)/check_liberty.tcl
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(VIEWS_LEF) VIEWS_DEF=$(VIEWS_DEF) VIEWS_FIGURES=$(VIEWS_WORK)/abstract.txt \
 	  openroad -no_splash -exit -threads 1 $(VIEWS_SCRIPTS)/check_abstract.tcl > $(VIEWS_WORK)/check_abstract.log 2>&1 \
 	  || (tail -20 $(VIEWS_WORK)/check_abstract.log; false)
-	VIEWS_CORNERS='$(VIEWS_CORNERS)' VIEWS_LIBS='$(VIEWS_LIBERTY)' VIEWS_LEF=$(VIEWS_LEF) VIEWS_WORK=$(VIEWS_WORK) \
-	  VIEWS_FIGURES=$(VIEWS_WORK)/liberty.txt \
-	  sta -no_init -exit $(VIEWS_SCRIPTS)/check_liberty.tcl > $(VIEWS_WORK)/check_liberty.log 2>&1 \
-	  || (tail -20 $(VIEWS_WORK)/check_liberty.log; false)
+	for mode in $(VIEWS_MODES); do \
+	  VIEWS_MODE=$$mode VIEWS_CORNERS='$(VIEWS_CORNERS)' VIEWS_LEF=$(VIEWS_LEF) VIEWS_WORK=$(VIEWS_WORK) \
+	    VIEWS_LIBS="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dlsync_$${mode}_$(corner).lib)" \
+	    VIEWS_FIGURES=$(VIEWS_WORK)/liberty_$$mode.txt \
+	    sta -no_init -exit $(VIEWS_SCRIPTS)/check_liberty.tcl > $(VIEWS_WORK)/check_liberty_$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/check_liberty_$$mode.log; exit 1; }; \
+	done
 	{ echo "Hand-off views of $(VIEWS_FROM)"; \
 	  for corner in $(VIEWS_CORNERS); do echo "spef $$corner: $$(cat $(VIEWS_WORK)/dlsync_$$corner.spef.source)"; done; \
-	  cat $(VIEWS_WORK)/abstract.txt $(VIEWS_WORK)/liberty.txt; } > $@.tmp
+	  cat $(VIEWS_WORK)/abstract.txt; \
+	  for mode in $(VIEWS_MODES); do \
+	    cat $(VIEWS_WORK)/resolve_$$mode.txt $(VIEWS_WORK)/sdc_$$mode.txt $(VIEWS_WORK)/liberty_$$mode.txt; \
+	  done; \
+	  cat $(VIEWS_HOLD); } > $@.tmp
 	mv $@.tmp $@
 	cat $@
+
+# Plant faults in copies of the delivered constraints and see the read-back fail on each
+VIEWS_FAULTS = $(VIEWS_WORK)/faults
+views-sdc-faults: $(VIEWS_DIR)/dlsync_func.sdc $(VIEWS_NETLIST) $(call views_kit_libs,TT) $(VIEWS_SCRIPTS)/check_sdc.tcl
+	mkdir -p $(VIEWS_FAULTS)
+	@failed=0; \
+	check() { \
+	  name=$$1; says=$$2; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) VIEWS_DIR=$(VIEWS_DIR) VIEWS_FROM=$(VIEWS_FROM) \
+	       $(VIEWS_FAULTS)/$$name.txt > $(VIEWS_FAULTS)/$$name.out 2>&1; then \
+	    echo "views-sdc-faults: FAIL $$name read back without complaint"; failed=1; \
+	  elif grep -Eq "$$says" $(VIEWS_FAULTS)/$$name.log; then \
+	    echo "views-sdc-faults: pass $$name: read-back failed, says '$$(grep -Em1 "$$says" $(VIEWS_FAULTS)/$$name.log)'"; \
+	  else \
+	    echo "views-sdc-faults: FAIL $$name failed without '$$says'; see $(VIEWS_FAULTS)/$$name.log"; failed=1; \
+	  fi; \
+	}; \
+	sed '0,/get_ports rst_core_n/s//get_ports rst_cor_n/' $< > $(VIEWS_FAULTS)/misspelt_port.sdc; \
+	check misspelt_port "^Warning .*port 'rst_cor_n' not found"; \
+	{ sed -n '1p' $<; grep -m1 '^source' $(FLOW_ROOT)/constraints/func.sdc; sed '1d' $<; } > $(VIEWS_FAULTS)/signoff_source.sdc; \
+	check signoff_source "defines procedures of its own: .*at_mean_arrival"; \
+	sed '0,/^set_load/s//set core_arrival [at_mean_arrival clk_core]\n&/' $< > $(VIEWS_FAULTS)/signoff_call.sdc; \
+	check signoff_call '^(Error|views: the read stopped).*invalid command name "at_mean_arrival"'; \
+	sed '0,/input_stage?write_gray_sync/s//input_stage?write_grey_sync/' $< > $(VIEWS_FAULTS)/misspelt_cell.sdc; \
+	check misspelt_cell "^Warning .*instance 'input_stage.write_grey_sync.*not found"; \
+	exit $$failed
+
+$(VIEWS_FAULTS)/%.txt: $(VIEWS_FAULTS)/%.sdc $(VIEWS_NETLIST) $(call views_kit_libs,TT) $(VIEWS_SCRIPTS)/check_sdc.tcl
+	$(call VIEWS_CHECK_SDC,$<,$*,$@,$(VIEWS_FAULTS)/$*.log)

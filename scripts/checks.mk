@@ -2,7 +2,6 @@
 
 CHECKS_RESULTS    ?= build/flow/results/asap7/dlsync/base
 CHECKS_REPORTS    ?= $(subst /results/,/reports/,$(CHECKS_RESULTS))
-CHECKS_LOGS       ?= $(subst /results/,/logs/,$(CHECKS_RESULTS))
 CHECKS_PARASITICS ?= build/signoff/dlsync/parasitics
 CHECKS_BUILD      ?= build/checks
 CHECKS_THREADS    ?= 2
@@ -20,7 +19,7 @@ include tools/checks.mk
 
 # Hold-buffer area by the ends it serves
 hold-report:
-	python3 scripts/hold_report.py --def $(CHECKS_DEF) --spef $(CHECKS_PARASITICS)/FF.spef --logs $(CHECKS_LOGS) \
+	python3 scripts/hold_report.py --def $(CHECKS_DEF) --spef $(CHECKS_PARASITICS)/FF.spef \
 	  --work $(CHECKS_BUILD)/hold_report --threads $(CHECKS_THREADS)
 
 # Clock skew and insertion of every domain at every corner

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Hold-buffer area as a share of standard-cell area, by clock pair, SRAM inputs and scan."""
+"""Hold-buffer area as a share of standard-cell area, by clock pair, SRAM inputs and scan, and hold WNS."""
 
 import argparse
 import re
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -11,21 +12,7 @@ import layout_views as views  # noqa: E402
 
 LIMIT_PCT = 10.0
 AREA = re.compile(r"^HOLD_AREA cells=(\d+) area_um2=([\d.]+) buffers=(\d+)$", re.M)
-INSERTED = re.compile(r"RSZ-0032\]? Inserted (\d+) hold buffers")
-REPAIRED = re.compile(r"RSZ-00(32|33|46)")
-
-
-def read_logs(folder):
-    """Hold buffers that the flow's repair says it inserted, by log."""
-    counts = {}
-    seen = False
-    for log in sorted(folder.glob("*.log")):
-        text = log.read_text(errors="replace")
-        seen = seen or bool(REPAIRED.search(text))
-        inserted = [int(number) for number in INSERTED.findall(text)]
-        if inserted:
-            counts[log.name] = sum(inserted)
-    return seen, counts
+WORST = re.compile(r"^HOLD_WNS corner=(\S+) slack_ps=(-?[\d.]+) endpoint=(\S+) clocks=(\S+)$", re.M)
 
 
 def label(kind):
@@ -43,48 +30,94 @@ def label(kind):
     return f"output ports, {text}" if port else text
 
 
+def rst_table(header, rows):
+    widths = [max(len(row[index]) for row in [header, *rows]) for index in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    body = [rule, " ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    body += [" ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
+    return body + [rule]
+
+
+def corner_spef(text):
+    corner, _, path = text.partition("=")
+    if corner not in views.CORNERS or not path:
+        raise argparse.ArgumentTypeError(f"'{text}' is not CORNER=SPEF with a corner of {', '.join(views.CORNERS)}")
+    return corner, Path(path)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", type=Path, default=views.RESULTS / "6_final.def")
     parser.add_argument("--spef", type=Path, default=views.ROOT / "build/signoff/dlsync/parasitics/FF.spef")
     parser.add_argument("--sdc", type=Path, default=views.MODES["func"])
     parser.add_argument("--corner", default="FF", choices=views.CORNERS)
-    parser.add_argument("--logs", type=Path, default=views.ROOT / "build/flow/logs/asap7/dlsync/base",
-                        help="the flow's logs, which tell how many hold buffers its repair inserted")
+    parser.add_argument("--hold-spef", type=corner_spef, action="append", default=[], metavar="CORNER=SPEF",
+                        help="also give the hold WNS at this corner in every mode, each in a session of its own")
     parser.add_argument("--pattern", default=r"^hold\d+$", help="instance names of the repair's hold buffers")
     parser.add_argument("--work", type=Path, default=views.WORK / "hold_report")
-    parser.add_argument("--output", type=Path, help="the table in reStructuredText; default in --work")
-    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--output", type=Path, help="the tables in reStructuredText; default in --work")
+    parser.add_argument("--threads", type=int, default=2, help="threads of each timing session")
+    parser.add_argument("--jobs", type=int, default=1, help="timing sessions at once")
     args = parser.parse_args()
     output = args.output or args.work / "hold_report.rst"
+    table_mode = next((mode for mode, sdc in views.MODES.items() if sdc.resolve() == args.sdc.resolve()),
+                      args.sdc.stem)
+    table_key = (table_mode, args.corner)
 
+    # One session for the buffers, and one for each further corner and mode
+    sessions = {}
     try:
-        settings = {"LEF": views.lef_files(), "LIB": views.liberty_files(args.corner, args.work),
-                    "DEF": views.require(args.def_file, "layout"), "SPEF": views.require(args.spef, "parasitics"),
-                    "SDC": views.require(args.sdc, "constraints"), "HOLD_PATTERN": args.pattern,
-                    "TABLE": args.work / "buffers.tsv"}
-        if not args.logs.is_dir():
-            raise views.CannotRun(f"no log folder {args.logs}")
+        lefs = views.lef_files()
+        layout = views.require(args.def_file, "layout")
+        table = args.work / "buffers.tsv"
+        sessions[table_key] = {
+            "LEF": lefs, "LIB": views.liberty_files(args.corner, args.work), "DEF": layout,
+            "SPEF": views.require(args.spef, "parasitics"), "SDC": views.require(args.sdc, "constraints"),
+            "CORNER": args.corner, "HOLD_PATTERN": args.pattern, "TABLE": table}
+        for corner, spef in args.hold_spef:
+            for mode, sdc in views.MODES.items():
+                if (mode, corner) in sessions:
+                    if views.require(spef, "parasitics").resolve() != args.spef.resolve():
+                        raise views.CannotRun(f"{corner} has two parasitics files, {args.spef} and {spef}")
+                    continue
+                sessions[(mode, corner)] = {
+                    "LEF": lefs, "LIB": views.liberty_files(corner, args.work), "DEF": layout,
+                    "SPEF": views.require(spef, "parasitics"), "SDC": views.require(sdc, "constraints"),
+                    "CORNER": corner, "HOLD_PATTERN": args.pattern, "TABLE": ""}
     except views.CannotRun as error:
         print(f"hold_report: FAIL cannot run: {error}", flush=True)
         return 2
+    print(f"hold_report: layout {args.def_file}, buffers timed at {args.corner} with {args.sdc}", flush=True)
 
-    # The logs must show that hold repair ran, so that an empty match of the name pattern can't pass
-    repaired, inserted = read_logs(args.logs)
-    print(f"hold_report: layout {args.def_file}, corner {args.corner}, constraints {args.sdc}", flush=True)
-    for log, count in inserted.items():
-        print(f"hold_report: {log} inserted {count} hold buffers", flush=True)
-    if not repaired:
-        print(f"hold_report: FAIL cannot run: no log in {args.logs} shows a hold repair", flush=True)
-        return 2
-
-    table = settings["TABLE"]
+    # Run the sessions, a few at once
     table.unlink(missing_ok=True)
-    log = args.work / "hold_report.log"
-    text, code = views.run_openroad(Path(__file__).with_suffix(".tcl"), log, settings, args.threads)
-    for line in text.splitlines():
-        if line.startswith("hold_report:") and not line.startswith("hold_report: read"):
-            print(line, flush=True)
+
+    def run(key):
+        mode, corner = key
+        log = args.work / f"hold_report_{mode}_{corner}.log"
+        print(f"hold_report: timing {mode} at {corner} with {sessions[key]['SPEF']}", flush=True)
+        text, code = views.run_openroad(Path(__file__).with_suffix(".tcl"), log, sessions[key], args.threads)
+        return key, log, text, code
+
+    results = {}
+    with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        for key, log, text, code in pool.map(run, list(sessions)):
+            results[key] = (log, text, code)
+
+    # Take the worst hold path of every session
+    worst = {}
+    for key, (log, text, code) in results.items():
+        for line in text.splitlines():
+            if line.startswith("hold_report:") and not line.startswith("hold_report: read"):
+                print(line, flush=True)
+        found = WORST.findall(text)
+        if len(found) != 1 or found[0][0] != key[1] or (code != 0 and key != table_key):
+            print(f"hold_report: FAIL the {key[0]} session at {key[1]} gave no hold WNS (exit {code}); see {log}",
+                  flush=True)
+            return 2
+        worst[key] = (float(found[0][1]), found[0][2], found[0][3])
+
+    log, text, code = results[table_key]
     totals = AREA.findall(text)
     if code != 0 or len(totals) != 1 or not table.is_file():
         print(f"hold_report: FAIL the timing session gave no table (exit {code}); see {log}", flush=True)
@@ -92,6 +125,12 @@ def main():
     cells, cell_area, buffers = int(totals[0][0]), float(totals[0][1]), int(totals[0][2])
     if cell_area <= 0:
         print("hold_report: FAIL the layout has no standard-cell area", flush=True)
+        return 2
+
+    # An empty match can't be told from a layout without hold repair, so it can't pass
+    if buffers == 0:
+        print(f"hold_report: FAIL 0 cells match {args.pattern}, so the name pattern does not fit the repair's names "
+              "or the layout had no hold repair", flush=True)
         return 2
 
     # Split each buffer's area over the ends it serves
@@ -121,33 +160,34 @@ def main():
         print(f"hold_report: FAIL {table} lists {len(lines) - 1} buffers, the session counted {buffers}", flush=True)
         return 2
 
-    # Hold the count against the flow's own
-    logged = sum(inserted.values())
-    if buffers > logged or (logged and not buffers):
-        print(f"hold_report: FAIL {buffers} cells match {args.pattern}, but the logs give {logged} inserted; "
-              "the name pattern does not fit the repair's names", flush=True)
-        return 2
-    if buffers < logged:
-        print(f"hold_report: {logged - buffers} of the {logged} inserted hold buffers were removed by later steps",
-              flush=True)
-
     share = 100 * hold_area / cell_area
     order = sorted(groups.items(), key=lambda item: -item[1]["area"])
-    header = ("Served ends", "Buffers", "Ends", "Area (um2)", "Share (%)")
     rows = [(name, str(group["buffers"]), str(group["ends"]), f"{group['area']:.2f}",
              f"{100 * group['area'] / cell_area:.2f}") for name, group in order]
     rows.append(("All hold buffers", str(buffers), str(sum(group["ends"] for group in groups.values())),
                  f"{hold_area:.2f}", f"{share:.2f}"))
-    widths = [max(len(row[index]) for row in [header, *rows]) for index in range(len(header))]
-    rule = " ".join("=" * width for width in widths)
-    body = [rule, " ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
-    body += [" ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
-    body.append(rule)
+    buffer_table = rst_table(("Served ends", "Buffers", "Ends", "Area (um2)", "Share (%)"), rows)
+
+    modes = list(dict.fromkeys(mode for mode, _ in worst))
+    corners = [corner for corner in views.CORNERS if any(key[1] == corner for key in worst)]
+    rows = []
+    for mode in modes:
+        for corner in corners:
+            if (mode, corner) in worst:
+                slack, endpoint, clocks = worst[(mode, corner)]
+                rows.append((mode, corner, f"{slack:.1f}", clocks.replace(">", " to "), endpoint))
+    worst_table = rst_table(("Mode", "Corner", "Hold WNS (ps)", "Clocks", "Worst endpoint"), rows)
+
+    spefs = ", ".join(f"{corner} {session['SPEF']}" for corner, session in
+                      {key[1]: value for key, value in sessions.items()}.items())
     output.parent.mkdir(parents=True, exist_ok=True)
-    output.write_text(f"Hold buffers of {args.def_file.name} ({cells} standard cells, {cell_area:.2f} um2; "
-                      f"ends timed at {args.corner} in {args.sdc.stem} mode). A buffer that serves several kinds "
-                      "of end is split between them by the number of ends.\n\n" + "\n".join(body) + "\n")
-    for line in body:
+    output.write_text(
+        f"Hold buffers of {args.def_file.name} ({cells} standard cells, {cell_area:.2f} um2; ends timed at "
+        f"{args.corner} in {table_mode} mode). A buffer that serves several kinds of end is split between them "
+        "by the number of ends.\n\n" + "\n".join(buffer_table) + "\n\n"
+        "Hold WNS of each mode and corner, each timed in a session that holds that corner alone, with the "
+        f"parasitics {spefs}.\n\n" + "\n".join(worst_table) + "\n")
+    for line in buffer_table + [""] + worst_table:
         print(f"hold_report: {line}", flush=True)
     print(f"hold_report: wrote {output}", flush=True)
 

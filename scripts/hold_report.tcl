@@ -8,6 +8,29 @@ if {[catch {load_layout hold_report} message]} {
 }
 set pattern $::env(CHECK_HOLD_PATTERN)
 set table $::env(CHECK_TABLE)
+set corner $::env(CHECK_CORNER)
+
+# Name a path's launch and capture clocks
+proc path_clocks {path} {
+  set start [get_property $path startpoint_clock]
+  set end [get_property $path endpoint_clock]
+  set start_name [expr {$start eq "" ? "none" : [get_name $start]}]
+  set end_name [expr {$end eq "" ? "none" : [get_name $end]}]
+  return "$start_name>$end_name"
+}
+
+# Give the worst hold path of the session's corner and mode
+set paths [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
+if {[llength $paths] == 0} {
+  puts "hold_report: FAIL no hold path is timed at $corner"
+  exit 2
+}
+set worst [lindex $paths 0]
+puts [format "HOLD_WNS corner=%s slack_ps=%.2f endpoint=%s clocks=%s" $corner [get_property $worst slack] \
+  [get_full_name [get_property $worst endpoint]] [path_clocks $worst]]
+if {$table eq ""} {
+  exit 0
+}
 
 # Sum the standard-cell area, leaving out SRAMs and the cells that carry no logic
 set block [ord::get_db_block]
@@ -36,6 +59,21 @@ foreach inst [$block getInsts] {
 puts [format "hold_report: %d standard cells of %.2f um2, %d tap, fill and decap cells left out" \
   $cell_count $cell_area $physical]
 puts "hold_report: [llength $hold_buffers] cells named as hold buffers ($pattern)"
+
+# Refuse a name pattern that takes in cells other than buffers
+set strangers {}
+foreach entry $hold_buffers {
+  lassign $entry name master
+  set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+  if {$lib_cell eq "" || ![get_property $lib_cell is_buffer]} {
+    lappend strangers "$name ($master)"
+  }
+}
+if {[llength $strangers] > 0} {
+  puts "hold_report: FAIL cannot run: [llength $strangers] cells named as hold buffers are no buffers, such as\
+    [lindex $strangers 0]"
+  exit 2
+}
 puts [format "HOLD_AREA cells=%d area_um2=%.4f buffers=%d" $cell_count $cell_area [llength $hold_buffers]]
 
 # Collect the timing ends behind a net: SRAM and register inputs and output ports, through any logic
@@ -80,12 +118,7 @@ proc clock_pair {pin} {
   if {[llength $paths] == 0} {
     return "untimed"
   }
-  set path [lindex $paths 0]
-  set start [get_property $path startpoint_clock]
-  set end [get_property $path endpoint_clock]
-  set start_name [expr {$start eq "" ? "none" : [get_name $start]}]
-  set end_name [expr {$end eq "" ? "none" : [get_name $end]}]
-  return "$start_name>$end_name"
+  return [path_clocks [lindex $paths 0]]
 }
 
 # Follow each buffer's output through further hold buffers to the timing ends behind it

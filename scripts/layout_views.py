@@ -1,9 +1,11 @@
 """Kit views and timing sessions for the own layout checks."""
 
+import argparse
 import gzip
 import os
 import re
 import subprocess
+import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -85,3 +87,22 @@ def run_openroad(script, log, settings, threads=2):
     with open(log, "w") as stream:
         result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, cwd=ROOT, env=environment)
     return log.read_text(errors="replace"), result.returncode
+
+
+def main():
+    parser = argparse.ArgumentParser(description="List the kit's LEF files, or one corner's Liberty files with the "
+                                                 "mended run-time copies, one path a line.")
+    parser.add_argument("--corner", choices=CORNERS, help="list this corner's Liberty files")
+    parser.add_argument("--work", type=Path, default=WORK, help="folder for the mended copies")
+    args = parser.parse_args()
+    try:
+        files = liberty_files(args.corner, args.work) if args.corner else lef_files()
+    except CannotRun as error:
+        print(f"layout_views: FAIL cannot run: {error}", file=sys.stderr, flush=True)
+        return 2
+    print("\n".join(str(path) for path in files))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

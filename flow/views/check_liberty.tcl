@@ -1,4 +1,4 @@
-# Read-back of the timing models
+# Read-back of one mode's timing models
 
 set figures [open $::env(VIEWS_FIGURES) w]
 proc report {figures text} {
@@ -7,6 +7,7 @@ proc report {figures text} {
 }
 
 # Read each corner's model into its own scene, as the top reads them
+set mode $::env(VIEWS_MODE)
 set corners $::env(VIEWS_CORNERS)
 set libraries $::env(VIEWS_LIBS)
 if {[llength $corners] != [llength $libraries]} {
@@ -30,22 +31,22 @@ close $stream
 foreach corner $corners {
   set pins {}
   set buses {}
-  foreach pin [get_lib_pins -of_objects [get_lib_cells dlsync_$corner/dlsync]] {
+  foreach pin [get_lib_pins -of_objects [get_lib_cells dlsync_${mode}_$corner/dlsync]] {
     if {[$pin is_bus] || [$pin is_pwr_gnd]} {
       continue
     }
     lappend pins [get_full_name $pin]
   }
   if {[lsort $pins] ne $lef_pins} {
-    error "views: the $corner model's pins differ from the abstract's"
+    error "views: the $mode $corner model's pins differ from the abstract's"
   }
 }
-report $figures "liberty pins [llength $lef_pins] in every corner, as in the abstract"
+report $figures "liberty $mode pins [llength $lef_pins] in every corner, as in the abstract"
 
 # Wrap the block in a small design, one port for each of its pins
 set directions {}
 set widths {}
-foreach pin [get_lib_pins -of_objects [get_lib_cells dlsync_[lindex $corners 0]/dlsync]] {
+foreach pin [get_lib_pins -of_objects [get_lib_cells dlsync_${mode}_[lindex $corners 0]/dlsync]] {
   if {[$pin is_bus] || [$pin is_pwr_gnd]} {
     continue
   }
@@ -58,7 +59,7 @@ foreach pin [get_lib_pins -of_objects [get_lib_cells dlsync_[lindex $corners 0]/
     dict set widths $base [expr {$bit + 1}]
   }
 }
-set wrapper [file join $::env(VIEWS_WORK) dlsync_view_check.v]
+set wrapper [file join $::env(VIEWS_WORK) dlsync_view_check_$mode.v]
 set stream [open $wrapper w]
 puts $stream "module dlsync_view_check ([join [dict keys $directions] {, }]);"
 set connections {}
@@ -82,13 +83,24 @@ foreach clock {clk_core clk_half clk_dfe clk_reg} {
 }
 set_propagated_clock [all_clocks]
 set_load 10 [all_outputs]
-set groups {
-  tim     clk_core output {tim_*}
-  fft     clk_half output {fft_*}
-  reg_out clk_reg  output {reg_ack reg_rdata[*]}
-  dfe     clk_dfe  input  {dfe_*}
-  reg_in  clk_reg  input  {reg_req reg_we reg_addr[*] reg_wdata[*]}
+set mode_groups {
+  func {
+    tim      clk_core output {tim_*}
+    fft      clk_half output {fft_*}
+    reg_out  clk_reg  output {reg_ack reg_rdata[*]}
+    dfe      clk_dfe  input  {dfe_*}
+    reg_in   clk_reg  input  {reg_req reg_we reg_addr[*] reg_wdata[*]}
+  }
+  shift {
+    scan_out clk_core output {scan_out[*]}
+    scan_in  clk_core input  {scan_in[*]}
+    rst_core clk_core input  {rst_core_n}
+    rst_half clk_half input  {rst_half_n}
+    rst_dfe  clk_dfe  input  {rst_dfe_n}
+    rst_reg  clk_reg  input  {rst_reg_n}
+  }
 }
+set groups [dict get $mode_groups $mode]
 foreach {group clock direction patterns} $groups {
   if {$direction eq "output"} {
     set_output_delay 0 -clock $clock [get_ports $patterns]
@@ -115,11 +127,11 @@ foreach corner $corners {
     if {$direction eq "output"} {
       dict set figure $corner $group late [expr {$period - $late}]
       dict set figure $corner $group early $early
-      report $figures [format "liberty %s %-8s %-8s clock-to-output %6.1f ps late, %6.1f ps early" \
-        $corner $clock $group [expr {$period - $late}] $early]
+      report $figures [format "liberty %s %s %-8s %-8s clock-to-output %6.1f ps late, %6.1f ps early" \
+        $mode $corner $clock $group [expr {$period - $late}] $early]
     } else {
-      report $figures [format "liberty %s %-8s %-8s setup %6.1f ps, hold %6.1f ps" \
-        $corner $clock $group [expr {$period - $late}] [expr {-$early}]]
+      report $figures [format "liberty %s %s %-8s %-8s setup %6.1f ps, hold %6.1f ps" \
+        $mode $corner $clock $group [expr {$period - $late}] [expr {-$early}]]
     }
   }
 }
@@ -145,11 +157,12 @@ foreach corner $corners library $libraries {
   foreach clock {clk_core clk_half clk_dfe clk_reg} {
     foreach kind {min_clock_tree_path max_clock_tree_path minimum_period} {
       if {![dict exists $clock_figures $clock $kind]} {
-        error "views: the $corner model gives $clock no $kind"
+        error "views: the $mode $corner model gives $clock no $kind"
       }
     }
     dict set figure $corner $clock late [dict get $clock_figures $clock minimum_period]
-    report $figures [format "liberty %s %-8s insertion %6.1f to %6.1f ps, minimum period %6.1f ps" $corner $clock \
+    report $figures [format "liberty %s %s %-8s insertion %6.1f to %6.1f ps, minimum period %6.1f ps" \
+      $mode $corner $clock \
       [dict get $clock_figures $clock min_clock_tree_path] [dict get $clock_figures $clock max_clock_tree_path] \
       [dict get $clock_figures $clock minimum_period]]
   }
@@ -160,12 +173,18 @@ foreach corner $corners library $libraries {
 set slow [lindex $corners 0]
 set fast [lindex $corners end]
 set faults 0
-foreach item {tim fft reg_out clk_core clk_half clk_dfe clk_reg} {
+set items {clk_core clk_half clk_dfe clk_reg}
+foreach {group clock direction patterns} $groups {
+  if {$direction eq "output"} {
+    lappend items $group
+  }
+}
+foreach item $items {
   set previous ""
   foreach corner $corners {
     set late [dict get $figure $corner $item late]
     if {$previous ne "" && $late >= $previous} {
-      puts "views: $item at $corner ([format %.1f $late] ps) is not below the corner before it"
+      puts "views: $mode $item at $corner ([format %.1f $late] ps) is not below the corner before it"
       incr faults
     }
     set previous $late
@@ -173,6 +192,6 @@ foreach item {tim fft reg_out clk_core clk_half clk_dfe clk_reg} {
 }
 close $figures
 if {$faults > 0} {
-  error "views: $faults figures do not fall from $slow to $fast"
+  error "views: $faults $mode figures do not fall from $slow to $fast"
 }
-puts "views: timing models read back, clock-to-output and minimum period fall from $slow to $fast"
+puts "views: $mode timing models read back, clock-to-output and minimum period fall from $slow to $fast"

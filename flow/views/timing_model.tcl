@@ -1,5 +1,6 @@
-# Timing model of one corner
+# Timing model of one mode and corner
 
+set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
 
 # Refuse a library of another corner. With several corners loaded, the fast model would get the slow
@@ -31,9 +32,7 @@ foreach name [dict keys $masters] {
 }
 puts "views: [dict size $masters] masters, each in a $corner library"
 
-# Read the functional constraints without the port driving cell, so that no arc holds that cell's delay.
-# The port budgets follow the built tree's mean arrival.
-set ::clock_tree_built 1
+# Read the mode's delivered constraints without the port driving cell, so that no arc holds that cell's delay
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_SPEF)
@@ -72,7 +71,7 @@ if {$missing > 0} {
 puts "views: $corner parasitics cover every loaded driver ($listed unloaded drivers without wire)"
 
 # Note the block's own slack at this corner
-puts [format "views: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
+puts [format "views: %s %s setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner [worst_slack -max] [worst_slack -min]]
 
-write_timing_model -library_name dlsync_$corner -cell_name dlsync $::env(VIEWS_LIB)
-puts "views: $corner timing model written to $::env(VIEWS_LIB)"
+write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name dlsync $::env(VIEWS_LIB)
+puts "views: $mode $corner timing model written to $::env(VIEWS_LIB)"

@@ -55,19 +55,18 @@ def main():
         print("0 passed, 1 failed")
         return 1
     good = cases / "good"
-    def hold_report(variant, logs, *extra):
+    def hold_report(variant, *extra):
         folder = cases / variant
         return [sys.executable, SCRIPTS / "hold_report.py", "--def", folder / "layout.def", "--spef", folder / "FF.spef",
-                "--sdc", CASE_SDC, "--logs", logs or folder / "logs", "--work", work / f"hold_report_{variant}", *extra]
-    judge("hold_report good", *run(hold_report("good", None), work / "hold_report_good.log"), False)
-    judge("hold_report many buffers", *run(hold_report("many_hold", None), work / "hold_report_many.log"),
+                "--sdc", CASE_SDC, "--work", work / f"hold_report_{variant}", *extra]
+    judge("hold_report good", *run(hold_report("good"), work / "hold_report_good.log"), False)
+    judge("hold_report many buffers", *run(hold_report("many_hold"), work / "hold_report_many.log"),
           True, r"^hold_report: FAIL hold buffers are [\d.]+% of standard-cell area")
-    judge("hold_report no repair in logs", *run(hold_report("good", HERE / "no_hold_repair_logs"),
-                                                work / "hold_report_logs.log"),
-          True, r"^hold_report: FAIL cannot run: no log .* shows a hold repair")
-    judge("hold_report wrong names", *run(hold_report("good", None, "--pattern", r"^hb\d+$"),
-                                          work / "hold_report_names.log"),
+    judge("hold_report wrong names", *run(hold_report("good", "--pattern", r"^hb\d+$"), work / "hold_report_names.log"),
           True, r"^hold_report: FAIL 0 cells match")
+    judge("hold_report names that take in other cells", *run(hold_report("good", "--pattern", r"^"),
+                                                             work / "hold_report_strangers.log"),
+          True, r"^hold_report: FAIL cannot run: \d+ cells named as hold buffers are no buffers")
 
     def clock_report(variant):
         folder = cases / variant

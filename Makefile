@@ -31,7 +31,9 @@ help:
 	@echo "make check-targets  floorplan and scan targets of the placed design"
 	@echo "make layout         the flow from synthesis to the routed, filled GDS"
 	@echo "make own-checks     the project's own checks of the routed design"
-	@echo "make views          hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC"
+	@echo "make views          hand-off views: GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF,"
+	@echo "                    constraints of both modes, hold report"
+	@echo "make views-sdc-faults  the constraints read-back, shown failing on planted faults"
 	@echo "make signoff        layout, the whole sign-off run, own checks and hand-off views"
 	@echo "make ci             everything that CI runs"
 

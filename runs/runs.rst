@@ -89,3 +89,39 @@ its name.
      - 0
      - 0
      - 6,616.7
+   * - hold-1
+     - f8b5ca2
+     - layout of signoff-3 rebuilt, sign-off slack and IR, hold analysis
+     - +17.4
+     - 0
+     - +18.3 (FF)
+     - 0
+     - not run
+     - 6,616.7
+   * - route-4
+     - f072cbd without its last fix
+     - GDS, whole sign-off run failed (equiv, power, IR)
+     - +20.2
+     - 0
+     - +7.9 (FF)
+     - 0
+     - not judged
+     - not recorded
+   * - route-5
+     - f072cbd
+     - GDS, ECO
+     - +28.7
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 6,333.8
+   * - signoff-4
+     - f072cbd (layout of route-5)
+     - whole sign-off run with --record, SIGNOFF PASS
+     - +28.7
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 6,333.8

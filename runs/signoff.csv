@@ -4,16 +4,16 @@ dlsync,bench_steady_end_ns,31261.2
 dlsync,bench_steady_start_ns,15392.9
 dlsync,bench_strobe_latency_cycles,25
 dlsync,bench_throughput_msps,983.04
-dlsync,cell_area_um2,6614.83
+dlsync,cell_area_um2,6333.81
 dlsync,core_area_um2,32819.4
 dlsync,die_area_um2,34425.6
-dlsync,excepted_endpoints,746
+dlsync,excepted_endpoints,743
 dlsync,exceptions,28
-dlsync,hold_slack_ns,0.018078
+dlsync,hold_slack_ns,0.008051
 dlsync,max_delays_ns,2.941
 dlsync,period_ns,0.941176
-dlsync,power_mw,78.8829
-dlsync,setup_slack_ns,0.021332
+dlsync,power_mw,78.5486
+dlsync,setup_slack_ns,0.028653
 dlsync,synth_cells,33406
 dlsync,timed_endpoints,37502
-dlsync,wire_length_um,378485
+dlsync,wire_length_um,379460

@@ -369,8 +369,8 @@ Size
 The first synthesis counted the cells of each unit with the units kept apart
 (``make synth-counts``, RTL of commit ``5974df2``). ``TAPS`` is at its largest
 legal value of 64, so the design cannot come nearer the planned 50,000 cells by
-this parameter. It stays at 33,406 cells after flat synthesis and 41,067
-placed cells after scan, the clock tree and repair (run ``signoff-3``), with
+this parameter. It stays at 33,406 cells after flat synthesis and 37,355
+placed cells after scan, the clock tree and repair (run ``signoff-4``), with
 every function whole. No logic is added to reach a size.
 
 ===================== ======= ======== ========== ========== ========
@@ -471,6 +471,13 @@ resampler and the output stage at the east edge. The register block sits near
 the ``reg_*`` pins in the north-west. ``clk_core`` and ``clk_half`` enter side by
 side at the middle of the north edge, so that their trees start together.
 
+The placer does not keep the input FIFO at the west edge. Its 128-bit words go
+on to the resampler's delay buffer in the east as well as to the correlator, so
+the FIFO settles north-east of centre (about 150 um from the west edge), and
+the ``dfe_*`` wires cross the die to it within their 2,000 ps input budget. The
+floorplan picture (``doc/layout_floorplan.png``, drawn by ``make
+layout-floorplan-picture``) shows where each unit's cells lie.
+
 ============ ======== ==============================================================
 Interface    Edge     Pins
 ============ ======== ==============================================================
@@ -485,12 +492,31 @@ test         north    ``scan_*``
 Clock trees, power and hold
 ---------------------------
 
-Signals route on M1 to M7. Power uses M8 and M9, with the block's supply pins
-on M9, followpins on M1 and M2, and M5 and M6 straps that also cross the
-macros to reach their M4 supply pins. Static IR drop must stay within 3% on
-each rail, with the SRAM power taken as 4 mW per 256x128, 2 mW for the 64x256
-and 0.5 mW per 64x21. Where the block sits in a hierarchy, the 3% is shared
-between the levels, because their drops add.
+Signals route on M2 to M7, and M1 only inside the cells. The supply grid has
+rails on M1 and M2, straps on M5 and M6 every 5.4 um, straps on M7 and a mesh
+on M8 and M9 every 9.6 um, with the block's supply pins on M9 (22 a net). M6
+and M8 both run horizontally, so M7 must join them. A via stack from M6 straight
+to M9 would leave an M7 landing as wide as the 1.6 um M9 strap, while M7 allows
+widths up to 544 nm, so M7 carries 544 nm straps, one of each net every
+9.6 um. With M7's 72 nm spacing to wide metal they take 484 of the 3,417 M7
+tracks (14.2%, counted on the routed layout of run ``route-4``), and the router
+uses the rest. The M5 and M6 straps also cross
+the macros, which block M1 to M4 only, and drop onto their M4 supply rails.
+The coefficient SRAMs are only 5.51 um wide, so one core M5 strap of each net
+would cross them, and all of a macro's current would pass one via of each rail
+after up to 1.4 um of thin M4. They get their own M5 straps at 1.08 um, which
+put five vias of each net on every rail.
+
+Static IR drop must stay within 3% on each rail, with the SRAM power taken as
+4 mW per 256x128, 2 mW for the 64x256 and 0.5 mW per 64x21, on top of their
+Liberty power at the workload. The drops of the levels add, so the 3% is split:
+the block keeps its own drop, fed at its M9 pins, to at most 1.5% per rail, and
+the chip's grid may lose the other 1.5% between the supply and those pins. Run
+``signoff-4`` measured 0.91% on ``VDD`` and 0.89% on ``VSS``, both at the
+coefficient SRAMs, against 1.78% and 1.97% before their own straps (run
+``signoff-3``). The worst standard cell drops 0.61% on ``VDD``. These figures
+are estimates, because the SRAMs' power comes from their abstract Liberty
+and the assumed figures above.
 
 Skew must be at most 80 ps in every domain, SRAM clock pins included, and
 insertion delay at most 350 ps. The ``clk_core`` and ``clk_half`` insertion
@@ -502,7 +528,7 @@ flip-flops at FF, which meets the hold with the flip-flops' minimum
 clock-to-Q and helps the read paths. The tree's delays at FF are about half of
 those at SS, and the advance shrinks with them, so the flow aims at about 61 ps
 of advance at SS. The 45 ps of the plan would leave about 23 ps at FF. The spread of all sinks, SRAM pins included, must still
-stay within 80 ps (67.9 ps at SS in run ``signoff-3``).
+stay within 80 ps (70.1 ps at SS in run ``signoff-4``).
 
 Hold buffers must stay under 10% of the standard-cell area. The plan spends
 it as follows, with the delay cell ``HB1xp67`` of 0.058 um2:
@@ -516,8 +542,18 @@ scan chains, by chain order                 a few per domain join            und
 =========================================== ================================ ==============
 
 The shares are of the 5,354.5 um2 of cells of run ``place-1``. Run
-``signoff-3`` measured 4.33% in all (``make hold-report``): 3.85% on scan inputs,
-where each flip-flop feeds the next scan input over a short wire, 0.24% within
-``clk_core``, 0.16% within ``clk_reg``, 0.04% from ``clk_core`` to ``clk_half`` and
-0.03% at SRAM inputs. The SRAM clock advance made the fallback of one cell a pin
-unnecessary, and the scan chains took more than the plan allowed.
+``signoff-4`` measured 0.41% in all (``make hold-report``, 325 buffers): 0.17%
+on scan inputs, 0.11% within ``clk_reg``, 0.10% within ``clk_core``, 0.01% at SRAM
+inputs and less than 0.01% between ``clk_core`` and ``clk_half``. The SRAM clock
+advance made the fallback of one cell a pin unnecessary.
+
+The flow repairs hold at both corners to a margin of 8 ps after the tree and
+at global route, which is the placement estimate's error against extraction
+(3 ps at 95% of the scan inputs, run ``hold-1``) plus 5 ps that flat timing at
+the chip can take from a block's hold. The routed ECO times extracted wires and
+repairs to 5 ps. The chains are stitched after the first placement, before the
+tree exists, so after the tree each chain segment between lockup latches is
+put in a new order, flops of one leaf net together. That cut the steps along
+the chains that change clock net from 3,637 to 587 of 8,566. Before both
+changes, run ``signoff-3`` had 4.33% of hold buffers, 3.85% of them on scan
+inputs.

@@ -186,10 +186,13 @@ $(VIEWS_FIGURES): $(VIEWS_FILES) $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/sdc
 	    || { tail -20 $(VIEWS_WORK)/check_liberty_$$mode.log; exit 1; }; \
 	done
 	{ echo "Hand-off views of $(VIEWS_FROM)"; \
+	  echo "Estimates: the SRAMs have abstract, typical-only views, so the clk_core insertion and minimum period"; \
+	  echo "(lines marked estimate), the hold WNS and the hold buffers at SRAM input pins below are estimates."; \
 	  for corner in $(VIEWS_CORNERS); do echo "spef $$corner: $$(cat $(VIEWS_WORK)/dlsync_$$corner.spef.source)"; done; \
 	  cat $(VIEWS_WORK)/abstract.txt; \
 	  for mode in $(VIEWS_MODES); do \
-	    cat $(VIEWS_WORK)/resolve_$$mode.txt $(VIEWS_WORK)/sdc_$$mode.txt $(VIEWS_WORK)/liberty_$$mode.txt; \
+	    cat $(VIEWS_WORK)/resolve_$$mode.txt $(VIEWS_WORK)/sdc_$$mode.txt; \
+	    sed '/ clk_core insertion /s/$$/ (estimate)/' $(VIEWS_WORK)/liberty_$$mode.txt; \
 	  done; \
 	  cat $(VIEWS_HOLD); } > $@.tmp
 	mv $@.tmp $@

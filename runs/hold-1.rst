@@ -1,5 +1,5 @@
 hold-1: the scan hold buffers and the IR hotspot of signoff-3's layout
-=====================================================================
+======================================================================
 
 Run ``hold-1`` rebuilt the layout of commit ``f8b5ca2`` (``make layout``, 8
 threads), which gave the same routed picture as run ``signoff-3``, and timed it
@@ -55,8 +55,8 @@ of the IR check) put the two coefficient SRAMs far above everything else:
 ======================================= ============ ==========
 Node                                    Drop on VDD  Share
 ======================================= ============ ==========
-``resampler.coef_b_sram.sram``         12.44 mV     1.78%
-``resampler.coef_a_sram.sram``         12.20 mV     1.74%
+``resampler.coef_b_sram.sram``          12.44 mV     1.78%
+``resampler.coef_a_sram.sram``          12.20 mV     1.74%
 worst standard cell (a clock buffer)    3.63 mV      0.52%
 worst 256x128 SRAM                      2.61 mV      0.37%
 ======================================= ============ ==========

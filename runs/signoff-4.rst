@@ -64,3 +64,19 @@ Own checks
 
 The clock report includes the SRAM clock pins, which are driven ahead of the
 flip-flops, so the ``clk_core`` skew at SS (70.1 ps) is mostly that advance.
+
+Views
+-----
+
+``make views`` on the same layout and parasitics wrote and read back every
+view, the timing models of both modes and the hold report. Both delivered
+constraints files read in a plain ``sta`` session with no warning and no error,
+and ``make views-sdc-faults`` saw the read-back fail on each of its four
+planted faults. The figures are in the integration notes.
+
+.. code-block:: text
+
+   sdc func read back in plain OpenSTA: 0 warnings, 0 errors, 0 new procedures, clocks clk_core, clk_dfe, clk_half, clk_reg
+   sdc shift read back in plain OpenSTA: 0 warnings, 0 errors, 0 new procedures, clocks clk_core, clk_dfe, clk_half, clk_reg
+   views-sdc-faults: pass misspelt_port: read-back failed, says 'Warning 366: misspelt_port.sdc line 63, port 'rst_cor_n' not found.'
+   views-sdc-faults: pass signoff_call: read-back failed, says 'views: the read stopped: Error: signoff_call.sdc, 28 invalid command name "at_mean_arrival"'

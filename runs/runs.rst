@@ -125,3 +125,21 @@ its name.
      - 0
      - 0
      - 6,333.8
+   * - signoff-5
+     - 4bd50b6
+     - make signoff from a clean checkout, SIGNOFF PASS, own checks and views passed
+     - +28.7
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 6,333.8
+   * - release-1
+     - 4bd50b6 (build of signoff-5)
+     - signoff run --release, SIGNOFF PASS
+     - +28.7
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 6,333.8

@@ -17,13 +17,17 @@ takes, in rounds, the unit that most of its neighbours on shared signal nets hav
 (scan pins left out), and one that drives a clock net counts as clock tree. The
 routed wires are in `doc/layout_routed.png`.*
 
-**Sign-off:** run `signoff-4` gave `SIGNOFF PASS dlsync: 28 passed` on the layout of
-run `route-5` (RTL, constraints and layout scripts of commit `f072cbd`), and every own
-check passed on the same layout. Records are in `runs/`.
+**Release 1.0** is commit `4bd50b6`. `make signoff` from a clean checkout of it gave
+`SIGNOFF PASS dlsync: 29 passed` (run `signoff-5`), every own check passed and every
+hand-off view was built and read back. `signoff run signoff/dlsync.toml --release` on
+that build gave `SIGNOFF PASS dlsync: 29 passed` (run `release-1`), with nothing
+pending. The figures below come from run `signoff-4`, which judged the same layout, and
+run `signoff-5` reproduced every recorded figure. Records are in `runs/`.
 
 ## Targets and results
 
-Every figure comes from run `signoff-4`: from the sign-off report, from the bench runs
+Every figure comes from run `signoff-4` (RTL, constraints and layout scripts of commit
+`f072cbd`, the same as in release 1.0): from the sign-off report, from the bench runs
 inside it, or from the project's own checks on the same layout and parasitics. The
 rows that name another run say so. Figures marked *estimate* rest on the SRAMs'
 abstract, typical-only views (timing, power and the SRAMs' share of the IR drop).
@@ -62,8 +66,8 @@ a report, a review or a failing test. The outline at 56% utilization and aspect 
 die of 218.70 x 157.41 um (34,425.6 um2) with a core of 214.38 x 153.09 um
 (32,819.4 um2), kept in `flow/outline.mk` and held by the die-area goal of the limits.
 
-Closed: every check of sign-off and every own check above, so `signoff/pending` is
-empty. Since run `signoff-3`, the hold buffers fell from 4.33% to 0.41% of cell area
+Closed: every check of sign-off, at the release bars too, and every own check above,
+so `signoff/pending` is empty. Since run `signoff-3`, the hold buffers fell from 4.33% to 0.41% of cell area
 (margins set from the measured estimate error, chains reordered by clock leaf after
 the tree, run `hold-1`), and the block's IR drop from 1.97% to 0.91% (own M5 straps
 over the coefficient SRAMs), so the chip keeps over 1.5% of the 3%.

@@ -47,7 +47,7 @@ abstract, typical-only views (timing, power and the SRAMs' share of the IR drop)
 | Starting utilization, aspect | 56%, 1.4 | 56.00%, 1.400 | `make check-targets` in the CI run of commit `331bbfe` (same outline) |
 | Die area at RTL freeze | at most 34,426 um2 | 34,425.6 um2 | sign-off `goals` |
 | Static IR drop | 3% per rail, 1.5% of it in the block | VDD 0.91%, VSS 0.89%, estimate | sign-off `ir` |
-| Signal and power layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7; power on M1, M2 (rails), M5 to M7 (straps), M8 and M9 (mesh and pins) | sign-off `routing`, `flow/pdn.tcl` |
+| Signal and power layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, power on M1, M2 (rails), M5 to M7 (straps), M8 and M9 (mesh and pins) | sign-off `routing`, `flow/pdn.tcl` |
 | Mutants caught | 85% overall, 70% control | 93%, 85% | sign-off `mutants` |
 | RTL lines and branches covered | 90% | 98.6%, 97.2% | sign-off `coverage` |
 | Cells | about 50,000 placed | 37,355 placed (`TAPS` = 64, the largest) | sign-off `placement` |
@@ -91,7 +91,7 @@ Weak points:
   since in functional mode they carry the chains' last flip-flops.
 
 The design is one flat level, so there is no hierarchy to time flat. Hold at TT has no
-script of the project's own, because sign-off's slack check times TT in both modes; the
+script of the project's own, because sign-off's slack check times TT in both modes. The
 hold report of `make views` gives the TT figures too.
 
 ## Using it

@@ -12,11 +12,11 @@ status=0; $(POPPY) sim --top scan_shift_tb --threads 1 --seed 1 $(1) $(CHECKS_SR
   if [ $$status -ne 0 ] || ! grep -q '^scan_shift: PASS' $(4); then grep -m5 -i 'error' $(4) || true; exit 1; fi
 endef
 
-# Control outputs after reset, in four states: $(1) cell models, $(2) netlist, $(3) log
+# Control outputs after reset, in four states: $(1) cell models, $(2) netlist, $(3) log, $(4) plusargs
 define RUN_XPROP
 mkdir -p $(dir $(3))
 status=0; $(POPPY) sim --top xprop_tb --threads 1 --seed 1 $(1) $(CHECKS_SRAM_MODELS) $(2) \
-  tests/xprop/xprop_tb.sv > $(3) 2>&1 || status=$$?; \
+  tests/xprop/xprop_tb.sv $(4) > $(3) 2>&1 || status=$$?; \
   grep '^xprop:' $(3) || true; \
-  if [ $$status -ne 0 ] || ! grep -q '^xprop: PASS' $(3); then grep -m5 -i 'error' $(3) || true; exit 1; fi
+  if [ $$status -ne 0 ] || ! grep -q '^xprop: PASS$$' $(3); then grep -m5 -i 'error' $(3) || true; exit 1; fi
 endef

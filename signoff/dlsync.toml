@@ -129,3 +129,25 @@ scheme = "synchroniser"
 from = ["registers.port.port_reset_req", "registers.port.core_reset_req_synchronizer.stage2*",
         "registers.core.core_reset_req", "registers.core.port_reset_req_synchronizer.stage2*"]
 reason = "reset handshake across the register port"
+
+# Planted faults that the bench's strobe latency and throughput checks must catch: first as sign-off's bench
+# sees them, then in the project's own run of the workload, which must print the check's own message
+[[fault]]
+patch = "tests/faults/strobe_latency.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/input_stall.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "strobe_latency_message"
+patch = "tests/faults/strobe_latency.patch"
+command = "make --no-print-directory build/verilator/workload.log"
+says = "clk_core cycles after end guard line"
+
+[[fault]]
+name = "input_stall_message"
+patch = "tests/faults/input_stall.patch"
+command = "make --no-print-directory build/verilator/workload.log"
+says = "below 983.04"

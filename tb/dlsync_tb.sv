@@ -18,6 +18,7 @@ module dlsync_tb;
   localparam int POLL_LIMIT = 1000;
   localparam int DRAIN_CYCLES = 200;
   localparam int LENIENT_CYCLES = 16;
+  localparam int STROBE_LATENCY_LIMIT = 30;
 
   // Ports
   logic clk_core = 1'b0;
@@ -89,6 +90,7 @@ module dlsync_tb;
   logic [79:0] out_mem [0:MAX_TRANSFERS-1];
 
   string test_name = "";
+  string case_root = "tests/cases";
   string case_dir = "";
   real core_period = 0.941177;
   int n_samples = 0;
@@ -108,6 +110,7 @@ module dlsync_tb;
   longint core_rises = 0;
   longint dfe_rises = 0;
   longint cycle0_rise = 0;
+  longint next_core_rise_ps = 0;
   longint release_core_rise = 0;
   bit released = 1'b0;
   longint present_core [0:MAX_SAMPLES-1];
@@ -138,7 +141,9 @@ module dlsync_tb;
   int steady_transfers = 0;
   real first_ant0_time = -1.0;
   real last_ant0_time = -1.0;
+  longint last_period = 0;
   int east_gaps = 0;
+  real east_spread = 0.0;
 
   // Index of the last clk_dfe rising edge. Cycle c runs from edge c - 1 up to edge c, which captures line c.
   function automatic longint dfe_cycle_now();
@@ -174,11 +179,12 @@ module dlsync_tb;
     endcase
   endfunction
 
-  task automatic report_error(input string reason);
+  // Print the first ten errors, and every verdict taken at the end of the run
+  task automatic report_error(input string reason, input bit verdict = 1'b0);
     if (finished)
       return;
     error_count++;
-    if (error_count <= 10)
+    if (error_count <= 10 || verdict)
       $display("ERROR [%s] %0.3f ns (clk_dfe cycle %0d): %s", test_name, $realtime, dfe_cycle_now(), reason);
     if (first_error == "")
       first_error = reason;
@@ -196,15 +202,30 @@ module dlsync_tb;
     $display("FIGURE cycles %0d", core_rises - release_core_rise);
     if (max_latency >= 0)
       $display("FIGURE strobe_latency_cycles %0d", max_latency);
-    if (test_name == "workload" && steady_ant0 > 1) begin
-      periods = longint'((last_ant0_time - first_ant0_time) / DFE_PERIOD) + 1;
+
+    // Judge the sustained rate of the workload run
+    if (test_name == "workload" && steady_ant0 < 2) begin
+      report_error($sformatf("throughput not measured: %0d complete time samples checked on the east port",
+                             steady_ant0), 1'b1);
+    end else if (test_name == "workload") begin
+      periods = last_period + 1;
       throughput = 2.0 * steady_transfers / (real'(periods) * DFE_PERIOD) * 1000.0;
-      $display("[%s] steady interval %0.3f to %0.3f ns: %0d transfers, %0d time samples over %0d input periods, %0d gaps",
-               test_name, first_ant0_time, last_ant0_time, steady_transfers, steady_ant0, periods, east_gaps);
+      $display("[%s] steady interval %0.3f to %0.3f ns: %0d transfers, %0d time samples over %0d input periods, %0d gaps, spread %0.3f ns",
+               test_name, first_ant0_time, last_ant0_time, steady_transfers, steady_ant0, periods, east_gaps,
+               east_spread);
       $display("FIGURE steady_start_ns %0.3f", first_ant0_time);
       $display("FIGURE steady_end_ns %0.3f", last_ant0_time);
       $display("FIGURE throughput_msps %0.2f", throughput);
+      if (longint'(steady_ant0) < periods)
+        report_error($sformatf("sustained rate %0.2f Msample/s below 983.04: %0d time samples over %0d input periods",
+                               throughput, steady_ant0, periods), 1'b1);
+
+      // Rounding to input periods holds only while no time sample strays by half a period
+      if (east_spread >= 2.0 * core_period)
+        report_error($sformatf("throughput not measured: an east time sample strays %0.3f ns from its input period, limit two clk_core periods",
+                               east_spread), 1'b1);
     end
+
     finished = 1'b1;
     if (first_error == "")
       $display("BENCH PASS");
@@ -243,7 +264,10 @@ module dlsync_tb;
     end
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.941177;
-    case_dir = {"tests/cases/", test_name, "/"};
+    void'($value$plusargs("cases=%s", case_root));
+    while (case_root.len() > 1 && case_root[case_root.len() - 1] == "/")
+      case_root = case_root.substr(0, case_root.len() - 2);
+    case_dir = {case_root, "/", test_name, "/"};
 
     // Read the case files
     $readmemh({case_dir, "meta.hex"}, meta_mem);
@@ -257,8 +281,8 @@ module dlsync_tb;
     if (n_samples <= 0 || n_samples > MAX_SAMPLES || n_host < 0 || n_host > MAX_HOST || n_resets < 0 ||
         n_resets > MAX_RESETS || n_strobes < 0 || n_strobes > MAX_STROBES || n_transfers < 0 ||
         n_transfers > MAX_TRANSFERS) begin
-      problem = $sformatf("meta.hex missing or its counts out of range: %0d samples, %0d host ops, %0d resets, %0d strobes, %0d transfers",
-                          n_samples, n_host, n_resets, n_strobes, n_transfers);
+      problem = $sformatf("%smeta.hex missing or its counts out of range: %0d samples, %0d host ops, %0d resets, %0d strobes, %0d transfers",
+                          case_dir, n_samples, n_host, n_resets, n_strobes, n_transfers);
       return;
     end
     $readmemh({case_dir, "samples.hex"}, sample_mem, 0, n_samples - 1);
@@ -294,6 +318,7 @@ module dlsync_tb;
     end
     watchdog_cycle += 4000;
 
+    $display("[%s] cases from %s", test_name, case_dir);
     $display("[%s] clk_core %0.6f ns: %0d samples, %0d host ops, %0d resets, %0d strobes, %0d transfers, flags %0h, scan_mode from cycle %0d",
              test_name, core_period, n_samples, n_host, n_resets, n_strobes, n_transfers, case_flags, scan_at);
   endtask
@@ -316,11 +341,13 @@ module dlsync_tb;
     wait (loaded);
     #1.0;
     origin = $realtime;
+    next_core_rise_ps = longint'(origin * 1000.0);
     for (longint k = 0; !finished; k++) begin
       #(origin + k * core_period - $realtime);
       clk_core = 1'b1;
       clk_half = (k % 2 == 0);
       core_rises++;
+      next_core_rise_ps = longint'((origin + (k + 1) * core_period) * 1000.0);
       #(origin + (k + 0.5) * core_period - $realtime);
       clk_core = 1'b0;
       #(origin + (k + 0.9) * core_period - $realtime);
@@ -391,7 +418,11 @@ module dlsync_tb;
       dfe_valid = sample_mem[i][129];
       dfe_slot = sample_mem[i][128];
       dfe_data = sample_mem[i][127:0];
+
+      // Count a clk_core edge in this same picosecond as one before the line, whichever process runs first
       present_core[i] = core_rises;
+      if (longint'($realtime * 1000.0) >= next_core_rise_ps)
+        present_core[i]++;
     end
     @(posedge clk_dfe);
     #(DFE_DRIVE_DELAY);
@@ -696,6 +727,9 @@ module dlsync_tb;
               latency = int'(core_rises - present_core[end_guard]);
               if (latency > max_latency)
                 max_latency = latency;
+              assert (latency <= STROBE_LATENCY_LIMIT)
+              else report_error($sformatf("tim_strobe %0d: latency %0d clk_core cycles after end guard line %0d was presented, limit %0d",
+                                          strobes_seen, latency, end_guard, STROBE_LATENCY_LIMIT));
             end
             assert (tim_timing == expected[55:32] && tim_lock == expected[0] && expected[31:1] == '0)
             else report_error($sformatf("tim_strobe %0d: got position %0d fraction %0d sequence %0d lock %0b, expected position %0d fraction %0d sequence %0d lock %0d",
@@ -735,6 +769,8 @@ module dlsync_tb;
     logic next_ant;
     logic [79:0] expected;
     real ant0_time;
+    longint period;
+    real stray;
     half_history = '0;
     data_previous = '0;
     ant_previous = 1'b0;
@@ -827,14 +863,23 @@ module dlsync_tb;
                                         expected[65]));
             transfers_seen++;
 
-            // Count complete time samples for the throughput figure
+            // Give each complete time sample the input period nearest to its place after the first one
             if (!fft_ant) begin
               ant0_time = $realtime;
             end else if (ant0_time >= 0.0) begin
-              if (last_ant0_time >= 0.0 && ant0_time - last_ant0_time > 1.5 * DFE_PERIOD)
-                east_gaps++;
-              if (first_ant0_time < 0.0)
+              if (first_ant0_time < 0.0) begin
                 first_ant0_time = ant0_time;
+              end else begin
+                period = longint'((ant0_time - first_ant0_time) / DFE_PERIOD);
+                stray = ant0_time - first_ant0_time - real'(period) * DFE_PERIOD;
+                if (stray < 0.0)
+                  stray = -stray;
+                if (stray > east_spread)
+                  east_spread = stray;
+                if (period > last_period + 1)
+                  east_gaps += int'(period - last_period - 1);
+                last_period = period;
+              end
               last_ant0_time = ant0_time;
               ant0_time = -1.0;
               steady_ant0++;

@@ -115,6 +115,11 @@ def main():
         judge("xprop open output", *bench("xprop", "xprop_open", NETLIST=work / "open_output.v"),
               True, r"xprop: FAIL unknown control outputs .*tim_lock")
 
+        # Scan outputs judged on the release 1.0 netlist, whose chains reach the outputs without a gate
+        judge("xprop scan outputs ungated", *bench("xprop", "xprop_scan_out", NETLIST=netlist,
+                                                   XPROP_ARGS="+scan_out_zero"),
+              True, r"xprop: FAIL scan_out is not 0 in functional mode")
+
     passed = sum(outcomes)
     print(f"{passed} passed, {len(outcomes) - passed} failed")
     return 0 if passed == len(outcomes) else 1

@@ -8,6 +8,7 @@ module xprop_tb;
   localparam int REG_PERIOD = 4000;
   localparam int RESET_CYCLES = 24;
   localparam int WATCHED_CYCLES = 400;
+  localparam int SCAN_CYCLES = 200;
 
   logic clk_core = 1'b0;
   logic clk_half = 1'b0;
@@ -17,6 +18,8 @@ module xprop_tb;
   logic rst_half_n = 1'b0;
   logic rst_dfe_n = 1'b0;
   logic rst_reg_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
   wire  [15:0] scan_out;
   wire  [63:0] fft_data;
   wire         fft_ant;
@@ -54,9 +57,9 @@ module xprop_tb;
     .reg_wdata  (32'd0),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
-    .scan_en    (1'b0),
+    .scan_en    (scan_en),
     .scan_mode  (1'b0),
-    .scan_in    (16'd0),
+    .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
 
@@ -82,6 +85,7 @@ module xprop_tb;
 
   initial begin
     int unknown_cycles;
+    int scan_cycles = 0;
     string first;
 
     // Hold every reset over the same span as the main testbench, then release each on a falling edge of its clock
@@ -108,13 +112,40 @@ module xprop_tb;
       end
     end
     $display("xprop: watched %0d clk_core cycles, from %0t ps", WATCHED_CYCLES, $time - WATCHED_CYCLES * CORE_PERIOD);
-    // Report the scan outputs apart: in functional mode they carry the last flip-flop of each chain, which
-    // need not have a reset, so they are test outputs and not control outputs
-    $display("xprop: scan_out after reset %b (not judged)", scan_out);
     if (unknown_cycles > 0)
       $error("xprop: FAIL unknown control outputs in %0d cycles, first %s", unknown_cycles, first);
     else
-      $display("xprop: PASS no control output is unknown after reset");
+      $display("xprop: no control output is unknown after reset");
+
+    // Judge the scan outputs with +scan_out_zero, where the block gates them with scan_mode. Shift random data
+    // through the chains meanwhile, so that the test sees the gate and not a quiet chain.
+    if ($test$plusargs("scan_out_zero")) begin
+      scan_cycles = 0;
+      first = "";
+      for (int cycle = 0; cycle < SCAN_CYCLES; cycle++) begin
+        @(negedge clk_core);
+        if (scan_out !== 16'd0) begin
+          if (scan_cycles == 0)
+            first = $sformatf("at %0t ps: %b", $time, scan_out);
+          scan_cycles++;
+        end
+        scan_en = cycle >= SCAN_CYCLES / 4;
+        scan_in = 16'($urandom);
+      end
+      $display("xprop: watched scan_out for %0d clk_core cycles, %0d of them with scan_en high", SCAN_CYCLES,
+               SCAN_CYCLES - SCAN_CYCLES / 4);
+      if (scan_cycles > 0)
+        $error("xprop: FAIL scan_out is not 0 in functional mode in %0d cycles, first %s", scan_cycles, first);
+      else
+        $display("xprop: scan_out is 0 in functional mode");
+    end else begin
+      // In release 1.0 the scan outputs carry the last flip-flop of each chain, which need not have a reset
+      $display("xprop: scan_out after reset %b (not judged)", scan_out);
+    end
+    if (unknown_cycles > 0 || scan_cycles > 0)
+      $display("xprop: FAIL");
+    else
+      $display("xprop: PASS");
     $finish;
   end
 

@@ -40,7 +40,7 @@ Port               Width Dir    Clock        Function
 ``scan_en``        1     in     all          scan shift enable
 ``scan_mode``      1     in     static       test mode: reset synchronizers are bypassed
 ``scan_in``        16    in     all          scan chain inputs
-``scan_out``       16    out    all          scan chain outputs
+``scan_out``       16    out    all          scan chain outputs, 0 while ``scan_mode`` is low (release 1.1)
 ================== ===== ====== ============ ==============================================================
 
 Input timing: 2,000 ps on ``dfe_*`` and 1,600 ps on ``reg_*``. Output timing:
@@ -97,7 +97,7 @@ writes. Unlisted bits read 0. Write to a read-only register has no effect.
 ========= ============ ====== ================================================================================
 Address   Name         Access Fields (reset value)
 ========= ============ ====== ================================================================================
-0x000     ``ID``       RO     [31:0] 0x444C_5301
+0x000     ``ID``       RO     [31:0] 0x444C_5302 in release 1.1, 0x444C_5301 in release 1.0
 0x001     ``CTRL``     RW     [0] ``ENABLE`` (0), [12:8] ``PREAMBLE`` (0)
 0x002     ``INPUT``    RW     [3:0] ``ROUND_SHIFT`` (0)
 0x003     ``WINDOW``   RW     [11:0] ``WIN_START`` (64), legal 33 to 4,095; [19:16] ``WIN_LOG2`` (12), legal 5 to 12
@@ -115,6 +115,15 @@ Address   Name         Access Fields (reset value)
 0x140     ``COEF_B``   RW     64 words, 0x140 + phase: [10:0] h2, [20:11] h3
 0x200     ``PREAMBLE`` RW     512 words, 0x200 + 8 w + j: bits [32j+31:32j] of preamble SRAM word w
 ========= ============ ====== ================================================================================
+
+The ``ID`` register changes with every release that differs at the ports.
+
+======= ============= ==========================================================================
+Release ``ID``        Change at the ports
+======= ============= ==========================================================================
+1.0     0x444C_5301   first release; ``scan_out`` carries the end of each chain in every mode
+1.1     0x444C_5302   ``scan_out`` is 0 while ``scan_mode`` is low
+======= ============= ==========================================================================
 
 ``LOCK`` equals ``tim_lock``. ``ALIGNED`` is high while a locked timing is
 applied and the lock has not been lost since. ``RANGE`` is set when a timing

@@ -361,7 +361,9 @@ asynchronous reset. What each reset alone does is stated in :doc:`interface`.
 The modes are ``func`` and ``shift``. In ``shift`` every clock port runs at
 100 MHz from one tester source and ``scan_en`` is 1. The design has full scan
 in 16 chains, stitched by location after placement, and the clock gates use
-the kit's ICG cell with its test enable on ``scan_en``.
+the kit's ICG cell with its test enable on ``scan_en``. From release 1.1 each
+chain ends in an AND gate with ``scan_mode`` ahead of its output buffer, so
+``scan_out`` is 0 whenever ``scan_mode`` is low, as the RTL describes it.
 
 Size
 ----

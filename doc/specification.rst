@@ -559,3 +559,51 @@ put in a new order, flops of one leaf net together. That cut the steps along
 the chains that change clock net from 3,637 to 587 of 8,566. Before both
 changes, run ``signoff-3`` had 4.33% of hold buffers, 3.85% of them on scan
 inputs.
+
+Release 1.1
+-----------
+
+Release 1.1 differs from release 1.0 at two places of the ports. Each
+``scan_out`` bit is 0 while ``scan_mode`` is low, and the ``ID`` register reads
+0x444C_5302 (:doc:`interface`, Register map). Everything else, including the
+chains, their order, lockup latches and lengths, stays as in release 1.0.
+
+The change is made as an ECO on the routed 1.0 database, so that the 1.0
+layout stays signed off and the new release risks nothing that it does not
+touch. The RTL, constraints and layout scripts of release 1.0 are not edited,
+and ``make layout`` still rebuilds the 1.0 database. The patches in ``eco/``
+are applied to a copy of the RTL, the reference model and the constraints
+(``make eco-sources``), the model generates the bench cases again in that copy,
+and synthesis of the patched RTL gives the netlist that the ECO database is
+proved equal to. ``flow/eco_release.tcl`` then edits the routed 1.0 database
+(``make eco-layout``):
+
+============================ ====== ====================================================================
+Change                       Cells  Function
+============================ ====== ====================================================================
+scan output gates            16     ``AND2`` of the chain's end and ``scan_mode``, ahead of the output
+                                    buffer
+``scan_mode`` buffers        4      one ``BUFx8`` at the pin for the gates within 50 um, one ``BUFx4``
+                                    halfway to each of three groups of far gates
+``ID`` bit 0 and 1           9      ``select = exec & ~access_we & (access_addr == 0)`` from the
+                                    registers' inverted outputs; bit 0 loads ``D & ~select``, bit 1
+                                    loads ``D | select``
+============================ ====== ====================================================================
+
+Five chains end far from the north edge, up to 148 um from the ``scan_mode``
+pin, so a single net from the port would break the slew limit at their gates
+(0.51 ns at SS against 0.32 ns, run ``eco-1``), hence the buffers. The ``ID``
+patch changes the value that a read of address 0 loads into ``cross_rdata``,
+in the same cycle as the RTL, and leaves every other read as it was.
+
+The new cells are placed in the gaps of the filler cells near their loads,
+with every start cell locked. The nets that gained or lost a pin are rerouted,
+and the rows are filled again. While the router works, every other routed net
+is held as fixed wiring and gets its own wire back afterwards, because in run
+``eco-1`` the router moved the wires of four neighbouring nets. The functional constraints of the patched copy
+drop the bound and hold exception on ``scan_out``, which in that mode is a
+constant and has no path. The ECO has its own sign-off configuration,
+``signoff/dlsync_eco.toml``, with the same limits, a frozen table that keeps
+placement, clock tree, pins, pin order and outline of the 1.0 database, and
+targets set from the ECO's diff: at most 29 cells added, none removed, resized
+or moved, and at most the 62 nets that the ECO touches rerouted.

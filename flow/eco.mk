@@ -3,7 +3,7 @@
 # The 1.0 sources and scripts stay as they are, so the 1.0 database is rebuilt first. The patches in eco/ are
 # applied to a copy of the RTL and the reference model, whose cases are generated again in the copy.
 
-ECO_DIR      = $(FLOW_ROOT)/build/eco
+ECO_DIR     ?= $(abspath $(BUILD))/eco
 ECO_PATCHES  = $(sort $(wildcard $(FLOW_ROOT)/eco/*.patch))
 ECO_SOURCES  = $(ECO_DIR)/src
 ECO_STAMP    = $(ECO_SOURCES)/patched.txt
@@ -17,7 +17,7 @@ ECO_REPORTS  = $(subst /results/,/reports/,$(ECO_RESULTS))
 ECO_START    = $(RESULTS)/6_final.odb
 ECO_SCRIPT   = $(FLOW_ROOT)/flow/eco_release.tcl
 
-.PHONY: eco-sources eco-synth eco-layout eco-equivalence
+.PHONY: eco-sources eco-synth eco-layout
 
 # Patched copy of the RTL, the reference model with its cases, and the constraints
 eco-sources: $(ECO_STAMP)
@@ -54,8 +54,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(call RUN_ORFS,$(ECO_FLOW),do-gds)
 
 # Slack on the paths that the ECO touches, on the 1.0 and the 1.1 database, each with its sign-off parasitics
-ECO_PATHS_BEFORE ?= $(FLOW_ROOT)/build/signoff/dlsync/parasitics
-ECO_PATHS_AFTER  ?= $(FLOW_ROOT)/build/signoff/dlsync-eco/parasitics
+ECO_PATHS_BEFORE ?= $(abspath $(BUILD))/signoff/dlsync/parasitics
+ECO_PATHS_AFTER  ?= $(abspath $(BUILD))/signoff/dlsync-eco/parasitics
 ECO_PATHS_WORK    = $(ECO_DIR)/paths
 ECO_PATHS_LOGS    = $(call ORFS_LOGS,$(ECO_PATHS_WORK))
 
@@ -74,4 +74,5 @@ eco-paths:
 	  done; \
 	done | tee $(ECO_REPORTS)/eco_paths.txt
 	@test $$(grep -c ' ps$$' $(ECO_REPORTS)/eco_paths.txt) -eq 64 || \
-	  { echo "eco-paths: expected 64 lines of slack"; exit 1; }
+	  { echo "eco-paths: FAIL expected 64 lines of slack"; exit 1; }
+	@! grep -q ' - ps' $(ECO_REPORTS)/eco_paths.txt || { echo "eco-paths: FAIL a path was not found"; exit 1; }

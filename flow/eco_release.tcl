@@ -249,7 +249,47 @@ foreach name $touched {
 }
 note "rerouted: [llength $touched] nets: [join $touched {, }]"
 global_route -end_incremental
+
+# Hold every other routed net as fixed special wiring while the router works, because the router otherwise
+# moves the wires of neighbouring nets as it repairs. Each net's own wire is detached meanwhile and attached
+# again unchanged afterwards.
+set shape [odb::new_dbShape]
+set shapes [odb::new_dbWireShapeItr]
+set held {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [lsearch -exact -sorted $touched [$net getName]] >= 0} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  lappend held [list $net $wire $swire]
+}
+note "held: [llength $held] routed nets as fixed wiring"
+
 detailed_route -output_drc $reports/eco_release_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Give the held nets their own wires back
+foreach entry $held {
+  lassign $entry net wire swire
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
+}
 set drc_lines [llength [regexp -all -inline -line {^\s*violation type} [read [set drc [open $reports/eco_release_drc.rpt]]]]]
 close $drc
 note "router: $drc_lines violations left"

@@ -44,5 +44,5 @@ Three faults followed.
   ``listed`` item. The list was removed.
 
 The frozen figures also show that the router rewired 4 nets beside the 58 that
-the ECO touched. The ECO's targets in ``signoff/dlsync_eco.toml`` allow for
-these neighbours.
+the ECO touched. Run ``eco-2`` first allowed for them in the targets, and then
+found the cause and removed it.

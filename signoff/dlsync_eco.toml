@@ -21,7 +21,7 @@ keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 
 # The ECO's own targets, from its diff (build/eco/flow/reports/asap7/dlsync/base/eco_release.txt): 29 new cells
 # (16 scan output gates, 4 buffers of scan_mode, 9 gates for the ID register), no start cell removed, resized or
-# moved, and 62 nets that gained or lost a pin, with 4 neighbours that the router rewired in the trial run eco-1
+# moved, and 62 nets rerouted, exactly those that gained or lost a pin, since the others are held while it routes
 [[goal]]
 figure = "cells_added"
 max = 29
@@ -40,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 66
+max = 62
 
 # Modes; the functional constraints are the patched copy, without bounds on the scan outputs
 [[mode]]

@@ -8,7 +8,7 @@ module xprop_tb;
   localparam int REG_PERIOD = 4000;
   localparam int RESET_CYCLES = 24;
   localparam int WATCHED_CYCLES = 400;
-  localparam int SCAN_CYCLES = 200;
+  localparam int SCAN_CYCLES = 800;
 
   logic clk_core = 1'b0;
   logic clk_half = 1'b0;
@@ -118,7 +118,8 @@ module xprop_tb;
       $display("xprop: no control output is unknown after reset");
 
     // Judge the scan outputs with +scan_out_zero, where the block gates them with scan_mode. Shift random data
-    // through the chains meanwhile, so that the test sees the gate and not a quiet chain.
+    // through the chains meanwhile for 600 clk_core cycles, more than the 537 flops of a chain, so that the ends
+    // of the chains on clk_core carry shifted data and not only their state after reset.
     if ($test$plusargs("scan_out_zero")) begin
       scan_cycles = 0;
       first = "";

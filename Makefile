@@ -84,25 +84,24 @@ check-targets: place-report
 	python3 scripts/check_targets.py --def $(RESULTS)/3_place.def --config flow/config.mk
 
 # Whole sign-off. Release 1.0 is rebuilt from a clean checkout, and the release 1.1 ECO is made on its routed
-# database. Both sign-off runs go side by side, then the own checks on both databases and the views of 1.1.
+# database. One sign-off run goes at a time, with the own checks of the other release beside it, and then the
+# own checks of 1.1, the slack on the ECO's paths and the views of 1.1.
 SIGNOFF_ECO_CONFIG := signoff/dlsync_eco.toml
 SIGNOFF_LOGS := $(BUILD)/logs
 ECO_CHECKS = CHECKS_RESULTS=$(BUILD)/eco/flow/results/asap7/dlsync/base CHECKS_BUILD=$(BUILD)/checks-eco \
-  CHECKS_PARASITICS=$(BUILD)/signoff/dlsync-eco/parasitics CHECKS_XPROP_ARGS=+scan_out_zero
+  CHECKS_PARASITICS=$(BUILD)/signoff/dlsync-eco/parasitics CHECKS_XPROP_ARGS=+scan_out_zero \
+  CHECKS_SDC=$(BUILD)/eco/src/constraints/func.sdc
 ECO_VIEWS = VIEWS_FROM=$(abspath $(BUILD))/eco/flow/results/asap7/dlsync/base VIEWS_DIR=$(abspath $(BUILD))/views-1.1 \
-  VIEWS_SIGNOFF=$(abspath $(BUILD))/signoff/dlsync-eco/parasitics
+  VIEWS_SIGNOFF=$(abspath $(BUILD))/signoff/dlsync-eco/parasitics VIEWS_CONSTRAINTS=$(abspath $(BUILD))/eco/src/constraints
 
 signoff: layout
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	echo "signoff: sign-off of release 1.0 in the background, log $(SIGNOFF_LOGS)/signoff-run.log"; \
-	$(MAKE) --no-print-directory signoff-run > $(SIGNOFF_LOGS)/signoff-run.log 2>&1 & release10=$$!; \
 	$(MAKE) --no-print-directory eco-layout || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
 	if [ $$status -eq 0 ]; then \
 	  echo "signoff: sign-off of release 1.1 in the background, log $(SIGNOFF_LOGS)/eco-signoff-run.log"; \
 	  $(MAKE) --no-print-directory eco-signoff-run > $(SIGNOFF_LOGS)/eco-signoff-run.log 2>&1 & release11=$$!; \
 	fi; \
-	wait $$release10 || status=1; \
-	tail -3 $(SIGNOFF_LOGS)/signoff-run.log; \
 	$(MAKE) --no-print-directory own-checks CHECKS_PARASITICS=$(BUILD)/signoff/dlsync/parasitics || status=1; \
 	if [ -n "$$release11" ]; then \
 	  wait $$release11 || status=1; \
@@ -118,7 +117,7 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 8
 
 eco-signoff-run: eco-layout
-	signoff run $(SIGNOFF_ECO_CONFIG) -j 6
+	signoff run $(SIGNOFF_ECO_CONFIG) -j 8
 
 # Own checks and views of release 1.1
 eco-own-checks: eco-layout
@@ -129,7 +128,7 @@ eco-views: eco-layout
 
 # Sign-off of the release 1.1 sources, as CI runs it
 eco-signoff-ci: eco-sources
-	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco-ci
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco-ci
 
 # Everything that CI runs
 ci: test-model signoff-ci eco-signoff-ci flow-place signoff-early check-targets

@@ -171,3 +171,79 @@ Second review
      - serious
      - W(-1) is accumulated in a register over the search frames.
      - bench ``edge``; model test
+
+Release 1.1 review
+------------------
+
+The ECO of release 1.1 was reviewed in the same way, by a reviewer who had no
+part in it and worked from the request, the specification and the ECO's
+scripts and reports. The first two rows come from the ECO's own trial run
+``eco-1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - One ``scan_mode`` net from the port reached gates up to 148 um away, and
+       their input slew was 0.51 ns at SS against 0.32 ns.
+     - serious
+     - A buffer at the pin and one halfway to each group of far gates.
+     - sign-off ``electrical`` of the ECO
+   * - ER-2
+     - With the scan outputs gated, the functional bound and hold exception on
+       ``scan_out`` matched no path.
+     - minor
+     - The patched copy of the functional constraints drops them.
+     - sign-off ``exceptions`` of the ECO
+   * - ER-3
+     - The router rewired three nets that the ECO did not touch
+       (``_10782_``, ``_10770_``, ``_06305_``), and the target on rerouted nets
+       had been raised to let that pass.
+     - serious
+     - Every untouched routed net is held as fixed wiring while the router
+       works. The target is the ECO's own count of 62 nets.
+     - sign-off ``frozen`` and the goal on ``nets_rerouted``
+   * - ER-4
+     - The views and own checks of 1.1 read the 1.0 constraints, which still
+       bound ``scan_out``.
+     - minor
+     - Both take the patched copy of the constraints.
+     - ``make eco-views``, ``make eco-own-checks``
+   * - ER-5
+     - The ECO wrote into ``build/eco`` whatever build folder was given, and a
+       declared target ``eco-equivalence`` did nothing and passed.
+     - minor
+     - The ECO's folder follows ``BUILD``, and the empty target is gone.
+     - ``make -n`` with another ``BUILD``
+   * - ER-6
+     - The slack report of the touched paths counted its lines, so a path that
+       was not found still passed.
+     - minor
+     - It fails on a path that is not found.
+     - ``make eco-paths``
+   * - ER-7
+     - ``make signoff`` ran both sign-off runs at once, beyond the machine's
+       cores.
+     - minor
+     - One sign-off run at a time, with the other release's own checks beside
+       it.
+     - ``make signoff``
+   * - ER-8
+     - The four-state test shifted for 150 cycles, fewer than a chain's 537
+       flops, so the gated outputs saw only the chains' state after reset.
+     - minor
+     - It shifts for 600 ``clk_core`` cycles.
+     - ``make eco-own-checks`` (``xprop``)
+   * - ER-9
+     - The sign-off of 1.1 leaves out the two faults that require the bench's
+       own messages, and CI ran no coverage or mutants on the 1.1 sources.
+     - minor
+     - CI runs coverage and mutants on both. The message faults run in the 1.0
+       configuration only, with the same bench file.
+     - ``make ci``; sign-off ``faults`` of 1.0

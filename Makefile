@@ -90,7 +90,7 @@ SIGNOFF_ECO_CONFIG := signoff/dlsync_eco.toml
 SIGNOFF_LOGS := $(BUILD)/logs
 ECO_CHECKS = CHECKS_RESULTS=$(BUILD)/eco/flow/results/asap7/dlsync/base CHECKS_BUILD=$(BUILD)/checks-eco \
   CHECKS_PARASITICS=$(BUILD)/signoff/dlsync-eco/parasitics CHECKS_XPROP_ARGS=+scan_out_zero \
-  CHECKS_SDC=$(BUILD)/eco/src/constraints/func.sdc
+  CHECKS_CONSTRAINTS=$(BUILD)/eco/src/constraints
 ECO_VIEWS = VIEWS_FROM=$(abspath $(BUILD))/eco/flow/results/asap7/dlsync/base VIEWS_DIR=$(abspath $(BUILD))/views-1.1 \
   VIEWS_SIGNOFF=$(abspath $(BUILD))/signoff/dlsync-eco/parasitics VIEWS_CONSTRAINTS=$(abspath $(BUILD))/eco/src/constraints
 

@@ -33,8 +33,8 @@ File                    Contents
 ``dlsync_SS.spef``      extracted parasitics of the final netlist, one file per corner
 ``dlsync_TT.spef``
 ``dlsync_FF.spef``
-``dlsync_func.sdc``     the block's functional constraints, readable in any OpenSTA session
-``dlsync_shift.sdc``    the block's scan shift constraints, likewise
+``dlsync_func.sdc``     the block's functional constraints as plain SDC, readable in any OpenSTA session
+``dlsync_shift.sdc``    scan shift and capture constraints as plain SDC, with ``scan_en`` timed
 ``dlsync_hold.rst``     hold buffers by the ends they serve, and hold WNS of each mode and corner
 ======================= ==================================================================================
 
@@ -56,7 +56,7 @@ condition taken off the clock gates' falling arc (``ICGx*``). With ``SE`` held
 at 1 that condition also turns off the gate's rising arc, and the timer then
 leaves every register behind the gate unclocked. ``scan_en`` drives ``SE`` of
 every clock gate in the block, so do the same at the top before you time scan
-shift with the kit's views.
+shift with the kit's views and ``scan_en`` held at 1.
 
 Constraints
 ~~~~~~~~~~~
@@ -69,11 +69,19 @@ in one OpenROAD session with the routed layout, the delivered parasitics and
 the libraries of SS, TT and FF, with the tree built. It takes the register
 clock pin that the procedure returns for each clock, which is the one nearest
 the mean arrival at all three corners, and writes it into the budget commands
-as ``-reference_pin``. It leaves out the ``source`` line and the procedure
-calls, and adds ``set_propagated_clock [all_clocks]`` at the end. Every other
-line, comments included, is copied as it stands. Sign-off reads the block's
-constraints one corner a session, so at a given corner it can take another
-register near the same mean.
+as ``-reference_pin``. Sign-off reads the block's constraints one corner a
+session, so at a given corner it can take another register near the same mean.
+
+Both delivered files are plain SDC, with no variable, procedure or Tcl ``if``.
+``make views`` leaves out the ``source`` line and the procedure calls, writes
+the value of each variable where it is used (the SRAM cells, the register
+ports and the ends of each crossing), and adds ``set_propagated_clock
+[all_clocks]`` at the end. The functional constraints bound the scan ports
+and the lockup latches only where the netlist has them. ``make views`` decides
+each such condition on the routed block, where both hold, and keeps the
+commands without the ``if`` and the comment above it. Every other line,
+comments included, is copied as it stands, except for ``scan_en`` in shift
+mode (see Scan shift models).
 
 The reference pins are the same in both modes:
 
@@ -88,24 +96,37 @@ Clock        Reference pin                                                  SS (
 
 The times are each pin's clock arrival, midway between early and late, from
 ``make views`` on the layout of run ``signoff-4``, with sign-off's extraction.
+Run ``views-2`` on the layout of ``signoff-6`` (the same as that of
+``signoff-5``) gave the same pins and times.
 
 ``make views`` then reads each delivered file in a plain ``sta`` session, with
 nothing loaded but the kit's TT Liberty and ``dlsync.v``. The read-back counts
-every warning and error that the reader gives, every procedure or namespace
-that the file defines, each mention of the sign-off procedures and each
-missing clock, and fails unless all are zero. On the layout of run
-``signoff-4`` both files read with no warning and no error. ``make views-sdc-faults`` shows that
-the read-back can fail. It plants four faults in copies of ``dlsync_func.sdc``
-and passes only where the read-back fails on each with the expected message:
+every warning and error that the reader gives, every procedure, namespace or
+variable that the file defines, each Tcl command among its lines (``if``,
+``set``, ``proc``, ``foreach`` and the like), each mention of the sign-off
+procedures, each missing clock and each test input that is not set as its mode
+requires. The functional file must hold ``scan_en`` and ``scan_mode`` at 0. The
+shift file must hold ``scan_mode`` at 1 and time ``scan_en`` for setup and hold
+against each of the four clocks. The read-back fails unless every count is
+zero. In run ``views-2`` both files read with no warning and no error, and the
+shift file timed ``scan_en`` against ``clk_core``, ``clk_dfe``, ``clk_half``
+and ``clk_reg``. ``make views-sdc-faults`` shows that the read-back can fail.
+It plants nine faults in copies of the delivered files and passes only where
+the read-back fails on each with the expected message:
 
-========================================= =================================================
-Fault planted in a copy                   Read-back on the views of ``signoff-4``
-========================================= =================================================
-``rst_core_n`` misspelt as ``rst_cor_n``  warning 366, port ``rst_cor_n`` not found
-a synchronizer's cell pattern misspelt    warning 349, instance pattern not found
-the ``source`` of the sign-off procedures the file defines ``at_mean_arrival`` and two more
-one ``at_mean_arrival`` call              error, invalid command name, and the read stops
-========================================= =================================================
+=============================================== =================================================
+Fault planted in a copy                         Read-back in run ``views-2``
+=============================================== =================================================
+``rst_core_n`` misspelt as ``rst_cor_n``        warning 366, port ``rst_cor_n`` not found
+a synchronizer's cell pattern misspelt          warning 349, instance pattern not found
+the ``source`` of the sign-off procedures       the file defines ``at_mean_arrival`` and two more
+one ``at_mean_arrival`` call                    error, invalid command name, and the read stops
+``set_load`` inside a Tcl ``if``                the file holds the Tcl command ``if``
+``set_load`` given a variable (``load``)        the file sets the variable ``load``
+``scan_en`` held at 1 in the functional file    ``scan_en`` is held at 1, not at 0
+``scan_en`` held at 1 in the shift file         ``scan_en`` is held at 1, not timed
+the ``clk_dfe`` budget of ``scan_en`` left out  no setup and hold path from ``scan_en`` to ``clk_dfe``
+=============================================== =================================================
 
 Hold report
 ~~~~~~~~~~~
@@ -156,18 +177,114 @@ In every case the worst path runs within ``clk_core`` into a scan input. Both
 tables come from ``make views`` on the layout of run ``signoff-4``. Sign-off's own
 hold reports of the same layout give the same slacks to within 0.1 ps.
 
+Hold in the model sessions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each model session prints the block's slack twice. It first times the block
+as the model sees it, with the inputs undriven, and names the worst hold paths
+from the inputs. After writing the model it drives the inputs again as the
+constraints do, with ``BUFx2_ASAP7_75t_R``, and that second figure is
+sign-off's slack to within 0.1 ps. In run ``views-2`` the functional sessions
+printed:
+
+====== ======================= ===================== ============================
+Corner Hold WNS, undriven (ps) Hold WNS, driven (ps) Driven ``reg_wdata[11]`` (ps)
+====== ======================= ===================== ============================
+SS     -1.6                    25.0                  28.9
+TT     -3.9                    15.2                  15.6
+FF     -2.8                    8.1                   9.5
+====== ======================= ===================== ============================
+
+The negative figures are one path at every corner, from ``reg_wdata[11]``
+through its input buffer (``input185``) to ``registers.port.in_wdata[11]`` on
+``clk_reg``. Its budget lets the input change at the mean ``clk_reg`` arrival
+(a minimum input delay of 0), and an undriven port adds no delay on the way
+in. The capturing register is clocked later than the reference pin, and the
+path loses by the sum of that skew, the register's hold time and the 10 ps
+hold uncertainty. The session logs of ``views-2`` report the path in full:
+
+======================================= ===== ===== =====
+Term of the undriven path (ps)          SS    TT    FF
+======================================= ===== ===== =====
+pin to ``D``, early                     30.3  22.4  17.9
+capture clock after the reference pin   16.7  11.4  8.4
+hold time of the ``SDFHx1``             5.2   4.9   2.3
+hold uncertainty                        10.0  10.0  10.0
+slack                                   -1.6  -3.9  -2.8
+======================================= ===== ===== =====
+
+TT is worse than FF because the register's hold time falls by 2.6 ps from TT
+to FF, while the data path and the skew shrink by only 4.5 and 3.0 ps and the
+uncertainty stays. From TT to SS the data path grows faster than the skew and
+the hold time together.
+
+The timing models are correct as they are, because each hold arc at a
+``reg_*`` pin counts from the ``clk_reg`` pin and your timer adds your own
+driver's delay to the data. Only a top that times the block against the
+budgets, with the delivered constraints and an ideal driver, sees the figures
+above. Such a top must keep these inputs stable for a little longer than the
+budget's 0 ps after the mean arrival of their clock at the block (the
+reference pin):
+
+================= =========== ================================ =============
+Pin               Modes       Undriven hold slack SS, TT, FF   Hold to give
+================= =========== ================================ =============
+``reg_wdata[11]`` func, shift -1.6, -3.9, -2.8 ps              4 ps
+``rst_reg_n``     shift       2.7, 2.8, -0.3 ps                1 ps
+================= =========== ================================ =============
+
+The driving cell of the constraints gives that and more, as the last column of
+the first table shows. The shift sessions print the same ``reg_wdata[11]``
+path, since the shift models also hold the capture paths, and the
+``rst_reg_n`` path as well. ``scan_en`` has a budget of its own (see Scan
+shift models).
+
 Scan shift models
 ~~~~~~~~~~~~~~~~~
 
-The shift models time scan shift through the block as ``dlsync_shift.sdc``
-sets it: every clock pin at 100 MHz from one source, ``scan_en`` and
-``scan_mode`` held at 1, and each reset acting on its registers through the
-bypass of its synchronizer. ``scan_en`` and ``scan_mode`` are constants there,
-so they have no arcs in these models. Hold them at 1 by case analysis at the
-top too. The table gives the figures as for the functional models under Port
-timing, with every clock at one period. Each scan output has its arcs from the
-clock of the last register of its chain, and the figure is the worst of all
-16 outputs. A reset's setup and hold are at its own clock.
+The shift models time scan shift and capture through the block as
+``dlsync_shift.sdc`` sets it: every clock pin at 100 MHz from one source,
+``scan_mode`` held at 1, so that each reset acts on its registers through the
+bypass of its synchronizer, and ``scan_en`` timed as an input. Each model
+therefore holds both the shift paths (``scan_en`` high) and the capture paths
+(``scan_en`` low), and setup and hold arcs from ``scan_en`` to every clock pin,
+so you can time the switch between shift and capture at the top. Hold
+``scan_mode`` at 1 by case analysis at the top too, and leave ``scan_en``
+free. The block itself was closed and signed off with ``scan_en`` held at 1.
+Apart from the variables that it spells out, ``dlsync_shift.sdc`` differs from
+the block's own shift constraints only in the lines on ``scan_en`` and in the
+comment on the asynchronous crossings, whose hold is not timed in a capture
+cycle.
+
+``scan_en`` drives the ``SE`` pin of every scan flip-flop and clock gate, which
+gives it the largest fanout of the block's inputs. It has an input delay
+against each clock, counted from that clock's reference pin like the other
+budgets:
+
+* ``-max 7000``: the chip may take 7 ns of the 10 ns cycle to bring
+  ``scan_en`` to the pin, and the block keeps 3 ns. In run ``views-2`` the
+  undriven setup slack is 1,842, 2,201 and 2,395 ps at SS, TT and FF, each
+  time on the way through the ``scan_en`` tree to ``control.lock_sum[37]``.
+  The block so uses 1,158 ps of its 3 ns at SS, nearly all of it in the tree.
+* ``-min 100``: the chip must keep ``scan_en`` stable for 100 ps after the
+  mean arrival of each clock. The pin drives the ``SE`` of
+  ``correlator.window[0][107][0]`` directly, ahead of the tree. In run
+  ``views-2`` that flop has the least hold slack, 32.3, 52.9 and 61.7 ps at
+  SS, TT and FF with the pin undriven, so it needs 67.7 ps of the 100 ps at
+  SS.
+
+Each budget counts from the mean arrival of its own clock, and the top
+balances those arrivals, so the file times ``scan_en`` against each clock on
+that clock's registers only (``set_false_path`` between the others). The
+timing models do not depend on the budgets, since the model writer times
+every input from its pin.
+
+The table gives the figures as for the functional models under Port timing,
+with every clock at one period. Each scan output has its arcs from the clock
+of the last register of its chain, and the figure is the worst of all 16
+outputs. A reset's figure is the worst over the registers that it reaches,
+which for ``rst_half_n`` include ``clk_core`` registers. ``scan_en`` has its
+figure at each clock.
 
 ============================================= ============ ============ ============
 Figure (ps)                                   SS           TT           FF
@@ -175,17 +292,24 @@ Figure (ps)                                   SS           TT           FF
 clock to ``scan_out``, late and early         725.3, 377.6 500.1, 266.1 372.9, 203.5
 ``scan_in`` setup and hold at ``clk_core``    -0.2, 187.5  -21.1, 138.9 -31.7, 111.5
 ``rst_core_n`` setup and hold at ``clk_core`` 399.4, 162.2 255.0, 125.5 177.7, 106.4
-``rst_half_n`` setup and hold at ``clk_half`` 208.9, 185.1 133.0, 133.7 91.0, 105.2
+``rst_half_n`` setup and hold                 208.9, 185.1 133.0, 133.7 91.0, 105.2
 ``rst_dfe_n`` setup and hold at ``clk_dfe``   317.4, 149.2 200.9, 113.2 139.5, 93.0
 ``rst_reg_n`` setup and hold at ``clk_reg``   974.4, 120.6 634.1, 86.6  442.9, 70.5
+``scan_en`` setup and hold at ``clk_core``    874.9, 273.0 581.8, 196.9 425.3, 156.4
+``scan_en`` setup and hold at ``clk_half``    570.3, -94.6 376.1, -54.5 270.9, -34.7
+``scan_en`` setup and hold at ``clk_dfe``     329.2, 30.9  211.5, 38.3  150.6, 42.4
+``scan_en`` setup and hold at ``clk_reg``     429.4, 3.6   282.0, 9.5   198.0, 14.0
 ============================================= ============ ============ ============
 
-The figures come from ``make views`` on the layout of run ``signoff-4``, with
-sign-off's extraction. The clock insertion is the same as in the
+The figures come from ``make views`` in run ``views-2``, on the layout of run
+``signoff-6`` (the same as that of ``signoff-5``), with sign-off's extraction.
+The rows above ``scan_en`` equal those of the shift models of ``signoff-4``,
+which held ``scan_en`` at 1. The clock insertion is the same as in the
 functional models. ``make views`` checks the shift models as it checks the
 functional ones: their pins against the abstract, a timed path at every corner
 for each group of ports above, and scan output delays and minimum periods
-that fall from SS to FF.
+that fall from SS to FF. It also reads each shift model's text and fails unless
+``scan_en`` has a setup and a hold arc to each of the four clocks.
 
 Outline and pins
 ----------------
@@ -307,7 +431,8 @@ the domains of each chain. Where a chain passes from one domain to the next it
 has a lockup latch. For shift, set ``scan_en`` and ``scan_mode`` to 1 and run
 every clock pin from the tester source. ``scan_mode`` also bypasses the reset
 synchronizers, so each reset pin then acts on its registers directly. In
-shift, ``scan_in`` and ``scan_out`` have 4 ns budgets against the 100 MHz clock.
+shift, ``scan_in`` and ``scan_out`` have 4 ns budgets against the 100 MHz clock,
+and ``scan_en`` has 7 ns against each clock (see Scan shift models).
 In functional mode tie ``scan_en`` and ``scan_mode`` to 0.
 
 Power and IR drop

@@ -4,6 +4,7 @@ VIEWS_DIR     ?= $(FLOW_ROOT)/build/views
 VIEWS_WORK     = $(VIEWS_DIR)/work
 VIEWS_FROM    ?= $(RESULTS)
 VIEWS_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/dlsync/parasitics
+VIEWS_CONSTRAINTS ?= $(FLOW_ROOT)/constraints
 VIEWS_SCRIPTS  = $(FLOW_ROOT)/flow/views
 VIEWS_MODES    = func shift
 VIEWS_CORNERS  = SS TT FF
@@ -107,9 +108,10 @@ $(foreach corner,$(VIEWS_CORNERS),$(eval $(call VIEWS_CORNER_RULES,$(corner))))
 
 # Constraints of each mode, read with the built tree at every corner at once, so that each port budget's
 # reference pin suits all three. The model's copy leaves out the set_driving_cell commands, which would put
-# the driving cell's delay into every arc, and the script checks that none is left.
+# the driving cell's delay into every arc, and the script checks that none is left. The commands are kept
+# aside, so that the model session can also time the block driven, as sign-off does.
 define VIEWS_MODE_RULES
-$(VIEWS_DIR)/dlsync_$(1).sdc: $(FLOW_ROOT)/constraints/$(1).sdc $(VIEWS_DEF) $(VIEWS_SPEF) $(VIEWS_KIT_LEFS) \
+$(VIEWS_DIR)/dlsync_$(1).sdc: $(VIEWS_CONSTRAINTS)/$(1).sdc $(VIEWS_DEF) $(VIEWS_SPEF) $(VIEWS_KIT_LEFS) \
   $(foreach corner,$(VIEWS_CORNERS),$(call views_kit_libs,$(corner))) $(VIEWS_SCRIPTS)/resolve_sdc.tcl
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_MODE=$(1) VIEWS_CORNERS='$(VIEWS_CORNERS)' VIEWS_SDC_SOURCE=$$< VIEWS_LEFS="$$$$(cat $(VIEWS_KIT_LEFS))" \
@@ -123,11 +125,15 @@ $(VIEWS_DIR)/dlsync_$(1).sdc: $(FLOW_ROOT)/constraints/$(1).sdc $(VIEWS_DEF) $(V
 
 $(VIEWS_WORK)/dlsync_$(1)_no_driving_cell.sdc: $(VIEWS_DIR)/dlsync_$(1).sdc
 	mkdir -p $(VIEWS_WORK)
-	awk '/^[[:space:]]*set_driving_cell/ { dropped++; skip = 1 } \
-	     skip { skip = /\\$$$$/; next } { print } \
+	awk -v drive=$(VIEWS_WORK)/dlsync_$(1)_driving_cell.sdc.tmp \
+	    '/^[[:space:]]*set_driving_cell/ { dropped++; skip = 1 } \
+	     skip { print > drive; skip = /\\$$$$/; next } { print } \
 	     END { print "views: " dropped + 0 " set_driving_cell commands left out of the $(1) constraints for the timing models" > "/dev/stderr" }' \
 	  $$< > $$@.tmp
 	@if grep -q set_driving_cell $$@.tmp; then echo "views: set_driving_cell is still in $$@.tmp"; exit 1; fi
+	@if ! grep -q set_driving_cell $(VIEWS_WORK)/dlsync_$(1)_driving_cell.sdc.tmp; then \
+	  echo "views: the $(1) constraints drive no input"; exit 1; fi
+	mv $(VIEWS_WORK)/dlsync_$(1)_driving_cell.sdc.tmp $(VIEWS_WORK)/dlsync_$(1)_driving_cell.sdc
 	mv $$@.tmp $$@
 
 # Read the delivered constraints back in plain OpenSTA against the delivered netlist
@@ -154,17 +160,19 @@ $(VIEWS_DIR)/dlsync_$(1)_$(2).lib: $(VIEWS_DB) $(VIEWS_DIR)/dlsync_$(2).spef \
   $(VIEWS_WORK)/dlsync_$(1)_no_driving_cell.sdc $(call views_kit_libs,$(2)) $(VIEWS_SCRIPTS)/timing_model.tcl
 	$$(call RUN_VIEW_SCRIPT,$(VIEWS_SCRIPTS)/timing_model.tcl,$(VIEWS_WORK)/timing_model_$(1)_$(2).log, \
 	  VIEWS_DB=$(VIEWS_DB) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$$$$(cat $(call views_kit_libs,$(2)))" \
-	  VIEWS_SDC=$(VIEWS_WORK)/dlsync_$(1)_no_driving_cell.sdc VIEWS_SPEF=$(VIEWS_DIR)/dlsync_$(2).spef \
+	  VIEWS_SDC=$(VIEWS_WORK)/dlsync_$(1)_no_driving_cell.sdc VIEWS_DRIVE_SDC=$(VIEWS_WORK)/dlsync_$(1)_driving_cell.sdc \
+	  VIEWS_SPEF=$(VIEWS_DIR)/dlsync_$(2).spef \
 	  VIEWS_LIBRARY=dlsync_$(1)_$(2) VIEWS_LIB=$$@.tmp)
 	mv $$@.tmp $$@
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call VIEWS_MODEL_RULES,$(mode),$(corner)))))
 
 # Hold buffers and hold WNS of the routed block, with the block's own constraints of each mode, one corner a session
-$(VIEWS_HOLD): $(VIEWS_DEF) $(VIEWS_SPEF) $(foreach mode,$(VIEWS_MODES),$(FLOW_ROOT)/constraints/$(mode).sdc) \
+$(VIEWS_HOLD): $(VIEWS_DEF) $(VIEWS_SPEF) $(foreach mode,$(VIEWS_MODES),$(VIEWS_CONSTRAINTS)/$(mode).sdc) \
   $(addprefix $(FLOW_ROOT)/scripts/,hold_report.py hold_report.tcl load_layout.tcl layout_views.py)
 	mkdir -p $(VIEWS_WORK)
 	python3 $(FLOW_ROOT)/scripts/hold_report.py --def $(VIEWS_DEF) --spef $(VIEWS_DIR)/dlsync_FF.spef \
+	  --constraints $(VIEWS_CONSTRAINTS) \
 	  $(foreach corner,$(VIEWS_CORNERS),--hold-spef $(corner)=$(VIEWS_DIR)/dlsync_$(corner).spef) \
 	  --work $(VIEWS_WORK)/hold_report --output $@.tmp --jobs $(VIEWS_HOLD_JOBS) --threads $(VIEWS_HOLD_THREADS) \
 	  | tee $(VIEWS_WORK)/hold_report.log
@@ -200,7 +208,7 @@ $(VIEWS_FIGURES): $(VIEWS_FILES) $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/sdc
 
 # Plant faults in copies of the delivered constraints and see the read-back fail on each
 VIEWS_FAULTS = $(VIEWS_WORK)/faults
-views-sdc-faults: $(VIEWS_DIR)/dlsync_func.sdc $(VIEWS_NETLIST) $(call views_kit_libs,TT) $(VIEWS_SCRIPTS)/check_sdc.tcl
+views-sdc-faults: $(VIEWS_SDC) $(VIEWS_NETLIST) $(call views_kit_libs,TT) $(VIEWS_SCRIPTS)/check_sdc.tcl
 	mkdir -p $(VIEWS_FAULTS)
 	@failed=0; \
 	check() { \
@@ -214,15 +222,32 @@ views-sdc-faults: $(VIEWS_DIR)/dlsync_func.sdc $(VIEWS_NETLIST) $(call views_kit
 	    echo "views-sdc-faults: FAIL $$name failed without '$$says'; see $(VIEWS_FAULTS)/$$name.log"; failed=1; \
 	  fi; \
 	}; \
-	sed '0,/get_ports rst_core_n/s//get_ports rst_cor_n/' $< > $(VIEWS_FAULTS)/misspelt_port.sdc; \
+	func_sdc=$(VIEWS_DIR)/dlsync_func.sdc; shift_sdc=$(VIEWS_DIR)/dlsync_shift.sdc; \
+	sed '0,/get_ports rst_core_n/s//get_ports rst_cor_n/' $$func_sdc > $(VIEWS_FAULTS)/misspelt_port.sdc; \
 	check misspelt_port "^Warning .*port 'rst_cor_n' not found"; \
-	{ sed -n '1p' $<; grep -m1 '^source' $(FLOW_ROOT)/constraints/func.sdc; sed '1d' $<; } > $(VIEWS_FAULTS)/signoff_source.sdc; \
+	{ sed -n '1p' $$func_sdc; grep -m1 '^source' $(VIEWS_CONSTRAINTS)/func.sdc; sed '1d' $$func_sdc; } \
+	  > $(VIEWS_FAULTS)/signoff_source.sdc; \
 	check signoff_source "defines procedures of its own: .*at_mean_arrival"; \
-	sed '0,/^set_load/s//set core_arrival [at_mean_arrival clk_core]\n&/' $< > $(VIEWS_FAULTS)/signoff_call.sdc; \
+	sed '0,/^set_load/s//set core_arrival [at_mean_arrival clk_core]\n&/' $$func_sdc > $(VIEWS_FAULTS)/signoff_call.sdc; \
 	check signoff_call '^(Error|views: the read stopped).*invalid command name "at_mean_arrival"'; \
-	sed '0,/input_stage?write_gray_sync/s//input_stage?write_grey_sync/' $< > $(VIEWS_FAULTS)/misspelt_cell.sdc; \
+	sed '0,/input_stage?write_gray_sync/s//input_stage?write_grey_sync/' $$func_sdc > $(VIEWS_FAULTS)/misspelt_cell.sdc; \
 	check misspelt_cell "^Warning .*instance 'input_stage.write_grey_sync.*not found"; \
+	sed '0,/^set_load .*/s//if {1} {\n  &\n}/' $$func_sdc > $(VIEWS_FAULTS)/tcl_if.sdc; \
+	check tcl_if "holds the Tcl commands if"; \
+	sed '0,/^set_load 10 /s//set load 10\nset_load $$load /' $$func_sdc > $(VIEWS_FAULTS)/tcl_variable.sdc; \
+	check tcl_variable "sets variables of its own: load"; \
+	sed '0,/^set_case_analysis 0 \[get_ports scan_en\]/s/ 0 / 1 /' $$func_sdc > $(VIEWS_FAULTS)/scan_en_shifting.sdc; \
+	check scan_en_shifting "scan_en is held at '1', not at 0"; \
+	sed '0,/^set_case_analysis 1 \[get_ports scan_mode\]/s//set_case_analysis 1 [get_ports scan_en]\n&/' $$shift_sdc \
+	  > $(VIEWS_FAULTS)/shift_scan_en_held.sdc; \
+	check shift_scan_en_held "scan_en is held at 1, not timed"; \
+	grep -v 'clk_dfe -reference_pin.*get_ports scan_en' $$shift_sdc > $(VIEWS_FAULTS)/shift_scan_en_untimed.sdc; \
+	check shift_scan_en_untimed "scan_en has no setup and hold path to clk_dfe"; \
 	exit $$failed
 
+$(VIEWS_FAULTS)/shift_%.txt: $(VIEWS_FAULTS)/shift_%.sdc $(VIEWS_NETLIST) $(call views_kit_libs,TT) \
+  $(VIEWS_SCRIPTS)/check_sdc.tcl
+	$(call VIEWS_CHECK_SDC,$<,shift,$@,$(VIEWS_FAULTS)/shift_$*.log)
+
 $(VIEWS_FAULTS)/%.txt: $(VIEWS_FAULTS)/%.sdc $(VIEWS_NETLIST) $(call views_kit_libs,TT) $(VIEWS_SCRIPTS)/check_sdc.tcl
-	$(call VIEWS_CHECK_SDC,$<,$*,$@,$(VIEWS_FAULTS)/$*.log)
+	$(call VIEWS_CHECK_SDC,$<,func,$@,$(VIEWS_FAULTS)/$*.log)

@@ -9,7 +9,7 @@ CHECKS_DEF        ?= $(CHECKS_RESULTS)/6_final.def
 CHECKS_NETLIST    ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_CHAINS     ?= $(CHECKS_REPORTS)/scan_chains.txt
 CHECKS_XPROP_ARGS ?=
-CHECKS_SDC        ?= constraints/func.sdc
+CHECKS_CONSTRAINTS ?= constraints
 CHECKS_TARGETS     = hold-report clock-report vt-share scan-shift xprop
 
 include tools/checks.mk
@@ -21,12 +21,13 @@ include tools/checks.mk
 
 # Hold-buffer area by the ends it serves
 hold-report:
-	python3 scripts/hold_report.py --def $(CHECKS_DEF) --spef $(CHECKS_PARASITICS)/FF.spef --sdc $(CHECKS_SDC) \
+	python3 scripts/hold_report.py --def $(CHECKS_DEF) --spef $(CHECKS_PARASITICS)/FF.spef \
+	  --constraints $(CHECKS_CONSTRAINTS) \
 	  --work $(CHECKS_BUILD)/hold_report --threads $(CHECKS_THREADS)
 
 # Clock skew and insertion of every domain at every corner
 clock-report:
-	python3 scripts/clock_report.py --def $(CHECKS_DEF) --spef-dir $(CHECKS_PARASITICS) --sdc $(CHECKS_SDC) \
+	python3 scripts/clock_report.py --def $(CHECKS_DEF) --spef-dir $(CHECKS_PARASITICS) --sdc $(CHECKS_CONSTRAINTS)/func.sdc \
 	  --work $(CHECKS_BUILD)/clock_report --threads $(CHECKS_THREADS)
 
 # Share of SLVT cells

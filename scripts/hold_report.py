@@ -49,7 +49,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", type=Path, default=views.RESULTS / "6_final.def")
     parser.add_argument("--spef", type=Path, default=views.ROOT / "build/signoff/dlsync/parasitics/FF.spef")
-    parser.add_argument("--sdc", type=Path, default=views.MODES["func"])
+    parser.add_argument("--constraints", type=Path, help="folder of each mode's constraints; default constraints/")
+    parser.add_argument("--sdc", type=Path, help="constraints of the buffer table; default func.sdc of --constraints")
     parser.add_argument("--corner", default="FF", choices=views.CORNERS)
     parser.add_argument("--hold-spef", type=corner_spef, action="append", default=[], metavar="CORNER=SPEF",
                         help="also give the hold WNS at this corner in every mode, each in a session of its own")
@@ -60,7 +61,11 @@ def main():
     parser.add_argument("--jobs", type=int, default=1, help="timing sessions at once")
     args = parser.parse_args()
     output = args.output or args.work / "hold_report.rst"
-    table_mode = next((mode for mode, sdc in views.MODES.items() if sdc.resolve() == args.sdc.resolve()),
+    modes = views.MODES
+    if args.constraints:
+        modes = {mode: args.constraints / sdc.name for mode, sdc in views.MODES.items()}
+    args.sdc = args.sdc or modes["func"]
+    table_mode = next((mode for mode, sdc in modes.items() if sdc.resolve() == args.sdc.resolve()),
                       args.sdc.stem)
     table_key = (table_mode, args.corner)
 
@@ -75,7 +80,7 @@ def main():
             "SPEF": views.require(args.spef, "parasitics"), "SDC": views.require(args.sdc, "constraints"),
             "CORNER": args.corner, "HOLD_PATTERN": args.pattern, "TABLE": table}
         for corner, spef in args.hold_spef:
-            for mode, sdc in views.MODES.items():
+            for mode, sdc in modes.items():
                 if (mode, corner) in sessions:
                     if views.require(spef, "parasitics").resolve() != args.spef.resolve():
                         raise views.CannotRun(f"{corner} has two parasitics files, {args.spef} and {spef}")

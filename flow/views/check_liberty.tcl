@@ -98,22 +98,36 @@ set mode_groups {
     rst_half clk_half input  {rst_half_n}
     rst_dfe  clk_dfe  input  {rst_dfe_n}
     rst_reg  clk_reg  input  {rst_reg_n}
+    scan_en  clk_core input  {scan_en}
+    scan_en  clk_half input  {scan_en}
+    scan_en  clk_dfe  input  {scan_en}
+    scan_en  clk_reg  input  {scan_en}
   }
 }
 set groups [dict get $mode_groups $mode]
+set clock_counts {}
 foreach {group clock direction patterns} $groups {
   if {$direction eq "output"} {
     set_output_delay 0 -clock $clock [get_ports $patterns]
   } else {
-    set_input_delay 0 -clock $clock [get_ports $patterns]
+    set_input_delay 0 -clock $clock -add_delay [get_ports $patterns]
+    dict incr clock_counts $patterns
   }
 }
 
-proc worst_slack {direction ports corner path_delay} {
-  set side [expr {$direction eq "output" ? "-to" : "-from"}]
-  set path_ends [find_timing_paths $side $ports -scenes $corner -path_delay $path_delay -group_path_count 1]
+# Give an input that is timed against several clocks its setup and hold at each. Every clock has one period and
+# waveform here, so the worst path to a clock is the same whichever clock the delay names.
+proc worst_slack {direction ports clock corner path_delay each} {
+  if {$direction eq "output"} {
+    set ends [list -to $ports]
+  } elseif {$each} {
+    set ends [list -from $ports -to [get_clocks $clock]]
+  } else {
+    set ends [list -from $ports]
+  }
+  set path_ends [find_timing_paths {*}$ends -scenes $corner -path_delay $path_delay -group_path_count 1]
   if {[llength $path_ends] == 0} {
-    error "views: no timed path $side [get_full_name [lindex $ports 0]] at $corner"
+    error "views: no timed path [lindex $ends 0] [get_full_name [lindex $ports 0]] to $clock at $corner"
   }
   return [get_property [lindex $path_ends 0] slack]
 }
@@ -122,8 +136,9 @@ set figure {}
 foreach corner $corners {
   foreach {group clock direction patterns} $groups {
     set ports [get_ports $patterns]
-    set late [worst_slack $direction $ports $corner max]
-    set early [worst_slack $direction $ports $corner min]
+    set each [expr {[dict exists $clock_counts $patterns] && [dict get $clock_counts $patterns] > 1}]
+    set late [worst_slack $direction $ports $clock $corner max $each]
+    set early [worst_slack $direction $ports $clock $corner min $each]
     if {$direction eq "output"} {
       dict set figure $corner $group late [expr {$period - $late}]
       dict set figure $corner $group early $early
@@ -136,15 +151,20 @@ foreach corner $corners {
   }
 }
 
-# Read the clock pins' insertion and minimum period from each model's text
+# Read the clock pins' insertion and minimum period from each model's text, and the checks of every input
 foreach corner $corners library $libraries {
   set stream [open $library]
   set pin ""
   set kind ""
+  set related ""
   set clock_figures {}
+  set checks {}
   while {[gets $stream line] >= 0} {
     if {[regexp {^    pin\("([^"]+)"\)} $line -> pin]} {
       set kind ""
+    } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {[regexp {timing_type : ((setup|hold)_rising);} $line -> check]} {
+      dict lappend checks $pin "$check $related"
     } elseif {[regexp {timing_type : (minimum_period|min_clock_tree_path|max_clock_tree_path);} $line -> kind]} {
     } elseif {$kind ne "" && [regexp {values\("([-0-9.]+)} $line -> value]} {
       if {![dict exists $clock_figures $pin $kind]} {
@@ -154,6 +174,23 @@ foreach corner $corners library $libraries {
     }
   }
   close $stream
+
+  # Check in the text that an input timed against several clocks has a setup and a hold arc to each
+  set related {}
+  foreach {group clock direction patterns} $groups {
+    if {![dict exists $clock_counts $patterns] || [dict get $clock_counts $patterns] < 2} {
+      continue
+    }
+    foreach check {setup_rising hold_rising} {
+      if {![dict exists $checks $patterns] || "$check $clock" ni [dict get $checks $patterns]} {
+        error "views: the $mode $corner model has no $check arc from $patterns to $clock"
+      }
+    }
+    dict lappend related $patterns $clock
+  }
+  dict for {pin clocks} $related {
+    report $figures "liberty $mode $corner $pin has setup and hold arcs to [join $clocks {, }] in $library"
+  }
   foreach clock {clk_core clk_half clk_dfe clk_reg} {
     foreach kind {min_clock_tree_path max_clock_tree_path minimum_period} {
       if {![dict exists $clock_figures $clock $kind]} {

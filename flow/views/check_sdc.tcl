@@ -13,8 +13,10 @@ puts "views: $mode constraints read against [llength [get_cells *]] instances of
 # Read the file, keeping every message that the reader gives
 set procedures [info procs]
 set namespaces [namespace children ::]
+set globals [concat [info globals] globals failed message read]
 sta::redirect_string_begin
 set failed [catch {read_sdc $sdc} message]
+set read [info globals]
 set messages [sta::redirect_string_end]
 puts -nonewline $messages
 
@@ -56,6 +58,22 @@ if {[llength $traces] > 0} {
   puts "views: $sdc still names [join $traces {, }]"
 }
 
+# Count the Tcl that plain SDC does not need: variables that the file sets, and control commands
+set variables {}
+foreach name $read {
+  if {$name ni $globals} {
+    lappend variables $name
+  }
+}
+if {[llength $variables] > 0} {
+  puts "views: $sdc sets variables of its own: [lsort $variables]"
+}
+set commands [lsort -unique [lmap {line word} [regexp -all -inline -line \
+  {^\s*(if|set|proc|foreach|for|while|switch|eval|expr|namespace)\s} $text] {set word}]]
+if {[llength $commands] > 0} {
+  puts "views: $sdc holds the Tcl commands [join $commands {, }]"
+}
+
 # Check that every clock of the block is defined
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 set missing {}
@@ -68,15 +86,61 @@ if {[llength $missing] > 0} {
   puts "views: $sdc defines no clock [join $missing {, }]"
 }
 
-set faults [expr {$warnings + $errors + [llength $defined] + [llength $traces] + [llength $missing]}]
+# Check the test inputs: held at their mode's value, or timed against every clock
+set test_inputs {
+  func  {scan_en 0 scan_mode 0}
+  shift {scan_en timed scan_mode 1}
+}
+set wrong {}
+set scan_en_clocks {}
+dict for {port setting} [dict get $test_inputs $mode] {
+  set pin [sta::get_port_pin [get_ports $port]]
+  set value [sta::pin_case_logic_value $pin]
+  if {$setting ne "timed"} {
+    if {$value ne $setting} {
+      puts "views: $port is held at '$value', not at $setting"
+      lappend wrong $port
+    }
+    continue
+  }
+  if {$value ne "X"} {
+    puts "views: $port is held at $value, not timed"
+    lappend wrong $port
+    continue
+  }
+  foreach clock {clk_core clk_dfe clk_half clk_reg} {
+    set timed {}
+    foreach path_delay {max min} {
+      set paths [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $path_delay \
+        -group_path_count 1]
+      if {[llength $paths] > 0 && [get_name [get_property [lindex $paths 0] startpoint_clock]] eq $clock} {
+        lappend timed $path_delay
+      }
+    }
+    if {$timed ne {max min}} {
+      puts "views: $port has no setup and hold path to $clock"
+      lappend wrong "$port>$clock"
+    } else {
+      lappend scan_en_clocks $clock
+    }
+  }
+}
+
+set faults [expr {$warnings + $errors + [llength $defined] + [llength $traces] + [llength $missing]
+  + [llength $variables] + [llength $commands] + [llength $wrong]}]
 set stream [open $::env(VIEWS_FIGURES) w]
 puts $stream "sdc $mode read back in plain OpenSTA: $warnings warnings, $errors errors,\
-  [llength $defined] new procedures, clocks [join $clocks {, }]"
+  [llength $defined] new procedures, [llength $variables] variables, [llength $commands] Tcl commands,\
+  clocks [join $clocks {, }]"
+if {[llength $scan_en_clocks] > 0} {
+  puts $stream "sdc $mode scan_en timed for setup and hold against [join $scan_en_clocks {, }]"
+}
 close $stream
 if {$faults > 0} {
   puts "views: FAIL $sdc: $warnings warnings, $errors errors, [llength $defined] new procedures,\
-    [llength $traces] sign-off names, [llength $missing] missing clocks"
+    [llength $variables] variables, [llength $commands] Tcl commands, [llength $traces] sign-off names,\
+    [llength $missing] missing clocks, [llength $wrong] test inputs wrongly set"
   exit 1
 }
-puts "views: $sdc read back with no warning or error, clocks [join $clocks {, }]"
+puts "views: $sdc read back as plain SDC with no warning or error, clocks [join $clocks {, }]"
 exit 0

@@ -81,18 +81,155 @@ dict for {variable clock} $references {
 }
 close $figures
 
-# Write the constraints with each reference spelt out and the sign-off procedures left out
+# Apply the changes that only the delivered constraints carry. In shift mode scan_en becomes a timed input, so
+# that the models hold both shift and capture and the top can time the switch between them. The block itself
+# is closed and signed off with scan_en held at 1.
+set delivered_edits {
+  shift {
+    {# Shift through the chains, with the reset synchronizers bypassed for the whole test
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]}
+    {# Bypass the reset synchronizers for the whole test. scan_en is left free, so that shift and capture are both
+# timed.
+set_case_analysis 1 [get_ports scan_mode]}
+
+    {set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]}
+    {set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
+
+# Budget scan_en against every clock, since it switches all four domains between shift and capture. The chip
+# may take 7 ns of the 10 ns cycle to bring it to the pin, and must hold it for 100 ps after each clock's mean
+# arrival.
+set_input_delay {*}$core_arrival -max 7000 [get_ports scan_en]
+set_input_delay {*}$core_arrival -min 100 [get_ports scan_en]
+set_input_delay {*}$half_arrival -max 7000 -add_delay [get_ports scan_en]
+set_input_delay {*}$half_arrival -min 100 -add_delay [get_ports scan_en]
+set_input_delay {*}$dfe_arrival -max 7000 -add_delay [get_ports scan_en]
+set_input_delay {*}$dfe_arrival -min 100 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_arrival -max 7000 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_arrival -min 100 -add_delay [get_ports scan_en]
+# Each budget counts from the mean arrival of its own clock, and the top balances those arrivals, so scan_en is
+# timed against each clock on that clock's registers only
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks {clk_half clk_dfe clk_reg}]
+set_false_path -from [get_clocks clk_half] -through [get_ports scan_en] -to [get_clocks {clk_core clk_dfe clk_reg}]
+set_false_path -from [get_clocks clk_dfe] -through [get_ports scan_en] -to [get_clocks {clk_core clk_half clk_reg}]
+set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks {clk_core clk_half clk_dfe}]}
+
+    {# The functional crossings between asynchronous clocks end on D pins, which scan_en holds unselected. Their
+# setup is met at this period, and their hold is met by design only in functional mode.}
+    {# The functional crossings between asynchronous clocks end on D pins, which scan_en leaves unselected while
+# shifting. Their setup is met at this period. Their hold is met by design only in functional mode, so it is not
+# timed in a capture cycle either.}
+  }
+}
+set edited $text
+if {[dict exists $delivered_edits $mode]} {
+  foreach {old new} [dict get $delivered_edits $mode] {
+    set at [string first $old $edited]
+    if {$at < 0 || [string first $old $edited [expr {$at + 1}]] >= 0} {
+      error "views: $source does not hold exactly once the lines [lindex [split $old \n] 0] ..."
+    }
+    set edited [string replace $edited $at [expr {$at + [string length $old] - 1}] $new]
+  }
+  puts "views: [expr {[llength [dict get $delivered_edits $mode]] / 2}] changes made for delivery in $mode mode"
+}
+
+# Spell out a command with the references and the values of the variables that the constraints set
+proc spell_out {command words values} {
+  set spelt ""
+  while {[regexp -indices {(\{\*\})?\$(\w+)} $command match expand name]} {
+    set variable [string range $command {*}$name]
+    append spelt [string range $command 0 [expr {[lindex $match 0] - 1}]]
+    if {[lindex $expand 0] >= 0 && [dict exists $words $variable]} {
+      append spelt [dict get $words $variable]
+    } elseif {[lindex $expand 0] < 0 && [dict exists $values $variable]} {
+      append spelt [dict get $values $variable]
+    } else {
+      append spelt [string range $command {*}$match]
+    }
+    set command [string range $command [expr {[lindex $match 1] + 1}] end]
+  }
+  return $spelt$command
+}
+
+# Write every command plainly: leave out the source and the variables, spell out what they held, and keep the
+# body of each if whose condition holds on the routed block
+proc flatten {text words values_name counts_name} {
+  upvar $values_name values
+  upvar $counts_name counts
+  set lines [split $text \n]
+  set output {}
+  set comments 0
+  set index 0
+  while {$index < [llength $lines]} {
+    set command [lindex $lines $index]
+    incr index
+    set first [string trim $command]
+    if {$first eq "" || [string index $first 0] eq "#"} {
+      lappend output $command
+      set comments [expr {$first eq "" ? 0 : $comments + 1}]
+      continue
+    }
+    while {![info complete "$command\n"] && $index < [llength $lines]} {
+      append command \n [lindex $lines $index]
+      incr index
+    }
+    regexp {^\s*(\S+)} $command -> word
+    switch -- $word {
+      source {
+        dict incr counts dropped
+      }
+      set {
+        if {![regexp {^\s*set\s+(\w+)\s+(.*\S)\s*$} $command -> variable value]} {
+          error "views: cannot read the variable in '$command'"
+        }
+        if {![dict exists $words $variable]} {
+          regsub -all {\s*\n\s*} [spell_out $value $words $values] { } value
+          dict set values $variable $value
+          dict incr counts variables
+        }
+      }
+      if {
+        if {[catch {llength $command} length] || $length != 3} {
+          error "views: cannot write plainly the if with more than one branch, '[lindex [split $command \n] 0]'"
+        }
+        set condition [lindex $command 1]
+        set holds [uplevel #0 [list expr $condition]]
+        puts "views: condition {$condition} is [expr {$holds ? "true" : "false"}] on the routed block"
+        # Leave out the comment right above the if, which speaks of the condition
+        set output [lrange $output 0 end-$comments]
+        if {$holds} {
+          set body [split [string trim [lindex $command 2] \n] \n]
+          set indent 1000
+          foreach line $body {
+            if {[string trim $line] ne ""} {
+              regexp {^ *} $line spaces
+              set indent [expr {min($indent, [string length $spaces])}]
+            }
+          }
+          set body [join [lmap line $body {string range $line $indent end}] \n]
+          lappend output {*}[flatten $body $words values counts]
+          dict incr counts kept
+        } else {
+          dict incr counts left
+        }
+      }
+      proc - foreach - for - while - switch - eval - namespace - upvar - global {
+        error "views: cannot write plainly the Tcl command $word"
+      }
+      default {
+        lappend output [spell_out $command $words $values]
+      }
+    }
+    set comments 0
+  }
+  return $output
+}
+
+set values {}
+set counts {dropped 0 variables 0 kept 0 left 0}
 set output {}
-set dropped 0
-foreach line [split [string trimright $text] \n] {
-  if {[regexp {^\s*source\s} $line] || [regexp {^\s*set\s+\w+\s+\[at_mean_arrival\s} $line]} {
-    incr dropped
-    continue
-  }
-  dict for {variable value} $words {
-    set line [string map [list "\{*\}\$$variable" $value] $line]
-  }
-  if {$line eq "" && ([llength $output] == 0 || [lindex $output end] eq "")} {
+foreach line [flatten [string trimright $edited] $words values counts] {
+  if {[string trim $line] eq "" && ([llength $output] == 0 || [lindex $output end] eq "")} {
     continue
   }
   lappend output $line
@@ -100,23 +237,35 @@ foreach line [split [string trimright $text] \n] {
 set title [lindex $output 0]
 set body [lrange $output 1 end]
 set origin "[file tail [file dirname $source]]/[file tail $source]"
-set sdc_text [join [list $title \
+set header [list $title \
   "# Generated by make views (flow/views/resolve_sdc.tcl) from $origin, with the port budgets counted" \
-  "# from the register clock pins nearest the routed block's mean clock arrival" \
+  "# from the register clock pins nearest the routed block's mean clock arrival"]
+if {[dict exists $delivered_edits $mode]} {
+  lappend header "# scan_en is timed here as an input, where the block's own constraints hold it at 1"
+}
+set sdc_text [join [list {*}$header \
   {*}$body \
   "" \
   "# Time the routed block with its built clock trees" \
   "set_propagated_clock \[all_clocks\]"] \n]
+
+# Check that no Tcl is left: no sign-off name, no variable outside a braced name, no control command
 foreach word {at_mean_arrival mean_clock_arrival clock_tree_built} {
   if {[string first $word $sdc_text] >= 0} {
     error "views: the resolved constraints still name $word"
   }
 }
-if {[regexp {\{\*\}\$} $sdc_text] || [regexp -line {^\s*source\s} $sdc_text]} {
-  error "views: the resolved constraints still expand a variable or source a file"
+set unbraced $sdc_text
+while {[regsub -all {\{[^{}]*\}} $unbraced {} unbraced] > 0} {}
+if {[string first "\$" $unbraced] >= 0} {
+  error "views: the resolved constraints still read a variable"
+}
+if {[regexp -line {^\s*(source|set|if|proc|foreach|for|while)\s} $sdc_text -> word]} {
+  error "views: the resolved constraints still hold the Tcl command $word"
 }
 set stream [open $::env(VIEWS_SDC) w]
 puts $stream $sdc_text
 close $stream
-puts "views: $mode constraints written to $::env(VIEWS_SDC), $dropped lines left out,\
-  [dict size $words] references resolved"
+puts "views: $mode constraints written to $::env(VIEWS_SDC), [dict get $counts dropped] lines left out,\
+  [dict size $words] references resolved, [dict get $counts variables] variables spelt out,\
+  [dict get $counts kept] conditional blocks kept and [dict get $counts left] left out"

@@ -70,8 +70,43 @@ if {$missing > 0} {
 }
 puts "views: $corner parasitics cover every loaded driver ($listed unloaded drivers without wire)"
 
-# Note the block's own slack at this corner
-puts [format "views: %s %s setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner [worst_slack -max] [worst_slack -min]]
+# Name a path's ends and clocks
+proc path_text {path} {
+  set start [get_property $path startpoint_clock]
+  return [format "%.1f ps from %s to %s (%s to %s)" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+    [expr {$start eq "" ? "none" : [get_name $start]}] [get_name [get_property $path endpoint_clock]]]
+}
+
+# Note the slack with the inputs undriven, as the model sees them. An input's hold then rests on its minimum
+# input delay alone, without the driving cell's delay, so the worst input paths are listed as well.
+puts [format "views: %s %s setup WNS %.1f ps, hold WNS %.1f ps with undriven inputs" $mode $corner \
+  [worst_slack -max] [worst_slack -min]]
+set setup [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
+puts "views: $mode $corner worst setup [path_text [lindex $setup 0]]"
+set inner [find_timing_paths -path_delay min -from [all_registers -clock_pins] -group_path_count 1 -sort_by_slack]
+puts "views: $mode $corner worst hold inside the block [path_text [lindex $inner 0]]"
+set inputs [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 3 -endpoint_path_count 1 \
+  -sort_by_slack]
+foreach path $inputs {
+  puts "views: $mode $corner hold from an undriven input [path_text $path]"
+}
+report_checks -path_delay min -from [all_inputs] -fields {slew cap} -digits 2
+
+# Note the slack of scan_en where the mode times it
+foreach {path_delay check} {max setup min hold} {
+  set paths [find_timing_paths -from [get_ports scan_en] -path_delay $path_delay -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] > 0} {
+    puts "views: $mode $corner scan_en $check [path_text [lindex $paths 0]]"
+  }
+}
 
 write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name dlsync $::env(VIEWS_LIB)
 puts "views: $mode $corner timing model written to $::env(VIEWS_LIB)"
+
+# Drive the inputs again as the constraints do, which gives the block's slack as sign-off times it
+read_sdc $::env(VIEWS_DRIVE_SDC)
+puts [format "views: %s %s setup WNS %.1f ps, hold WNS %.1f ps with the driven inputs of the constraints" \
+  $mode $corner [worst_slack -max] [worst_slack -min]]
+set inputs [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 1 -sort_by_slack]
+puts "views: $mode $corner hold from a driven input [path_text [lindex $inputs 0]]"

@@ -38,11 +38,11 @@ all runs in Verilator          about 9 s    10.7 s
 The five survivors are the same as before (8, 30, 100, 102, 106), and neither
 new check can see them, since none of them moves a strobe or an east transfer.
 
-A whole sign-off run on the routed 1.0 layout, made while the bench was being
-changed, failed its power and IR checks because the workload run on the final
-netlist stopped with ``throughput not measured: east time samples stray 1.743
-ns from the input period grid, limit 1.6 ns``. The east port's time samples
-stray by up to two ``clk_core`` periods from the input period grid, so the
-limit is now two ``clk_core`` periods (1.88 ns). With it, the power and IR
-checks of the same layout passed again. The margin is small (0.14 ns), and the
+Run ``signoff-6``, a whole sign-off run on the routed 1.0 layout made while
+the bench was being changed, failed its power and IR checks because the
+workload run on the final netlist stopped with ``throughput not measured: east
+time samples stray 1.743 ns from the input period grid, limit 1.6 ns``. The
+east port's time samples stray by up to two ``clk_core`` periods from the input
+period grid, so the limit is now two ``clk_core`` periods (1.88 ns). With it,
+the power and IR checks of the same layout passed again. The margin is small (0.14 ns), and the
 project README lists it as a weak point.

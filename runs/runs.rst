@@ -143,3 +143,57 @@ its name.
      - 0
      - 0
      - 6,333.8
+   * - signoff-6
+     - 07798d5 (layout of release 1.0, rebuilt)
+     - whole sign-off run, failed power and IR on a bench in change; passed them with the bench of bench-2
+     - +28.7
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 6,333.8
+   * - bench-2
+     - 42a0ab0
+     - bench, coverage, mutants and faults, passed
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not placed
+   * - eco-1
+     - 566106c, work tree
+     - release 1.1 ECO on the 1.0 database, sign-off failed electrical and exceptions
+     - +28.7
+     - 0
+     - +8.1 (FF)
+     - not reported
+     - 0
+     - not recorded
+   * - eco-2
+     - ee539aa
+     - ECO with ``scan_mode`` buffers, sign-off stopped early, 3 untouched nets rewired
+     - +28.7
+     - 0
+     - +8.1 (FF)
+     - not reported
+     - not reached
+     - 6,336.5
+   * - eco-3
+     - d4987b3
+     - ECO with untouched nets held, whole sign-off with --record, failed only its fault entries' names
+     - +28.7
+     - 0
+     - +8.1 (FF)
+     - not reported
+     - 0
+     - 6,336.5
+   * - views-2
+     - work tree after 5792151
+     - views of the 1.0 layout and of the ECO database, read back
+     - not timed
+     - not timed
+     - +25.0, +15.2, +8.1 (driven)
+     - not routed here
+     - not routed here
+     - not recorded

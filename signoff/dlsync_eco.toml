@@ -55,9 +55,9 @@ sdc = ["constraints/shift.sdc"]
 [[fault]]
 patch = "tests/faults/strobe_latency.patch"
 build = "make eco-sources"
-fails = "bench:run/test=workload"
+fails = "bench:run/test=workload,cases=cases"
 
 [[fault]]
 patch = "tests/faults/input_stall.patch"
 build = "make eco-sources"
-fails = "bench:run/test=workload"
+fails = "bench:run/test=workload,cases=cases"

@@ -58,6 +58,36 @@ leaves every register behind the gate unclocked. ``scan_en`` drives ``SE`` of
 every clock gate in the block, so do the same at the top before you time scan
 shift with the kit's views and ``scan_en`` held at 1.
 
+Release 1.1
+~~~~~~~~~~~
+
+``make eco-views`` builds the same files for release 1.1 into
+``build/views-1.1/``, from the ECO's database, its sign-off parasitics and the
+patched copy of the constraints, and reads them back in the same way. Release
+1.1 adds 29 cells to the 1.0 layout and moves none, so its views differ from
+those of 1.0 in three places:
+
+* Each scan output passes an AND gate with ``scan_mode``, so in the shift
+  models clock to ``scan_out`` is about 20 ps later (table below). In the
+  functional mode ``scan_out`` is constant 0, and the functional constraints
+  no longer bound it.
+* ``dlsync.v``, the SPEF files and the GDS hold the 29 new cells and the 62
+  rerouted nets.
+* The other figures move by at most 2.2 ps, because the new wires couple to
+  their neighbours (the ``clk_half`` reference pin, for one, arrives 0.4 ps
+  later at SS). The hold report counts the same 325 buffers and gives the same
+  hold WNS.
+
+============================================ ============ ============ ============
+Clock to ``scan_out``, late and early (ps)   SS           TT           FF
+============================================ ============ ============ ============
+release 1.0 (run ``views-2``)                725.3, 377.6 500.1, 266.1 372.9, 203.5
+release 1.1 (run ``eco-3``)                  746.9, 401.5 515.5, 283.2 385.8, 216.3
+============================================ ============ ============ ============
+
+The other tables on this page come from the views of release 1.0 and hold for
+1.1 within the 2.2 ps above.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -433,7 +463,9 @@ every clock pin from the tester source. ``scan_mode`` also bypasses the reset
 synchronizers, so each reset pin then acts on its registers directly. In
 shift, ``scan_in`` and ``scan_out`` have 4 ns budgets against the 100 MHz clock,
 and ``scan_en`` has 7 ns against each clock (see Scan shift models).
-In functional mode tie ``scan_en`` and ``scan_mode`` to 0.
+In functional mode tie ``scan_en`` and ``scan_mode`` to 0. From release 1.1,
+``scan_out`` is then 0 (an AND gate with ``scan_mode`` ends each chain), and
+the ``ID`` register reads 0x444C_5302.
 
 Power and IR drop
 -----------------

@@ -65,3 +65,11 @@ hold +25.0, +15.3 and +8.1 ps at SS, TT and FF in both modes, IR drop 0.91%
 on ``VDD`` and 0.89% on ``VSS``, 78.5 mW. The placed cells rose from 37,355 to
 37,384 and the cell area from 6,333.8 to 6,336.5 um2. The new cells all lie
 in the functional or the scan output paths, none in a clock tree.
+
+Sign-off's DRC check runs the deck on 71 of the die's 352 windows. The
+windows of this run held 15 of the 29 new cells. Two more draws of the same
+check on the same layout (``--only drc --seed 2`` and ``--seed 3``) passed as
+well, and the three draws together held 19 of them. The other ten, the
+``scan_mode`` buffer at the pin, eight gates along the north edge and the gates
+of ``scan_out[11]`` and ``scan_out[15]``, lay in no drawn window, so the deck
+has not been run on them. The router reported no violation around any of them.

@@ -197,3 +197,21 @@ its name.
      - not routed here
      - not routed here
      - not recorded
+   * - signoff-7
+     - c8cc43f
+     - make signoff of both releases from a clean checkout, SIGNOFF PASS for both, own checks and views of 1.1 passed
+     - +28.7
+     - 0
+     - +8.1 (FF)
+     - not reported (ECO)
+     - 0
+     - 6,333.8 (1.0), 6,336.5 (1.1)
+   * - release-2
+     - c8cc43f (build of signoff-7)
+     - signoff run --release on release 1.1, SIGNOFF PASS
+     - +28.7
+     - 0
+     - +8.1 (FF)
+     - not reported (ECO)
+     - 0
+     - 6,336.5

@@ -121,7 +121,7 @@ The ``ID`` register changes with every release that differs at the ports.
 ======= ============= ==========================================================================
 Release ``ID``        Change at the ports
 ======= ============= ==========================================================================
-1.0     0x444C_5301   first release; ``scan_out`` carries the end of each chain in every mode
+1.0     0x444C_5301   first release, with ``scan_out`` carrying the end of each chain in every mode
 1.1     0x444C_5302   ``scan_out`` is 0 while ``scan_mode`` is low
 ======= ============= ==========================================================================
 

@@ -586,8 +586,8 @@ scan output gates            16     ``AND2`` of the chain's end and ``scan_mode`
 ``scan_mode`` buffers        4      one ``BUFx8`` at the pin for the gates within 50 um, one ``BUFx4``
                                     halfway to each of three groups of far gates
 ``ID`` bit 0 and 1           9      ``select = exec & ~access_we & (access_addr == 0)`` from the
-                                    registers' inverted outputs; bit 0 loads ``D & ~select``, bit 1
-                                    loads ``D | select``
+                                    registers' inverted outputs. Bit 0 loads ``D & ~select`` and bit 1
+                                    loads ``D | select``.
 ============================ ====== ====================================================================
 
 Five chains end far from the north edge, up to 148 um from the ``scan_mode``
@@ -600,10 +600,15 @@ The new cells are placed in the gaps of the filler cells near their loads,
 with every start cell locked. The nets that gained or lost a pin are rerouted,
 and the rows are filled again. While the router works, every other routed net
 is held as fixed wiring and gets its own wire back afterwards, because in run
-``eco-1`` the router moved the wires of four neighbouring nets. The functional constraints of the patched copy
-drop the bound and hold exception on ``scan_out``, which in that mode is a
-constant and has no path. The ECO has its own sign-off configuration,
+``eco-1`` the router moved the wires of four neighbouring nets. The functional
+constraints of the patched copy drop the bound and hold exception on
+``scan_out``, which in that mode is a constant and has no path. The ECO has its own sign-off configuration,
 ``signoff/dlsync_eco.toml``, with the same limits, a frozen table that keeps
 placement, clock tree, pins, pin order and outline of the 1.0 database, and
 targets set from the ECO's diff: at most 29 cells added, none removed, resized
 or moved, and at most the 62 nets that the ECO touches rerouted.
+
+Run ``signoff-7`` signed off both releases from a clean checkout, and the
+figures of release 1.1 equal those of release 1.0 where the ECO does not reach
+(README, Targets and results). The slack of every path that the ECO touches is
+in ``runs/eco-3.rst``.

@@ -13,12 +13,12 @@ slack,clocks,electrical,routing``. All four checks passed.
    PASS  routing       6 of 6 items passed
    PASS  clocks       28 of 28 items passed
 
-==================== ========================= =========================
-Mode                 Setup WNS SS / TT / FF    Hold WNS SS / TT / FF
-==================== ========================= =========================
-func                 +32.8 / +275.5 / +367.6   +46.3 / +28.6 / +17.9
+==================== ============================ =========================
+Mode                 Setup WNS SS / TT / FF       Hold WNS SS / TT / FF
+==================== ============================ =========================
+func                 +32.8 / +275.5 / +367.6      +46.3 / +28.6 / +17.9
 shift                +4507.7 / +4621.6 / +4682.5  +43.3 / +28.5 / +17.9
-==================== ========================= =========================
+==================== ============================ =========================
 
 Every TNS is 0. The design has 41,004 cells (6,597 um2 without fill and taps),
 56.06% utilization when placed and 59.8% when routed, 378,689 um of wire and

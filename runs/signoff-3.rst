@@ -26,24 +26,24 @@ Verdict
 The static drop of ``signoff-2`` (VSS 3.20%) fell to 1.97% with the M7 to M9
 straps at a 9.6 um pitch, and the DRC stayed clean.
 
-================================== =========================================
-Figure                             Value
-================================== =========================================
-Setup WNS func SS / TT / FF        +17.4 / +271.3 / +369.1 ps
-Setup WNS shift SS                 +4,521.5 ps
+===================================== =========================================
+Figure                                Value
+===================================== =========================================
+Setup WNS func SS / TT / FF           +17.4 / +271.3 / +369.1 ps
+Setup WNS shift SS                    +4,521.5 ps
 Hold WNS func and shift SS / TT / FF  +45.7 / +30.7 / +18.3 ps
-Clock skew, latency (sign-off)     17.4 ps, 263.9 ps
-Clock slew at TT, port skew        24.2 ps, 8.7 ps
-Static IR drop                     VDD 1.78%, VSS 1.97%
-Power                              78.9 mW, of which SRAMs 68.0 mW
-Placed cells, cell area            41,067, 6,616.7 um2
-Die, core                          218.70 x 157.41 um, 214.38 x 153.09 um
-Utilization (routed)               59.9%
-Wire, vias, router violations      376,653 um, 424,403, 0
-Lines, branches covered            98.6%, 97.2%
-Mutants caught                     93% overall, 85% in control logic
-Throughput, strobe latency         983.04 Msample/s, 25 to 26 cycles
-================================== =========================================
+Clock skew, latency (sign-off)        17.4 ps, 263.9 ps
+Clock slew at TT, port skew           24.2 ps, 8.7 ps
+Static IR drop                        VDD 1.78%, VSS 1.97%
+Power                                 78.9 mW, of which SRAMs 68.0 mW
+Placed cells, cell area               41,067, 6,616.7 um2
+Die, core                             218.70 x 157.41 um, 214.38 x 153.09 um
+Utilization (routed)                  59.9%
+Wire, vias, router violations         376,653 um, 424,403, 0
+Lines, branches covered               98.6%, 97.2%
+Mutants caught                        93% overall, 85% in control logic
+Throughput, strobe latency            983.04 Msample/s, 25 to 26 cycles
+===================================== =========================================
 
 Timing that involves an SRAM rests on the SRAMs' abstract, typical-only views,
 so those figures are estimates. The antenna check is not applicable, because

@@ -119,7 +119,8 @@ Weak points:
 - The placer puts the input FIFO north-east of centre, not at the west edge of the
   plan, so the `dfe_*` wires cross the die inside their input budget.
 - The DRC deck runs on 71 of the die's 352 windows, as sign-off draws them. In run
-  `eco-1` the windows held 15 of the ECO's 29 cells.
+  `eco-3` three draws of those windows (the default and seeds 2 and 3) held 19 of the
+  29 new cells and passed, and the other ten were under no drawn window.
 - The shift constraints keep the asynchronous crossings false in a capture cycle, so
   their hold is not timed there (integration notes, Scan shift models).
 - The four-state check judges the scan outputs only where it is asked to

@@ -41,7 +41,8 @@ views, check out commit `4bd50b6` and run `make signoff` there.
 
 Release 1.1's figures come from run `eco-3` (commit `d4987b3`, the ECO's whole
 sign-off run with `--record`, and the project's own checks on the same layout and
-parasitics), and those of release 1.0 from run `signoff-4`, which judged the layout that
+parasitics), and those of release 1.0 from run `signoff-4` (commit `f072cbd`, whose RTL,
+constraints and layout scripts release 1.0 kept), which judged the layout that
 `signoff-5` and `signoff-6` rebuilt. Run `signoff-7` reproduced every recorded figure of
 both. Figures marked *estimate* rest on the SRAMs' abstract, typical-only views (timing,
 power and the SRAMs' share of the IR drop).
@@ -85,6 +86,10 @@ rebuilt 1.0 and `SIGNOFF PASS dlsync-eco: 31 passed` for the ECO, with every own
 passed on both databases, the slack report of the touched paths and the views of 1.1
 built and read back (run `signoff-7`). `signoff run signoff/dlsync_eco.toml --release`
 on that build gave `SIGNOFF PASS dlsync-eco: 31 passed` (run `release-2`). `signoff/pending` is empty.
+
+Closed: every target in the table above, for both releases, and every sign-off check,
+at the release bars too. Open: nothing is pending. What is not judged or only partly
+judged is listed under weak points below, each with its reason.
 
 RTL freeze: the RTL is frozen at commit `5974df2`, and release 1.1 changes it only by the
 patch in `eco/`. The outline at 56% utilization and aspect 1.4 is a die of 218.70 x

@@ -378,6 +378,7 @@ module dlsync_correlator #(
   // Keep the preambles
   dlsync_sram_64x256 preamble_ram (
     .clk   (clk_core),
+    .test_enable (scan_en),
     .ce    (ram_ce),
     .we    (ram_we),
     .addr  (ram_addr),

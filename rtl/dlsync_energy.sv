@@ -284,6 +284,7 @@ module dlsync_energy (
   for (genvar b = 0; b < 4; b++) begin : bank
     dlsync_sram_256x128 ram (
       .clk   (clk_core),
+      .test_enable (scan_en),
       .ce    (ram_ce[b]),
       .we    (ram_we),
       .addr  (ram_addr),

@@ -232,6 +232,7 @@ module dlsync_resampler (
   for (genvar b = 0; b < 4; b++) begin : gen_bank
     dlsync_sram_256x128 delay_sram (
       .clk   (clk_core),
+      .test_enable (scan_en),
       .ce    (bank_ce[b]),
       .we    (bank_we[b]),
       .addr  (bank_addr[b]),
@@ -272,6 +273,7 @@ module dlsync_resampler (
 
   dlsync_sram_64x21 coef_a_sram (
     .clk   (clk_core),
+    .test_enable (scan_en),
     .ce    (coef_a_ce),
     .we    (coef_we),
     .addr  (coef_addr),
@@ -281,6 +283,7 @@ module dlsync_resampler (
 
   dlsync_sram_64x21 coef_b_sram (
     .clk   (clk_core),
+    .test_enable (scan_en),
     .ce    (coef_b_ce),
     .we    (coef_we),
     .addr  (coef_addr),

@@ -1,7 +1,14 @@
 // Preamble SRAM wrapper
+//
+// The macro's clock passes through a clock gate of its own, opened by the registered ce of the access, so
+// that the macro is clocked only on the edges that access it: its view charges the clock pin's energy on
+// every edge, whatever ce is. The driver of ce registers it one cycle ahead of the access and resets it, so
+// the gate's latch takes a known enable while the clock is low ahead of that edge. scan_en opens the gate
+// while scan chains shift, as at every other gate.
 
 module dlsync_sram_64x256 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -9,12 +16,21 @@ module dlsync_sram_64x256 (
   output logic [255:0] rdata
 );
 
+  logic gated_clk;
+
+  dlsync_clock_gate clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_64x256 sram (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (ce)
   );
 

@@ -8,7 +8,6 @@ CHECKS_THREADS    ?= 2
 CHECKS_DEF        ?= $(CHECKS_RESULTS)/6_final.def
 CHECKS_NETLIST    ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_CHAINS     ?= $(CHECKS_REPORTS)/scan_chains.txt
-CHECKS_XPROP_ARGS ?=
 CHECKS_CONSTRAINTS ?= constraints
 CHECKS_TARGETS     = hold-report clock-report vt-share scan-shift xprop
 
@@ -40,10 +39,10 @@ scan-shift:
 	python3 tests/scan_shift/chain_lengths.py --report $(CHECKS_CHAINS) --output $(CHECKS_BUILD)/sim/chains.hex
 	$(call RUN_SCAN_SHIFT,$(CHECKS_BUILD)/sim/cells.v,$(CHECKS_NETLIST),$(CHECKS_BUILD)/sim/chains.hex,$(CHECKS_BUILD)/sim/scan_shift.log)
 
-# No unknown control output after reset, in four states, and with +scan_out_zero scan outputs at 0 outside test mode
+# No unknown control output after reset, in four states, and scan outputs at 0 outside test mode
 xprop:
 	python3 scripts/cell_models.py --netlist $(CHECKS_NETLIST) --output $(CHECKS_BUILD)/sim/cells.v
-	$(call RUN_XPROP,$(CHECKS_BUILD)/sim/cells.v,$(CHECKS_NETLIST),$(CHECKS_BUILD)/sim/xprop.log,$(CHECKS_XPROP_ARGS))
+	$(call RUN_XPROP,$(CHECKS_BUILD)/sim/cells.v,$(CHECKS_NETLIST),$(CHECKS_BUILD)/sim/xprop.log)
 
 # Every own check, each run even where another failed
 own-checks:

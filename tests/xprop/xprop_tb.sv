@@ -117,32 +117,27 @@ module xprop_tb;
     else
       $display("xprop: no control output is unknown after reset");
 
-    // Judge the scan outputs with +scan_out_zero, where the block gates them with scan_mode. Shift random data
-    // through the chains meanwhile for 600 clk_core cycles, more than the 537 flops of a chain, so that the ends
-    // of the chains on clk_core carry shifted data and not only their state after reset.
-    if ($test$plusargs("scan_out_zero")) begin
-      scan_cycles = 0;
-      first = "";
-      for (int cycle = 0; cycle < SCAN_CYCLES; cycle++) begin
-        @(negedge clk_core);
-        if (scan_out !== 16'd0) begin
-          if (scan_cycles == 0)
-            first = $sformatf("at %0t ps: %b", $time, scan_out);
-          scan_cycles++;
-        end
-        scan_en = cycle >= SCAN_CYCLES / 4;
-        scan_in = 16'($urandom);
+    // Judge the scan outputs, which the block gates with scan_mode. Shift random data through the chains
+    // meanwhile for 600 clk_core cycles, more than the 537 flops of a chain, so that the ends of the chains on
+    // clk_core carry shifted data and not only their state after reset.
+    scan_cycles = 0;
+    first = "";
+    for (int cycle = 0; cycle < SCAN_CYCLES; cycle++) begin
+      @(negedge clk_core);
+      if (scan_out !== 16'd0) begin
+        if (scan_cycles == 0)
+          first = $sformatf("at %0t ps: %b", $time, scan_out);
+        scan_cycles++;
       end
-      $display("xprop: watched scan_out for %0d clk_core cycles, %0d of them with scan_en high", SCAN_CYCLES,
-               SCAN_CYCLES - SCAN_CYCLES / 4);
-      if (scan_cycles > 0)
-        $error("xprop: FAIL scan_out is not 0 in functional mode in %0d cycles, first %s", scan_cycles, first);
-      else
-        $display("xprop: scan_out is 0 in functional mode");
-    end else begin
-      // In release 1.0 the scan outputs carry the last flip-flop of each chain, which need not have a reset
-      $display("xprop: scan_out after reset %b (not judged)", scan_out);
+      scan_en = cycle >= SCAN_CYCLES / 4;
+      scan_in = 16'($urandom);
     end
+    $display("xprop: watched scan_out for %0d clk_core cycles, %0d of them with scan_en high", SCAN_CYCLES,
+             SCAN_CYCLES - SCAN_CYCLES / 4);
+    if (scan_cycles > 0)
+      $error("xprop: FAIL scan_out is not 0 in functional mode in %0d cycles, first %s", scan_cycles, first);
+    else
+      $display("xprop: scan_out is 0 in functional mode");
     if (unknown_cycles > 0 || scan_cycles > 0)
       $display("xprop: FAIL");
     else

@@ -95,7 +95,11 @@ module dlsync_energy (
   logic         ram_fill;
   logic [127:0] ram_rdata [4];
   logic [127:0] word;
+  logic [127:0] word_next;
   logic [127:0] read_word;
+  logic         write_load;
+  logic         write_clk;
+  logic [127:0] write_word;
   logic [1:0]   data_bank;
   logic         data_fill;
   logic         fetch;
@@ -288,7 +292,7 @@ module dlsync_energy (
       .ce    (ram_ce[b]),
       .we    (ram_we),
       .addr  (ram_addr),
-      .wdata (word),
+      .wdata (write_word),
       .rdata (ram_rdata[b])
     );
   end
@@ -300,29 +304,51 @@ module dlsync_energy (
 
   for (genvar l = 0; l < 4; l++) begin : lane
     logic        lane_clk;
+    logic        lane_load;
     logic        capture;
     logic [31:0] value;
+    logic [31:0] value_next;
 
     assign capture = data_fill | host_merge;
+    assign lane_load = capture | (update & (tag_pos[1:0] == 2'(l)));
+
+    always_comb begin
+      if (host_merge & (host_lane == 2'(l))) begin
+        value_next = hm_ene_wdata;
+      end else if (capture) begin
+        value_next = read_word[32*l +: 32];
+      end else begin
+        value_next = accumulated;
+      end
+    end
 
     dlsync_clock_gate lane_gate (
       .clk         (clk_core),
-      .enable      (capture | (update & (tag_pos[1:0] == 2'(l)))),
+      .enable      (lane_load),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );
 
     always_ff @(posedge lane_clk) begin
-      if (host_merge & (host_lane == 2'(l))) begin
-        value <= hm_ene_wdata;
-      end else if (capture) begin
-        value <= read_word[32*l +: 32];
-      end else begin
-        value <= accumulated;
-      end
+      value <= value_next;
     end
 
     assign word[32*l +: 32] = value;
+    assign word_next[32*l +: 32] = lane_load ? value_next : value;
+  end
+
+  // Load the write data only for a write, to keep the SRAM pins still between accesses
+  assign write_load = ~fetch & (store | (host_issue & (host_state != HOST_IDLE)));
+
+  dlsync_clock_gate write_gate (
+    .clk         (clk_core),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_word <= word_next;
   end
 
   // Step the host access, a read and for a write also a merge and a write

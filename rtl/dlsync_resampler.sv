@@ -59,17 +59,23 @@ module dlsync_resampler (
   logic [9:0]   stage1_slot;
   logic [9:0]   oldest;
   logic [7:0]   word_ahead;
+  logic [1:0]   newest_bank;
   logic         fill_ok;
+  logic         history_ok;
+  logic         refill;
   logic         stage2_valid;
   logic         stage2_apply;
   logic         stage2_sym;
+  logic         stage2_refill;
   logic [1:0]   stage2_rotate;
   logic         stage3_valid;
   logic         stage3_apply;
   logic         stage3_sym;
+  logic         stage3_refill;
   logic [1:0]   stage3_rotate;
 
   // SRAM ports
+  logic [3:0]   bank_access;
   logic [3:0]   bank_ce;
   logic [3:0]   bank_we;
   logic [7:0]   bank_addr [4];
@@ -170,38 +176,60 @@ module dlsync_resampler (
     stage1_slot <= slot;
     stage1_sym <= rs_symstart & rs_aligned;
     stage2_sym <= stage1_sym;
+    stage2_refill <= refill;
     stage2_rotate <= oldest[1:0];
     stage3_sym <= stage2_sym;
+    stage3_refill <= stage2_refill;
     stage3_rotate <= stage2_rotate;
   end
 
   // Find the oldest of the four taps, and four slots later for the banks that wrap to the next word
   assign oldest = stage1_slot - delay_back;
   assign word_ahead = 8'((stage1_slot - delay_ahead) >> 2);
+  assign newest_bank = oldest[1:0] + 2'd3;
   assign fill_ok = fill_count > {1'b0, delay_back};
+
+  // Trust the history only after an output of the previous slot at the same delay.
+  // The sample written at a slot is never one of the three older taps, because the control applies
+  // delay_back from 3 to 1023 only, so a history that follows the slots needs the newest tap alone.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      history_ok <= 1'b0;
+    end else if (smp_restart | (smp_valid & rs_apply) | host_write_issue) begin
+      history_ok <= 1'b0;
+    end else if (stage1_valid) begin
+      history_ok <= fill_ok;
+    end
+  end
+
+  assign refill = ~history_ok;
 
   // Let the host in only where the datapath leaves the SRAMs alone
   assign host_free = ~smp_valid & ~stage1_valid;
 
-  // Drive the delay SRAMs from registers
+  // Pick the banks of the next access: the written one, the newest tap or all four taps, or the host's
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      if (smp_valid) begin
+        bank_access[b] = slot[1:0] == b[1:0];
+      end else if (stage1_valid) begin
+        bank_access[b] = fill_ok & (refill | (newest_bank == b[1:0]));
+      end else begin
+        bank_access[b] = (host_read_issue | host_write_issue) & (host_bank == b[1:0]);
+      end
+    end
+  end
+
+  // Drive the delay SRAMs from registers, and leave the pins of an idle bank alone
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       bank_ce <= '0;
       bank_we <= '0;
     end else begin
+      bank_ce <= bank_access;
       for (int b = 0; b < 4; b++) begin
-        if (smp_valid) begin
-          bank_ce[b] <= slot[1:0] == b[1:0];
-          bank_we[b] <= 1'b1;
-        end else if (stage1_valid) begin
-          bank_ce[b] <= fill_ok;
-          bank_we[b] <= 1'b0;
-        end else if (host_read_issue | host_write_issue) begin
-          bank_ce[b] <= host_bank == b[1:0];
-          bank_we[b] <= host_write_issue;
-        end else begin
-          bank_ce[b] <= 1'b0;
-          bank_we[b] <= 1'b0;
+        if (bank_access[b]) begin
+          bank_we[b] <= smp_valid | host_write_issue;
         end
       end
     end
@@ -209,14 +237,16 @@ module dlsync_resampler (
 
   always_ff @(posedge clk_core) begin
     for (int b = 0; b < 4; b++) begin
-      if (smp_valid) begin
-        bank_addr[b] <= slot[9:2];
-      end else if (stage1_valid & (b[1:0] < oldest[1:0])) begin
-        bank_addr[b] <= word_ahead;
-      end else if (stage1_valid) begin
-        bank_addr[b] <= oldest[9:2];
-      end else begin
-        bank_addr[b] <= host_word;
+      if (bank_access[b]) begin
+        if (smp_valid) begin
+          bank_addr[b] <= slot[9:2];
+        end else if (stage1_valid & (b[1:0] < oldest[1:0])) begin
+          bank_addr[b] <= word_ahead;
+        end else if (stage1_valid) begin
+          bank_addr[b] <= oldest[9:2];
+        end else begin
+          bank_addr[b] <= host_word;
+        end
       end
     end
   end
@@ -258,17 +288,18 @@ module dlsync_resampler (
     end else begin
       coef_a_ce <= 1'b0;
       coef_b_ce <= 1'b0;
-      coef_we <= 1'b0;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (stage1_apply) begin
       coef_addr <= delay_phase;
-    end else begin
+    end else if (host_coef_issue) begin
       coef_addr <= hm_res_addr[5:0];
     end
-    coef_wdata <= hm_res_wdata[20:0];
+    if (host_coef_issue & hm_res_we) begin
+      coef_wdata <= hm_res_wdata[20:0];
+    end
   end
 
   dlsync_sram_64x21 coef_a_sram (
@@ -317,8 +348,10 @@ module dlsync_resampler (
     end
   end
 
-  // Capture the four taps, newest first, and rotate the next antenna into the low lane during the burst.
-  // The rotation keeps the antenna select out of the product stage.
+  // Capture the four taps, newest first, or shift the newest tap in, and rotate the next antenna into the
+  // low lane during the burst. The rotation keeps the antenna select out of the product stage.
+  // A sample that comes four cycles after the last one shifts in during that burst's last rotation, so the
+  // shifted words take that rotation too and every word is back in its captured lanes.
   assign history_shift = stage3_valid | burst_active;
 
   dlsync_clock_gate history_gate (
@@ -329,9 +362,18 @@ module dlsync_resampler (
   );
 
   always_ff @(posedge history_clk) begin
-    for (int j = 0; j < 4; j++) begin
-      if (stage3_valid) begin
+    if (stage3_valid) begin
+      history[0] <= bank_rdata[2'(stage3_rotate + 2'd3)];
+    end else begin
+      history[0] <= {history[0][31:0], history[0][127:32]};
+    end
+    for (int j = 1; j < 4; j++) begin
+      if (stage3_valid & stage3_refill) begin
         history[j] <= bank_rdata[2'(stage3_rotate + 2'd3 - j[1:0])];
+      end else if (stage3_valid & ~burst_active) begin
+        history[j] <= history[j-1];
+      end else if (stage3_valid) begin
+        history[j] <= {history[j-1][31:0], history[j-1][127:32]};
       end else begin
         history[j] <= {history[j][31:0], history[j][127:32]};
       end

@@ -89,17 +89,16 @@ module dlsync_energy (
   logic [31:0]  prior;
 
   // Energy SRAMs
+  logic [3:0]   ram_access;
   logic [3:0]   ram_ce;
-  logic         ram_we;
-  logic [7:0]   ram_addr;
+  logic         ram_write;
+  logic [7:0]   ram_next;
   logic         ram_fill;
   logic [127:0] ram_rdata [4];
   logic [127:0] word;
   logic [127:0] word_next;
   logic [127:0] read_word;
   logic         write_load;
-  logic         write_clk;
-  logic [127:0] write_word;
   logic [1:0]   data_bank;
   logic         data_fill;
   logic         fetch;
@@ -261,37 +260,78 @@ module dlsync_energy (
   assign host_bank = hm_ene_addr[3:2];
   assign host_lane = hm_ene_addr[1:0];
 
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      ram_access[b] = (fetch & (corr_tag_pos[3:2] == 2'(b))) | (store & (tag_pos[3:2] == 2'(b))) | (host_issue & (host_bank == 2'(b)));
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       ram_ce <= '0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        ram_ce[b] <= (fetch & (corr_tag_pos[3:2] == 2'(b))) | (store & (tag_pos[3:2] == 2'(b))) | (host_issue & (host_bank == 2'(b)));
-      end
+      ram_ce <= ram_access;
     end
   end
 
   always_ff @(posedge clk_core) begin
     data_bank <= {ram_ce[3] | ram_ce[2], ram_ce[3] | ram_ce[1]};
+  end
+
+  // Pick the write enable and address of the next access
+  always_comb begin
     if (fetch) begin
-      ram_we <= 1'b0;
-      ram_addr <= corr_tag_pos[11:4];
+      ram_write = 1'b0;
+      ram_next = corr_tag_pos[11:4];
     end else if (store) begin
-      ram_we <= 1'b1;
-      ram_addr <= tag_pos[11:4];
-    end else if (host_issue) begin
-      ram_we <= host_state != HOST_IDLE;
-      ram_addr <= hm_ene_addr[11:4];
+      ram_write = 1'b1;
+      ram_next = tag_pos[11:4];
+    end else begin
+      ram_write = host_state != HOST_IDLE;
+      ram_next = hm_ene_addr[11:4];
     end
   end
 
+  // Load the write data only for a write, to keep the SRAM pins still between accesses
+  assign write_load = ~fetch & (store | (host_issue & (host_state != HOST_IDLE)));
+
+  // Give each bank its own pins, loaded only by an access to that bank
   for (genvar b = 0; b < 4; b++) begin : bank
+    logic         address_clk;
+    logic         write_clk;
+    logic         we;
+    logic [7:0]   addr;
+    logic [127:0] write_word;
+
+    dlsync_clock_gate address_gate (
+      .clk         (clk_core),
+      .enable      (ram_access[b]),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      we <= ram_write;
+      addr <= ram_next;
+    end
+
+    dlsync_clock_gate write_gate (
+      .clk         (clk_core),
+      .enable      (write_load & ram_access[b]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_word <= word_next;
+    end
+
     dlsync_sram_256x128 ram (
       .clk   (clk_core),
       .test_enable (scan_en),
       .ce    (ram_ce[b]),
-      .we    (ram_we),
-      .addr  (ram_addr),
+      .we    (we),
+      .addr  (addr),
       .wdata (write_word),
       .rdata (ram_rdata[b])
     );
@@ -335,20 +375,6 @@ module dlsync_energy (
 
     assign word[32*l +: 32] = value;
     assign word_next[32*l +: 32] = lane_load ? value_next : value;
-  end
-
-  // Load the write data only for a write, to keep the SRAM pins still between accesses
-  assign write_load = ~fetch & (store | (host_issue & (host_state != HOST_IDLE)));
-
-  dlsync_clock_gate write_gate (
-    .clk         (clk_core),
-    .enable      (write_load),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    write_word <= word_next;
   end
 
   // Step the host access, a read and for a write also a merge and a write

@@ -78,14 +78,21 @@ module dlsync_resampler (
   logic [3:0]   bank_access;
   logic [3:0]   bank_ce;
   logic [3:0]   bank_we;
-  logic [7:0]   bank_addr [4];
-  logic [127:0] bank_wdata;
+  logic [3:0]   bank_write;
+  logic [7:0]   bank_next [4];
   logic [127:0] bank_rdata [4];
+  logic         coef_a_access;
+  logic         coef_b_access;
   logic         coef_a_ce;
   logic         coef_b_ce;
-  logic         coef_we;
-  logic [5:0]   coef_addr;
-  logic [20:0]  coef_wdata;
+  logic         coef_a_we;
+  logic         coef_b_we;
+  logic [5:0]   coef_a_addr;
+  logic [5:0]   coef_b_addr;
+  logic         coef_a_write_clk;
+  logic         coef_b_write_clk;
+  logic [20:0]  coef_a_wdata;
+  logic [20:0]  coef_b_wdata;
   logic [20:0]  coef_a_rdata;
   logic [20:0]  coef_b_rdata;
 
@@ -235,80 +242,128 @@ module dlsync_resampler (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // Pick each bank's next address, and the bank written next, the sample's or the host's
+  always_comb begin
     for (int b = 0; b < 4; b++) begin
-      if (bank_access[b]) begin
-        if (smp_valid) begin
-          bank_addr[b] <= slot[9:2];
-        end else if (stage1_valid & (b[1:0] < oldest[1:0])) begin
-          bank_addr[b] <= word_ahead;
-        end else if (stage1_valid) begin
-          bank_addr[b] <= oldest[9:2];
-        end else begin
-          bank_addr[b] <= host_word;
-        end
+      if (smp_valid) begin
+        bank_next[b] = slot[9:2];
+      end else if (stage1_valid & (b[1:0] < oldest[1:0])) begin
+        bank_next[b] = word_ahead;
+      end else if (stage1_valid) begin
+        bank_next[b] = oldest[9:2];
+      end else begin
+        bank_next[b] = host_word;
       end
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (smp_valid) begin
-      bank_wdata <= smp_data;
-    end else if (host_write_issue) begin
-      bank_wdata <= host_merged;
+      bank_write[b] = (smp_valid & (slot[1:0] == b[1:0])) | (host_write_issue & (host_bank == b[1:0]));
     end
   end
 
   for (genvar b = 0; b < 4; b++) begin : gen_bank
+    logic         address_clk;
+    logic         write_clk;
+    logic [7:0]   bank_addr;
+    logic [127:0] bank_wdata;
+
+    // Load the address of an access to this bank only
+    dlsync_clock_gate address_gate (
+      .clk         (clk_core),
+      .enable      (bank_access[b]),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      bank_addr <= bank_next[b];
+    end
+
+    // Load the write data of a write to this bank only
+    dlsync_clock_gate write_gate (
+      .clk         (clk_core),
+      .enable      (bank_write[b]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      if (smp_valid) begin
+        bank_wdata <= smp_data;
+      end else begin
+        bank_wdata <= host_merged;
+      end
+    end
+
     dlsync_sram_256x128 delay_sram (
       .clk   (clk_core),
       .test_enable (scan_en),
       .ce    (bank_ce[b]),
       .we    (bank_we[b]),
-      .addr  (bank_addr[b]),
+      .addr  (bank_addr),
       .wdata (bank_wdata),
       .rdata (bank_rdata[b])
     );
   end
 
-  // Drive the coefficient SRAMs from registers
+  // Drive the coefficient SRAMs from registers, each with its own pins
+  assign coef_a_access = stage1_apply | (host_coef_issue & (hm_res_sel == SEL_COEF_A));
+  assign coef_b_access = stage1_apply | (host_coef_issue & (hm_res_sel == SEL_COEF_B));
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       coef_a_ce <= 1'b0;
       coef_b_ce <= 1'b0;
-      coef_we <= 1'b0;
-    end else if (stage1_apply) begin
-      coef_a_ce <= 1'b1;
-      coef_b_ce <= 1'b1;
-      coef_we <= 1'b0;
-    end else if (host_coef_issue) begin
-      coef_a_ce <= hm_res_sel == SEL_COEF_A;
-      coef_b_ce <= hm_res_sel == SEL_COEF_B;
-      coef_we <= hm_res_we;
+      coef_a_we <= 1'b0;
+      coef_b_we <= 1'b0;
     end else begin
-      coef_a_ce <= 1'b0;
-      coef_b_ce <= 1'b0;
+      coef_a_ce <= coef_a_access;
+      coef_b_ce <= coef_b_access;
+      if (coef_a_access) begin
+        coef_a_we <= ~stage1_apply & hm_res_we;
+      end
+      if (coef_b_access) begin
+        coef_b_we <= ~stage1_apply & hm_res_we;
+      end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (stage1_apply) begin
-      coef_addr <= delay_phase;
-    end else if (host_coef_issue) begin
-      coef_addr <= hm_res_addr[5:0];
+    if (coef_a_access) begin
+      coef_a_addr <= stage1_apply ? delay_phase : hm_res_addr[5:0];
     end
-    if (host_coef_issue & hm_res_we) begin
-      coef_wdata <= hm_res_wdata[20:0];
+    if (coef_b_access) begin
+      coef_b_addr <= stage1_apply ? delay_phase : hm_res_addr[5:0];
     end
+  end
+
+  // Load the write data of a host write to that SRAM only
+  dlsync_clock_gate coef_a_write_gate (
+    .clk         (clk_core),
+    .enable      (host_coef_issue & (hm_res_sel == SEL_COEF_A) & hm_res_we),
+    .test_enable (scan_en),
+    .gated_clk   (coef_a_write_clk)
+  );
+
+  dlsync_clock_gate coef_b_write_gate (
+    .clk         (clk_core),
+    .enable      (host_coef_issue & (hm_res_sel == SEL_COEF_B) & hm_res_we),
+    .test_enable (scan_en),
+    .gated_clk   (coef_b_write_clk)
+  );
+
+  always_ff @(posedge coef_a_write_clk) begin
+    coef_a_wdata <= hm_res_wdata[20:0];
+  end
+
+  always_ff @(posedge coef_b_write_clk) begin
+    coef_b_wdata <= hm_res_wdata[20:0];
   end
 
   dlsync_sram_64x21 coef_a_sram (
     .clk   (clk_core),
     .test_enable (scan_en),
     .ce    (coef_a_ce),
-    .we    (coef_we),
-    .addr  (coef_addr),
-    .wdata (coef_wdata),
+    .we    (coef_a_we),
+    .addr  (coef_a_addr),
+    .wdata (coef_a_wdata),
     .rdata (coef_a_rdata)
   );
 
@@ -316,9 +371,9 @@ module dlsync_resampler (
     .clk   (clk_core),
     .test_enable (scan_en),
     .ce    (coef_b_ce),
-    .we    (coef_we),
-    .addr  (coef_addr),
-    .wdata (coef_wdata),
+    .we    (coef_b_we),
+    .addr  (coef_b_addr),
+    .wdata (coef_b_wdata),
     .rdata (coef_b_rdata)
   );
 

@@ -16,7 +16,7 @@ include scripts/checks.mk
 include tools/views.mk
 include flow/views.mk
 
-.PHONY: help cases test-model lint sim bench-verilator signoff-ci signoff-early check-targets ci signoff signoff-run
+.PHONY: help cases test-model lint sim bench-verilator signoff-ci signoff-early check-targets ci signoff signoff-run power-window
 
 help:
 	@echo "make cases          regenerate tests/cases from the reference model"
@@ -34,7 +34,7 @@ help:
 	@echo "make views          hand-off views: GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF,"
 	@echo "                    constraints of both modes, hold report"
 	@echo "make views-sdc-faults  the constraints read-back, shown failing on planted faults"
-	@echo "make power-window   power over the workload's steady window, from the final netlist and parasitics"
+	@echo "make power-window   sign-off's power over the workload's steady window, and both power figures split"
 	@echo "make signoff        layout, sign-off, own checks, steady-window power and views"
 	@echo "make ci             everything that CI runs"
 
@@ -94,6 +94,15 @@ signoff: layout
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 8
+
+# Power over the workload's steady window, and both power figures split by kind, with each SRAM's share of
+# clock edges
+SIGNOFF_STEADY_CONFIG := signoff/dlsync_steady.toml
+
+power-window:
+	signoff run $(SIGNOFF_STEADY_CONFIG) --only power,goals --out $(BUILD)/signoff/steady -j 4
+	python3 scripts/power_split.py $(BUILD)/signoff/steady | tee $(BUILD)/signoff/steady/power_split.txt
+	python3 scripts/power_split.py $(BUILD)/signoff/dlsync | tee $(BUILD)/signoff/dlsync/power_split.txt
 
 # Everything that CI runs
 ci: test-model signoff-ci flow-place signoff-early check-targets

@@ -97,7 +97,7 @@ writes. Unlisted bits read 0. Write to a read-only register has no effect.
 ========= ============ ====== ================================================================================
 Address   Name         Access Fields (reset value)
 ========= ============ ====== ================================================================================
-0x000     ``ID``       RO     [31:0] 0x444C_5302 in release 1.1, 0x444C_5301 in release 1.0
+0x000     ``ID``       RO     [31:0] 0x444C_5303 in release 2.0 (see the release table below)
 0x001     ``CTRL``     RW     [0] ``ENABLE`` (0), [12:8] ``PREAMBLE`` (0)
 0x002     ``INPUT``    RW     [3:0] ``ROUND_SHIFT`` (0)
 0x003     ``WINDOW``   RW     [11:0] ``WIN_START`` (64), legal 33 to 4,095; [19:16] ``WIN_LOG2`` (12), legal 5 to 12
@@ -123,7 +123,16 @@ Release ``ID``        Change at the ports
 ======= ============= ==========================================================================
 1.0     0x444C_5301   first release, with ``scan_out`` carrying the end of each chain in every mode
 1.1     0x444C_5302   ``scan_out`` is 0 while ``scan_mode`` is low
+2.0     0x444C_5303   none beyond ``ID``: the SRAM clocks are gated for power (see below)
 ======= ============= ==========================================================================
+
+Release 2.0 is a new layout of the same ports, outline and pins. The chip sees
+only the new ``ID`` value, ``scan_out`` held at 0 while ``scan_mode`` is low as in
+release 1.1, and lower power. Each SRAM is clocked only on the edges that access
+it, and the resampler reads one time sample from the delay buffer per time sample
+in steady state, so the register map, the protocol, the outcomes below and the
+stream at every port are those of release 1.1. The power figures are in
+:doc:`integration`.
 
 ``LOCK`` equals ``tim_lock``. ``ALIGNED`` is high while a locked timing is
 applied and the lock has not been lost since. ``RANGE`` is set when a timing

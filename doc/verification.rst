@@ -1,0 +1,59 @@
+Verification of release 2.0
+===========================
+
+The testbench of release 1.1 judges release 2.0 unchanged. Its description,
+``tb/README.rst``, belongs to that bench and names the mutants of the 1.1 draw.
+This page gives what changed for release 2.0: the new draw's numbers for the
+same survivors, and the new logic that the bench cannot see.
+
+Mutants
+-------
+
+Sign-off draws its mutants from the RTL as synthesis reads it, so the new
+registers of release 2.0 renumber the draw. The five mutants that survive are
+the same mutations as in release 1.1, and the arguments of ``tb/README.rst``
+hold for them as written. Run ``rtl-ci2`` (sign-off's ``mutants`` check on the
+RTL of commit 80c6003) caught 28 of 30 over all modules and 17 of 20 in
+control logic, as release 1.1 did.
+
+========== ========== ================================================= ==============
+2.0 draw   1.1 draw   Change                                            Draw
+========== ========== ================================================= ==============
+8          8          ``core_reset.test_mode`` stuck at 0               all modules
+29         30         ``resampler.partial_valid`` stuck at 1            all modules
+99         100        ``orphan | hold`` stuck at 0                      control logic
+101        102        ``~hold & cross_req`` stuck at 1                  control logic
+105        106        ``registers.port.start`` stuck at 1               control logic
+========== ========== ================================================= ==============
+
+The line of ``partial_valid`` moved from 425 to 525 of
+``rtl/dlsync_resampler.sv``. The reasoning on it does not depend on the line.
+
+What the bench cannot see
+-------------------------
+
+The SRAM clock gates and the single read of the resampler save power and
+change no value at any port. A fault that only clocks an SRAM on more edges, or
+that makes the resampler refill its history more often than needed, therefore
+passes every run of the bench:
+
+- a clock gate whose enable is stuck at 1,
+- the history's ``refill`` stuck at 1, or ``history_ok`` stuck at 0,
+- the clear of ``history_ok`` on a restart or on a host write to the delay
+  buffer left out. A restart empties the fill count, so no output is made for
+  at least three samples and the next one refills anyway, and a host write to
+  the delay buffer is refused while ``ENABLE`` is high.
+
+None of these was drawn in run ``rtl-ci2``. If a later draw lands on one, it
+survives for this reason, and no case from the reference model can show it,
+because the model has no notion of SRAM accesses.
+
+The opposite faults do change values and are caught. A refill that never
+happens, a history that does not shift, or a shift that skips the antenna
+rotation fails all nine runs (probes on private copies of the RTL, not kept).
+
+Two checks outside the bench cover the gates. The layout's own SRAM clock
+check fails when an SRAM clock pin is not driven through its own gate, and
+sign-off's power figures over the whole workload and over its steady window
+show the SRAM clock power, which a gate stuck open or a refill on every sample
+raises (see the integration notes for the figures).

@@ -1,0 +1,16 @@
+# Power of dlsync over the workload's steady window
+#
+# The bench prints the window that its throughput figure uses: the first to the last complete time sample at
+# the east port, without the fill after reset and the drain. Run it with --only power,goals.
+
+include = ["signoff/dlsync.limits.toml", "signoff/dlsync.common.toml"]
+name = "dlsync-steady"
+
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
+# At least 30% below release 1.1 over the same window: 84.0 mW in run steady-1
+[[goal]]
+figure = "power_mw"
+max = 58.8

@@ -66,21 +66,45 @@ set target [expr {$flop_slow - $advance_slow}]
 puts [format "clock_sram: %d tree nets under %s, flops at %.1f ps (slow) and %.1f ps (fast), SRAM target %.1f ps" \
   [llength $tree_nets] $sram_clock $flop_slow $flop_fast $target]
 
-# Drive each SRAM clock pin by two buffers of its own: a feed that taps the tree and a driver next to the
-# pin. The tap takes no load beyond the feed's input, and the long wire between them carries no SRAM pin.
+# Check that every gate still hangs on the clock that the tree was built for
+set root_name [$root_net getName]
+foreach entry $::dlsync_sram_clock_pins {
+  lassign $entry inst_name pin_name gate_name clock_net
+  if {$clock_net ne $root_name} {
+    error "clock_sram: the gate $gate_name of $inst_name was on $clock_net, not on $root_name"
+  }
+}
+
+# Drive each SRAM clock pin through a branch of its own: a feed buffer that taps the tree, the SRAM's clock
+# gate, and a driver next to the pin. The gate can't drive the pin within the slew limit, so the driver stays,
+# and the gate stands beside it in the pin channel. The tap takes no load beyond the feed's input, and the long
+# wire from the feed to the gate carries no SRAM pin.
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set srams {}
 foreach entry $::dlsync_sram_clock_pins {
-  lassign $entry inst_name pin_name
+  lassign $entry inst_name pin_name gate_name
   set index [llength $srams]
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "clock_sram: the clock gate $gate_name of $inst_name is gone"
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL" || [llength [$gated_net getITerms]] != 1} {
+    error "clock_sram: the output of the clock gate $gate_name drives other pins"
+  }
+
   lassign [sram_center [$iterm getBBox]] px py
   set macro_box [$inst getBBox]
+  set gate_width [[$gate getMaster] getWidth]
+  set driver_width [$buffer_master getWidth]
   if {$px < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
     set px [expr {[$macro_box xMin] - 2 * $dbu}]
+    set gx [expr {$px - $gate_width}]
   } else {
     set px [expr {[$macro_box xMax] + $dbu}]
+    set gx [expr {$px + $driver_width}]
   }
 
   set driver [odb::dbInst_create $block $buffer_master "sram_clock_driver_$index"]
@@ -91,23 +115,33 @@ foreach entry $::dlsync_sram_clock_pins {
   [$driver findITerm Y] connect $net
   $iterm connect $net
 
+  $gated_net setSigType CLOCK
+  [$driver findITerm A] connect $gated_net
+  $gate setLocation $gx $py
+  $gate setPlacementStatus PLACED
+
   set feed [odb::dbInst_create $block $buffer_master "sram_clock_feed_$index"]
   set net [odb::dbNet_create $block "sram_clock_tap_$index"]
   $net setSigType CLOCK
   [$feed findITerm Y] connect $net
-  [$driver findITerm A] connect $net
-  lappend srams [list $inst_name $pin_name [list $px $py] [$driver getName] [$feed getName]]
+  [$gate findITerm CLK] connect $net
+  lappend srams [list $inst_name $pin_name [list $px $py] [$driver getName] [$feed getName] $gate_name]
 }
 global_connect
 
-# List the tree nets within reach of each SRAM pin, each with its pin nearest to the SRAM
+# List the tree nets within reach of each SRAM pin, each with its pin nearest to the SRAM. The clock port's
+# own net is a choice too, at no arrival.
+set root_places {}
+foreach pin [$root_net getITerms] {
+  lappend root_places [sram_center [[$pin getInst] getBBox]]
+}
 set reach 150.0
 set options {}
 foreach entry $srams {
   lassign $entry inst_name pin_name pin_place
   lassign $pin_place px py
   set near {}
-  foreach tree_net $tree_nets {
+  foreach tree_net [concat [list [list $root_net "" $root_places]] $tree_nets] {
     lassign $tree_net net driver places
     set best ""
     foreach place $places {
@@ -117,8 +151,9 @@ foreach entry $srams {
         set best [list $distance $place]
       }
     }
-    if {[lindex $best 0] <= $reach} {
-      lappend near [list $net [get_property [get_pins $driver] arrival_max_rise] [lindex $best 1] [lindex $best 0]]
+    if {$best ne "" && [lindex $best 0] <= $reach} {
+      set arrival [expr {$driver eq "" ? 0.0 : [get_property [get_pins $driver] arrival_max_rise]}]
+      lappend near [list $net $arrival [lindex $best 1] [lindex $best 0]]
     }
   }
   if {[llength $near] == 0} {
@@ -127,12 +162,12 @@ foreach entry $srams {
   dict set options $inst_name $near
 }
 
-proc sram_hang {driver_name feed_name tree_net cells place} {
+proc sram_hang {driver_name feed_name gate_name tree_net cells place} {
   set block [ord::get_db_block]
-  foreach name [list $driver_name $feed_name] cell $cells {
-    set buffer [$block findInst $name]
-    if {[[$buffer getMaster] getName] ne $cell} {
-      $buffer swapMaster [[ord::get_db] findMaster $cell]
+  foreach name [list $driver_name $feed_name $gate_name] cell $cells {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $cell} {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
     }
   }
   set feed [$block findInst $feed_name]
@@ -146,39 +181,54 @@ proc sram_hang {driver_name feed_name tree_net cells place} {
 }
 
 # Try tap and size choices, nearest first by the arrival that they promise, and keep the one whose timed
-# advance comes closest at the slow corner without falling short at the fast one. Each trial corrects the
-# guess of the two buffers' delay for its SRAM. All SRAMs take a trial in the same round, so one estimate of
-# the wires serves eleven trials.
-set size_guess {}
-foreach {feed feed_delay} {BUFx4_ASAP7_75t_L 36.0 BUFx8_ASAP7_75t_L 32.0 BUFx12_ASAP7_75t_L 30.0} {
-  foreach {driver driver_delay} {BUFx2_ASAP7_75t_L 52.0 BUFx4_ASAP7_75t_L 45.0 BUFx8_ASAP7_75t_L 40.0} {
-    dict set size_guess [list $driver $feed] [expr {$feed_delay + $driver_delay}]
-  }
+# advance comes closest at the slow corner without falling short at the fast one. The promise adds a guess of
+# each stage's delay: the feed with its long wire, the gate and the driver. Each trial times the three stages
+# of its SRAM and corrects the guesses of their cells, and scales those of the other sizes by the same ratio.
+# All SRAMs take a trial in the same round, so one estimate of the wires serves eleven trials.
+set stage_sizes {
+  feed   {BUFx4_ASAP7_75t_L 36.0 BUFx6f_ASAP7_75t_L 34.0 BUFx8_ASAP7_75t_L 32.0 BUFx12_ASAP7_75t_L 30.0}
+  gate   {ICGx1_ASAP7_75t_R 31.0 ICGx2_ASAP7_75t_R 30.0 ICGx1_ASAP7_75t_L 25.0 ICGx2_ASAP7_75t_L 24.0}
+  driver {BUFx2_ASAP7_75t_L 52.0 BUFx3_ASAP7_75t_L 48.0 BUFx4_ASAP7_75t_L 45.0 BUFx6f_ASAP7_75t_L 42.0
+          BUFx8_ASAP7_75t_L 40.0}
 }
+set wire_delay 0.05
 set rounds 20
 set state {}
 foreach entry $srams {
-  dict set state [lindex $entry 0] [dict create guess $size_guess tried {} best {} trial {}]
+  dict set state [lindex $entry 0] [dict create guess $stage_sizes measured {} tried {} best {} trial {} tap {}]
 }
+
+proc sram_arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
 for {set round 0} {$round < $rounds} {incr round} {
   set tried 0
   foreach entry $srams {
-    lassign $entry inst_name pin_name pin_place driver_name feed_name
+    lassign $entry inst_name pin_name pin_place driver_name feed_name gate_name
     set record [dict get $state $inst_name]
     set best [dict get $record best]
     set pick ""
     if {$best eq "" || [lindex $best 0] > 2.0} {
       set pick_error ""
+      set guess [dict get $record guess]
       foreach option [dict get $options $inst_name] {
         lassign $option net arrival place distance
-        dict for {cells guess} [dict get $record guess] {
-          if {[list $net $cells] in [dict get $record tried]} {
-            continue
-          }
-          set error [expr {abs($arrival + $guess + 0.05 * $distance - $target)}]
-          if {$pick eq "" || $error < $pick_error} {
-            set pick [list $net $cells $arrival $place $distance]
-            set pick_error $error
+        set tap [expr {[dict exists $record tap $net] ? [dict get $record tap $net] : 0.0}]
+        dict for {feed feed_delay} [dict get $guess feed] {
+          dict for {gate gate_delay} [dict get $guess gate] {
+            dict for {driver driver_delay} [dict get $guess driver] {
+              set cells [list $driver $feed $gate]
+              if {[list $net $cells] in [dict get $record tried]} {
+                continue
+              }
+              set error [expr {abs($arrival + $tap + $feed_delay + $wire_delay * $distance + $gate_delay
+                                   + $driver_delay - $target)}]
+              if {$pick eq "" || $error < $pick_error} {
+                set pick [list $net $cells $arrival $place $distance]
+                set pick_error $error
+              }
+            }
           }
         }
       }
@@ -186,7 +236,7 @@ for {set round 0} {$round < $rounds} {incr round} {
     dict set state $inst_name trial $pick
     if {$pick ne ""} {
       lassign $pick net cells arrival place
-      sram_hang $driver_name $feed_name $net $cells $place
+      sram_hang $driver_name $feed_name $gate_name $net $cells $place
       dict set state $inst_name tried [concat [dict get $record tried] [list [list $net $cells]]]
       incr tried
     }
@@ -200,7 +250,7 @@ for {set round 0} {$round < $rounds} {incr round} {
   set target [expr {$flop_slow - $advance_slow}]
 
   foreach entry $srams {
-    lassign $entry inst_name pin_name
+    lassign $entry inst_name pin_name pin_place driver_name feed_name gate_name
     set record [dict get $state $inst_name]
     set trial [dict get $record trial]
     if {$trial eq ""} {
@@ -212,31 +262,52 @@ for {set round 0} {$round < $rounds} {incr round} {
     set advance [expr {$flop_slow - $slow}]
     set error [expr {abs($advance - $advance_slow) + 3.0 * max(0.0, $advance - $advance_slow_max)
                      + 3.0 * max(0.0, $advance_fast_min + 1.0 - ($flop_fast - $fast))}]
+    puts [format "clock_sram: round %2d %-45s tap %6.1f ps at %5.1f um, %s: advance %5.1f ps slow, %5.1f ps fast" \
+      $round $inst_name $arrival $distance [lrange $cells 0 2] $advance [expr {$flop_fast - $fast}]]
     set best [dict get $record best]
     if {$best eq "" || $error < [lindex $best 0]} {
-      dict set state $inst_name best [list $error $net $cells $place]
+      dict set record best [list $error $net $cells $place]
     }
-    set shift [expr {$slow - $arrival - 0.05 * $distance - [dict get $record guess $cells]}]
-    set guess {}
-    dict for {other value} [dict get $record guess] {
-      dict set guess $other [expr {$value + $shift}]
+
+    # Time the stages of the trial and correct the guesses
+    lassign $cells driver feed gate
+    set at_feed [sram_arrival "$feed_name/A"]
+    set at_gate [sram_arrival "$gate_name/CLK"]
+    set at_driver [sram_arrival "$driver_name/A"]
+    dict set record tap $net [expr {$at_feed - $arrival}]
+    set guess [dict get $record guess]
+    set measured [dict get $record measured]
+    foreach {role cell delay} [list feed $feed [expr {$at_gate - $at_feed - $wire_delay * $distance}] \
+                                    gate $gate [expr {$at_driver - $at_gate}] driver $driver [expr {$slow - $at_driver}]] {
+      set ratio [expr {$delay / max(1.0, [dict get $guess $role $cell])}]
+      dict for {other value} [dict get $guess $role] {
+        if {$other eq $cell} {
+          dict set guess $role $other $delay
+        } elseif {"$role $other" ni $measured} {
+          dict set guess $role $other [expr {$value * $ratio}]
+        }
+      }
+      lappend measured "$role $cell"
     }
-    dict set state $inst_name guess $guess
+    dict set record guess $guess
+    dict set record measured [lsort -unique $measured]
+    dict set state $inst_name $record
   }
 }
 
-# Hang each SRAM on its best choice and legalize the buffers
+# Hang each SRAM on its best choice and legalize the branch cells
 foreach entry $srams {
-  lassign $entry inst_name pin_name pin_place driver_name feed_name
+  lassign $entry inst_name pin_name pin_place driver_name feed_name gate_name
   lassign [dict get $state $inst_name best] error net cells place
-  sram_hang $driver_name $feed_name $net $cells $place
+  sram_hang $driver_name $feed_name $gate_name $net $cells $place
+  puts "clock_sram: $inst_name feed [lindex $cells 1], gate [lindex $cells 2], driver [lindex $cells 0]"
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Keep the SRAM buffers out of later repairs
+# Keep the branch cells, the gates among them, out of later repairs
 foreach entry $srams {
-  set_dont_touch [get_cells [lrange $entry 3 4]]
+  set_dont_touch [get_cells [lrange $entry 3 5]]
 }
 
 # Report each SRAM's advance at both corners
@@ -254,4 +325,11 @@ foreach entry $srams {
 }
 if {$short > 0} {
   puts "clock_sram: WARNING $short SRAMs are less than $advance_fast_min ps ahead at the fast corner"
+}
+
+# Report the setup of each gate's enable, which sees the gate's clock early by the advance and the branch
+foreach entry $srams {
+  set gate_name [lindex $entry 5]
+  set enable [get_pins "$gate_name/ENA"]
+  puts [format "clock_sram: %-45s enable setup slack %s ps" $gate_name [get_property $enable slack_max]]
 }

@@ -88,7 +88,8 @@ equivalence: $(NETLIST)
 # A stage's scripts are noted in a stamp, and a change to them drops that stage's results and all later ones
 STAMPS = $(FLOW_BUILD)/stamps
 LOGS   = $(call ORFS_LOGS,$(FLOW_BUILD))
-CTS_SCRIPTS    = $(addprefix $(FLOW_ROOT)/flow/,hooks/cts_pre.tcl hooks/cts_post.tcl clock_sram.tcl clock_half.tcl clock_report.tcl)
+CTS_SCRIPTS    = $(addprefix $(FLOW_ROOT)/flow/,hooks/cts_pre.tcl hooks/cts_post.tcl clock_sram.tcl clock_half.tcl clock_report.tcl \
+  scan_reorder.tcl)
 ROUTE_SCRIPTS  = $(FLOW_ROOT)/flow/hooks/grt_pre.tcl
 FINISH_SCRIPTS = $(FLOW_ROOT)/flow/hooks/final_report_pre.tcl
 
@@ -150,8 +151,13 @@ layout-floorplan-picture: finish
 	python3 $(FLOW_ROOT)/flow/picture_floorplan.py --def $(RESULTS)/6_final.def --lef $(PICTURE_LEF) \
 	  --output $(FLOW_ROOT)/doc/layout_floorplan.png
 
+# Every SRAM clock pin of the routed layout driven through its own clock gate
+.PHONY: sram-clock-check
+sram-clock-check: finish
+	python3 $(FLOW_ROOT)/scripts/check_sram_clocks.py --def $(RESULTS)/6_final.def
+
 # Everything from placement to the GDS
-layout: gds final-report layout-routed-picture layout-floorplan-picture
+layout: gds final-report sram-clock-check layout-routed-picture layout-floorplan-picture
 
 # ---------------------------------------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL: the last netlist through placement, after the scan swap, the

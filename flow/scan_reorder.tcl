@@ -36,8 +36,8 @@ proc reorder_serpentine {items strip_width} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
 }
 
-# Follow a net through buffers and inverter pairs, which the repair may have put ahead of a scan input, to
-# the next chain pin: the pin on the net where the path starts, the cells on the way, the chain pin reached,
+# Follow a net through buffers and inverter pairs, which the repair may have put ahead of a scan input, and
+# through the scan_mode gate at the end of a chain, to the next chain pin: the pin on the net where the path starts, the cells on the way, the chain pin reached,
 # its kind and its instance
 proc reorder_follow {net {inverted 0} {depth 0}} {
   if {!$inverted} {
@@ -63,14 +63,15 @@ proc reorder_follow {net {inverted 0} {depth 0}} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "A" || ![regexp {^(BUF|HB|INV)} $master]} {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "A"
+        || !([regexp {^(BUF|HB|INV|CKINV)} $master] || [string match {scan_out_gate_*} [$inst getName]])} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} {
       continue
     }
-    set found [reorder_follow $output [expr {[string match INV* $master] ? !$inverted : $inverted}] [expr {$depth + 1}]]
+    set found [reorder_follow $output [expr {[regexp {^(CK)?INV} $master] ? !$inverted : $inverted}] [expr {$depth + 1}]]
     if {$found ne ""} {
       return [list $iterm [concat [list $inst] [lindex $found 1]] {*}[lrange $found 2 end]]
     }
@@ -90,7 +91,7 @@ proc reorder_tail_pin {cells chain_pin} {
     if {[llength [$output getITerms]] + [llength [$output getBTerms]] != 2} {
       break
     }
-    if {[string match INV* [[$cell getMaster] getName]]} {
+    if {[regexp {^(CK)?INV} [[$cell getMaster] getName]]} {
       incr inversions
     }
     if {$inversions % 2 == 0} {
@@ -366,6 +367,33 @@ if {[llength $changed_inputs] > 0} {
   error "scan_reorder: [llength $changed_inputs] functional inputs changed driver, such as [lrange $changed_inputs 0 4]"
 }
 puts "scan_reorder: [dict size $drivers_after] functional inputs keep their drivers"
+
+# Buffer each scan output behind its gate at the port. The placer's port buffering passes these ports by,
+# because scan_mode holds them at 0 in the functional constraints.
+set port_buffers 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set port [$block findBTerm [format {scan_out[%d]} $chain]]
+  set net [$port getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match {scan_out_gate_*} [[$driver getInst] getName]]} {
+    continue
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] [format {scan_out_buffer_%d} $chain]]
+  $port disconnect
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block [format {scan_out_port_%d} $chain]]
+  [$buffer findITerm Y] connect $output
+  $port connect $output
+  set core [$block getCoreArea]
+  set master [$buffer getMaster]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "scan_reorder: $port_buffers scan outputs buffered at their port"
 
 # Count the leaf changes along the chains
 set hops 0

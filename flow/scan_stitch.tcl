@@ -202,6 +202,14 @@ if {[llength $chains] != $chain_count || $placed != $flop_count} {
   error "scan_stitch: the order gave [llength $chains] chains of $placed flops, not $chain_count of $flop_count"
 }
 
+# Find the gate of the scan outputs and the test mode net
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_mode_port [$block findBTerm scan_mode]
+if {$gate_master eq "NULL" || $scan_mode_port eq "NULL" || [$scan_mode_port getNet] eq "NULL"} {
+  error "scan_stitch: AND2x2_ASAP7_75t_R is not in the loaded LEF, or the design has no connected port scan_mode"
+}
+set scan_mode_net [$scan_mode_port getNet]
+
 # Connect the chains. A lockup latch, transparent while the launching clock is low, sits at each change of
 # domain, so the next domain's flop gets half a cycle of hold margin.
 set report {}
@@ -256,21 +264,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_port $port
   }
 
-  # Hand the end of the chain to its port and drop the RTL's tie-off
+  # Hand the end of the chain to its port through a gate with scan_mode, so that the port stays at 0 outside
+  # test mode, and drop the RTL's tie-off
   set old [$out_port getNet]
   if {$old ne "NULL"} {
     $out_port disconnect
     scan_prune_net $old
   }
-  if {[llength [$net getBTerms]] > 0} {
-    regexp {_ASAP7_75t_(\w+)$} [[$previous getMaster] getName] -> flavour
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_$flavour] [format {scan_out_buffer_%d} $chain]]
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block [format {scan_out_%d} $chain]]
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[$previous getLocation]
-    $buffer setPlacementStatus PLACED
-  }
+  set gate [odb::dbInst_create $block $gate_master [format {scan_out_gate_%d} $chain]]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_mode_net
+  set net [odb::dbNet_create $block [format {scan_out_%d} $chain]]
+  [$gate findITerm Y] connect $net
+  $gate setLocation {*}[$previous getLocation]
+  $gate setPlacementStatus PLACED
   $out_port connect $net
 
   set flops [llength [lindex $chains $chain]]

@@ -358,7 +358,8 @@ def check_chains(design, masters, chain_report):
     flops = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
     print(f"check_targets: {len(flops)} scan flops in the DEF", flush=True)
 
-    # Follow a scan path from a net through buffers and inverters to the next scan input. Repair may share a
+    # Follow a scan path from a net through buffers, inverters and the scan_mode gate at a chain's end to the
+    # next scan input. Repair may share a
     # net of the same value, so every element that the path reaches counts, with the number of inversions.
     def successor(net):
         frontier, seen, found = [(net, 0)], set(), []
@@ -374,9 +375,9 @@ def check_chains(design, masters, chain_report):
                     found.append(("FLOP", inst, inversions))
                 elif master.startswith("DLL") and pin == "D":
                     found.append(("LATCH", inst, inversions))
-                elif re.match(r"(BUF|HB)", master) and pin == "A":
+                elif (re.match(r"(BUF|HB)", master) or inst.startswith("scan_out_gate_")) and pin == "A":
                     frontier.append((pin_of[inst].get("Y"), inversions))
-                elif master.startswith("INV") and pin == "A":
+                elif master.startswith(("INV", "CKINV")) and pin == "A":
                     frontier.append((pin_of[inst].get("Y"), inversions + 1))
         return found
 

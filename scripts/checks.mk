@@ -9,7 +9,7 @@ CHECKS_DEF        ?= $(CHECKS_RESULTS)/6_final.def
 CHECKS_NETLIST    ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_CHAINS     ?= $(CHECKS_REPORTS)/scan_chains.txt
 CHECKS_CONSTRAINTS ?= constraints
-CHECKS_TARGETS     = hold-report clock-report vt-share scan-shift xprop
+CHECKS_TARGETS     = sram-clocks hold-report clock-report vt-share scan-shift xprop
 
 include tools/checks.mk
 
@@ -17,6 +17,10 @@ include tools/checks.mk
 
 # Hold at TT in both modes is an item of sign-off's slack check (hold/func/TT, hold/shift/TT),
 # so it has no script here
+
+# Every SRAM clock pin driven through its own clock gate
+sram-clocks:
+	python3 scripts/check_sram_clocks.py --def $(CHECKS_DEF)
 
 # Hold-buffer area by the ends it serves
 hold-report:

@@ -45,6 +45,20 @@ def open_output(text, port):
     return text
 
 
+def ungate_scan_out(text, chain):
+    """Hold the scan_mode input of one chain's output gate high, as if the gate were left out."""
+    name = f"scan_out_gate_{chain}"
+    head = re.search(r"^\s*\w+\s+\\?" + re.escape(name) + r"\s+\(", text, re.M)
+    if not head:
+        raise ValueError(f"no instance {name} in the netlist")
+    end = text.index(");", head.end())
+    cell, count = re.subn(r"\.B\([^)]*\)", ".B(1'b1)", text[head.start():end])
+    if count != 1:
+        raise ValueError(f"{name} has {count} inputs B")
+    print(f"netlist_fault: scan_mode input of {name} tied high, so scan_out[{chain}] carries the chain", flush=True)
+    return text[:head.start()] + cell + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=Path, required=True)
@@ -53,6 +67,7 @@ def main():
     parser.add_argument("--position", type=int, default=200)
     parser.add_argument("--report", type=Path, help="the stitch's chain report, for --break-chain")
     parser.add_argument("--open-output", metavar="PORT")
+    parser.add_argument("--ungate-scan-out", type=int, metavar="CHAIN")
     args = parser.parse_args()
 
     try:
@@ -64,6 +79,8 @@ def main():
             text = break_chain(text, args.report, args.break_chain, args.position)
         if args.open_output:
             text = open_output(text, args.open_output)
+        if args.ungate_scan_out is not None:
+            text = ungate_scan_out(text, args.ungate_scan_out)
     except ValueError as error:
         print(f"netlist_fault: FAIL {error}", flush=True)
         return 2

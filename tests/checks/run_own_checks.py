@@ -115,10 +115,30 @@ def main():
         judge("xprop open output", *bench("xprop", "xprop_open", NETLIST=work / "open_output.v"),
               True, r"xprop: FAIL unknown control outputs .*tim_lock")
 
-        # Scan outputs judged on the release 1.0 netlist, whose chains reach the outputs without a gate
-        judge("xprop scan outputs ungated", *bench("xprop", "xprop_scan_out", NETLIST=netlist,
-                                                   XPROP_ARGS="+scan_out_zero"),
+        # A scan output whose gate passes the chain outside test mode
+        code, text = run([sys.executable, HERE / "netlist_fault.py", "--netlist", netlist, "--ungate-scan-out", "5",
+                          "--output", work / "ungated_scan_out.v"], work / "fault_scan_out.log")
+        judge("fault: scan_out[5] ungated", code, text, False)
+        judge("xprop scan output ungated", *bench("xprop", "xprop_scan_out", NETLIST=work / "ungated_scan_out.v"),
               True, r"xprop: FAIL scan_out is not 0 in functional mode")
+
+    # SRAM clock faults in the routed DEF: a gate bypassed, a gate shared by two SRAMs, an enable from another ce
+    layout_def = args.results / "6_final.def"
+    sram_clocks = [sys.executable, SCRIPTS / "check_sram_clocks.py", "--def"]
+    if not layout_def.is_file():
+        print(f"run_own_checks: FAIL no routed DEF {layout_def}", flush=True)
+        outcomes.append(False)
+    else:
+        judge("sram_clocks good", *run(sram_clocks + [layout_def], work / "sram_clocks_good.log"), False)
+        for fault, says in [("bypass-gate", r"its clock comes from the port \S+ through \d+ buffers and no clock gate"),
+                            ("share-gate", r"^check_sram_clocks: FAIL the gate \S+ clocks 2 SRAMs"),
+                            ("swap-enable", r"the enable of \S+ comes from \S+, the SRAM's ce from")]:
+            faulty = work / f"sram_clocks_{fault}.def"
+            code, text = run([sys.executable, HERE / "def_fault.py", "--def", layout_def, "--output", faulty,
+                              f"--{fault}"], work / f"fault_{fault}.log")
+            judge(f"fault: SRAM clock {fault}", code, text, False)
+            judge(f"sram_clocks {fault}", *run(sram_clocks + [faulty], work / f"sram_clocks_{fault}.log"), True,
+                  r"(?s)" + says + r".*^check_sram_clocks: FAIL \d+ of 11 SRAM clock pins")
 
     passed = sum(outcomes)
     print(f"{passed} passed, {len(outcomes) - passed} failed")

@@ -130,18 +130,14 @@ foreach entry $::dlsync_sram_clock_pins {
 global_connect
 
 # List the tree nets within reach of each SRAM pin, each with its pin nearest to the SRAM. The clock port's
-# own net is a choice too, at no arrival.
-set root_places {}
-foreach pin [$root_net getITerms] {
-  lappend root_places [sram_center [[$pin getInst] getBBox]]
-}
+# own net is left out: a feed there would load the port's long wire ahead of the whole tree.
 set reach 150.0
 set options {}
 foreach entry $srams {
   lassign $entry inst_name pin_name pin_place
   lassign $pin_place px py
   set near {}
-  foreach tree_net [concat [list [list $root_net "" $root_places]] $tree_nets] {
+  foreach tree_net $tree_nets {
     lassign $tree_net net driver places
     set best ""
     foreach place $places {
@@ -152,7 +148,7 @@ foreach entry $srams {
       }
     }
     if {$best ne "" && [lindex $best 0] <= $reach} {
-      set arrival [expr {$driver eq "" ? 0.0 : [get_property [get_pins $driver] arrival_max_rise]}]
+      set arrival [get_property [get_pins $driver] arrival_max_rise]
       lappend near [list $net $arrival [lindex $best 1] [lindex $best 0]]
     }
   }
@@ -296,9 +292,14 @@ for {set round 0} {$round < $rounds} {incr round} {
 }
 
 # Hang each SRAM on its best choice and legalize the branch cells
+set tapped {}
 foreach entry $srams {
   lassign $entry inst_name pin_name pin_place driver_name feed_name gate_name
+  if {[dict get $state $inst_name best] eq ""} {
+    error "clock_sram: no tree net within $reach um gave $inst_name a timed branch"
+  }
   lassign [dict get $state $inst_name best] error net cells place
+  dict lappend tapped $net $inst_name
   sram_hang $driver_name $feed_name $gate_name $net $cells $place
   puts "clock_sram: $inst_name feed [lindex $cells 1], gate [lindex $cells 2], driver [lindex $cells 0]"
 }
@@ -308,6 +309,15 @@ estimate_parasitics -placement
 # Keep the branch cells, the gates among them, out of later repairs
 foreach entry $srams {
   set_dont_touch [get_cells [lrange $entry 3 5]]
+}
+
+# Report the slew and load of each tapped tree net with its feeds on it. Only the first tree levels arrive
+# early enough for the advance, so several SRAMs may share a net there.
+dict for {net names} $tapped {
+  set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"]
+  set slew [tcl::mathfunc::max {*}[lmap load $loads {get_property $load slew_max}]]
+  puts [format "clock_sram: tap %-24s %d feeds, worst slew %5.1f ps over %d pins, %5.1f fF, for %s" [$net getName] \
+    [llength $names] $slew [llength $loads] [get_property [get_nets [$net getName]] capacitance] [join $names {, }]]
 }
 
 # Report each SRAM's advance at both corners

@@ -12,6 +12,7 @@ read_db $results/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(DLSYNC_ECO_SDC)
 set scan_enable [expr {$mode eq "shift" ? 1 : 0}]
+set scan_mode   [expr {$mode eq "shift" ? 1 : 0}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -26,12 +27,22 @@ proc eco_extract {spef} {
   }
 }
 
-# Count slew and load misses with scan_en free, since the mode's constant on it hides its buffer tree
+# Free scan_en and scan_mode for slews and loads, since the mode's constants on them hide their buffer trees
+proc eco_free_test_ports {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+
+proc eco_hold_test_ports {} {
+  set_case_analysis $::scan_enable [get_ports scan_en]
+  set_case_analysis $::scan_mode [get_ports scan_mode]
+}
+
+# Count slew and load misses with the test ports free
 proc eco_figures {} {
   set figures [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
-  unset_case_analysis [get_ports scan_en]
+  eco_free_test_ports
   lappend figures [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
-  set_case_analysis $::scan_enable [get_ports scan_en]
+  eco_hold_test_ports
   return $figures
 }
 
@@ -67,9 +78,9 @@ global_route -start_incremental
 # Repair slews and loads, setup in the functional mode, then hold at both corners, against the extracted
 # wires of the nets that stay
 if {$slews > 0 || $loads > 0} {
-  unset_case_analysis [get_ports scan_en]
+  eco_free_test_ports
   repair_design -slew_margin 10 -cap_margin 10
-  set_case_analysis $scan_enable [get_ports scan_en]
+  eco_hold_test_ports
 }
 if {$repair_setup} {
   repair_timing -setup -setup_margin 0 -repair_tns 100

@@ -84,6 +84,28 @@ while {[llength $pending] > 0} {
   set largest [expr {max($largest, $loads)}]
 }
 puts $summary "scan_en: $buffers buffers in its tree, at most $largest loads on one net"
+
+# Report the worst slew on the scan_mode net and its buffers with the port free
+unset_case_analysis [get_ports scan_mode]
+set pins {}
+set pending [list [[$block findBTerm scan_mode] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+puts $summary [format "scan_mode: %d pins on its net and buffers, worst slew %.1f ps" [llength $pins] $worst]
+set_case_analysis 0 [get_ports scan_mode]
 close $summary
 puts [exec cat $reports/final_timing.txt]
 

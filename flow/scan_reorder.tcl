@@ -57,7 +57,9 @@ proc reorder_follow {net {inverted 0} {depth 0}} {
       }
     }
   }
-  if {$depth >= 6} {
+  # Allow deep trees: placement repair can bury a scan input seven cells down the inverter tree of a
+  # high-fanout enable
+  if {$depth >= 16} {
     return ""
   }
   foreach iterm [$net getITerms] {

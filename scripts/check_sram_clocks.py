@@ -48,6 +48,9 @@ class Netlist:
     def net(self, inst, pin):
         return self.pins_of.get(inst, {}).get(pin)
 
+    def inversions(self, cells):
+        return sum(1 for inst in cells if INVERTER.match(self.master(inst)))
+
     def source(self, net):
         """Follow a net up through buffers and inverters to the cell or port that makes its value."""
         cells = []
@@ -101,14 +104,23 @@ def check_sram(netlist, sram):
     if not buffers:
         problems.append(f"the gate {gate} drives the pin with no driver buffer")
 
-    # The enable and the SRAM's ce come from the same register
-    enable, _ = netlist.source(netlist.net(gate, "ENA"))
-    select, _ = netlist.source(netlist.net(sram, "ce_in"))
+    # The enable and the SRAM's ce come from the same register pin with as many inversions, so that the gate
+    # opens exactly on the cycles that access the SRAM
+    enable, enable_cells = netlist.source(netlist.net(gate, "ENA"))
+    select, select_cells = netlist.source(netlist.net(sram, "ce_in"))
     if enable is None or enable[0] == "PIN" or not REGISTER.match(netlist.master(enable[0])):
         problems.append(f"the enable of {gate} does not come from a register ({enable})")
     elif select is None or select[0] != enable[0]:
         problems.append(f"the enable of {gate} comes from {enable[0]}, the SRAM's ce from "
                         f"{select[0] if select else 'no cell'}")
+    elif select[1] != enable[1]:
+        problems.append(f"the enable of {gate} comes from {'/'.join(enable)}, the SRAM's ce from {'/'.join(select)}")
+    else:
+        enable_inversions = netlist.inversions(enable_cells)
+        select_inversions = netlist.inversions(select_cells)
+        if enable_inversions % 2 != select_inversions % 2:
+            problems.append(f"the enable of {gate} is the inverse of the SRAM's ce: {enable_inversions} inverters "
+                            f"from {'/'.join(enable)} to ENA, {select_inversions} to ce_in")
 
     # The gate's clock comes through buffers from a clock port, and its test enable from scan_en
     clock, _ = netlist.source(netlist.net(gate, "CLK"))

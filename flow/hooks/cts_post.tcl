@@ -21,6 +21,13 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# Repair slews and loads on scan_mode with the port free, then hold it at 0 again. Both modes hold it
+# constant, which hides its net to the scan output gates and reset bypasses from repair, while sign-off
+# judges its slews.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_mode]
+
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement

@@ -58,6 +58,22 @@ def branch(netlist, sram):
     return gate, gated, buffer
 
 
+def inverted_enable(netlist, gate):
+    """The enable net of a gate and a net on its path from the ce register with one inversion more or less."""
+    enable_net = netlist.net(gate, "ENA")
+    register, cells = netlist.source(enable_net)
+    if register is None or register[0] == "PIN":
+        raise ValueError(f"the enable of {gate} has no register to invert")
+    path = [netlist.net(register[0], register[1])] + [netlist.net(inst, "Y") for inst in reversed(cells)]
+    parity = 0
+    for net, inst in zip(path, [None] + list(reversed(cells))):
+        if inst is not None and clocks.INVERTER.match(netlist.master(inst)):
+            parity ^= 1
+        if parity != netlist.inversions(cells) % 2:
+            return enable_net, net
+    raise ValueError(f"the enable path of {gate} has no inverter, so no net on it carries the inverse of ce")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", type=Path, required=True)
@@ -65,6 +81,8 @@ def main():
     parser.add_argument("--bypass-gate", action="store_true", help="clock the first SRAM's driver from its gate's clock")
     parser.add_argument("--share-gate", action="store_true", help="hang the second SRAM's pin on the first's driver")
     parser.add_argument("--swap-enable", action="store_true", help="enable the first SRAM's gate by the second's ce")
+    parser.add_argument("--invert-enable", action="store_true",
+                        help="enable the first SRAM's gate by the inverse of its own ce")
     args = parser.parse_args()
 
     try:
@@ -88,6 +106,10 @@ def main():
             other, _, _ = branch(netlist, second)
             nets.move(gate, "ENA", netlist.net(gate, "ENA"), netlist.net(other, "ENA"))
             print(f"def_fault: {gate} enabled by the ce of {second}", flush=True)
+        if args.invert_enable:
+            source, target = inverted_enable(netlist, gate)
+            nets.move(gate, "ENA", source, target)
+            print(f"def_fault: {gate} enabled from net {target}, the inverse of its ce", flush=True)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"def_fault: FAIL {error}", flush=True)
         return 2

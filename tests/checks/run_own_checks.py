@@ -122,7 +122,8 @@ def main():
         judge("xprop scan output ungated", *bench("xprop", "xprop_scan_out", NETLIST=work / "ungated_scan_out.v"),
               True, r"xprop: FAIL scan_out is not 0 in functional mode")
 
-    # SRAM clock faults in the routed DEF: a gate bypassed, a gate shared by two SRAMs, an enable from another ce
+    # SRAM clock faults in the routed DEF: a gate bypassed, a gate shared by two SRAMs, an enable from another ce,
+    # an enable inverted from its own ce
     layout_def = args.results / "6_final.def"
     sram_clocks = [sys.executable, SCRIPTS / "check_sram_clocks.py", "--def"]
     if not layout_def.is_file():
@@ -132,7 +133,8 @@ def main():
         judge("sram_clocks good", *run(sram_clocks + [layout_def], work / "sram_clocks_good.log"), False)
         for fault, says in [("bypass-gate", r"its clock comes from the port \S+ through \d+ buffers and no clock gate"),
                             ("share-gate", r"^check_sram_clocks: FAIL the gate \S+ clocks 2 SRAMs"),
-                            ("swap-enable", r"the enable of \S+ comes from \S+, the SRAM's ce from")]:
+                            ("swap-enable", r"the enable of \S+ comes from \S+, the SRAM's ce from"),
+                            ("invert-enable", r"the enable of \S+ is the inverse of the SRAM's ce")]:
             faulty = work / f"sram_clocks_{fault}.def"
             code, text = run([sys.executable, HERE / "def_fault.py", "--def", layout_def, "--output", faulty,
                               f"--{fault}"], work / f"fault_{fault}.log")

@@ -99,6 +99,8 @@ module dlsync_energy (
   logic [127:0] word_next;
   logic [127:0] read_word;
   logic         write_load;
+  logic         write_clk;
+  logic [127:0] write_word;
   logic [1:0]   data_bank;
   logic         data_fill;
   logic         fetch;
@@ -292,16 +294,26 @@ module dlsync_energy (
     end
   end
 
-  // Load the write data only for a write, to keep the SRAM pins still between accesses
+  // Load the write data only for a write. The four banks share it, because a copy for each bank would cost 384
+  // flip-flops, which the fixed outline cannot take, for writes that are rare.
   assign write_load = ~fetch & (store | (host_issue & (host_state != HOST_IDLE)));
 
-  // Give each bank its own pins, loaded only by an access to that bank
+  dlsync_clock_gate write_gate (
+    .clk         (clk_core),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_word <= word_next;
+  end
+
+  // Give each bank its own address and write enable, loaded only by an access to that bank
   for (genvar b = 0; b < 4; b++) begin : bank
     logic         address_clk;
-    logic         write_clk;
     logic         we;
     logic [7:0]   addr;
-    logic [127:0] write_word;
 
     dlsync_clock_gate address_gate (
       .clk         (clk_core),
@@ -313,17 +325,6 @@ module dlsync_energy (
     always_ff @(posedge address_clk) begin
       we <= ram_write;
       addr <= ram_next;
-    end
-
-    dlsync_clock_gate write_gate (
-      .clk         (clk_core),
-      .enable      (write_load & ram_access[b]),
-      .test_enable (scan_en),
-      .gated_clk   (write_clk)
-    );
-
-    always_ff @(posedge write_clk) begin
-      write_word <= word_next;
     end
 
     dlsync_sram_256x128 ram (

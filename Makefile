@@ -100,7 +100,7 @@ signoff-run:
 SIGNOFF_STEADY_CONFIG := signoff/dlsync_steady.toml
 
 power-window:
-	signoff run $(SIGNOFF_STEADY_CONFIG) --only power,goals --out $(BUILD)/signoff/steady -j 4
+	signoff run $(SIGNOFF_STEADY_CONFIG) --only bench,placement,power,goals --out $(BUILD)/signoff/steady -j 4
 	python3 scripts/power_split.py $(BUILD)/signoff/steady | tee $(BUILD)/signoff/steady/power_split.txt
 	python3 scripts/power_split.py $(BUILD)/signoff/dlsync | tee $(BUILD)/signoff/dlsync/power_split.txt
 

@@ -12,9 +12,10 @@ Mutants
 Sign-off draws its mutants from the RTL as synthesis reads it, so the new
 registers of release 2.0 renumber the draw. The five mutants that survive are
 the same mutations as in release 1.1, and the arguments of ``tb/README.rst``
-hold for them as written. Run ``rtl-ci2`` (sign-off's ``mutants`` check on the
-RTL of commit 80c6003) caught 28 of 30 over all modules and 17 of 20 in
-control logic, as release 1.1 did.
+hold for them as written. Run ``sources-2`` (``make signoff-ci`` on commit
+``22715ce``, the RTL of release 2.0) caught 28 of 30 over all modules and 17 of
+20 in control logic, as release 1.1 did, and covered 98.66% of the lines and
+97.32% of the branches (release 1.1: 98.6% and 97.2%).
 
 ========== ========== ================================================= ==============
 2.0 draw   1.1 draw   Change                                            Draw
@@ -44,7 +45,7 @@ passes every run of the bench:
   at least three samples and the next one refills anyway, and a host write to
   the delay buffer is refused while ``ENABLE`` is high.
 
-None of these was drawn in run ``rtl-ci2``. If a later draw lands on one, it
+None of these was drawn in run ``sources-2``. If a later draw lands on one, it
 survives for this reason, and no case from the reference model can show it,
 because the model has no notion of SRAM accesses.
 

@@ -1,7 +1,8 @@
 # Power of dlsync over the workload's steady window
 #
 # The bench prints the window that its throughput figure uses: the first to the last complete time sample at
-# the east port, without the fill after reset and the drain. Run it with --only power,goals.
+# the east port, without the fill after reset and the drain. Run it with --only bench,placement,power,goals,
+# since the limits also hold the bench's figures and the die area.
 
 include = ["signoff/dlsync.limits.toml", "signoff/dlsync.common.toml"]
 name = "dlsync-steady"

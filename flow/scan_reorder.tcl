@@ -311,7 +311,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
     $consumer connect $net
     incr total [llength $new_flops]
 
-    # Clock the lockup latch from the new last flop's leaf, and go on behind it
+    # Clock the lockup latch from the new last flop's leaf and move it beside that flop, and go on behind it.
+    # Left where the stitch put it, a latch hung on a far leaf: one got its clock 26 ps after the mean
+    # flop, over 100 um of wire, which broke the domain's skew limit.
     if {$lockup ne ""} {
       set latch_clock [$lockup findITerm CLK]
       set last_leaf [[[lindex $new_flops end] findITerm CLK] getNet]
@@ -319,6 +321,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
         $latch_clock disconnect
         $latch_clock connect $last_leaf
       }
+      $lockup setLocation {*}[[lindex $new_flops end] getLocation]
+      $lockup setPlacementStatus PLACED
       incr lockups
       lappend lines "lockup [$lockup getName] [$last_leaf getName]"
     }

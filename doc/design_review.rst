@@ -247,3 +247,140 @@ scripts and reports. The first two rows come from the ECO's own trial run
      - CI runs coverage and mutants on both. The message faults run in the 1.0
        configuration only, with the same bench file.
      - ``make ci``; sign-off ``faults`` of 1.0
+
+Release 2.0 plan review
+-----------------------
+
+The plan of release 2.0 (power recovery) was reviewed before the RTL work. Its
+findings are numbered on from the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - The flow takes every SRAM clock pin off its net and drives it from a
+       buffer fed by the ungated ``clk_core`` tree. The new gates would drive
+       nothing, every SRAM would be clocked on every edge again, and the bench
+       would still pass, because ``ce`` still qualifies each access.
+     - serious
+     - The branch is tap, feed buffer, gate, driver buffer, SRAM pin, with the
+       gate found from the pin and kept. ``make sram-clocks`` fails the layout
+       when an SRAM clock pin is not driven through its own gate.
+     - ``make sram-clocks`` on the routed layout and its planted faults
+       (``make own-checks-faults``); sign-off's ``power`` (run ``signoff-9``)
+   * - DR-15
+     - Into the 25 fF SRAM pin, ``ICGx1`` gives about 188 ps of delay and
+       371 ps of slew at SS, above the kit's 320 ps limit, so the advance of
+       about 61 ps cannot be built through it.
+     - serious
+     - A driver buffer between the gate and the pin. The branch takes about
+       110 ps and the enable has about 680 ps from its register.
+     - sign-off ``slack`` (gating checks included) and ``electrical``;
+       ``make clock-report`` with SRAM pins (run ``signoff-9``)
+   * - DR-16
+     - The committed cases expected 0x444C_5301 in 2 reads of ``host`` and 14
+       of ``resets``, so both runs would fail on 0x444C_5303.
+     - serious
+     - The model's ``ID`` changes and the cases are regenerated. Only those
+       16 expected reads change, and the workload's stimulus stays.
+     - every bench run; the diff of the cases at commit ``300c3b6``
+   * - DR-17
+     - The resampler read all four delay banks every time sample (29% of edges
+       each, not 12%), and sign-off's power averages the whole workload run,
+       whose first half is idle.
+     - serious
+     - One read of the newest time sample in steady state. Targets on
+       sign-off's figure (at most 50.0 mW) and a cut of at least 30% over the
+       bench's steady window.
+     - sign-off ``power`` over the whole run and over the window
+       (``signoff/dlsync_steady.toml``, runs ``steady-1`` and ``steady-2``)
+   * - DR-18
+     - The SRAM clock advance was stated as 45 ps and as 61 ps.
+     - minor
+     - 61 ps at SS, at least 27 ps at FF.
+     - ``make clock-report`` SRAM rows and hold at FF (run ``signoff-9``)
+
+Release 2.0 review
+------------------
+
+The changed architecture of release 2.0 was reviewed by a reader who had no
+part in it, from the requirements, the plan, the specification and the RTL
+and flow changes, before the layout was closed. The reader ran no simulation
+or layout. Each row is a finding and what was done with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - A resampler that refills its history on every sample, or a delay-bank
+       gate whose enable is stuck at 1, changes no output, so the bench passes.
+       The refill costs about 2 mW over the steady window, and neither power
+       target need fail.
+     - serious
+     - The structural check ``make sram-clocks`` catches a gate that is
+       bypassed, shared or fed from another enable. A mutant that only adds
+       refills cannot be caught by the locked bench and is argued in
+       :doc:`verification`.
+     - ``make own-checks-faults``; :doc:`verification`
+   * - PR-2
+     - The 16 scan output gates on the bare ``scan_mode`` port net, up to
+       148 um away, broke the slew limit in the ECO of release 1.1 (0.51 ns at
+       SS against 0.32 ns).
+     - serious
+     - After the tree the flow repairs slews and loads with ``scan_mode`` free, and
+       the routed ECO stage counts and repairs them with both test ports free.
+       The routed report gives the net's worst slew.
+     - sign-off ``electrical`` in both modes (run ``signoff-9``)
+   * - PR-3
+     - The steady-window power was planned as a script of the project's own,
+       while sign-off's power check takes a window from the bench's figures.
+     - minor
+     - Sign-off's power check measures the window, with the bench's
+       ``steady_start_ns`` and ``steady_end_ns``. ``scripts/power_split.py``
+       only splits its figures.
+     - runs ``steady-1`` and ``steady-2``
+   * - PR-4
+     - The SRAM clock check followed inverters without counting them, so an
+       enable that is the inverse of ``ce`` would pass.
+     - minor
+     - The gate's enable and the SRAM's ``ce_in`` must come from the same
+       register pin through the same number of inversions. A planted fault
+       with an inverted enable fails the check.
+     - ``make own-checks-faults``
+   * - PR-5
+     - The tap search could hang several feeds, or one on the ``clk_core``
+       port net, and judged trials by advance alone.
+     - minor
+     - The ``clk_core`` port net is no longer a tap. One feed per tapped net
+       left seven SRAMs between -20 and 13 ps of advance, so feeds may share a
+       net, and the flow reports each tapped net's feeds, slew and load (eight
+       feeds on one trunk net at 58.3 ps and 27.4 fF at SS in run
+       ``route-6``, within the limits).
+     - sign-off ``electrical``; ``make clock-report``
+   * - PR-6
+     - The delay banks shared one write-data register and the energy banks
+       another, so every write toggled the data pins of three idle banks
+       (about 0.6 mW at full rate).
+     - minor
+     - Each SRAM has its own address, write-enable and write-data registers
+       (commit ``80c6003``).
+     - sign-off ``power``; ``make check-targets`` (utilization)
+   * - PR-7
+     - The specification still described the removed ECO stage of release 1.1
+       and had no section on release 2.0.
+     - minor
+     - The Release 1.1 section is now a summary, and a Release 2.0 section
+       describes the gates, the single read, the branches and the targets.
+     - this document set

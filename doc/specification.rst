@@ -563,52 +563,84 @@ inputs.
 Release 1.1
 -----------
 
-Release 1.1 differs from release 1.0 at two places of the ports. Each
-``scan_out`` bit is 0 while ``scan_mode`` is low, and the ``ID`` register reads
-0x444C_5302 (:doc:`interface`, Register map). Everything else, including the
-chains, their order, lockup latches and lengths, stays as in release 1.0.
+Release 1.1 differed from release 1.0 at two places of the ports. Each
+``scan_out`` bit is 0 while ``scan_mode`` is low, and the ``ID`` register read
+0x444C_5302. It was made as an ECO on the routed 1.0 database (16 ``AND2``
+gates at the chain ends, four buffers of ``scan_mode`` and nine gates for the
+``ID`` value), with the 1.0 RTL, constraints and layout scripts unedited and a
+sign-off configuration of its own that kept placement, clock tree, pins and
+outline frozen. Its ECO stage, patches and configuration start from the 1.0
+database, so they stay at commit ``c8cc43f`` and are not part of release 2.0.
+The slack of every path that the ECO touched is in ``runs/eco-3.rst``.
 
-The change is made as an ECO on the routed 1.0 database, so that the 1.0
-layout stays signed off and the new release risks nothing that it does not
-touch. The RTL, constraints and layout scripts of release 1.0 are not edited,
-and ``make layout`` still rebuilds the 1.0 database. The patches in ``eco/``
-are applied to a copy of the RTL, the reference model and the constraints
-(``make eco-sources``), the model generates the bench cases again in that copy,
-and synthesis of the patched RTL gives the netlist that the ECO database is
-proved equal to. ``flow/eco_release.tcl`` then edits the routed 1.0 database
-(``make eco-layout``):
+Release 2.0
+-----------
 
-============================ ====== ====================================================================
-Change                       Cells  Function
-============================ ====== ====================================================================
-scan output gates            16     ``AND2`` of the chain's end and ``scan_mode``, ahead of the output
-                                    buffer
-``scan_mode`` buffers        4      one ``BUFx8`` at the pin for the gates within 50 um, one ``BUFx4``
-                                    halfway to each of three groups of far gates
-``ID`` bit 0 and 1           9      ``select = exec & ~access_we & (access_addr == 0)`` from the
-                                    registers' inverted outputs. Bit 0 loads ``D & ~select`` and bit 1
-                                    loads ``D | select``.
-============================ ====== ====================================================================
+Release 2.0 cuts the power of the SRAM clocks. It is a new layout from the RTL
+in the same outline, with the same pins, macro places and orientation, 16 scan
+chains, power grid, routing layers, modes and limits. At the ports it differs
+from release 1.1 only in the ``ID`` value, 0x444C_5303 (:doc:`interface`,
+Register map). The change of release 1.1 is now part of the RTL, the reference
+model and the scan insertion: the stitch puts an ``AND2`` of the chain's end
+and ``scan_mode`` ahead of each ``scan_out`` port.
 
-Five chains end far from the north edge, up to 148 um from the ``scan_mode``
-pin, so a single net from the port would break the slew limit at their gates
-(0.51 ns at SS against 0.32 ns, run ``eco-1``), hence the buffers. The ``ID``
-patch changes the value that a read of address 0 loads into ``cross_rdata``,
-in the same cycle as the RTL, and leaves every other read as it was.
+SRAM clock gates
+~~~~~~~~~~~~~~~~
 
-The new cells are placed in the gaps of the filler cells near their loads,
-with every start cell locked. The nets that gained or lost a pin are rerouted,
-and the rows are filled again. While the router works, every other routed net
-is held as fixed wiring and gets its own wire back afterwards, because in run
-``eco-1`` the router moved the wires of four neighbouring nets. The functional
-constraints of the patched copy drop the bound and hold exception on
-``scan_out``, which in that mode is a constant and has no path. The ECO has its own sign-off configuration,
-``signoff/dlsync_eco.toml``, with the same limits, a frozen table that keeps
-placement, clock tree, pins, pin order and outline of the 1.0 database, and
-targets set from the ECO's diff: at most 29 cells added, none removed, resized
-or moved, and at most the 62 nets that the ECO touches rerouted.
+The SRAMs' Liberty charges 1.345 pJ at every clock transition whatever
+``ce_in`` is, so in release 1.1 their clocks took 31.4 mW, while few edges
+access them. Each SRAM wrapper now clocks its macro through
+``dlsync_clock_gate``, enabled by the registered ``ce`` of the access. The
+register that drives ``ce`` is loaded one cycle ahead of the access and is
+reset, so the gate's latch takes a known enable while the clock is low ahead of
+each edge, and no gate opens on an unknown enable after reset. ``scan_en``
+opens every gate while the chains shift, as at the other clock gates.
 
-Run ``signoff-7`` signed off both releases from a clean checkout, and the
-figures of release 1.1 equal those of release 1.0 where the ECO does not reach
-(README, Targets and results). The slack of every path that the ECO touches is
-in ``runs/eco-3.rst``.
+Every SRAM has its own address, write-enable and write-data registers, loaded
+only for an access of that SRAM, so the pins of an idle SRAM stay still. Where
+a group of SRAMs shared these registers (the four delay banks, the four energy
+banks and the two coefficient memories) each member now has its own copy, 823
+flip-flops in all, each group of eight or more behind a clock gate of its own.
+
+The resampler reads one time sample per time sample in steady state. Its
+history holds the four taps of each antenna. When a sample follows the
+previous one at the same delay, the three older taps are those of the previous
+sample, so only the newest tap, x(n - Di + 1), is read, from bank
+(oldest + 3)[1:0], and the history shifts by one. All four taps are read again
+after a new delay (which includes ``ENABLE`` rising), after a restart, after a
+sample that made no output, and after a host write to the delay buffer. The
+sample written at a slot is never one of the three older taps, because the
+applied delay Di lies between 1 and 1,021, so the shifted history equals what
+four reads would give. Each delay bank is then accessed by one write and one
+read per four time samples, about 12% of the ``clk_core`` edges at full rate
+instead of 29%.
+
+SRAM clock branches
+~~~~~~~~~~~~~~~~~~~
+
+The flow takes each SRAM clock pin and its gate off the clock net before the
+tree is built and builds the branch itself afterwards: a feed buffer at a tap
+of the register tree, the gate, a driver buffer and the SRAM pin. The gate is
+found from the pin, as the driver of its net, and kept. The kit's ``ICGx1``
+cannot drive the 25 fF SRAM pin within the slew limit (about 190 ps of delay
+and 370 ps of slew at SS), so the driver stays between the gate and the pin,
+and the gate is placed beside it in the pin channel. The branch takes about
+110 ps, and the flow chooses tap and sizes so that the pin keeps its advance of
+about 61 ps at SS and at least 27 ps at FF (Clock trees, power and hold). The
+gate's clock leads the flip-flops' by the advance, the driver and the gate, so
+the enable has about 941 - 30 - (61 + 31 + 45) - 70 ps of setup, less 5% OCV,
+about 680 ps from its register. ``make sram-clocks`` fails the layout when an
+SRAM clock pin is not driven through its own gate, by buffers only, with the
+gate's enable from the same register as the SRAM's ``ce_in``.
+
+Power targets
+~~~~~~~~~~~~~
+
+Sign-off's power figure averages the whole workload run, whose first half is
+the host's set-up with the datapath idle. Release 2.0 must give at most
+50.0 mW there, with the logic (sign-off's power less its macro power) at most
+10.5 mW, and at least 30% less than release 1.1 over the bench's steady window
+(the interval that the throughput figure uses). Sign-off's own power check
+measures that window (``signoff/dlsync_steady.toml``). Of every SRAM's power,
+35.0 mW in all is the figure that the limits assume for the drop analysis,
+which no design change moves.

@@ -215,3 +215,57 @@ its name.
      - not reported (ECO)
      - 0
      - 6,336.5
+   * - steady-1
+     - c8cc43f (build of signoff-7)
+     - sign-off's power over the workload's steady window on release 1.1, 84.0 mW (estimate)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 6,336.5
+   * - sources-2
+     - 22715ce
+     - sign-off's lock, design, bench, coverage and mutants on the RTL of release 2.0, all passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - route-6
+     - 300c3b6, d20e8da
+     - first gated layouts; overflow of 2 and 3 edges on M6, utilization 57.19% with a write register for each energy bank
+     - +29.1 (flow's report)
+     - 0
+     - +9.5 (FF)
+     - 2, 3 edges
+     - 0 (router)
+     - 6,434 (routed)
+   * - route-7
+     - 22715ce
+     - a tenth of M6 held back, routed; sign-off timing and layout passed, logic power 10.73 mW over its goal
+     - +28.1
+     - 0
+     - +9.4 (FF)
+     - 0 (23 edges with a fifth)
+     - 0 (router)
+     - 6,722.4
+   * - route-8
+     - 22715ce with trial hooks
+     - gates started at ICGx8DC and a full reroute after repair; logic 10.80 mW and one clock slew over, not kept
+     - +19.0
+     - 0
+     - +9.8 (FF)
+     - 0 after the full reroute (2 edges before)
+     - 0 (router)
+     - 6,693.8
+   * - route-9
+     - 322110c
+     - lockup latches moved beside their clock leaf; skew 73.9 ps with SRAM pins, sign-off timing and layout passed
+     - +21.7
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0 (router)
+     - 6,727.2

@@ -58,35 +58,37 @@ leaves every register behind the gate unclocked. ``scan_en`` drives ``SE`` of
 every clock gate in the block, so do the same at the top before you time scan
 shift with the kit's views and ``scan_en`` held at 1.
 
-Release 1.1
+Release 2.0
 ~~~~~~~~~~~
 
-``make eco-views`` builds the same files for release 1.1 into
-``build/views-1.1/``, from the ECO's database, its sign-off parasitics and the
-patched copy of the constraints, and reads them back in the same way. Release
-1.1 adds 29 cells to the 1.0 layout and moves none, so its views differ from
-those of 1.0 in three places:
+Release 2.0 is a new layout from the RTL, in the outline of release 1.1 and
+with its supply straps, macro places and layers, so every figure of the views
+is new. The tables on this page are those of release 2.0 (run ``signoff-9``)
+unless they name another run. Seen from the top, the views differ from those
+of release 1.1 in these places:
 
-* Each scan output passes an AND gate with ``scan_mode``, so in the shift
-  models clock to ``scan_out`` is about 20 ps later (table below). In the
-  functional mode ``scan_out`` is constant 0, and the functional constraints
-  no longer bound it.
-* ``dlsync.v``, the SPEF files and the GDS hold the 29 new cells and the 62
-  rerouted nets.
-* The other figures move by at most 2.2 ps, because the new wires couple to
-  their neighbours (the ``clk_half`` reference pin, for one, arrives 0.4 ps
-  later at SS). The hold report counts the same 325 buffers and gives the same
-  hold WNS.
+* Each SRAM clock pin is driven through a clock gate of its own, so the SRAMs
+  no longer toggle on every ``clk_core`` edge (see Power and IR drop).
+* The scan insertion now ends each chain with an AND gate with ``scan_mode``,
+  as the ECO of release 1.1 did. In the functional mode ``scan_out`` is
+  constant 0, the functional models have no arc to it, and the functional
+  constraints do not bound it. In the shift models the late arc from the
+  clock to ``scan_out`` is within 3 ps of that of 1.1, and the early arc is up
+  to 24 ps later (table below).
+* Several signal pins stand at other positions along their edges (see Outline
+  and pins).
 
 ============================================ ============ ============ ============
 Clock to ``scan_out``, late and early (ps)   SS           TT           FF
 ============================================ ============ ============ ============
 release 1.0 (run ``views-2``)                725.3, 377.6 500.1, 266.1 372.9, 203.5
 release 1.1 (run ``eco-3``)                  746.9, 401.5 515.5, 283.2 385.8, 216.3
+release 2.0 (run ``signoff-9``)              747.0, 425.6 518.2, 292.9 386.3, 217.0
 ============================================ ============ ============ ============
 
-The other tables on this page come from the views of release 1.0 and hold for
-1.1 within the 2.2 ps above.
+The ECO stage of release 1.1 and its ``make eco-views`` start from the 1.0
+database, so they are not part of release 2.0. Build the views of 1.1 from
+commit ``c8cc43f`` if you need them.
 
 Constraints
 ~~~~~~~~~~~
@@ -106,7 +108,7 @@ Both delivered files are plain SDC, with no variable, procedure or Tcl ``if``.
 ``make views`` leaves out the ``source`` line and the procedure calls, writes
 the value of each variable where it is used (the SRAM cells, the register
 ports and the ends of each crossing), and adds ``set_propagated_clock
-[all_clocks]`` at the end. The functional constraints bound the scan ports
+[all_clocks]`` at the end. The functional constraints bound the scan inputs
 and the lockup latches only where the netlist has them. ``make views`` decides
 each such condition on the routed block, where both hold, and keeps the
 commands without the ``if`` and the comment above it. Every other line,
@@ -115,19 +117,17 @@ mode (see Scan shift models).
 
 The reference pins are the same in both modes:
 
-============ ============================================================== ======= ======= =======
-Clock        Reference pin                                                  SS (ps) TT (ps) FF (ps)
-============ ============================================================== ======= ======= =======
-``clk_core`` ``correlator.i_tree.level[8].reduce.operand[116]$_DFF_P_/CLK`` 245.0   180.5   143.8
-``clk_half`` ``output_stage.fft_data[24]$_DFFE_PP_/CLK``                    238.6   178.8   143.7
-``clk_dfe``  ``input_stage.gen_entry[5].data[88]$_DFF_P_/CLK``              237.4   174.7   138.8
-``clk_reg``  ``registers.port.reg_rdata[3]$_SDFFE_PP0P_/CLK``               151.5   112.0   89.6
-============ ============================================================== ======= ======= =======
+============ ==================================================== ======= ======= =======
+Clock        Reference pin                                        SS (ps) TT (ps) FF (ps)
+============ ==================================================== ======= ======= =======
+``clk_core`` ``control.peak.fetch_right[23]$_DFF_P_/CLK``         274.1   202.1   161.3
+``clk_half`` ``output_stage.fft_data[43]$_DFFE_PP_/CLK``          282.7   211.6   170.1
+``clk_dfe``  ``input_stage.gen_entry[5].data[37]$_DFF_P_/CLK``    283.0   213.0   172.5
+``clk_reg``  ``registers.port.reg_rdata[24]$_SDFFE_PP0P_/CLK``    124.2   90.7    71.2
+============ ==================================================== ======= ======= =======
 
 The times are each pin's clock arrival, midway between early and late, from
-``make views`` on the layout of run ``signoff-4``, with sign-off's extraction.
-Run ``views-2`` on the layout of ``signoff-6`` (the same as that of
-``signoff-5``) gave the same pins and times.
+``make views`` on the layout of run ``signoff-9``, with sign-off's extraction.
 
 ``make views`` then reads each delivered file in a plain ``sta`` session, with
 nothing loaded but the kit's TT Liberty and ``dlsync.v``. The read-back counts
@@ -138,11 +138,13 @@ procedures, each missing clock and each test input that is not set as its mode
 requires. The functional file must hold ``scan_en`` and ``scan_mode`` at 0. The
 shift file must hold ``scan_mode`` at 1 and time ``scan_en`` for setup and hold
 against each of the four clocks. The read-back fails unless every count is
-zero. In run ``views-2`` both files read with no warning and no error, and the
-shift file timed ``scan_en`` against ``clk_core``, ``clk_dfe``, ``clk_half``
-and ``clk_reg``. ``make views-sdc-faults`` shows that the read-back can fail.
-It plants nine faults in copies of the delivered files and passes only where
-the read-back fails on each with the expected message:
+zero. In run ``signoff-9`` both files read with no warning and no error, and
+the shift file timed ``scan_en`` against ``clk_core``, ``clk_dfe``,
+``clk_half`` and ``clk_reg``. ``make views-sdc-faults`` shows that the
+read-back can fail. It plants nine faults in copies of the delivered files and
+passes only where the read-back fails on each with the expected message. The
+table is that of release 1.0 (run ``views-2``), because the faults have not
+been planted in the files of release 2.0:
 
 =============================================== =================================================
 Fault planted in a copy                         Read-back in run ``views-2``
@@ -179,94 +181,96 @@ them, with one corner loaded in each session and that corner's delivered
 parasitics, because a session with several corners loaded can give the fast
 corner slow delays.
 
-============================ ======= ========== ==================
-Ends served                  Buffers Area (um2) Share of cell area
-============================ ======= ========== ==================
-scan inputs (``SI``)         143     10.95      0.17%
-``clk_reg`` to ``clk_reg``   84      7.20       0.11%
-``clk_core`` to ``clk_core`` 87      6.55       0.10%
-SRAM input pins (estimate)   8       0.82       0.01%
-``clk_half`` to ``clk_core`` 2       0.12       0.00%
-``clk_core`` to ``clk_half`` 1       0.07       0.00%
-``clk_half`` to ``clk_half`` 1       0.02       0.00%
-ends with no timed hold path 2       0.15       0.00%
-all hold buffers             325     25.88      0.41%
-============================ ======= ========== ==================
+=================================== ======= ========== ==================
+Ends served                         Buffers Area (um2) Share of cell area
+=================================== ======= ========== ==================
+scan inputs (``SI``)                353     27.31      0.41%
+SRAM input pins (estimate)          309     23.09      0.34%
+``clk_core`` to ``clk_core``        136     9.67       0.14%
+``clk_reg`` to ``clk_reg``          83      6.05       0.09%
+``clk_core`` to ``clk_half``        15      1.24       0.02%
+output ports with no timed hold     5       0.39       0.01%
+other ends with no timed hold path  1       0.07       0.00%
+all hold buffers                    882     67.83      1.01%
+=================================== ======= ========== ==================
 
-The standard cells cover 6,333.81 um2. The hold WNS is the same in both modes
+The standard cells cover 6,727.23 um2. The hold WNS is the same in both modes
 (an estimate, because the set of paths includes those into the SRAMs):
 
 ============= ==== ==== ====
 Hold WNS (ps) SS   TT   FF
 ============= ==== ==== ====
-``func``      25.0 15.2 8.1
-``shift``     25.0 15.2 8.1
+``func``      33.7 20.2 11.4
+``shift``     33.7 20.2 11.4
 ============= ==== ==== ====
 
-In every case the worst path runs within ``clk_core`` into a scan input. Both
-tables come from ``make views`` on the layout of run ``signoff-4``. Sign-off's own
-hold reports of the same layout give the same slacks to within 0.1 ps.
+At SS the worst path runs within ``clk_core`` into a scan input
+(``resampler.partial_i[6]``). At TT and FF it runs within ``clk_reg`` from
+``reg_addr[0]`` to ``registers.port.in_addr[0]``. Both tables come from
+``make views`` on the layout of run ``signoff-9``. Sign-off's own hold figures
+of the same layout agree to within 0.1 ps.
 
 Hold in the model sessions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each model session prints the block's slack twice. It first times the block
-as the model sees it, with the inputs undriven, and names the worst hold paths
-from the inputs. After writing the model it drives the inputs again as the
-constraints do, with ``BUFx2_ASAP7_75t_R``, and that second figure is
-sign-off's slack to within 0.1 ps. In run ``views-2`` the functional sessions
-printed:
+Each model session prints the block's hold WNS twice. It first times the
+block as the model sees it, with the inputs undriven, and names the worst hold
+paths from the inputs. After writing the model it drives the inputs again as
+the constraints do, with ``BUFx2_ASAP7_75t_R``, and that second figure is
+sign-off's slack to within 0.1 ps. In run ``signoff-9`` the sessions printed:
 
-====== ======================= ===================== ============================
-Corner Hold WNS, undriven (ps) Hold WNS, driven (ps) Driven ``reg_wdata[11]`` (ps)
-====== ======================= ===================== ============================
-SS     -1.6                    25.0                  28.9
-TT     -3.9                    15.2                  15.6
-FF     -2.8                    8.1                   9.5
-====== ======================= ===================== ============================
+====== ====================== ==================== ======================= =====================
+Corner ``func`` undriven (ps) ``func`` driven (ps) ``shift`` undriven (ps) ``shift`` driven (ps)
+====== ====================== ==================== ======================= =====================
+SS     33.5                   33.7                 3.3                     33.7
+TT     17.4                   20.1                 -1.3                    20.1
+FF     9.4                    11.4                 -0.6                    11.4
+====== ====================== ==================== ======================= =====================
 
-The negative figures are one path at every corner, from ``reg_wdata[11]``
-through its input buffer (``input185``) to ``registers.port.in_wdata[11]`` on
-``clk_reg``. Its budget lets the input change at the mean ``clk_reg`` arrival
-(a minimum input delay of 0), and an undriven port adds no delay on the way
-in. The capturing register is clocked later than the reference pin, and the
-path loses by the sum of that skew, the register's hold time and the 10 ps
-hold uncertainty. The session logs of ``views-2`` report the path in full:
+In the functional mode the worst undriven path at every corner runs from
+``reg_addr[0]`` through its input buffer and a hold buffer to
+``registers.port.in_addr[0]`` on ``clk_reg``, and it has slack to spare. In
+scan shift the worst is one path at every corner, from ``rst_half_n`` through
+its input buffer (``input218``) and the synchronizer's inverter to
+``half_reset.stage1`` on ``clk_half``. Its budget lets the input change at the
+mean ``clk_half`` arrival (a minimum input delay of 0), and an undriven port
+adds no delay on the way in. The capturing register is clocked later than the
+reference pin, and the path loses by the sum of that skew, the register's hold
+time and the 10 ps hold uncertainty. The shift session logs of ``signoff-9``
+report the path in full:
 
 ======================================= ===== ===== =====
 Term of the undriven path (ps)          SS    TT    FF
 ======================================= ===== ===== =====
-pin to ``D``, early                     30.3  22.4  17.9
-capture clock after the reference pin   16.7  11.4  8.4
-hold time of the ``SDFHx1``             5.2   4.9   2.3
+pin to ``D``, early                     47.2  34.6  27.2
+capture clock after the reference pin   30.3  22.0  16.8
+hold time of the ``SDFHx1``             3.7   3.8   1.0
 hold uncertainty                        10.0  10.0  10.0
-slack                                   -1.6  -3.9  -2.8
+slack                                   3.3   -1.3  -0.6
 ======================================= ===== ===== =====
 
-TT is worse than FF because the register's hold time falls by 2.6 ps from TT
-to FF, while the data path and the skew shrink by only 4.5 and 3.0 ps and the
-uncertainty stays. From TT to SS the data path grows faster than the skew and
-the hold time together.
+FF does a little better than TT, because from TT to FF the skew and the
+register's hold time together fall by 8.1 ps, while the data path shrinks by
+7.3 ps and the uncertainty stays. From TT to SS the data path grows by 12.7 ps
+and the skew by only 8.3 ps.
 
-The timing models are correct as they are, because each hold arc at a
-``reg_*`` pin counts from the ``clk_reg`` pin and your timer adds your own
-driver's delay to the data. Only a top that times the block against the
-budgets, with the delivered constraints and an ideal driver, sees the figures
-above. Such a top must keep these inputs stable for a little longer than the
-budget's 0 ps after the mean arrival of their clock at the block (the
-reference pin):
+The timing models are correct as they are, because each hold arc at an input
+counts from its clock pin and your timer adds your own driver's delay to the
+data. Only a top that times the block against the budgets, with the delivered
+constraints and an ideal driver, sees the figures above. Such a top must keep
+``rst_half_n`` stable in scan shift for a little longer than the budget's 0 ps
+after the mean arrival of ``clk_half`` at the block (the reference pin):
 
-================= =========== ================================ =============
-Pin               Modes       Undriven hold slack SS, TT, FF   Hold to give
-================= =========== ================================ =============
-``reg_wdata[11]`` func, shift -1.6, -3.9, -2.8 ps              4 ps
-``rst_reg_n``     shift       2.7, 2.8, -0.3 ps                1 ps
-================= =========== ================================ =============
+============== ======= ================================ =============
+Pin            Modes   Undriven hold slack SS, TT, FF   Hold to give
+============== ======= ================================ =============
+``rst_half_n`` shift   3.3, -1.3, -0.6 ps               2 ps
+============== ======= ================================ =============
 
-The driving cell of the constraints gives that and more, as the last column of
-the first table shows. The shift sessions print the same ``reg_wdata[11]``
-path, since the shift models also hold the capture paths, and the
-``rst_reg_n`` path as well. ``scan_en`` has a budget of its own (see Scan
+The driving cell of the constraints gives that and more, as the driven
+columns of the first table show. In release 1.0 (run ``views-2``) the pins
+short of hold were ``reg_wdata[11]`` in both modes and ``rst_reg_n`` in shift.
+Neither is short in release 2.0. ``scan_en`` has a budget of its own (see Scan
 shift models).
 
 Scan shift models
@@ -292,15 +296,16 @@ against each clock, counted from that clock's reference pin like the other
 budgets:
 
 * ``-max 7000``: the chip may take 7 ns of the 10 ns cycle to bring
-  ``scan_en`` to the pin, and the block keeps 3 ns. In run ``views-2`` the
-  undriven setup slack is 1,842, 2,201 and 2,395 ps at SS, TT and FF, each
-  time on the way through the ``scan_en`` tree to ``control.lock_sum[37]``.
-  The block so uses 1,158 ps of its 3 ns at SS, nearly all of it in the tree.
+  ``scan_en`` to the pin, and the block keeps 3 ns. In run ``signoff-9`` the
+  undriven setup slack is 1,819.5, 2,157.6 and 2,352.6 ps at SS, TT and FF,
+  each time on the way through the ``scan_en`` tree to
+  ``resampler.out_i[12]``. The block so uses 1,181 ps of its 3 ns at SS,
+  nearly all of it in the tree.
 * ``-min 100``: the chip must keep ``scan_en`` stable for 100 ps after the
   mean arrival of each clock. The pin drives the ``SE`` of
-  ``correlator.window[0][107][0]`` directly, ahead of the tree. In run
-  ``views-2`` that flop has the least hold slack, 32.3, 52.9 and 61.7 ps at
-  SS, TT and FF with the pin undriven, so it needs 67.7 ps of the 100 ps at
+  ``reg_reset.stage1`` on ``clk_reg`` directly, ahead of the tree. In run
+  ``signoff-9`` that flop has the least hold slack, 56.1, 69.5 and 74.0 ps at
+  SS, TT and FF with the pin undriven, so it needs 43.9 ps of the 100 ps at
   SS.
 
 Each budget counts from the mean arrival of its own clock, and the top
@@ -319,23 +324,21 @@ figure at each clock.
 ============================================= ============ ============ ============
 Figure (ps)                                   SS           TT           FF
 ============================================= ============ ============ ============
-clock to ``scan_out``, late and early         725.3, 377.6 500.1, 266.1 372.9, 203.5
-``scan_in`` setup and hold at ``clk_core``    -0.2, 187.5  -21.1, 138.9 -31.7, 111.5
-``rst_core_n`` setup and hold at ``clk_core`` 399.4, 162.2 255.0, 125.5 177.7, 106.4
-``rst_half_n`` setup and hold                 208.9, 185.1 133.0, 133.7 91.0, 105.2
-``rst_dfe_n`` setup and hold at ``clk_dfe``   317.4, 149.2 200.9, 113.2 139.5, 93.0
-``rst_reg_n`` setup and hold at ``clk_reg``   974.4, 120.6 634.1, 86.6  442.9, 70.5
-``scan_en`` setup and hold at ``clk_core``    874.9, 273.0 581.8, 196.9 425.3, 156.4
-``scan_en`` setup and hold at ``clk_half``    570.3, -94.6 376.1, -54.5 270.9, -34.7
-``scan_en`` setup and hold at ``clk_dfe``     329.2, 30.9  211.5, 38.3  150.6, 42.4
-``scan_en`` setup and hold at ``clk_reg``     429.4, 3.6   282.0, 9.5   198.0, 14.0
+clock to ``scan_out``, late and early         747.0, 425.6 518.2, 292.9 386.3, 217.0
+``scan_in`` setup and hold at ``clk_core``    1.9, 200.8   -17.4, 152.7 -29.7, 128.1
+``rst_core_n`` setup and hold at ``clk_core`` 424.1, 201.8 290.6, 155.3 222.4, 128.8
+``rst_half_n`` setup and hold                 282.0, 185.7 184.1, 141.5 131.3, 116.8
+``rst_dfe_n`` setup and hold at ``clk_dfe``   220.5, 216.2 138.2, 161.6 92.9, 130.8
+``rst_reg_n`` setup and hold at ``clk_reg``   670.4, 37.2  431.1, 33.8  302.1, 31.3
+``scan_en`` setup and hold at ``clk_core``    881.9, 200.1 611.7, 145.6 455.2, 116.6
+``scan_en`` setup and hold at ``clk_half``    813.6, 9.4   559.5, 14.0  413.9, 15.9
+``scan_en`` setup and hold at ``clk_dfe``     372.1, 108.2 248.6, 86.4  174.7, 76.1
+``scan_en`` setup and hold at ``clk_reg``     719.3, 139.5 479.0, 98.7  343.6, 78.1
 ============================================= ============ ============ ============
 
-The figures come from ``make views`` in run ``views-2``, on the layout of run
-``signoff-6`` (the same as that of ``signoff-5``), with sign-off's extraction.
-The rows above ``scan_en`` equal those of the shift models of ``signoff-4``,
-which held ``scan_en`` at 1. The clock insertion is the same as in the
-functional models. ``make views`` checks the shift models as it checks the
+The figures come from ``make views`` on the layout of run ``signoff-9``, with
+sign-off's extraction. The clock insertion is the same as in the functional
+models. ``make views`` checks the shift models as it checks the
 functional ones: their pins against the abstract, a timed path at every corner
 for each group of ports above, and scan output delays and minimum periods
 that fall from SS to FF. It also reads each shift model's text and fails unless
@@ -349,18 +352,33 @@ edges and on M5 on the north edge, with nothing on the south edge, where the
 SRAM row stands. The edges follow the floorplan of :doc:`specification`, and
 the positions below are along the edge from the south-west corner.
 
-======== ===== ============================================================ ==================
-Edge     Layer Pins                                                         Position (um)
-======== ===== ============================================================ ==================
-west     M4    ``clk_dfe``, ``rst_dfe_n``                                   100.0 to 100.1
-west     M4    ``dfe_valid``, ``dfe_slot``, ``dfe_data[127:0]``             127.8 to 140.2
-east     M4    ``fft_valid``, ``fft_sym``, ``fft_ant``, ``fft_data[63:0]``  90.3 to 96.6
-north    M5    ``rst_reg_n``, ``reg_*``, ``clk_reg``                        23.4 to 31.1
-north    M5    ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``            66.4 to 106.1
-north    M5    ``scan_mode``, ``rst_half_n``, ``rst_core_n``                105.3 to 106.3
-north    M5    ``clk_core``, ``clk_half``, side by side                     111.2 to 111.3
-north    M5    ``tim_strobe``, ``tim_lock``, ``tim_timing[23:0]``           116.0 to 118.4
-======== ===== ============================================================ ==================
+===== ===== ================================================================= ==============
+Edge  Layer Pins                                                              Position (um)
+===== ===== ================================================================= ==============
+west  M4    ``rst_dfe_n``, ``clk_dfe``                                        100.0 to 100.1
+west  M4    ``dfe_valid``, ``dfe_slot``, ``dfe_data[127:0]``                  100.2 to 112.6
+east  M4    ``fft_valid``, ``fft_sym``, ``fft_ant``, ``fft_data[63:0]``       90.3 to 96.6
+north M5    ``rst_reg_n``, ``reg_*``, ``clk_reg``                             23.4 to 31.1
+north M5    ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``scan_mode`` 66.4 to 106.1
+north M5    ``rst_half_n``, ``rst_core_n``                                    106.2 to 106.3
+north M5    ``clk_core``, ``clk_half``, side by side                          107.4 to 107.5
+north M5    ``tim_strobe``, ``tim_lock``, ``tim_timing[23:0]``                130.3 to 132.7
+===== ===== ================================================================= ==============
+
+The positions are those of the abstract of run ``signoff-9``. The edges and
+layers are those of release 1.1, but several pins have moved along their edge,
+so a top that was routed to the pins of 1.1 must be routed again:
+
+================================================== ================ ================
+Pins                                               Release 1.1 (um) Release 2.0 (um)
+================================================== ================ ================
+``dfe_valid``, ``dfe_slot``, ``dfe_data[127:0]``   127.8 to 140.2   100.2 to 112.6
+``clk_core``, ``clk_half``                         111.2 to 111.3   107.4 to 107.5
+``tim_strobe``, ``tim_lock``, ``tim_timing[23:0]`` 116.0 to 118.4   130.3 to 132.7
+``scan_mode``                                      105.3            81.7
+``scan_en``                                        81.7             81.6
+``scan_out[15:0]``                                 66.7 to 105.2    66.6 to 105.3
+================================================== ================ ================
 
 The supply pins are on M9 alone: 22 straps of ``VDD`` and 22 of ``VSS``, each
 1.6 um wide, from y = 2.151 to 155.259 um, at a pitch of 9.6 um. ``VSS`` starts
@@ -384,8 +402,10 @@ Pin             Frequency     Relation
 =============== ============= =================================================================
 
 Inside the block the ``clk_core`` and ``clk_half`` trees are matched to within
-25 ps from their pins (6.3 ps apart at SS in run ``signoff-4``). The paths between the two domains are inside the block
-and are not in the timing models, so timing with the models cannot see skew
+25 ps from their pins. In run ``signoff-9`` their reference pins, each the
+register nearest its clock's mean arrival, are 8.6 ps apart at SS (see
+Constraints). The paths between the two domains are inside the block and are
+not in the timing models, so timing with the models cannot see skew
 between the two pins. Deliver both clocks to their pins with the same arrival,
 and check the crossing in flat timing with ``dlsync.v`` and the SPEF of each
 instance (``read_spef -path INSTANCE``).
@@ -419,30 +439,32 @@ data pins and 10 fF on each output. A setup time is how long before the clock
 edge at the pin the data must arrive, and a hold time how long after it the
 data must stay. Each output has an early and a late arc from its clock. The
 figures come from ``dlsync_func_SS.lib``, ``dlsync_func_TT.lib`` and
-``dlsync_func_FF.lib`` of ``make views`` on the layout of run ``signoff-4``, with
-sign-off's extraction.
+``dlsync_func_FF.lib`` of ``make views`` on the layout of run ``signoff-9``,
+with sign-off's extraction.
 
 =================================================== ================ ================ ================
 Figure (ps)                                         SS               TT               FF
 =================================================== ================ ================ ================
-``clk_core`` to ``tim_*``, late and early           489.5, 410.2     342.5, 291.3     258.3, 224.1
-``clk_half`` to ``fft_*``, late and early           430.7, 378.9     303.5, 272.8     230.9, 211.0
-``clk_reg`` to ``reg_ack``, ``reg_rdata``           516.5, 342.6     348.0, 245.0     252.9, 189.5
-``dfe_*`` setup and hold at ``clk_dfe``             231.7, 151.3     147.3, 114.3     104.1, 94.6
-``reg_*`` inputs, setup and hold at ``clk_reg``     -2.0, 124.9      -12.1, 93.3      -16.4, 72.9
-``clk_core`` insertion (estimate)                   172.2 to 249.5   126.4 to 186.2   98.3 to 151.8
-``clk_half`` insertion                              225.8 to 231.6   170.2 to 174.5   137.5 to 140.8
-``clk_dfe`` insertion                               196.6 to 211.9   148.8 to 160.3   120.8 to 130.4
-``clk_reg`` insertion                               138.6 to 145.9   102.7 to 108.9   82.3 to 88.5
-``clk_core`` minimum period (estimate)              920.4            676.1            552.9
+``clk_core`` to ``tim_*``, late and early           556.7, 445.2     386.0, 322.2     290.6, 247.4
+``clk_half`` to ``fft_*``, late and early           547.0, 428.7     384.5, 309.4     291.7, 240.0
+``clk_reg`` to ``reg_ack``, ``reg_rdata``           436.0, 316.9     293.5, 223.5     213.7, 169.4
+``dfe_*`` setup and hold at ``clk_dfe``             257.6, 191.8     157.6, 141.1     100.3, 119.2
+``reg_*`` inputs, setup and hold at ``clk_reg``     36.1, 62.1       14.2, 50.7       6.2, 42.7
+``clk_core`` insertion (estimate)                   189.3 to 269.4   139.4 to 201.2   109.0 to 162.3
+``clk_half`` insertion                              267.9 to 276.8   201.1 to 208.5   161.6 to 168.4
+``clk_dfe`` insertion                               267.6 to 281.2   202.1 to 213.0   163.8 to 174.1
+``clk_reg`` insertion                               110.3 to 117.2   80.8 to 86.7     63.6 to 68.8
+``clk_core`` minimum period (estimate)              920.2            655.1            523.2
 =================================================== ================ ================ ================
 
-The arcs come out the same with and without the constraints' 5% derate, so
-derate the ``dlsync`` cell at the top as you derate any other cell. These
-models hold ``scan_en`` and ``scan_mode`` at 0, and the scan shift models are
-described under Views. The model writer drops exceptions given with
-``-through`` or ``-to``, so where the constraints only bound a port (the scan
-outputs) the models can be tighter than the block. The ``area`` in the models is not the outline. Take the footprint from the LEF.
+On the models of release 1.0 the arcs came out the same with and without the
+constraints' 5% derate, and this was not checked again on release 2.0. Derate
+the ``dlsync`` cell at the top as you derate any other cell. These models hold
+``scan_en`` and ``scan_mode`` at 0, so ``scan_out`` has no arc in them, and
+the scan shift models are described under Views. The model writer drops
+exceptions given with ``-through`` or ``-to``, so where such an exception is
+all that bounds a port the models can be tighter than the block. The ``area``
+in the models is not the outline. Take the footprint from the LEF.
 
 Resets and scan
 ---------------
@@ -454,8 +476,8 @@ Hold a reset low for at least two cycles of its own clock. You may reset one
 domain alone. The block clears both sides of every crossing itself, and
 :doc:`interface` states what each reset alone does.
 
-The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 536 or 537
-flip-flops each. The scan report of the flow
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 572 or
+573 flip-flops each. The scan report of the flow
 (``build/flow/reports/asap7/dlsync/base/scan_chains.txt``) lists the order and
 the domains of each chain. Where a chain passes from one domain to the next it
 has a lockup latch. For shift, set ``scan_en`` and ``scan_mode`` to 1 and run
@@ -463,23 +485,53 @@ every clock pin from the tester source. ``scan_mode`` also bypasses the reset
 synchronizers, so each reset pin then acts on its registers directly. In
 shift, ``scan_in`` and ``scan_out`` have 4 ns budgets against the 100 MHz clock,
 and ``scan_en`` has 7 ns against each clock (see Scan shift models).
-In functional mode tie ``scan_en`` and ``scan_mode`` to 0. From release 1.1,
-``scan_out`` is then 0 (an AND gate with ``scan_mode`` ends each chain), and
-the ``ID`` register reads 0x444C_5302.
+In functional mode tie ``scan_en`` and ``scan_mode`` to 0. ``scan_out`` is
+then 0, as in release 1.1, because the scan insertion ends each chain with an
+AND gate with ``scan_mode``. The ``ID`` register of release 2.0 reads
+0x444C_5303 (0x444C_5302 in release 1.1).
 
 Power and IR drop
 -----------------
+
+Each SRAM is clocked through a clock gate of its own, enabled by the
+registered ``ce`` of its access, so its clock pin toggles only on the edges
+that access it. Release 1.1 clocked every SRAM on every ``clk_core`` edge.
+Over the bench's steady window (the interval of its throughput figure) the
+delay banks are clocked on 11.6% of the ``clk_core`` edges, the energy banks
+on 0.19%, the preamble memory on 0.06% and the coefficient memories on 0.04%.
+
+Sign-off's power check gives the power of one instance at TT on the bench's
+workload. Every figure is an estimate:
+
+=============================================== ============= =============
+Power of one instance (mW)                      Release 1.1   Release 2.0
+=============================================== ============= =============
+whole workload run                              78.54         47.86
+of it SRAMs, assumed for the drop analysis      35.0          35.0
+of it SRAMs, Liberty power                      33.05         2.15
+of that, SRAM clock pins                        31.44         0.68
+of it logic                                     10.50         10.71
+steady window                                   84.00         54.26
+=============================================== ============= =============
+
+The whole-run figures are those of runs ``signoff-7`` (release 1.1) and
+``signoff-9`` (release 2.0). The whole run starts with the host's set-up, with
+the datapath idle, so the steady-window figures of runs ``steady-1`` and
+``steady-2`` show the block with its datapath running. There release 2.0 takes
+35.4% less than 1.1. The logic's goal of at most 10.5 mW is missed by 0.21 mW
+and is listed as open.
 
 The static IR drop must stay within 3% of the supply on each rail, measured
 from the modem's supply to the cells. The drops of the levels add, so the 3% is
 split in two halves. The block keeps its own drop, measured by sign-off with
 the supply held at its M9 pins, to at most 1.5% per rail, and your grid may
 lose at most the other 1.5% (10.5 mV at 0.7 V) between the supply and the
-block's pins, with both instances drawing their power. In run ``signoff-4`` the
-block's own drop was 0.91% on ``VDD`` and 0.89% on ``VSS``, at the coefficient
-SRAMs in the north-east corner (an estimate, see below). For the analysis, each
-instance's SRAMs draw their Liberty power at the workload plus 35 mW (4 mW for
-each 256x128, 2 mW for the 64x256 and 0.5 mW for each 64x21).
+block's pins, with both instances drawing their power. In run ``signoff-9`` the
+block's own drop was 0.44% at worst (0.91% in release 1.1), an estimate (see
+below). For the analysis, each instance's SRAMs still draw their Liberty power
+at the workload plus 35 mW (4 mW for each 256x128, 2 mW for the 64x256 and
+0.5 mW for each 64x21). The power that your grid delivers to each instance
+falls with the figures above, and the 35 mW stays in the analysis.
 
 Estimates
 ---------

@@ -126,8 +126,9 @@ Release ``ID``        Change at the ports
 2.0     0x444C_5303   none beyond ``ID``: the SRAM clocks are gated for power (see below)
 ======= ============= ==========================================================================
 
-Release 2.0 is a new layout of the same ports, outline and pins. The chip sees
-only the new ``ID`` value, ``scan_out`` held at 0 while ``scan_mode`` is low as in
+Release 2.0 is a new layout of the same ports and outline, with its pins on the
+same edges but partly at new positions (:doc:`integration`, Outline and pins).
+At the ports the chip sees only the new ``ID`` value, ``scan_out`` held at 0 while ``scan_mode`` is low as in
 release 1.1, and lower power. Each SRAM is clocked only on the edges that access
 it, and the resampler reads one time sample from the delay buffer per time sample
 in steady state, so the register map, the protocol, the outcomes below and the

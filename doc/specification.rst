@@ -577,8 +577,10 @@ Release 2.0
 -----------
 
 Release 2.0 cuts the power of the SRAM clocks. It is a new layout from the RTL
-in the same outline, with the same pins, macro places and orientation, 16 scan
-chains, power grid, routing layers, modes and limits. At the ports it differs
+in the same outline, with the same macro places and orientation, 16 scan
+chains, power grid, routing layers, modes and limits. The pins keep their
+edges, layers and groups, but the pin placer put several of them at new
+positions along their edges (:doc:`integration`, Outline and pins). At the ports it differs
 from release 1.1 only in the ``ID`` value, 0x444C_5303 (:doc:`interface`,
 Register map). The change of release 1.1 is now part of the RTL, the reference
 model and the scan insertion: the stitch puts an ``AND2`` of the chain's end
@@ -596,11 +598,15 @@ reset, so the gate's latch takes a known enable while the clock is low ahead of
 each edge, and no gate opens on an unknown enable after reset. ``scan_en``
 opens every gate while the chains shift, as at the other clock gates.
 
-Every SRAM has its own address, write-enable and write-data registers, loaded
-only for an access of that SRAM, so the pins of an idle SRAM stay still. Where
-a group of SRAMs shared these registers (the four delay banks, the four energy
-banks and the two coefficient memories) each member now has its own copy, 823
-flip-flops in all, each group of eight or more behind a clock gate of its own.
+The address, write-enable and write-data registers of each SRAM load only for
+an access of that SRAM, so the pins of an idle SRAM stay still. The four delay
+banks and the two coefficient memories shared these registers, and each now has
+its own copies. Each energy bank has its own address and write enable, while
+the four energy banks share one write-data register, loaded only for a write,
+because a copy for each bank would cost 384 flip-flops that the fixed outline
+cannot take. An idle energy bank's data pins therefore change when another bank
+is written, on 0.2% of the edges. The new registers add 439 flip-flops, each
+group of eight or more behind a clock gate of its own.
 
 The resampler reads one time sample per time sample in steady state. Its
 history holds the four taps of each antenna. When a sample follows the

@@ -269,3 +269,21 @@ its name.
      - 0
      - 0 (router)
      - 6,727.2
+   * - route-10
+     - 322110c with the pins of release 1.1
+     - every pin placed at its 1.1 position; 3 to 4 edges over after the repairs at global route, not closed
+     - not timed
+     - not timed
+     - not timed
+     - 3, 4 edges
+     - not routed
+     - not measured
+   * - signoff-8
+     - 322110c
+     - whole sign-off with --record, SIGNOFF OPEN (logic power goal open), own checks passed
+     - +21.7
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 6,727.2

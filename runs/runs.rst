@@ -287,3 +287,21 @@ its name.
      - 0
      - 0
      - 6,727.2
+   * - signoff-9
+     - 69cfeb0
+     - make signoff from a clean checkout, SIGNOFF OPEN (logic power goal open), own checks, steady-window power (steady-2, 54.22 mW) and views
+     - +21.7
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 6,727.2
+   * - release-3
+     - 69cfeb0 (build of signoff-9)
+     - signoff run --release on release 2.0, SIGNOFF FAIL on the open logic power goal alone
+     - +21.7
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 6,727.2

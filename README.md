@@ -51,12 +51,12 @@ the IR drop).
 | Hold at SS, TT and FF, both modes | met | +33.7, +20.2, +11.4 ps, estimate | +25.0, +15.3, +8.1 ps, estimate | sign-off `slack` |
 | Hold-buffer area | under 10% of cell area | 1.01% (882 buffers, 0.41% on scan inputs, 0.34% at SRAM inputs) | 0.41% (325 buffers) | `make hold-report` |
 | Clock skew per domain, SRAM pins included | at most 80 ps | 73.9 ps worst (`clk_core` at SS), estimate | 70.1 ps, estimate | `make clock-report` |
-| SRAM clock advance over the mean flop | about 61 ps at SS, at least 27 ps at FF | 56.0 to 67.0 ps at SS, 30.3 to 38.5 ps at FF, estimate | 59.5 ps at SS | flow's routed report |
+| SRAM clock advance over the mean flop | about 61 ps at SS, at least 27 ps at FF | 56.0 to 67.0 ps at SS, 30.3 to 38.5 ps at FF, estimate | 59.5 ps at SS | flow's routed report (run `signoff-9`) |
 | Every SRAM clock pin through its own gate | 11 of 11 | 11 of 11 | not gated | `make sram-clocks` |
 | Insertion delay | at most 350 ps | 287.9 ps worst (`clk_core` at SS) | 255.4 ps | `make clock-report` |
 | `clk_core` to `clk_half` insertion | within 25 ps | 9.5 ps worst (TT) | 5.9 ps | `make clock-report` |
 | SLVT share | at most 35% of cells | 14.73% | 9.83% | `make vt-share` |
-| Starting utilization, aspect | 56%, 1.4 | 56.79%, 1.400 | 56.00%, 1.400 | `make check-targets` |
+| Starting utilization, aspect | 56%, 1.4 | 56.79%, 1.400 | 56.00%, 1.400 | `make check-targets` (run `signoff-8`, the same layout) |
 | Die area at RTL freeze | at most 34,426 um2 | 34,425.6 um2 | the same | sign-off `goals` |
 | Static IR drop | 3% per rail, 1.5% of it in the block | 0.44% worst rail, estimate | VDD 0.91%, VSS 0.89%, estimate | sign-off `ir` |
 | Signal and power layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, power on M1, M2 (rails), M5 to M7 (straps), M8 and M9 (mesh and pins) | the same | sign-off `routing`, `flow/pdn.tcl` |
@@ -64,7 +64,7 @@ the IR drop).
 | Logic power (power less the SRAMs') | at most 10.5 mW (release 2.0) | **10.71 mW, missed**, estimate | 10.50 mW, estimate | sign-off goal |
 | Power over the steady window | at least 30% below release 1.1 (58.8 mW) | 54.22 mW (35.5% below), estimate | 84.00 mW (run `steady-1`), estimate | `make power-window` |
 | Mutants caught | 85% overall, 70% control | 93%, 85% | 93%, 85% | sign-off `mutants` |
-| RTL lines and branches covered | 90% | 98.66%, 97.32% | 98.6%, 97.2% | sign-off `coverage` |
+| RTL lines and branches covered | 90% | 98.66%, 97.32% | 98.6%, 97.2% | sign-off `coverage` (runs `sources-2`, `signoff-9`) |
 | Cells | about 50,000 placed | 39,868 placed (`TAPS` = 64, the largest) | 37,384 | sign-off `placement` |
 | DRC, LVS | clean | clean (DRC on 71 of 352 windows) | clean (DRC on 71 of 352 windows) | sign-off `drc`, `lvs` |
 | Scan shift through all 16 chains | every chain shifts | passed | passed | `make scan-shift` |
@@ -120,7 +120,8 @@ Open:
   placement. A top routed to the pins of release 1.1 must be routed again
   (integration notes, Outline and pins). A layout that kept 1.1's positions left
   three or four gcell edges one track over after global routing and was not closed
-  in the time of this release (run `route-10`).
+  in the time of this release (run `route-10`). `signoff/pending` lists it as the
+  project's own row `own:pin_positions`.
 
 Weak points:
 
@@ -134,7 +135,7 @@ Weak points:
   idle energy bank's data pins change when another bank is written (at most 96 times
   per bank in the workload run). A copy for each bank cost 384 flip-flops and put the starting
   utilization at 57.19%, outside its tolerance (run `route-6`). Every other SRAM pin
-  holds while its `ce` is low.
+  holds while its `ce` is low. `signoff/pending` lists it as `own:energy_write_data`.
 - Global routing holds back a tenth of M6 instead of a fifth, because M6 is the only
   horizontal layer over the SRAMs. With a fifth, one-track overflows came out over the
   delay buffer's two-SRAM blocks (run `route-7`).

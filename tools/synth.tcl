@@ -14,6 +14,13 @@ foreach lib $::env(SYNTH_LIBS) {
 set_dont_use $::env(SYNTH_DONT_USE)
 set_thread_count $threads
 
+# Gate the clocks of registers that load under an enable with the kit's clock gate, which is barred elsewhere.
+# gatesyn ties the gate's test enable to 0; the scan swap of the flow puts it on scan_en.
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+  set_dont_use -unless_named $::env(SYNTH_CLOCK_GATE)
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+}
+
 # Keep every register of the text for the RTL check of sign-off
 set_register_policy keep
 set_keep_registers

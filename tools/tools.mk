@@ -23,6 +23,9 @@ SYNTH_LIBS = $(foreach vt,LVT RVT SLVT, \
 # clock gates, which come only from the RTL and the scan swap
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*
 
+# Clock gate that synthesis puts on registers with an enable; empty for none
+SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R
+
 # Units of the plan, for the cell counts
 SYNTH_UNITS = dlsync_input dlsync_correlator dlsync_energy dlsync_control \
   dlsync_resampler dlsync_output dlsync_registers
@@ -31,16 +34,16 @@ SYNTH_UNITS = dlsync_input dlsync_correlator dlsync_energy dlsync_control \
 define RUN_SYNTH
 mkdir -p $(4)
 SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT_DIR='$(4)' \
-SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(FLOW_THREADS) SYNTH_UNITS= \
+SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' SYNTH_THREADS=$(FLOW_THREADS) SYNTH_UNITS= \
   $(GATESYN) $(TOOLS_DIR)/synth.tcl > $(4)/synth.log 2>&1 || (tail -40 $(4)/synth.log; false)
-grep -E 'FLOW-04[0-6]|PROOF-001' $(4)/synth.log || true
+grep -E 'FLOW-04[0-6]|PROOF-001|SEQ-011' $(4)/synth.log || true
 endef
 
 # Cell counts by unit, from a build that keeps the units apart: same arguments
 define RUN_SYNTH_COUNTS
 mkdir -p $(4)
 SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT_DIR='$(4)' \
-SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(FLOW_THREADS) \
+SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' SYNTH_THREADS=$(FLOW_THREADS) \
 SYNTH_UNITS='$(SYNTH_UNITS)' \
   $(GATESYN) $(TOOLS_DIR)/synth.tcl > $(4)/counts.log 2>&1 || (tail -40 $(4)/counts.log; false)
 python3 $(TOOLS_DIR)/unit_counts.py --usage $(4)/unit_usage.txt --flat $(4)/cell_usage.txt \

@@ -66,3 +66,38 @@ foreach entry $flops {
 }
 
 puts "scan_swap: $swapped flops swapped for scan flops, SE on [$scan_en_net getName]; SI is left for the stitch"
+
+# Clock gates that synthesis inferred from registers' enables come with the test enable tied to 0. Put each on
+# scan_en, as the RTL's own gates are, so that the flops behind it take every clock while the chains shift.
+# A test enable on anything else stops the flow.
+set moved 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set se [$inst findITerm SE]
+  set net [$se getNet]
+  if {$net eq $scan_en_net} {
+    continue
+  }
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    error "scan_swap: the clock gate [$inst getName] has its test enable on\
+      [expr {$net eq "NULL" ? "no net" : [$net getName]}], neither scan_en nor a tie to 0"
+  }
+  $se disconnect
+  $se connect $scan_en_net
+  dict set ties [$net getName] $net
+  incr moved
+}
+# Remove the tie cells that now drive nothing
+set pruned 0
+dict for {name net} $ties {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+    incr pruned
+  }
+}
+puts "scan_swap: $moved inferred clock gates moved from a tie to 0 onto scan_en, $pruned tie cells removed"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""SRAM clock gates of the routed layout: each SRAM clock pin behind its own gate, enabled by its ce register."""
+"""Clock gates of the routed layout: each SRAM clock pin behind its own gate, enabled by its ce register, and the
+test enable of every clock gate, the SRAMs' and the registers', on scan_en."""
 
 import argparse
 import re
@@ -175,12 +176,33 @@ def main():
             failed += names
             print(f"check_sram_clocks: FAIL the gate {gate} clocks {len(names)} SRAMs: {', '.join(names)}", flush=True)
 
+    # Every clock gate, the registers' included, opens in shift mode by scan_en, so that the chains take every clock
+    gates = sorted(name for name, component in netlist.design["components"].items()
+                   if CLOCK_GATE.match(component["master"]))
+    untested = []
+    for gate in gates:
+        try:
+            test, _ = netlist.source(netlist.net(gate, "SE"))
+        except ValueError as error:
+            test = str(error)
+        if test != ("PIN", "scan_en"):
+            untested.append(gate)
+            print(f"check_sram_clocks: FAIL the test enable of the clock gate {gate} comes from {test}, not scan_en",
+                  flush=True)
+
+    status = 0
     if failed:
         print(f"check_sram_clocks: FAIL {len(set(failed))} of {len(srams)} SRAM clock pins are not driven through "
               "their own gate", flush=True)
-        return 1
-    print(f"check_sram_clocks: PASS {len(srams)} SRAM clock pins, each through its own gate and driver", flush=True)
-    return 0
+        status = 1
+    if untested or not gates:
+        print(f"check_sram_clocks: FAIL {len(untested)} of {len(gates)} clock gates have their test enable off "
+              "scan_en", flush=True)
+        status = 1
+    if status == 0:
+        print(f"check_sram_clocks: PASS {len(srams)} SRAM clock pins, each through its own gate and driver; "
+              f"the test enable of all {len(gates)} clock gates on scan_en", flush=True)
+    return status
 
 
 if __name__ == "__main__":

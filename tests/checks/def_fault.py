@@ -83,6 +83,8 @@ def main():
     parser.add_argument("--swap-enable", action="store_true", help="enable the first SRAM's gate by the second's ce")
     parser.add_argument("--invert-enable", action="store_true",
                         help="enable the first SRAM's gate by the inverse of its own ce")
+    parser.add_argument("--untest-gate", metavar="INSTANCE",
+                        help="put the test enable of this clock gate on its own enable, off scan_en")
     args = parser.parse_args()
 
     try:
@@ -110,6 +112,9 @@ def main():
             source, target = inverted_enable(netlist, gate)
             nets.move(gate, "ENA", source, target)
             print(f"def_fault: {gate} enabled from net {target}, the inverse of its ce", flush=True)
+        if args.untest_gate:
+            nets.move(args.untest_gate, "SE", netlist.net(args.untest_gate, "SE"), netlist.net(args.untest_gate, "ENA"))
+            print(f"def_fault: test enable of {args.untest_gate} on its enable net, off scan_en", flush=True)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"def_fault: FAIL {error}", flush=True)
         return 2

@@ -59,6 +59,19 @@ def ungate_scan_out(text, chain):
     return text[:head.start()] + cell + text[end:]
 
 
+def untest_gate(text, name):
+    """Tie the test enable of one clock gate low, as synthesis leaves an inferred gate before the scan swap."""
+    head = re.search(r"^\s*ICG\w+\s+\\?" + re.escape(name) + r"\s+\(", text, re.M)
+    if not head:
+        raise ValueError(f"no clock gate {name} in the netlist")
+    end = text.index(");", head.end())
+    cell, count = re.subn(r"\.SE\([^)]*\)", ".SE(1'b0)", text[head.start():end])
+    if count != 1:
+        raise ValueError(f"{name} has {count} test enables")
+    print(f"netlist_fault: test enable of the clock gate {name} tied low", flush=True)
+    return text[:head.start()] + cell + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=Path, required=True)
@@ -68,6 +81,7 @@ def main():
     parser.add_argument("--report", type=Path, help="the stitch's chain report, for --break-chain")
     parser.add_argument("--open-output", metavar="PORT")
     parser.add_argument("--ungate-scan-out", type=int, metavar="CHAIN")
+    parser.add_argument("--untest-gate", metavar="INSTANCE", help="a clock gate whose test enable is tied low")
     args = parser.parse_args()
 
     try:
@@ -81,6 +95,8 @@ def main():
             text = open_output(text, args.open_output)
         if args.ungate_scan_out is not None:
             text = ungate_scan_out(text, args.ungate_scan_out)
+        if args.untest_gate:
+            text = untest_gate(text, args.untest_gate)
     except ValueError as error:
         print(f"netlist_fault: FAIL {error}", flush=True)
         return 2

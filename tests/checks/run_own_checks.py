@@ -108,6 +108,16 @@ def main():
         judge("scan_shift wrong length", *bench("scan-shift", "scan_shift_length", NETLIST=netlist,
                                                 CHAINS=work / "short_chain.txt"), True, r"^scan_shift: chain  3: FAIL")
 
+        # An inferred clock gate whose test enable stayed tied low, so the flops behind it take a shift clock only
+        # while its functional enable is high. The shift bench missed this fault on release 2.0's netlist (a
+        # listed miss, doc/verification.rst); make sram-clocks catches it in the layout (below).
+        code, text = run([sys.executable, HERE / "netlist_fault.py", "--netlist", netlist, "--untest-gate",
+                          "clockgate$_1", "--output", work / "untested_gate.v"], work / "fault_gate.log")
+        judge("fault: clockgate$_1 test enable low", code, text, False)
+        judge("scan_shift gate without test enable", *bench("scan-shift", "scan_shift_gate",
+                                                            NETLIST=work / "untested_gate.v", CHAINS=chains),
+              True, r"^scan_shift: chain +\d+: FAIL")
+
         # A control output left open
         code, text = run([sys.executable, HERE / "netlist_fault.py", "--netlist", netlist, "--open-output", "tim_lock",
                           "--output", work / "open_output.v"], work / "fault_output.log")
@@ -141,6 +151,16 @@ def main():
             judge(f"fault: SRAM clock {fault}", code, text, False)
             judge(f"sram_clocks {fault}", *run(sram_clocks + [faulty], work / f"sram_clocks_{fault}.log"), True,
                   r"(?s)" + says + r".*^check_sram_clocks: FAIL \d+ of 11 SRAM clock pins")
+
+        # A register clock gate from synthesis whose test enable is off scan_en, so the flops behind it would take no
+        # shift clock while its enable is low
+        faulty = work / "sram_clocks_untest-gate.def"
+        code, text = run([sys.executable, HERE / "def_fault.py", "--def", layout_def, "--output", faulty,
+                          "--untest-gate", "clockgate$_1"], work / "fault_untest-gate.log")
+        judge("fault: clock gate test enable", code, text, False)
+        judge("sram_clocks untest-gate", *run(sram_clocks + [faulty], work / "sram_clocks_untest-gate.log"), True,
+              r"(?s)the test enable of the clock gate clockgate\$_1 comes from .*^check_sram_clocks: FAIL 1 of \d+ "
+              r"clock gates have their test enable off scan_en")
 
     passed = sum(outcomes)
     print(f"{passed} passed, {len(outcomes) - passed} failed")

@@ -4,17 +4,17 @@ dlsync,bench_steady_end_ns,31261.2
 dlsync,bench_steady_start_ns,15392.9
 dlsync,bench_strobe_latency_cycles,25
 dlsync,bench_throughput_msps,983.04
-dlsync,cell_area_um2,6727.23
+dlsync,cell_area_um2,6658.34
 dlsync,core_area_um2,32819.4
 dlsync,die_area_um2,34425.6
-dlsync,excepted_endpoints,714
+dlsync,excepted_endpoints,711
 dlsync,exceptions,26
-dlsync,hold_slack_ns,0.011442
-dlsync,logic_power_mw,10.7086
+dlsync,hold_slack_ns,0.010766
+dlsync,logic_power_mw,10.324
 dlsync,max_delays_ns,2.941
 dlsync,period_ns,0.941176
-dlsync,power_mw,47.8564
-dlsync,setup_slack_ns,0.021664
-dlsync,synth_cells,35048
-dlsync,timed_endpoints,39818
-dlsync,wire_length_um,419225
+dlsync,power_mw,47.47
+dlsync,setup_slack_ns,0.02823
+dlsync,synth_cells,34907
+dlsync,timed_endpoints,39932
+dlsync,wire_length_um,415445

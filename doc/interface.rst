@@ -123,7 +123,7 @@ Release ``ID``        Change at the ports
 ======= ============= ==========================================================================
 1.0     0x444C_5301   first release, with ``scan_out`` carrying the end of each chain in every mode
 1.1     0x444C_5302   ``scan_out`` is 0 while ``scan_mode`` is low
-2.0     0x444C_5303   none beyond ``ID``: the SRAM clocks are gated for power (see below)
+2.0     0x444C_5303   none beyond ``ID``: SRAM and register clocks are gated for power (see below)
 ======= ============= ==========================================================================
 
 Release 2.0 is a new layout of the same ports and outline, with its pins on the

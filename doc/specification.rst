@@ -621,6 +621,22 @@ four reads would give. Each delay bank is then accessed by one write and one
 read per four time samples, about 12% of the ``clk_core`` edges at full rate
 instead of 29%.
 
+Register clock gates from synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the gates that the RTL places, synthesis turns the enables of
+registers into clock gates of the kit's ``ICGx1``, where the enable arrives in
+time for the gate's check: 65 gates over 367 register bits, mostly the host
+registers of ``clk_reg`` and ``clk_core``, the SRAM address registers and the
+peak capture. Registers whose enable lies on a late path, such as the
+resampler's coefficient digits, keep their hold multiplexer. The RTL is
+unchanged, and the equivalence of netlist and RTL holds. Synthesis ties each
+new gate's test enable to 0, and the scan swap puts it on ``scan_en``, so that
+every gate opens while the chains shift; ``make sram-clocks`` fails the layout
+when any clock gate's test enable does not come from ``scan_en``. The gates
+take the logic power from 10.71 to 10.32 mW at the workload (runs
+``signoff-9`` and ``signoff-10``, estimates).
+
 SRAM clock branches
 ~~~~~~~~~~~~~~~~~~~
 

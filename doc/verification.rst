@@ -58,3 +58,28 @@ check fails when an SRAM clock pin is not driven through its own gate, and
 sign-off's power figures over the whole workload and over its steady window
 show the SRAM clock power, which a gate stuck open or a refill on every sample
 raises (see the integration notes for the figures).
+
+Register clock gates from synthesis
+-----------------------------------
+
+Synthesis turns register enables into 65 clock gates (specification, Register
+clock gates from synthesis). The RTL is unchanged, so the bench, its coverage
+and its mutants are as before. The netlists run the bench in sign-off's
+``gatesim`` check with the gates in place, the equivalence of the synthesized
+and the placed netlist with the RTL passes on them with ``scan_en`` held at 0,
+and sign-off's ``equiv`` check passes on the routed netlist (run
+``signoff-10``).
+
+In shift mode a gate must open by its test enable, which synthesis ties to 0
+and the scan swap puts on ``scan_en``. The scan shift bench of the final
+netlist does not catch a gate whose test enable stayed at 0: with the test
+enable of ``clockgate$_1`` (the largest gate of ``clk_reg``) tied low, all 16
+chains still shifted their pattern in that run. The gate's functional enable
+comes from ``registers.port.in_req``, itself a flop of chain 14; why the gate
+let the pattern through was not traced. This is a listed miss: ``make
+own-checks-faults`` keeps the case ``scan_shift gate without test enable``,
+and it fails there. The structural check of the layout covers it instead:
+``make sram-clocks`` also fails when the test enable of any clock gate, of an
+SRAM or of registers, does not come from ``scan_en`` through buffers, and
+fails on a layout in which that gate's test enable is moved onto its own
+enable net (case ``sram_clocks untest-gate`` of ``make own-checks-faults``).

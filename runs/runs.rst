@@ -305,3 +305,30 @@ its name.
      - 0
      - 0
      - 6,727.2
+   * - route-11
+     - ec874de
+     - register clock gates from synthesis (65 gates, 367 bits); routed with no violation, logic power 10.32 mW
+     - +28.2
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 (router)
+     - 6,658.3
+   * - route-12
+     - ec874de with the pins of release 1.1
+     - every pin at its 1.1 position; routed with no violation, but 26.9% SLVT and logic power 10.75 mW
+     - +32.1
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 (router)
+     - 6,760.4
+   * - signoff-10
+     - ec874de (layout of route-11)
+     - whole sign-off with --record, SIGNOFF PASS, own checks passed
+     - +28.2
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 6,658.3

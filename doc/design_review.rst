@@ -273,7 +273,7 @@ findings are numbered on from the first review.
        gate found from the pin and kept. ``make sram-clocks`` fails the layout
        when an SRAM clock pin is not driven through its own gate.
      - ``make sram-clocks`` on the routed layout and its planted faults
-       (``make own-checks-faults``); sign-off's ``power`` (run ``signoff-9``)
+       (``make own-checks-faults``); sign-off's ``power`` (runs ``signoff-9`` and ``signoff-11``)
    * - DR-15
      - Into the 25 fF SRAM pin, ``ICGx1`` gives about 188 ps of delay and
        371 ps of slew at SS, above the kit's 320 ps limit, so the advance of
@@ -282,7 +282,7 @@ findings are numbered on from the first review.
      - A driver buffer between the gate and the pin. The branch takes about
        110 ps and the enable has about 680 ps from its register.
      - sign-off ``slack`` (gating checks included) and ``electrical``;
-       ``make clock-report`` with SRAM pins (run ``signoff-9``)
+       ``make clock-report`` with SRAM pins (runs ``signoff-9`` and ``signoff-11``)
    * - DR-16
      - The committed cases expected 0x444C_5301 in 2 reads of ``host`` and 14
        of ``resets``, so both runs would fail on 0x444C_5303.
@@ -299,12 +299,12 @@ findings are numbered on from the first review.
        sign-off's figure (at most 50.0 mW) and a cut of at least 30% over the
        bench's steady window.
      - sign-off ``power`` over the whole run and over the window
-       (``signoff/dlsync_steady.toml``, runs ``steady-1`` and ``steady-2``)
+       (``signoff/dlsync_steady.toml``, runs ``steady-1``, ``steady-2`` and ``steady-3``)
    * - DR-18
      - The SRAM clock advance was stated as 45 ps and as 61 ps.
      - minor
      - 61 ps at SS, at least 27 ps at FF.
-     - ``make clock-report`` SRAM rows and hold at FF (run ``signoff-9``)
+     - ``make clock-report`` SRAM rows and hold at FF (runs ``signoff-9`` and ``signoff-11``)
 
 Release 2.0 review
 ------------------
@@ -342,7 +342,7 @@ or layout. Each row is a finding and what was done with it.
      - After the tree the flow repairs slews and loads with ``scan_mode`` free, and
        the routed ECO stage counts and repairs them with both test ports free.
        The routed report gives the net's worst slew.
-     - sign-off ``electrical`` in both modes (run ``signoff-9``)
+     - sign-off ``electrical`` in both modes (runs ``signoff-9`` and ``signoff-11``)
    * - PR-3
      - The steady-window power was planned as a script of the project's own,
        while sign-off's power check takes a window from the bench's figures.
@@ -350,7 +350,7 @@ or layout. Each row is a finding and what was done with it.
      - Sign-off's power check measures the window, with the bench's
        ``steady_start_ns`` and ``steady_end_ns``. ``scripts/power_split.py``
        only splits its figures.
-     - runs ``steady-1`` and ``steady-2``
+     - runs ``steady-1``, ``steady-2`` and ``steady-3``
    * - PR-4
      - The SRAM clock check followed inverters without counting them, so an
        enable that is the inverse of ``ce`` would pass.

@@ -332,3 +332,21 @@ its name.
      - 0
      - 0
      - 6,658.3
+   * - signoff-11
+     - 31113fa
+     - make signoff from a clean checkout beside the lock, SIGNOFF PASS, own checks, steady-window power (steady-3, 53.70 mW) and views
+     - +28.2
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 6,658.3
+   * - release-4
+     - 31113fa (build of signoff-11)
+     - signoff run --release on release 2.0, SIGNOFF PASS
+     - +28.2
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 6,658.3

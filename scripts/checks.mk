@@ -18,7 +18,7 @@ include tools/checks.mk
 # Hold at TT in both modes is an item of sign-off's slack check (hold/func/TT, hold/shift/TT),
 # so it has no script here
 
-# Every SRAM clock pin driven through its own clock gate
+# Every SRAM clock pin driven through its own clock gate, and every clock gate's test enable on scan_en
 sram-clocks:
 	python3 scripts/check_sram_clocks.py --def $(CHECKS_DEF)
 

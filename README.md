@@ -53,6 +53,7 @@ the IR drop).
 | Clock skew per domain, SRAM pins included | at most 80 ps | 68.8 ps worst (`clk_core` at SS), estimate | 70.1 ps, estimate | `make clock-report` |
 | SRAM clock advance over the mean flop | about 61 ps at SS, at least 27 ps at FF | 54.5 to 68.6 ps at SS, 28.3 to 37.0 ps at FF, estimate | 59.5 ps at SS | flow's routed report (run `signoff-11`) |
 | Every SRAM clock pin through its own gate | 11 of 11 | 11 of 11 | not gated | `make sram-clocks` |
+| Every clock gate's test enable on `scan_en` | all | all 122 (57 of the RTL, 65 of synthesis) | not checked | `make sram-clocks` (run `signoff-11`) |
 | Insertion delay | at most 350 ps | 308.1 ps worst (`clk_half` at SS) | 255.4 ps | `make clock-report` |
 | `clk_core` to `clk_half` insertion | within 25 ps | 10.8 ps worst (TT) | 5.9 ps | `make clock-report` |
 | SLVT share | at most 35% of cells | 12.94% | 9.83% | `make vt-share` |

@@ -63,27 +63,45 @@ Release 2.0
 
 Release 2.0 is a new layout from the RTL, in the outline of release 1.1 and
 with its supply straps, macro places and layers, so every figure of the views
-is new. The tables on this page are those of release 2.0 (run ``signoff-9``)
-unless they name another run. Seen from the top, the views differ from those
-of release 1.1 in these places:
+is new. The release is built by run ``signoff-11`` (commit ``31113fa``), which
+replaces its first cut (run ``signoff-9``). The tables on this page are those
+of run ``signoff-11`` unless they name another run. Seen from the top, the
+views differ from those of release 1.1 in these places:
 
 * Each SRAM clock pin is driven through a clock gate of its own, so the SRAMs
   no longer toggle on every ``clk_core`` edge (see Power and IR drop).
+* Synthesis gates the clocks of 367 register bits that load under an enable,
+  with 65 clock gates that the first cut did not have. 45 of these bits are
+  the crossing registers of the host port on ``clk_reg``, and the rest are on
+  ``clk_core``. Registers of the host port now sit behind clock gates, which
+  makes the ``clk_reg`` tree deeper. The ``reg_*`` inputs therefore need more
+  hold at the pin, and ``clk_reg`` reaches ``reg_ack`` and ``reg_rdata``
+  later (first table below, at SS). The figures at TT and FF moved the same
+  way (see Port timing).
 * The scan insertion now ends each chain with an AND gate with ``scan_mode``,
   as the ECO of release 1.1 did. In the functional mode ``scan_out`` is
   constant 0, the functional models have no arc to it, and the functional
   constraints do not bound it. In the shift models the late arc from the
-  clock to ``scan_out`` is within 3 ps of that of 1.1, and the early arc is up
-  to 24 ps later (table below).
-* Several signal pins stand at other positions along their edges (see Outline
-  and pins).
+  clock to ``scan_out`` is 42.4 to 87.1 ps later than that of 1.1, and the
+  early arc 25.5 to 77.2 ps later (second table below).
+* Several signal pins stand at other positions along their edges, and some
+  have also moved since the first cut (see Outline and pins).
+
+================================================ ================= ==================
+``clk_reg`` at SS (ps)                           run ``signoff-9`` run ``signoff-11``
+================================================ ================= ==================
+insertion                                        110.3 to 117.2    206.6 to 218.1
+``reg_*`` inputs, setup and hold                 36.1, 62.1        -47.4, 151.7
+clock to ``reg_ack``, ``reg_rdata``, late, early 436.0, 316.9      644.9, 413.2
+================================================ ================= ==================
 
 ============================================ ============ ============ ============
 Clock to ``scan_out``, late and early (ps)   SS           TT           FF
 ============================================ ============ ============ ============
 release 1.0 (run ``views-2``)                725.3, 377.6 500.1, 266.1 372.9, 203.5
 release 1.1 (run ``eco-3``)                  746.9, 401.5 515.5, 283.2 385.8, 216.3
-release 2.0 (run ``signoff-9``)              747.0, 425.6 518.2, 292.9 386.3, 217.0
+release 2.0, first cut (run ``signoff-9``)   747.0, 425.6 518.2, 292.9 386.3, 217.0
+release 2.0 (run ``signoff-11``)             834.0, 478.7 572.7, 328.5 428.2, 241.8
 ============================================ ============ ============ ============
 
 The ECO stage of release 1.1 and its ``make eco-views`` start from the 1.0
@@ -120,14 +138,14 @@ The reference pins are the same in both modes:
 ============ ==================================================== ======= ======= =======
 Clock        Reference pin                                        SS (ps) TT (ps) FF (ps)
 ============ ==================================================== ======= ======= =======
-``clk_core`` ``control.peak.fetch_right[23]$_DFF_P_/CLK``         274.1   202.1   161.3
-``clk_half`` ``output_stage.fft_data[43]$_DFFE_PP_/CLK``          282.7   211.6   170.1
-``clk_dfe``  ``input_stage.gen_entry[5].data[37]$_DFF_P_/CLK``    283.0   213.0   172.5
-``clk_reg``  ``registers.port.reg_rdata[24]$_SDFFE_PP0P_/CLK``    124.2   90.7    71.2
+``clk_core`` ``correlator.corr_valid$_SDFF_PP0_/CLK``             297.0   217.0   171.4
+``clk_half`` ``output_stage.fft_data[6]$_DFFE_PP_/CLK``           307.9   227.9   181.2
+``clk_dfe``  ``input_stage.gen_entry[7].data[108]$_DFF_P_/CLK``   216.7   162.0   130.9
+``clk_reg``  ``registers.port.cross_wdata[24]$_DFFE_PP_/CLK``     229.4   165.6   129.0
 ============ ==================================================== ======= ======= =======
 
 The times are each pin's clock arrival, midway between early and late, from
-``make views`` on the layout of run ``signoff-9``, with sign-off's extraction.
+``make views`` on the layout of run ``signoff-11``, with sign-off's extraction.
 
 ``make views`` then reads each delivered file in a plain ``sta`` session, with
 nothing loaded but the kit's TT Liberty and ``dlsync.v``. The read-back counts
@@ -138,7 +156,7 @@ procedures, each missing clock and each test input that is not set as its mode
 requires. The functional file must hold ``scan_en`` and ``scan_mode`` at 0. The
 shift file must hold ``scan_mode`` at 1 and time ``scan_en`` for setup and hold
 against each of the four clocks. The read-back fails unless every count is
-zero. In run ``signoff-9`` both files read with no warning and no error, and
+zero. In run ``signoff-11`` both files read with no warning and no error, and
 the shift file timed ``scan_en`` against ``clk_core``, ``clk_dfe``,
 ``clk_half`` and ``clk_reg``. ``make views-sdc-faults`` shows that the
 read-back can fail. It plants nine faults in copies of the delivered files and
@@ -146,9 +164,9 @@ passes only where the read-back fails on each with the expected message. The
 table is that of release 1.0 (run ``views-2``), because the faults have not
 been planted in the files of release 2.0:
 
-=============================================== =================================================
+=============================================== ======================================================
 Fault planted in a copy                         Read-back in run ``views-2``
-=============================================== =================================================
+=============================================== ======================================================
 ``rst_core_n`` misspelt as ``rst_cor_n``        warning 366, port ``rst_cor_n`` not found
 a synchronizer's cell pattern misspelt          warning 349, instance pattern not found
 the ``source`` of the sign-off procedures       the file defines ``at_mean_arrival`` and two more
@@ -158,7 +176,7 @@ one ``at_mean_arrival`` call                    error, invalid command name, and
 ``scan_en`` held at 1 in the functional file    ``scan_en`` is held at 1, not at 0
 ``scan_en`` held at 1 in the shift file         ``scan_en`` is held at 1, not timed
 the ``clk_dfe`` budget of ``scan_en`` left out  no setup and hold path from ``scan_en`` to ``clk_dfe``
-=============================================== =================================================
+=============================================== ======================================================
 
 Hold report
 ~~~~~~~~~~~
@@ -184,31 +202,30 @@ corner slow delays.
 =================================== ======= ========== ==================
 Ends served                         Buffers Area (um2) Share of cell area
 =================================== ======= ========== ==================
-scan inputs (``SI``)                353     27.31      0.41%
-SRAM input pins (estimate)          309     23.09      0.34%
-``clk_core`` to ``clk_core``        136     9.67       0.14%
-``clk_reg`` to ``clk_reg``          83      6.05       0.09%
-``clk_core`` to ``clk_half``        15      1.24       0.02%
-output ports with no timed hold     5       0.39       0.01%
-other ends with no timed hold path  1       0.07       0.00%
-all hold buffers                    882     67.83      1.01%
+scan inputs (``SI``)                162     12.71      0.19%
+``clk_reg`` to ``clk_reg``          86      8.61       0.13%
+SRAM input pins (estimate)          72      6.04       0.09%
+``clk_core`` to ``clk_core``        57      4.24       0.06%
+``clk_core`` to ``clk_half``        44      3.21       0.05%
+all hold buffers                    419     34.81      0.52%
 =================================== ======= ========== ==================
 
-The standard cells cover 6,727.23 um2. The hold WNS is the same in both modes
-(an estimate, because the set of paths includes those into the SRAMs):
+No hold buffer serves an output port or an end with no timed hold path. The
+standard cells cover 6,658.34 um2. The hold WNS is the same in both modes (an
+estimate, because the set of paths includes those into the SRAMs):
 
 ============= ==== ==== ====
 Hold WNS (ps) SS   TT   FF
 ============= ==== ==== ====
-``func``      33.7 20.2 11.4
-``shift``     33.7 20.2 11.4
+``func``      30.1 17.2 10.8
+``shift``     30.1 17.2 10.8
 ============= ==== ==== ====
 
-At SS the worst path runs within ``clk_core`` into a scan input
-(``resampler.partial_i[6]``). At TT and FF it runs within ``clk_reg`` from
-``reg_addr[0]`` to ``registers.port.in_addr[0]``. Both tables come from
-``make views`` on the layout of run ``signoff-9``. Sign-off's own hold figures
-of the same layout agree to within 0.1 ps.
+At every corner the worst path runs within ``clk_core`` from
+``energy_window.tag_pos[1]`` into the scan input of
+``energy_window.tag_pos[0]``. Both tables come from ``make views`` on the
+layout of run ``signoff-11``. Sign-off's own hold figures of the same layout
+agree to within 0.1 ps.
 
 Hold in the model sessions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,61 +234,73 @@ Each model session prints the block's hold WNS twice. It first times the
 block as the model sees it, with the inputs undriven, and names the worst hold
 paths from the inputs. After writing the model it drives the inputs again as
 the constraints do, with ``BUFx2_ASAP7_75t_R``, and that second figure is
-sign-off's slack to within 0.1 ps. In run ``signoff-9`` the sessions printed:
+sign-off's slack to within 0.1 ps. In run ``signoff-11`` the sessions printed:
 
 ====== ====================== ==================== ======================= =====================
 Corner ``func`` undriven (ps) ``func`` driven (ps) ``shift`` undriven (ps) ``shift`` driven (ps)
 ====== ====================== ==================== ======================= =====================
-SS     33.5                   33.7                 3.3                     33.7
-TT     17.4                   20.1                 -1.3                    20.1
-FF     9.4                    11.4                 -0.6                    11.4
+SS     30.1                   30.1                 3.5                     30.1
+TT     17.2                   17.2                 4.7                     17.2
+FF     10.8                   10.8                 -0.3                    10.8
 ====== ====================== ==================== ======================= =====================
 
-In the functional mode the worst undriven path at every corner runs from
-``reg_addr[0]`` through its input buffer and a hold buffer to
-``registers.port.in_addr[0]`` on ``clk_reg``, and it has slack to spare. In
-scan shift the worst is one path at every corner, from ``rst_half_n`` through
-its input buffer (``input218``) and the synchronizer's inverter to
-``half_reset.stage1`` on ``clk_half``. Its budget lets the input change at the
-mean ``clk_half`` arrival (a minimum input delay of 0), and an undriven port
-adds no delay on the way in. The capturing register is clocked later than the
-reference pin, and the path loses by the sum of that skew, the register's hold
-time and the 10 ps hold uncertainty. The shift session logs of ``signoff-9``
-report the path in full:
+In the functional mode the undriven figure is that of the worst path inside
+the block (see Hold report), and every path from an input has more slack. The
+worst of those has 34.3 ps at SS, from ``dfe_data[120]`` to
+``input_stage.gen_entry[1].data[120]`` on ``clk_dfe``, and 19.5 and 11.6 ps at
+TT and FF, from ``reg_addr[2]`` to ``registers.port.in_addr[2]`` on
+``clk_reg``.
+
+In scan shift the worst undriven path runs from a scan input pin to the scan
+input (``SI``) of a ``clk_core`` flip-flop. At SS and TT it runs from
+``scan_in[12]`` through its input buffer (``input296``) to
+``resampler.history[0][32]``, and at FF from ``scan_in[2]`` through its input
+buffer (``input301``) and a hold buffer to ``control.peak_scaled[24]``. The
+budget of ``scan_in`` lets the input change at the mean ``clk_core`` arrival
+(a minimum input delay of 0), and an undriven port adds no delay on the way
+in. The capturing register is clocked later than the reference pin, and the
+path loses by the sum of that skew, the register's hold time and the 10 ps
+hold uncertainty. The shift session logs of ``signoff-11`` report each corner's
+worst path in full:
 
 ======================================= ===== ===== =====
-Term of the undriven path (ps)          SS    TT    FF
+Term of the worst undriven path (ps)    SS    TT    FF
 ======================================= ===== ===== =====
-pin to ``D``, early                     47.2  34.6  27.2
-capture clock after the reference pin   30.3  22.0  16.8
-hold time of the ``SDFHx1``             3.7   3.8   1.0
+pin to ``SI``, early                    56.4  45.8  43.6
+capture clock after the reference pin   39.1  30.5  26.2
+hold time of the ``SDFHx1``             3.9   0.5   7.7
 hold uncertainty                        10.0  10.0  10.0
-slack                                   3.3   -1.3  -0.6
+slack                                   3.5   4.7   -0.3
 ======================================= ===== ===== =====
 
-FF does a little better than TT, because from TT to FF the skew and the
-register's hold time together fall by 8.1 ps, while the data path shrinks by
-7.3 ps and the uncertainty stays. From TT to SS the data path grows by 12.7 ps
-and the skew by only 8.3 ps.
+Each session lists the three worst ``clk_core`` ends that the inputs reach.
+The FF session does not list ``resampler.history[0][32]``, so the path of
+``scan_in[12]`` has at least 3.1 ps at FF. The path of ``scan_in[2]`` has
+8.8 ps at TT, and the SS session does not list it, so it has at least 16.7 ps
+at SS. ``scan_in[5]`` keeps 1.5 ps at FF. The path from ``rst_half_n`` to
+``half_reset.stage1``, which was short of hold at TT and FF in the first cut
+(-1.3 and -0.6 ps, run ``signoff-9``), has 9.4, 6.2 and 5.1 ps at SS, TT and
+FF.
 
 The timing models are correct as they are, because each hold arc at an input
 counts from its clock pin and your timer adds your own driver's delay to the
 data. Only a top that times the block against the budgets, with the delivered
 constraints and an ideal driver, sees the figures above. Such a top must keep
-``rst_half_n`` stable in scan shift for a little longer than the budget's 0 ps
-after the mean arrival of ``clk_half`` at the block (the reference pin):
+``scan_in[2]`` stable in scan shift for a little longer than the budget's 0 ps
+after the mean arrival of ``clk_core`` at the block (the reference pin):
 
 ============== ======= ================================ =============
 Pin            Modes   Undriven hold slack SS, TT, FF   Hold to give
 ============== ======= ================================ =============
-``rst_half_n`` shift   3.3, -1.3, -0.6 ps               2 ps
+``scan_in[2]`` shift   16.7 or more, 8.8, -0.3 ps       1 ps
 ============== ======= ================================ =============
 
 The driving cell of the constraints gives that and more, as the driven
 columns of the first table show. In release 1.0 (run ``views-2``) the pins
-short of hold were ``reg_wdata[11]`` in both modes and ``rst_reg_n`` in shift.
-Neither is short in release 2.0. ``scan_en`` has a budget of its own (see Scan
-shift models).
+short of hold were ``reg_wdata[11]`` in both modes and ``rst_reg_n`` in shift,
+and in the first cut of release 2.0 it was ``rst_half_n`` in shift. None of
+them is short in run ``signoff-11``. ``scan_en`` has a budget of its own (see
+Scan shift models).
 
 Scan shift models
 ~~~~~~~~~~~~~~~~~
@@ -296,17 +325,19 @@ against each clock, counted from that clock's reference pin like the other
 budgets:
 
 * ``-max 7000``: the chip may take 7 ns of the 10 ns cycle to bring
-  ``scan_en`` to the pin, and the block keeps 3 ns. In run ``signoff-9`` the
-  undriven setup slack is 1,819.5, 2,157.6 and 2,352.6 ps at SS, TT and FF,
-  each time on the way through the ``scan_en`` tree to
-  ``resampler.out_i[12]``. The block so uses 1,181 ps of its 3 ns at SS,
-  nearly all of it in the tree.
+  ``scan_en`` to the pin, and the block keeps 3 ns. In run ``signoff-11`` the
+  undriven setup slack is 1,883.3, 2,223.4 and 2,394.0 ps at SS, TT and FF,
+  each time at the ``SE`` pin of a clock gate. At SS that is a register clock
+  gate of synthesis (``clockgate$_26``), and at TT and FF the clock gate of
+  the delay bank ``resampler.gen_bank[1].delay_sram``. The block so uses
+  1,117 ps of its 3 ns at SS. The sessions do not report this path in full,
+  so how much of it the ``scan_en`` tree takes was not read for this build.
 * ``-min 100``: the chip must keep ``scan_en`` stable for 100 ps after the
-  mean arrival of each clock. The pin drives the ``SE`` of
-  ``reg_reset.stage1`` on ``clk_reg`` directly, ahead of the tree. In run
-  ``signoff-9`` that flop has the least hold slack, 56.1, 69.5 and 74.0 ps at
-  SS, TT and FF with the pin undriven, so it needs 43.9 ps of the 100 ps at
-  SS.
+  mean arrival of each clock. In run ``signoff-11`` the ``SE`` pin of
+  ``registers.port.reg_rdata[25]`` on ``clk_reg`` has the least hold slack,
+  112.2, 103.7 and 99.2 ps at SS, TT and FF with the pin undriven, so it needs
+  none of the 100 ps at SS and TT and 0.8 ps of it at FF. The sessions do not
+  report this path in full.
 
 Each budget counts from the mean arrival of its own clock, and the top
 balances those arrivals, so the file times ``scan_en`` against each clock on
@@ -324,19 +355,19 @@ figure at each clock.
 ============================================= ============ ============ ============
 Figure (ps)                                   SS           TT           FF
 ============================================= ============ ============ ============
-clock to ``scan_out``, late and early         747.0, 425.6 518.2, 292.9 386.3, 217.0
-``scan_in`` setup and hold at ``clk_core``    1.9, 200.8   -17.4, 152.7 -29.7, 128.1
-``rst_core_n`` setup and hold at ``clk_core`` 424.1, 201.8 290.6, 155.3 222.4, 128.8
-``rst_half_n`` setup and hold                 282.0, 185.7 184.1, 141.5 131.3, 116.8
-``rst_dfe_n`` setup and hold at ``clk_dfe``   220.5, 216.2 138.2, 161.6 92.9, 130.8
-``rst_reg_n`` setup and hold at ``clk_reg``   670.4, 37.2  431.1, 33.8  302.1, 31.3
-``scan_en`` setup and hold at ``clk_core``    881.9, 200.1 611.7, 145.6 455.2, 116.6
-``scan_en`` setup and hold at ``clk_half``    813.6, 9.4   559.5, 14.0  413.9, 15.9
-``scan_en`` setup and hold at ``clk_dfe``     372.1, 108.2 248.6, 86.4  174.7, 76.1
-``scan_en`` setup and hold at ``clk_reg``     719.3, 139.5 479.0, 98.7  343.6, 78.1
+clock to ``scan_out``, late and early         834.0, 478.7 572.7, 328.5 428.2, 241.8
+``scan_in`` setup and hold at ``clk_core``    -68.0, 249.2 -64.9, 178.9 -62.8, 144.6
+``rst_core_n`` setup and hold at ``clk_core`` 473.9, 235.6 302.5, 174.6 209.2, 141.2
+``rst_half_n`` setup and hold                 300.0, 185.8 189.2, 140.0 130.9, 114.3
+``rst_dfe_n`` setup and hold at ``clk_dfe``   292.6, 157.6 188.3, 112.3 134.5, 90.1
+``rst_reg_n`` setup and hold at ``clk_reg``   491.9, 152.8 324.7, 113.9 229.0, 92.2
+``scan_en`` setup and hold at ``clk_core``    785.6, 139.9 525.4, 113.3 400.2, 100.6
+``scan_en`` setup and hold at ``clk_half``    512.7, 34.7  332.4, 39.8  241.3, 43.7
+``scan_en`` setup and hold at ``clk_dfe``     542.6, 16.0  353.4, 22.3  245.2, 28.1
+``scan_en`` setup and hold at ``clk_reg``     526.0, 177.7 350.8, 132.0 249.1, 105.4
 ============================================= ============ ============ ============
 
-The figures come from ``make views`` on the layout of run ``signoff-9``, with
+The figures come from ``make views`` on the layout of run ``signoff-11``, with
 sign-off's extraction. The clock insertion is the same as in the functional
 models. ``make views`` checks the shift models as it checks the
 functional ones: their pins against the abstract, a timed path at every corner
@@ -362,23 +393,30 @@ north M5    ``rst_reg_n``, ``reg_*``, ``clk_reg``                             23
 north M5    ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``scan_mode`` 66.4 to 106.1
 north M5    ``rst_half_n``, ``rst_core_n``                                    106.2 to 106.3
 north M5    ``clk_core``, ``clk_half``, side by side                          107.4 to 107.5
-north M5    ``tim_strobe``, ``tim_lock``, ``tim_timing[23:0]``                130.3 to 132.7
+north M5    ``tim_strobe``, ``tim_lock``, ``tim_timing[23:0]``                128.9 to 131.3
 ===== ===== ================================================================= ==============
 
-The positions are those of the abstract of run ``signoff-9``. The edges and
+The positions are those of the abstract of run ``signoff-11``. The edges and
 layers are those of release 1.1, but several pins have moved along their edge,
-so a top that was routed to the pins of 1.1 must be routed again:
+so a top that was routed to the pins of 1.1 must be routed again. Some pins
+have also moved since the first cut of release 2.0 (run ``signoff-9``), so a
+top routed to the first cut must be routed again as well:
 
-================================================== ================ ================
-Pins                                               Release 1.1 (um) Release 2.0 (um)
-================================================== ================ ================
-``dfe_valid``, ``dfe_slot``, ``dfe_data[127:0]``   127.8 to 140.2   100.2 to 112.6
-``clk_core``, ``clk_half``                         111.2 to 111.3   107.4 to 107.5
-``tim_strobe``, ``tim_lock``, ``tim_timing[23:0]`` 116.0 to 118.4   130.3 to 132.7
-``scan_mode``                                      105.3            81.7
-``scan_en``                                        81.7             81.6
-``scan_out[15:0]``                                 66.7 to 105.2    66.6 to 105.3
-================================================== ================ ================
+================================================== ================ ============== ================
+Pins                                               Release 1.1 (um) First cut (um) Release 2.0 (um)
+================================================== ================ ============== ================
+``dfe_valid``, ``dfe_slot``, ``dfe_data[127:0]``   127.8 to 140.2   100.2 to 112.6 100.2 to 112.6
+``clk_core``, ``clk_half``                         111.2 to 111.3   107.4 to 107.5 107.4 to 107.5
+``tim_strobe``, ``tim_lock``, ``tim_timing[23:0]`` 116.0 to 118.4   130.3 to 132.7 128.9 to 131.3
+``scan_mode``                                      105.3            81.7           81.6
+``scan_en``                                        81.7             81.6           81.7
+``scan_out[15:0]``                                 66.7 to 105.2    66.6 to 105.3  66.7 to 105.3
+================================================== ================ ============== ================
+
+Against the first cut, ``scan_en`` and ``scan_mode`` have traded places, and 8
+of the ``scan_in`` pins and 7 of the ``scan_out`` pins stand elsewhere within
+the ranges above, by up to 15.8 um. Route the scan pins to the positions in
+``dlsync.lef``.
 
 The supply pins are on M9 alone: 22 straps of ``VDD`` and 22 of ``VSS``, each
 1.6 um wide, from y = 2.151 to 155.259 um, at a pitch of 9.6 um. ``VSS`` starts
@@ -402,8 +440,8 @@ Pin             Frequency     Relation
 =============== ============= =================================================================
 
 Inside the block the ``clk_core`` and ``clk_half`` trees are matched to within
-25 ps from their pins. In run ``signoff-9`` their reference pins, each the
-register nearest its clock's mean arrival, are 8.6 ps apart at SS (see
+25 ps from their pins. In run ``signoff-11`` their reference pins, each the
+register nearest its clock's mean arrival, are 10.9 ps apart at SS (see
 Constraints). The paths between the two domains are inside the block and are
 not in the timing models, so timing with the models cannot see skew
 between the two pins. Deliver both clocks to their pins with the same arrival,
@@ -439,22 +477,22 @@ data pins and 10 fF on each output. A setup time is how long before the clock
 edge at the pin the data must arrive, and a hold time how long after it the
 data must stay. Each output has an early and a late arc from its clock. The
 figures come from ``dlsync_func_SS.lib``, ``dlsync_func_TT.lib`` and
-``dlsync_func_FF.lib`` of ``make views`` on the layout of run ``signoff-9``,
+``dlsync_func_FF.lib`` of ``make views`` on the layout of run ``signoff-11``,
 with sign-off's extraction.
 
 =================================================== ================ ================ ================
 Figure (ps)                                         SS               TT               FF
 =================================================== ================ ================ ================
-``clk_core`` to ``tim_*``, late and early           556.7, 445.2     386.0, 322.2     290.6, 247.4
-``clk_half`` to ``fft_*``, late and early           547.0, 428.7     384.5, 309.4     291.7, 240.0
-``clk_reg`` to ``reg_ack``, ``reg_rdata``           436.0, 316.9     293.5, 223.5     213.7, 169.4
-``dfe_*`` setup and hold at ``clk_dfe``             257.6, 191.8     157.6, 141.1     100.3, 119.2
-``reg_*`` inputs, setup and hold at ``clk_reg``     36.1, 62.1       14.2, 50.7       6.2, 42.7
-``clk_core`` insertion (estimate)                   189.3 to 269.4   139.4 to 201.2   109.0 to 162.3
-``clk_half`` insertion                              267.9 to 276.8   201.1 to 208.5   161.6 to 168.4
-``clk_dfe`` insertion                               267.6 to 281.2   202.1 to 213.0   163.8 to 174.1
-``clk_reg`` insertion                               110.3 to 117.2   80.8 to 86.7     63.6 to 68.8
-``clk_core`` minimum period (estimate)              920.2            655.1            523.2
+``clk_core`` to ``tim_*``, late and early           561.6, 452.7     390.1, 319.5     293.6, 243.3
+``clk_half`` to ``fft_*``, late and early           561.5, 455.1     393.8, 326.7     296.4, 252.2
+``clk_reg`` to ``reg_ack``, ``reg_rdata``           644.9, 413.2     434.3, 291.7     313.1, 219.8
+``dfe_*`` setup and hold at ``clk_dfe``             331.3, 145.5     212.9, 104.1     149.5, 81.7
+``reg_*`` inputs, setup and hold at ``clk_reg``     -47.4, 151.7     -44.2, 116.2     -42.1, 93.1
+``clk_core`` insertion (estimate)                   217.4 to 297.4   158.4 to 222.8   122.4 to 180.2
+``clk_half`` insertion                              294.1 to 301.9   218.4 to 224.3   173.9 to 178.6
+``clk_dfe`` insertion                               197.8 to 211.8   148.8 to 159.9   120.7 to 130.4
+``clk_reg`` insertion                               206.6 to 218.1   150.0 to 160.0   117.6 to 126.4
+``clk_core`` minimum period (estimate)              920.4            669.3            537.0
 =================================================== ================ ================ ================
 
 On the models of release 1.0 the arcs came out the same with and without the
@@ -506,32 +544,34 @@ workload. Every figure is an estimate:
 =============================================== ============= =============
 Power of one instance (mW)                      Release 1.1   Release 2.0
 =============================================== ============= =============
-whole workload run                              78.54         47.86
+whole workload run                              78.54         47.47
 of it SRAMs, assumed for the drop analysis      35.0          35.0
 of it SRAMs, Liberty power                      33.05         2.15
 of that, SRAM clock pins                        31.44         0.68
-of it logic                                     10.50         10.71
-steady window                                   84.00         54.26
+of it logic                                     10.50         10.32
+steady window                                   84.00         53.70
 =============================================== ============= =============
 
 The whole-run figures are those of runs ``signoff-7`` (release 1.1) and
-``signoff-9`` (release 2.0). The whole run starts with the host's set-up, with
+``signoff-11`` (release 2.0). The whole run starts with the host's set-up, with
 the datapath idle, so the steady-window figures of runs ``steady-1`` and
-``steady-2`` show the block with its datapath running. There release 2.0 takes
-35.4% less than 1.1. The logic's goal of at most 10.5 mW is missed by 0.21 mW
-and is listed as open.
+``steady-3`` (the steady-window part of run ``signoff-11``) show the block with
+its datapath running. There release 2.0 takes 36.1% less than 1.1. The logic
+takes 10.32 mW and meets its goal of at most 10.5 mW, which the first cut of
+release 2.0 (run ``signoff-9``, 10.71 mW) missed.
 
 The static IR drop must stay within 3% of the supply on each rail, measured
 from the modem's supply to the cells. The drops of the levels add, so the 3% is
 split in two halves. The block keeps its own drop, measured by sign-off with
 the supply held at its M9 pins, to at most 1.5% per rail, and your grid may
 lose at most the other 1.5% (10.5 mV at 0.7 V) between the supply and the
-block's pins, with both instances drawing their power. In run ``signoff-9`` the
-block's own drop was 0.44% at worst (0.91% in release 1.1), an estimate (see
-below). For the analysis, each instance's SRAMs still draw their Liberty power
-at the workload plus 35 mW (4 mW for each 256x128, 2 mW for the 64x256 and
-0.5 mW for each 64x21). The power that your grid delivers to each instance
-falls with the figures above, and the 35 mW stays in the analysis.
+block's pins, with both instances drawing their power. In run ``signoff-11``
+the block's own drop was 0.37% at worst (0.44% in the first cut of release
+2.0 and 0.91% in release 1.1), an estimate (see below). For the analysis,
+each instance's SRAMs still draw their Liberty power at the workload plus
+35 mW (4 mW for each 256x128, 2 mW for the 64x256 and 0.5 mW for each 64x21).
+The power that your grid delivers to each instance falls with the figures
+above, and the 35 mW stays in the analysis.
 
 Estimates
 ---------

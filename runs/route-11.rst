@@ -12,7 +12,14 @@ Synthesis put in 65 gates over 367 register bits: 45 bits of ``clk_reg``
 controller (the peak capture among them), 116 of the resampler (the SRAM
 address and write registers among them) and 14 of the core registers. It left
 out a gate wherever the enable was late, as for the resampler's coefficient
-digits, and gave no gate to 6 bits in small sets. The scan swap moved all 65
+digits, and gave no gate to 6 bits in small sets. The options came from short synthesis trials on the same sources, judged
+by the gate count alone: the default gave 65 gates over 367 bits; leaving out
+registers whose clock the RTL already gates gave the same count; a least set
+of one bit gave 57 gates over 322 bits; a weight on power gave 12 gates over
+322 bits and 36,586 cells against 34,918. The default was kept, as it gates
+the most bits with the fewest cells. Synthesized alone, the resampler gated
+169 of its bits but not the coefficient digits, whose enable lies on the
+block's latest paths. The scan swap moved all 65
 test enables onto ``scan_en`` and removed the 65 tie cells that the floorplan
 had given them. The equivalence of the synthesized and of the placed netlist
 with the RTL passed (``make equivalence equivalence-placed``, exit 0).

@@ -38,7 +38,7 @@ which main no longer builds.
 ## Targets and results
 
 The figures of release 2.0 come from run `signoff-11` (`make signoff` on a clean
-checkout of commit `31113fa`, 8 threads), and those of release 1.1 from run
+checkout of commit `31113fa`, 8 threads) unless a row names another run, and those of release 1.1 from run
 `eco-3` (commit `d4987b3`), which `signoff-7` reproduced. Figures marked *estimate*
 rest on the SRAMs' abstract, typical-only views (timing, power and the SRAMs' share of
 the IR drop).

@@ -8,6 +8,7 @@ BUILD := build
 RUNS := workload fraction track multipath void edge resets host range
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SIGNOFF_CONFIG := signoff/dlsync.toml
+PIN_START := $(BUILD)/pins/release_1.1.def
 
 include tools/tools.mk
 include tools/sim.mk
@@ -72,7 +73,7 @@ $(BUILD)/verilator/%.log: $(BUILD)/verilator/dlsync_tb tests/cases/%/meta.hex
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-signoff-early: place-report
+signoff-early: place-report $(PIN_START)
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 
 # Floorplan and scan targets of the placed design
@@ -92,8 +93,14 @@ signoff: layout
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see above and signoff/pending"; fi; \
 	exit $$status
 
-signoff-run:
+signoff-run: $(PIN_START)
 	signoff run $(SIGNOFF_CONFIG) -j 8
+
+# Start of sign-off's frozen check: the outline, and release 1.1's SRAMs and pins, written from the tables that
+# the flow places them by
+$(PIN_START): flow/pins_release_1.1.csv flow/srams_release_1.1.csv flow/outline.mk scripts/pin_table.py
+	python3 scripts/pin_table.py def --table flow/pins_release_1.1.csv --macros flow/srams_release_1.1.csv \
+	  --outline flow/outline.mk --output $@
 
 # Power over the workload's steady window, and both power figures split by kind, with each SRAM's share of
 # clock edges

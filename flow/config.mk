@@ -46,12 +46,16 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
+# Pins stand where release 1.1 has them; the pin placer only finds them fixed
+export DLSYNC_PIN_TABLE = $(FLOW_DIR)/pins_release_1.1.csv
+
 # Placement
 export PLACE_DENSITY                  = 0.60
 export GPL_TIMING_DRIVEN              = 1
 export GPL_ROUTABILITY_DRIVEN         = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/hooks/place_skip_io_post.tcl
 export PRE_IO_PLACEMENT_TCL           = $(FLOW_DIR)/pins.tcl
+export POST_IO_PLACEMENT_TCL          = $(FLOW_DIR)/hooks/io_placement_post.tcl
 export POST_RESIZE_TCL                = $(FLOW_DIR)/hooks/resize_post.tcl
 export IO_PLACER_H                    = M4
 export IO_PLACER_V                    = M5

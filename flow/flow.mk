@@ -6,7 +6,8 @@ FLOW_TOP     = dlsync
 FLOW_RTL    ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_SDC    ?= $(FLOW_ROOT)/constraints/func.sdc
 FLOW_SCAN   ?= 1
-FLOW_SCRIPTS = $(wildcard $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.mk macros.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl \
+FLOW_SCRIPTS = $(wildcard $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.mk macros.tcl pins.tcl pins_release_1.1.csv \
+  hooks/io_placement_post.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl \
   hooks/floorplan_post.tcl hooks/place_skip_io_post.tcl hooks/resize_post.tcl))
 
 SYNTH_DIR    = $(FLOW_BUILD)/synth

@@ -12,6 +12,11 @@ figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 10.5
 
+# Pins, SRAM places and outline of release 1.1, written from the tables that the flow places them by
+[frozen]
+start = "build/pins/release_1.1.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+
 # Planted faults that the bench's strobe latency and throughput checks must catch: first as sign-off's bench
 # sees them, then in the project's own run of the workload, which must print the check's own message
 [[fault]]

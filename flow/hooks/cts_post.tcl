@@ -28,6 +28,10 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_mode]
 
+# List the failing setup paths ahead of repair, for the run records
+set ::env(DLSYNC_UNREPAIRED_REPORT) $::env(DLSYNC_REPORTS)/cts_unrepaired.tsv
+source $::env(DLSYNC_FLOW_DIR)/report_unrepaired.tcl
+
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement

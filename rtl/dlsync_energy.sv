@@ -295,7 +295,8 @@ module dlsync_energy (
   end
 
   // Load the write data only for a write. The four banks share it, because a copy for each bank would cost 384
-  // flip-flops, which the fixed outline cannot take, for writes that are rare.
+  // flip-flops, which the fixed outline cannot take. Each bank takes it through an AND with its own registered ce
+  // and we, so the data pins of a bank stay at zero except in the cycle of a write to that bank.
   assign write_load = ~fetch & (store | (host_issue & (host_state != HOST_IDLE)));
 
   dlsync_clock_gate write_gate (
@@ -314,6 +315,7 @@ module dlsync_energy (
     logic         address_clk;
     logic         we;
     logic [7:0]   addr;
+    logic [127:0] write_data;
 
     dlsync_clock_gate address_gate (
       .clk         (clk_core),
@@ -327,13 +329,16 @@ module dlsync_energy (
       addr <= ram_next;
     end
 
+    // Gate the shared write data
+    assign write_data = write_word & {128{ram_ce[b] & we}};
+
     dlsync_sram_256x128 ram (
       .clk   (clk_core),
       .test_enable (scan_en),
       .ce    (ram_ce[b]),
       .we    (we),
       .addr  (addr),
-      .wdata (write_word),
+      .wdata (write_data),
       .rdata (ram_rdata[b])
     );
   end

@@ -26,8 +26,11 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform sets these with '=', so override them here. DFFHQx4 has no
-# scan twin, and scan flops and clock gates come only from the netlist.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*
+# scan twin, and clock gates come only from the netlist. Scan flops come only
+# from the scan swap, which keeps each flop's drive, but the repairs may size
+# them after it: a scan flop of drive 1 that fed a multiplier operand took a
+# fifth of the period before repair (run route-13).
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICG*
 
 # Floorplan: outline from the first synthesis
 ifneq ($(wildcard $(FLOW_DIR)/outline.mk),)

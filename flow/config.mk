@@ -29,8 +29,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # scan twin, and clock gates come only from the netlist. Scan flops come only
 # from the scan swap, which keeps each flop's drive, but the repairs may size
 # them after it: a scan flop of drive 1 that fed a multiplier operand took a
-# fifth of the period before repair (run route-13).
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICG*
+# fifth of the period before repair (run route-13). Scan flops on SLVT stay
+# barred, since the repairs put the busiest flops there (runs route-16, -17).
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* SDFH*_SL ICG*
 
 # Floorplan: outline from the first synthesis
 ifneq ($(wildcard $(FLOW_DIR)/outline.mk),)

@@ -30,6 +30,7 @@ help:
 	@echo "make signoff-ci     sign-off of lock, design, bench and mutants"
 	@echo "make signoff-early  sign-off's early checks on the placed DEF"
 	@echo "make check-targets  floorplan and scan targets of the placed design"
+	@echo "make pin-faults     the pin table's checks, each shown failing on a planted fault"
 	@echo "make layout         the flow from synthesis to the routed, filled GDS"
 	@echo "make own-checks     the project's own checks of the routed design"
 	@echo "make views          hand-off views: GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF,"
@@ -112,5 +113,5 @@ power-window:
 	python3 scripts/power_split.py $(BUILD)/signoff/dlsync | tee $(BUILD)/signoff/dlsync/power_split.txt
 
 # Everything that CI runs
-ci: test-model signoff-ci flow-place signoff-early check-targets
+ci: test-model signoff-ci flow-place pin-faults signoff-early check-targets
 	@echo "ci: all steps passed"

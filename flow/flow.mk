@@ -22,7 +22,7 @@ export DLSYNC_SCAN     = $(FLOW_SCAN)
 export DLSYNC_SDC_FILE = $(FLOW_SDC)
 export DLSYNC_REPORTS  = $(REPORTS)
 
-.PHONY: synth synth-counts floorplan place place-report place-check layout-picture flow-place equivalence
+.PHONY: synth synth-counts floorplan place place-report place-check pin-faults layout-picture flow-place equivalence
 .PHONY: cts route eco finish gds final-report layout-routed-picture layout-floorplan-picture layout
 
 # Synthesis
@@ -74,6 +74,11 @@ place-report: place
 # Checks that stop the flow: endpoints, constraints, SRAMs and supplies
 place-check: place
 	$(call RUN_PNR_SCRIPT,$(FLOW_BUILD),$(FLOW_ROOT)/flow/check_placed.tcl,3_check_placed)
+
+# The pin checks, each seen failing on a planted fault
+pin-faults: place
+	mkdir -p $(REPORTS)
+	$(call RUN_PNR_SCRIPT,$(FLOW_BUILD),$(FLOW_ROOT)/tests/pins/pin_faults.tcl,3_pin_faults)
 
 # Picture of the placed layout
 layout-picture: place-report

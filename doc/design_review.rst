@@ -374,9 +374,15 @@ or layout. Each row is a finding and what was done with it.
        another, so every write toggled the data pins of three idle banks
        (about 0.6 mW at full rate).
      - minor
-     - Each SRAM has its own address, write-enable and write-data registers
-       (commit ``80c6003``).
-     - sign-off ``power``; ``make check-targets`` (utilization)
+     - The delay banks and the coefficient memories have their own address,
+       write-enable and write-data registers (commit ``80c6003``). The energy
+       banks keep their own address and write enable but share ``write_word``
+       again (commit ``22715ce``), because a copy for each bank cost 384
+       flip-flops and put the starting utilization at 57.19% (run
+       ``route-6``). Since commit ``2a1509e`` each energy bank takes
+       ``write_word`` through a gate of its own registered ``ce`` and ``we``,
+       so the data pins of an idle bank stay at zero.
+     - ``make check-targets`` (utilization); rows R4 and R5
    * - PR-7
      - The specification still described the removed ECO stage of release 1.1
        and had no section on release 2.0.
@@ -384,3 +390,106 @@ or layout. Each row is a finding and what was done with it.
      - The Release 1.1 section is now a summary, and a Release 2.0 section
        describes the gates, the single read, the branches and the targets.
      - this document set
+
+Review of release 2.0 for release 2.1
+-------------------------------------
+
+Release 2.1 keeps the RTL and power of release 2.0 in a new layout whose every
+pin stands exactly where release 1.1 has it. Release 2.0 was reviewed again
+ahead of it, and the findings were filed with the release 2.1 work under the
+numbers R1 to R5. Each row gives the finding, what was done and the run or
+check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The pin placer chose each pin's position from the placement, so the
+       pins were an output of the layout instead of an input from the chip,
+       and release 2.0's pins moved against 1.1's. Runs ``route-10`` and
+       ``route-12`` had fixed the pins with a script and a hook that were not
+       in the repository.
+     - serious
+     - ``scripts/pin_table.py`` takes the 344 signal pins and 11 SRAM places
+       of release 1.1, rebuilt from commit ``c8cc43f``, into two generated
+       tables. ``flow/pins.tcl`` places every pin from the table as a fixed
+       pin and checks the side and group rules against it, and the hook after
+       the pin placer fails when any pin differs from the table. Sign-off's
+       ``frozen`` check keeps pins, pin order, outline and placement against a
+       start DEF that make writes from the tables and the outline. Commit
+       ``de18b3f``.
+     - run ``pins-1`` (the start against the rebuilt 1.1 database, 4 of 4
+       passed, and failed with one pin moved one track;
+       ``scripts/lef_pins.py`` failed on release 2.0's LEF, 178 of 346 pins);
+       ``make pin-faults`` (run ``pins-2``, and in CI); the pin placer
+       placed no pin in runs ``route-13`` to ``route-17``;
+       sign-off ``frozen`` and the LEF comparison of release 2.1 (run
+       ``signoff-13``)
+   * - R2
+     - Run ``route-12`` ran with 6 threads and run ``route-11`` with 8, so
+       part of the difference between them could come from the thread count.
+     - minor
+     - Run ``route-13`` repeated the layout with 1.1's pins on the sources of
+       run ``route-11`` at 8 threads and gave the figures of run ``route-12``
+       to the last digit (97 failing endpoints before repair, WNS -88.4 ps,
+       TNS -3,130.6 ps, 10,645 SLVT cells or 26.87%, logic 10.75 mW). The
+       pins made the difference. Every layout that a run record compares now
+       runs at 8 threads.
+     - run ``route-13``
+   * - R3
+     - Even in run ``route-11`` the setup slack after the clock tree and
+       before its repair was -75.8 ps on 46 endpoints, and the repairs moved
+       5,814 cells to another threshold voltage. Which paths failed before
+       repair, and why, was not recorded, so the logic power margin rested on
+       repairs of unknown cause.
+     - serious
+     - The hook after the tree writes the failing setup paths before repair,
+       with the five worst in full, and ``scripts/unrepaired_paths.py`` groups
+       them by kind (commit ``2c3fa68``). The group that grew with 1.1's pins
+       is the resampler's ``history`` to ``partial_i`` and ``partial_q``
+       paths (43 to 65 endpoints, TNS -915 to -2,594 ps). Each starts at a
+       ``history`` register behind the clock gate ``history_gate``, 36 to
+       49 ps late against the capture, and that register is a scan flop of
+       drive 1 that drives 15 fF in 172 to 187 ps. The flow barred every scan
+       flop from the repairs. Now the repairs may size scan flops, and only
+       the negative-edge ``SDFL*`` stay barred (commit ``71f8686``). They may
+       not move scan flops to SLVT (commit ``3491d0d``), because in run
+       ``route-16`` the 949 scan flops that they put there drew 1.48 mW of
+       the 4.56 mW of sequential power.
+     - runs ``route-13`` (paths grouped), ``route-14`` (10.95% SLVT, logic
+       10.43 mW) and ``route-16``; run ``route-17`` with the sources of
+       release 2.1 (19.49% SLVT, logic 10.445 mW, setup +46.3 ps, hold
+       +8.3 ps, sign-off with ``--only``). The logic goal of 10.5 mW is met
+       by 0.055 mW, which stays a weak point.
+   * - R4
+     - Row PR-6 said that every SRAM has its own write-data register (commit
+       ``80c6003``), which commit ``22715ce`` had undone for the energy banks.
+     - minor
+     - Row PR-6 states what holds now for the delay banks, the coefficient
+       memories and the energy banks.
+     - this document
+   * - R5
+     - The pending row ``own:energy_write_data`` gave no figure for the power
+       that the shared write-data register costs.
+     - minor
+     - Measured on release 2.0: 15,006 of the workload's 20,008 data-pin
+       changes fell at idle banks, about 6 uW at the SRAM pins by the SRAM
+       Liberty's 0.013 pJ a transition over the workload and 12 uW over the
+       steady window, and 1.42 and 2.86 uW of switching on the shared nets.
+       Sign-off's power report charges no power on SRAM data pins. Each
+       energy bank now gates its data input with its own registered ``ce``
+       and ``we`` (commit ``2a1509e``). This adds 512 NOR2 and 4 OR2 enable
+       drivers and removes 128 inverters (+388 cells, +39.7 um2 at
+       synthesis), and the starting utilization becomes 56.79% against 56.71%
+       (run ``route-17``).
+     - sign-off's activity and instance power of run ``signoff-11``
+       (estimates); bench 9 of 9 in both simulators, coverage and mutants
+       unchanged, synthesized netlist equal to the RTL (:doc:`verification`);
+       sign-off ``equiv`` and ``rtl`` on the routed netlist (runs
+       ``signoff-12`` and ``signoff-13``)

@@ -1,10 +1,11 @@
-Verification of release 2.0
-===========================
+Verification of releases 2.0 and 2.1
+====================================
 
-The testbench of release 1.1 judges release 2.0 unchanged. Its description,
-``tb/README.rst``, belongs to that bench and names the mutants of the 1.1 draw.
-This page gives what changed for release 2.0: the new draw's numbers for the
-same survivors, and the new logic that the bench cannot see.
+The testbench of release 1.1 judges releases 2.0 and 2.1 unchanged. Its
+description, ``tb/README.rst``, belongs to that bench and names the mutants of
+the 1.1 draw. This page gives what changed since: the new draw's numbers for
+the same survivors, the new logic that the bench cannot see, and the checks
+that keep the pins of release 2.1 where release 1.1 has them.
 
 Mutants
 -------
@@ -17,15 +18,23 @@ hold for them as written. Run ``sources-2`` (``make signoff-ci`` on commit
 20 in control logic, as release 1.1 did, and covered 98.66% of the lines and
 97.32% of the branches (release 1.1: 98.6% and 97.2%).
 
-========== ========== ================================================= ==============
-2.0 draw   1.1 draw   Change                                            Draw
-========== ========== ================================================= ==============
-8          8          ``core_reset.test_mode`` stuck at 0               all modules
-29         30         ``resampler.partial_valid`` stuck at 1            all modules
-99         100        ``orphan | hold`` stuck at 0                      control logic
-101        102        ``~hold & cross_req`` stuck at 1                  control logic
-105        106        ``registers.port.start`` stuck at 1               control logic
-========== ========== ================================================= ==============
+The RTL of release 2.1 is frozen at commit ``2a1509e``. It gates the write data
+of each energy bank and adds no register, so the draw keeps its numbers. The
+same checks as in run ``sources-2`` (sign-off with ``--only
+lock,design,bench,coverage,mutants``) ran on that RTL before it was committed
+and gave the same figures: 28 of 30 and 17 of 20 caught, the same survivors and
+the same mutants set aside (14 and 16), and 98.66% of the lines and 97.32% of
+the branches covered.
+
+============== ========== ================================================= ==============
+2.0, 2.1 draw  1.1 draw   Change                                            Draw
+============== ========== ================================================= ==============
+8              8          ``core_reset.test_mode`` stuck at 0               all modules
+29             30         ``resampler.partial_valid`` stuck at 1            all modules
+99             100        ``orphan | hold`` stuck at 0                      control logic
+101            102        ``~hold & cross_req`` stuck at 1                  control logic
+105            106        ``registers.port.start`` stuck at 1               control logic
+============== ========== ================================================= ==============
 
 The line of ``partial_valid`` moved from 425 to 525 of
 ``rtl/dlsync_resampler.sv``. The reasoning on it does not depend on the line.
@@ -33,21 +42,25 @@ The line of ``partial_valid`` moved from 425 to 525 of
 What the bench cannot see
 -------------------------
 
-The SRAM clock gates and the single read of the resampler save power and
-change no value at any port. A fault that only clocks an SRAM on more edges, or
-that makes the resampler refill its history more often than needed, therefore
-passes every run of the bench:
+The SRAM clock gates, the single read of the resampler and the write-data
+gates of the energy banks save power and change no value at any port. A fault
+that only clocks an SRAM on more edges, makes the resampler refill its history
+more often than needed, or lets an idle bank's data pins follow
+``write_word``, therefore passes every run of the bench:
 
 - a clock gate whose enable is stuck at 1,
 - the history's ``refill`` stuck at 1, or ``history_ok`` stuck at 0,
 - the clear of ``history_ok`` on a restart or on a host write to the delay
   buffer left out. A restart empties the fill count, so no output is made for
   at least three samples and the next one refills anyway, and a host write to
-  the delay buffer is refused while ``ENABLE`` is high.
+  the delay buffer is refused while ``ENABLE`` is high,
+- the write-data gate of an energy bank stuck open, which passes
+  ``write_word`` whatever ``ce`` and ``we`` are. A bank writes only when both
+  are high, so its contents do not change.
 
-None of these was drawn in run ``sources-2``. If a later draw lands on one, it
-survives for this reason, and no case from the reference model can show it,
-because the model has no notion of SRAM accesses.
+None of these was drawn in run ``sources-2`` or on the RTL of release 2.1. If
+a later draw lands on one, it survives for this reason, and no case from the
+reference model can show it, because the model has no notion of SRAM accesses.
 
 The opposite faults do change values and are caught. A refill that never
 happens, a history that does not shift, or a shift that skips the antenna
@@ -58,6 +71,16 @@ check fails when an SRAM clock pin is not driven through its own gate, and
 sign-off's power figures over the whole workload and over its steady window
 show the SRAM clock power, which a gate stuck open or a refill on every sample
 raises (see the integration notes for the figures).
+
+No check of the project covers the write-data gates of the energy banks.
+Sign-off's power report charges no power on SRAM data pins, and the switching
+of the shared nets is a few uW (commit ``2a1509e``), so a gate stuck open
+would not show in the power figures either. The count that found no data-pin
+change at an idle bank over the workload was made on the RTL with a monitor
+that is not part of the repository. The equivalence of the synthesized netlist
+with the RTL, which compares the SRAMs at their pins, shows that synthesis
+keeps the gates, and sign-off's ``equiv`` and ``rtl`` checks judge the routed
+netlist of release 2.1 (runs ``signoff-12`` and ``signoff-13``).
 
 Register clock gates from synthesis
 -----------------------------------
@@ -83,3 +106,50 @@ and it fails there. The structural check of the layout covers it instead:
 SRAM or of registers, does not come from ``scan_en`` through buffers, and
 fails on a layout in which that gate's test enable is moved onto its own
 enable net (case ``sram_clocks untest-gate`` of ``make own-checks-faults``).
+
+Pins of release 1.1
+-------------------
+
+Release 2.1 places every signal pin where release 1.1 has it, from the pin
+table that run ``pins-1`` took from the rebuilt routed DEF of release 1.1, and
+keeps the SRAMs at their 1.1 places. Four checks hold the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Check
+     - Fails when
+     - Bad input seen failing
+   * - pin hook (``flow/pins.tcl``)
+     - a port has no row in the table or a row names no port, a table line
+       cannot be parsed, or a pin leaves its edge, span or group order or
+       stands over a north SRAM
+     - a table without the row of ``dfe_valid``, and a table with
+       ``dfe_valid`` at 60.0 um, outside its group's span (``make
+       pin-faults``, run ``pins-2`` and every CI run)
+   * - hook after the pin placer (``flow/hooks/io_placement_post.tcl``)
+     - any pin's layer or shape differs from the table
+     - ``dfe_valid`` moved one track after the pin hook placed it (``make
+       pin-faults``). The unchanged table passes both checks.
+   * - sign-off ``frozen`` with the start ``build/pins/release_1.1.def``,
+       written from the tables and ``flow/outline.mk``
+     - pins, pin order, outline or placement differ from the start
+     - the rebuilt 1.1 DEF with ``dfe_valid`` moved one track south (run
+       ``pins-1``), 3 of 4 items passed. It passed 4 of 4 on the unchanged
+       DEF.
+   * - ``scripts/lef_pins.py``
+     - a PIN section of the LEF view is missing, added or drawn differently
+       from release 1.1's
+     - release 2.0's LEF, 178 of 346 pins (run ``pins-1``). It passed on the
+       rebuilt 1.1 LEF.
+
+The pin placer placed no pin in runs ``route-13`` to ``route-17``, because
+every pin was already fixed. The LEF view of release 2.1 is compared with
+1.1's in run ``signoff-13``.
+
+The pins of release 1.1 lengthen the resampler's paths from ``history`` to
+``partial_i`` and ``partial_q`` (run ``route-13``). With the repairs free to
+size scan flops, the logic power meets its goal of 10.5 mW by 0.055 mW
+(10.445 mW in run ``route-17``, an estimate), so a later change to the layout
+can take it over the goal. This is a weak point of release 2.1.

@@ -350,3 +350,66 @@ its name.
      - 0
      - 0
      - 6,658.3
+   * - pins-1
+     - c8cc43f rebuilt; sign-off frozen on main
+     - release 1.1 rebuilt byte for byte, pins tabled; frozen check with the written start 4 of 4 on it, failed with one pin moved
+     - not timed
+     - not timed
+     - not timed
+     - as release 1.1
+     - as release 1.1
+     - as release 1.1
+   * - pins-2
+     - 326608a on route-17's placement
+     - make pin-faults: each planted pin fault failed its check, the table passed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not timed
+   * - route-13
+     - 47354a2 with the pin table of de18b3f
+     - the pins of 1.1 at 8 threads; route-12's figures to the last digit, 26.87% SLVT, logic 10.75 mW
+     - +32.1
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 (router)
+     - 6,760.4
+   * - route-14
+     - route-13 with scan flops sizable (71f8686)
+     - 10.95% SLVT, logic 10.43 mW
+     - +25.2
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0 (router)
+     - 6,687.1
+   * - route-15
+     - route-14 with power recovery after global route
+     - the recovery changed no cell; not kept
+     - +18.4 (flow)
+     - 0
+     - +9.3 (FF, flow)
+     - 0
+     - 0 (router)
+     - 6,685.3
+   * - route-16
+     - 71f8686 with 2a1509e
+     - 17.49% SLVT, logic 10.45 mW, two SRAM clock pins 25.4 and 25.5 ps ahead at FF
+     - +28.5
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (router)
+     - 6,789.0
+   * - route-17
+     - 3491d0d (layout of release 2.1)
+     - 19.49% SLVT, logic 10.445 mW, every SRAM clock pin 30.0 ps or more ahead at FF
+     - +46.3
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 (router)
+     - 6,762.8

@@ -64,9 +64,10 @@ Release 2.0
 Release 2.0 is a new layout from the RTL, in the outline of release 1.1 and
 with its supply straps, macro places and layers, so every figure of the views
 is new. The release is built by run ``signoff-11`` (commit ``31113fa``), which
-replaces its first cut (run ``signoff-9``). The tables on this page are those
-of run ``signoff-11`` unless they name another run. Seen from the top, the
-views differ from those of release 1.1 in these places:
+replaces its first cut (run ``signoff-9``). Release 2.1 replaces it in turn
+(see Release 2.1), and its figures stay on this page only where they help to
+compare. Seen from the top, the views of release 2.0 differ from those of
+release 1.1 in these places:
 
 * Each SRAM clock pin is driven through a clock gate of its own, so the SRAMs
   no longer toggle on every ``clk_core`` edge (see Power and IR drop).
@@ -77,7 +78,7 @@ views differ from those of release 1.1 in these places:
   makes the ``clk_reg`` tree deeper. The ``reg_*`` inputs therefore need more
   hold at the pin, and ``clk_reg`` reaches ``reg_ack`` and ``reg_rdata``
   later (first table below, at SS). The figures at TT and FF moved the same
-  way (see Port timing).
+  way.
 * The scan insertion now ends each chain with an AND gate with ``scan_mode``,
   as the ECO of release 1.1 did. In the functional mode ``scan_out`` is
   constant 0, the functional models have no arc to it, and the functional
@@ -87,13 +88,14 @@ views differ from those of release 1.1 in these places:
 * Several signal pins stand at other positions along their edges, and some
   have also moved since the first cut (see Outline and pins).
 
-================================================ ================= ==================
-``clk_reg`` at SS (ps)                           run ``signoff-9`` run ``signoff-11``
-================================================ ================= ==================
-insertion                                        110.3 to 117.2    206.6 to 218.1
-``reg_*`` inputs, setup and hold                 36.1, 62.1        -47.4, 151.7
-clock to ``reg_ack``, ``reg_rdata``, late, early 436.0, 316.9      644.9, 413.2
-================================================ ================= ==================
+================================================ ================= ================== ==================
+``clk_reg`` at SS (ps)                           2.0, first cut    2.0                2.1
+                                                 (``signoff-9``)   (``signoff-11``)   (``signoff-13``)
+================================================ ================= ================== ==================
+insertion                                        110.3 to 117.2    206.6 to 218.1     158.2 to 169.1
+``reg_*`` inputs, setup and hold                 36.1, 62.1        -47.4, 151.7       -11.6, 119.2
+clock to ``reg_ack``, ``reg_rdata``, late, early 436.0, 316.9      644.9, 413.2       584.9, 356.9
+================================================ ================= ================== ==================
 
 ============================================ ============ ============ ============
 Clock to ``scan_out``, late and early (ps)   SS           TT           FF
@@ -102,11 +104,56 @@ release 1.0 (run ``views-2``)                725.3, 377.6 500.1, 266.1 372.9, 20
 release 1.1 (run ``eco-3``)                  746.9, 401.5 515.5, 283.2 385.8, 216.3
 release 2.0, first cut (run ``signoff-9``)   747.0, 425.6 518.2, 292.9 386.3, 217.0
 release 2.0 (run ``signoff-11``)             834.0, 478.7 572.7, 328.5 428.2, 241.8
+release 2.1 (run ``signoff-13``)             773.0, 451.1 537.7, 317.5 407.8, 239.7
 ============================================ ============ ============ ============
 
 The ECO stage of release 1.1 and its ``make eco-views`` start from the 1.0
-database, so they are not part of release 2.0. Build the views of 1.1 from
-commit ``c8cc43f`` if you need them.
+database, so they are not part of releases 2.0 and 2.1. Build the views of
+1.1 from commit ``c8cc43f`` if you need them.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is the RTL of release 2.0 in a new layout whose every signal pin
+stands exactly where it stands in releases 1.0 and 1.1, on the same edge and
+layer, at the same place and with the same shape. A top that was laid out and
+routed to the pins of 1.0 or 1.1 therefore takes release 2.1 without being
+routed again. Release 2.1's ``dlsync.lef`` replaces that of release 2.0. The
+outline, supply pins, SRAM places, modes and port budgets are those of 2.0, and
+``ID`` stays 0x444C_5303. The RTL has one internal change, with no port
+change: each energy SRAM bank takes the shared write data through a gate of
+its own registered ``ce`` and ``we``, so its data pins stay at 0 except in the
+cycle of a write to that bank.
+
+Release 2.1 is built by run ``signoff-13``, which rebuilds from the committed
+sources the layout of run ``route-17``, signed off and recorded in run
+``signoff-12``. The tables on this page are those of run ``signoff-13`` unless
+they name another run. The PIN sections of its abstract equal those of release
+1.1, and sign-off's frozen check holds the pins (see Outline and pins). Seen
+from the top, the views differ from those of release 2.0 in these places:
+
+* 178 of the 346 pins stand elsewhere: the ``dfe_*`` and ``tim_*`` groups,
+  ``clk_core``, ``clk_half``, ``scan_mode``, 5 of the ``scan_in`` and 14 of the
+  ``scan_out`` pins. A top routed to release 2.0 must be routed again.
+* The ``clk_reg`` insertion at SS is 48 to 49 ps shorter than in release 2.0,
+  though still longer than in its first cut. The ``reg_*`` inputs need 32.5 ps
+  less hold at the pin, and ``clk_reg`` reaches ``reg_ack`` and ``reg_rdata``
+  60.0 ps earlier on the late arc and 56.3 ps earlier on the early one (first
+  table above, at SS). The figures at TT and FF moved the same way (see Port
+  timing).
+* In the shift models the late arc from the clock to ``scan_out`` is 20.4 to
+  61.0 ps earlier than in release 2.0, and the early arc 2.1 to 27.6 ps
+  earlier. Both stay later than in release 1.1, by 22.0 to 26.1 ps and by 23.4
+  to 49.6 ps (second table above).
+* The delivered constraints take another register as the reference pin of
+  every clock, and the ``clk_core`` and ``clk_half`` reference pins are 21.7 ps
+  apart at SS instead of 10.9 ps (see Constraints and Clocks).
+* The ``scan_en`` arcs of the shift models moved the most. At SS its setup at
+  ``clk_core`` grew from 785.6 to 1,063.9 ps, and its hold at ``clk_half``
+  fell from 34.7 to -265.2 ps (see Scan shift models).
+* Timed against the budgets with an ideal driver, ``scan_in[2]`` must be held
+  for 6 ps after the mean ``clk_core`` arrival in scan shift, where release
+  2.0 needed 1 ps (see Hold in the model sessions).
 
 Constraints
 ~~~~~~~~~~~
@@ -138,14 +185,16 @@ The reference pins are the same in both modes:
 ============ ==================================================== ======= ======= =======
 Clock        Reference pin                                        SS (ps) TT (ps) FF (ps)
 ============ ==================================================== ======= ======= =======
-``clk_core`` ``correlator.corr_valid$_SDFF_PP0_/CLK``             297.0   217.0   171.4
-``clk_half`` ``output_stage.fft_data[6]$_DFFE_PP_/CLK``           307.9   227.9   181.2
-``clk_dfe``  ``input_stage.gen_entry[7].data[108]$_DFF_P_/CLK``   216.7   162.0   130.9
-``clk_reg``  ``registers.port.cross_wdata[24]$_DFFE_PP_/CLK``     229.4   165.6   129.0
+``clk_core`` ``correlator.window[3][27][2]$_DFF_P_/CLK``          302.5   222.5   176.9
+``clk_half`` ``half_reset.stage2$_DFF_P_/CLK``                    324.2   241.7   193.0
+``clk_dfe``  ``input_stage.gen_entry[1].slot$_DFF_P_/CLK``        234.9   173.2   137.9
+``clk_reg``  ``registers.port.reg_rdata[3]$_SDFFE_PP0P_/CLK``     173.5   129.0   103.7
 ============ ==================================================== ======= ======= =======
 
 The times are each pin's clock arrival, midway between early and late, from
-``make views`` on the layout of run ``signoff-11``, with sign-off's extraction.
+``make views`` on the layout of run ``signoff-13``, with sign-off's extraction.
+Each clock has another reference pin than in release 2.0, so the
+``-reference_pin`` of every budget command differs from that of 2.0's files.
 
 ``make views`` then reads each delivered file in a plain ``sta`` session, with
 nothing loaded but the kit's TT Liberty and ``dlsync.v``. The read-back counts
@@ -156,13 +205,13 @@ procedures, each missing clock and each test input that is not set as its mode
 requires. The functional file must hold ``scan_en`` and ``scan_mode`` at 0. The
 shift file must hold ``scan_mode`` at 1 and time ``scan_en`` for setup and hold
 against each of the four clocks. The read-back fails unless every count is
-zero. In run ``signoff-11`` both files read with no warning and no error, and
+zero. In run ``signoff-13`` both files read with no warning and no error, and
 the shift file timed ``scan_en`` against ``clk_core``, ``clk_dfe``,
 ``clk_half`` and ``clk_reg``. ``make views-sdc-faults`` shows that the
 read-back can fail. It plants nine faults in copies of the delivered files and
 passes only where the read-back fails on each with the expected message. The
 table is that of release 1.0 (run ``views-2``), because the faults have not
-been planted in the files of release 2.0:
+been planted in the files of releases 2.0 and 2.1:
 
 =============================================== ======================================================
 Fault planted in a copy                         Read-back in run ``views-2``
@@ -202,30 +251,44 @@ corner slow delays.
 =================================== ======= ========== ==================
 Ends served                         Buffers Area (um2) Share of cell area
 =================================== ======= ========== ==================
-scan inputs (``SI``)                162     12.71      0.19%
-``clk_reg`` to ``clk_reg``          86      8.61       0.13%
-SRAM input pins (estimate)          72      6.04       0.09%
-``clk_core`` to ``clk_core``        57      4.24       0.06%
-``clk_core`` to ``clk_half``        44      3.21       0.05%
-all hold buffers                    419     34.81      0.52%
+``clk_core`` to ``clk_half``        143     12.06      0.18%
+scan inputs (``SI``)                153     11.67      0.17%
+``clk_reg`` to ``clk_reg``          84      7.35       0.11%
+SRAM input pins (estimate)          63      5.51       0.08%
+``clk_core`` to ``clk_core``        32      2.39       0.04%
+untimed ends                        3       0.28       0.00%
+output ports, untimed               2       0.15       0.00%
+all hold buffers                    478     39.40      0.58%
 =================================== ======= ========== ==================
 
-No hold buffer serves an output port or an end with no timed hold path. The
-standard cells cover 6,658.34 um2. The hold WNS is the same in both modes (an
-estimate, because the set of paths includes those into the SRAMs):
+The standard cells cover 6,762.79 um2. Release 2.0 had 419 hold buffers,
+0.52% of its cell area (run ``signoff-11``).
+Five buffers serve ends that have no timed hold path in the functional mode, in
+which the table is timed. The three untimed ends are the ``D`` pins of
+``core_reset.stage1``, ``half_reset.stage1`` and ``reg_reset.stage1``, whose
+only hold paths start at the reset pins, and the functional constraints do not
+time hold from those pins. The other two buffers stand in a row before
+``scan_out[13]``, which is constant 0 in the functional mode. The shift
+constraints time both kinds of path. The ends were read from the nets of the
+routed DEF.
 
-============= ==== ==== ====
+The hold WNS is an estimate, because the set of paths includes those into the
+SRAMs:
+
+============= ==== ==== ===
 Hold WNS (ps) SS   TT   FF
-============= ==== ==== ====
-``func``      30.1 17.2 10.8
-``shift``     30.1 17.2 10.8
-============= ==== ==== ====
+============= ==== ==== ===
+``func``      31.1 18.3 9.0
+``shift``     31.1 16.1 8.3
+============= ==== ==== ===
 
-At every corner the worst path runs within ``clk_core`` from
-``energy_window.tag_pos[1]`` into the scan input of
-``energy_window.tag_pos[0]``. Both tables come from ``make views`` on the
-layout of run ``signoff-11``. Sign-off's own hold figures of the same layout
-agree to within 0.1 ps.
+In the functional mode at every corner, and in scan shift at SS, the worst path
+runs within ``clk_core`` from ``resampler.history[0][9]`` into the scan input
+of ``resampler.history[1][37]``. In scan shift at TT and FF it runs from
+``rst_reg_n``, driven as the constraints drive it, into ``reg_reset.stage1``
+on ``clk_reg``. Both tables come from ``make views`` on the layout of run
+``signoff-13``. Sign-off's own hold figures of the same layout agree to within
+0.1 ps (run ``signoff-12``).
 
 Hold in the model sessions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,74 +296,78 @@ Hold in the model sessions
 Each model session prints the block's hold WNS twice. It first times the
 block as the model sees it, with the inputs undriven, and names the worst hold
 paths from the inputs. After writing the model it drives the inputs again as
-the constraints do, with ``BUFx2_ASAP7_75t_R``, and that second figure is
-sign-off's slack to within 0.1 ps. In run ``signoff-11`` the sessions printed:
+the constraints do, with ``BUFx2_ASAP7_75t_R``. In run ``signoff-13`` the
+sessions printed:
 
 ====== ====================== ==================== ======================= =====================
 Corner ``func`` undriven (ps) ``func`` driven (ps) ``shift`` undriven (ps) ``shift`` driven (ps)
 ====== ====================== ==================== ======================= =====================
-SS     30.1                   30.1                 3.5                     30.1
-TT     17.2                   17.2                 4.7                     17.2
-FF     10.8                   10.8                 -0.3                    10.8
+SS     25.2                   31.1                 2.7                     31.1
+TT     11.5                   18.3                 -1.9                    16.2
+FF     7.2                    9.0                  -5.1                    8.9
 ====== ====================== ==================== ======================= =====================
 
-In the functional mode the undriven figure is that of the worst path inside
-the block (see Hold report), and every path from an input has more slack. The
-worst of those has 34.3 ps at SS, from ``dfe_data[120]`` to
-``input_stage.gen_entry[1].data[120]`` on ``clk_dfe``, and 19.5 and 11.6 ps at
-TT and FF, from ``reg_addr[2]`` to ``registers.port.in_addr[2]`` on
-``clk_reg``.
+In the functional mode, and in scan shift at SS, the driven figure is
+sign-off's slack to within 0.1 ps (run ``signoff-12``). In scan shift at TT and
+FF the worst driven path runs from ``rst_reg_n`` into ``reg_reset.stage1``, and
+sign-off gives 16.1 and 8.3 ps where the sessions give 16.2 and 8.9 ps.
+Sign-off, reading the block's constraints one corner a session, counts the
+budget of ``rst_reg_n`` there from another ``clk_reg`` register
+(``registers.port.reg_rdata[9]`` at TT and ``registers.port.cross_req`` at FF)
+than the delivered constraints do (see Constraints), which accounts for at
+least part of the difference. The rest was not traced.
 
-In scan shift the worst undriven path runs from a scan input pin to the scan
-input (``SI``) of a ``clk_core`` flip-flop. At SS and TT it runs from
-``scan_in[12]`` through its input buffer (``input296``) to
-``resampler.history[0][32]``, and at FF from ``scan_in[2]`` through its input
-buffer (``input301``) and a hold buffer to ``control.peak_scaled[24]``. The
-budget of ``scan_in`` lets the input change at the mean ``clk_core`` arrival
-(a minimum input delay of 0), and an undriven port adds no delay on the way
-in. The capturing register is clocked later than the reference pin, and the
-path loses by the sum of that skew, the register's hold time and the 10 ps
-hold uncertainty. The shift session logs of ``signoff-11`` report each corner's
+In the functional mode the worst undriven path at every corner runs from
+``reg_addr[9]`` to ``registers.port.in_addr[9]`` on ``clk_reg``. It has less
+slack than the worst path inside the block (see Hold report), but more than 0.
+The worst path from the ``dfe_*`` inputs has 74.2, 49.4 and 31.8 ps at SS, TT
+and FF, from ``dfe_data[97]`` into ``input_stage``.
+
+In scan shift the worst undriven path at every corner runs from ``scan_in[2]``
+through its input buffer (``input301``, a ``BUFx2_ASAP7_75t_R``) to the scan
+input of ``control.product_high[46]`` on ``clk_core``. The budget of
+``scan_in`` lets the input change at the mean ``clk_core`` arrival (a minimum
+input delay of 0), and an undriven port adds no delay on the way in. The
+capturing register is clocked later than the reference pin, and the path loses
+by the sum of that skew, the register's hold time and the 10 ps hold
+uncertainty. The shift session logs of ``signoff-13`` report each corner's
 worst path in full:
 
 ======================================= ===== ===== =====
 Term of the worst undriven path (ps)    SS    TT    FF
 ======================================= ===== ===== =====
-pin to ``SI``, early                    56.4  45.8  43.6
-capture clock after the reference pin   39.1  30.5  26.2
-hold time of the ``SDFHx1``             3.9   0.5   7.7
+pin to ``SI``, early                    56.8  42.2  33.8
+capture clock after the reference pin   39.7  30.7  25.1
+hold time of the ``SDFHx1``             4.4   3.4   3.8
 hold uncertainty                        10.0  10.0  10.0
-slack                                   3.5   4.7   -0.3
+slack                                   2.7   -1.9  -5.1
 ======================================= ===== ===== =====
 
 Each session lists the three worst ``clk_core`` ends that the inputs reach.
-The FF session does not list ``resampler.history[0][32]``, so the path of
-``scan_in[12]`` has at least 3.1 ps at FF. The path of ``scan_in[2]`` has
-8.8 ps at TT, and the SS session does not list it, so it has at least 16.7 ps
-at SS. ``scan_in[5]`` keeps 1.5 ps at FF. The path from ``rst_half_n`` to
-``half_reset.stage1``, which was short of hold at TT and FF in the first cut
-(-1.3 and -0.6 ps, run ``signoff-9``), has 9.4, 6.2 and 5.1 ps at SS, TT and
-FF.
+After ``scan_in[2]``, the least slack is that of ``scan_in[11]`` into
+``resampler.history[0][59]``, with 10.6, 6.1 and 2.2 ps at SS, TT and FF. The
+path from ``rst_half_n`` to ``half_reset.stage1`` keeps 6.5, 1.9 and 1.6 ps
+(9.4, 6.2 and 5.1 ps in release 2.0, run ``signoff-11``).
 
 The timing models are correct as they are, because each hold arc at an input
 counts from its clock pin and your timer adds your own driver's delay to the
 data. Only a top that times the block against the budgets, with the delivered
 constraints and an ideal driver, sees the figures above. Such a top must keep
-``scan_in[2]`` stable in scan shift for a little longer than the budget's 0 ps
-after the mean arrival of ``clk_core`` at the block (the reference pin):
+``scan_in[2]`` stable in scan shift for longer than the budget's 0 ps after
+the mean arrival of ``clk_core`` at the block (the reference pin):
 
 ============== ======= ================================ =============
 Pin            Modes   Undriven hold slack SS, TT, FF   Hold to give
 ============== ======= ================================ =============
-``scan_in[2]`` shift   16.7 or more, 8.8, -0.3 ps       1 ps
+``scan_in[2]`` shift   2.7, -1.9, -5.1 ps               6 ps
 ============== ======= ================================ =============
 
 The driving cell of the constraints gives that and more, as the driven
 columns of the first table show. In release 1.0 (run ``views-2``) the pins
 short of hold were ``reg_wdata[11]`` in both modes and ``rst_reg_n`` in shift,
-and in the first cut of release 2.0 it was ``rst_half_n`` in shift. None of
-them is short in run ``signoff-11``. ``scan_en`` has a budget of its own (see
-Scan shift models).
+in the first cut of release 2.0 ``rst_half_n`` in shift, and in release 2.0
+``scan_in[2]`` in shift, by 0.3 ps at FF (run ``signoff-11``). ``scan_en``
+has a budget of its own (see Scan shift models).
 
 Scan shift models
 ~~~~~~~~~~~~~~~~~
@@ -325,19 +392,19 @@ against each clock, counted from that clock's reference pin like the other
 budgets:
 
 * ``-max 7000``: the chip may take 7 ns of the 10 ns cycle to bring
-  ``scan_en`` to the pin, and the block keeps 3 ns. In run ``signoff-11`` the
-  undriven setup slack is 1,883.3, 2,223.4 and 2,394.0 ps at SS, TT and FF,
-  each time at the ``SE`` pin of a clock gate. At SS that is a register clock
-  gate of synthesis (``clockgate$_26``), and at TT and FF the clock gate of
-  the delay bank ``resampler.gen_bank[1].delay_sram``. The block so uses
-  1,117 ps of its 3 ns at SS. The sessions do not report this path in full,
-  so how much of it the ``scan_en`` tree takes was not read for this build.
+  ``scan_en`` to the pin, and the block keeps 3 ns. In run ``signoff-13`` the
+  undriven setup slack is 1,539.5, 1,970.8 and 2,211.6 ps at SS, TT and FF,
+  each time at the ``SE`` pin of the scan flip-flop
+  ``input_stage.gen_entry[5].data[2]`` on ``clk_dfe``. The block so uses about
+  1,460 ps of its 3 ns at SS (1,117 ps in release 2.0, at a clock gate). The
+  sessions do not report this path in full, so how much of it the ``scan_en``
+  tree takes was not read for this build.
 * ``-min 100``: the chip must keep ``scan_en`` stable for 100 ps after the
-  mean arrival of each clock. In run ``signoff-11`` the ``SE`` pin of
-  ``registers.port.reg_rdata[25]`` on ``clk_reg`` has the least hold slack,
-  112.2, 103.7 and 99.2 ps at SS, TT and FF with the pin undriven, so it needs
-  none of the 100 ps at SS and TT and 0.8 ps of it at FF. The sessions do not
-  report this path in full.
+  mean arrival of each clock. In run ``signoff-13`` the ``SE`` pin of
+  ``correlator.window[0][75][0]`` on ``clk_core`` has the least hold slack,
+  123.5, 106.8 and 96.2 ps at SS, TT and FF with the pin undriven, so it needs
+  none of the 100 ps at SS and TT and 3.8 ps of it at FF (0.8 ps in release
+  2.0). The sessions do not report this path in full.
 
 Each budget counts from the mean arrival of its own clock, and the top
 balances those arrivals, so the file times ``scan_en`` against each clock on
@@ -352,27 +419,29 @@ outputs. A reset's figure is the worst over the registers that it reaches,
 which for ``rst_half_n`` include ``clk_core`` registers. ``scan_en`` has its
 figure at each clock.
 
-============================================= ============ ============ ============
-Figure (ps)                                   SS           TT           FF
-============================================= ============ ============ ============
-clock to ``scan_out``, late and early         834.0, 478.7 572.7, 328.5 428.2, 241.8
-``scan_in`` setup and hold at ``clk_core``    -68.0, 249.2 -64.9, 178.9 -62.8, 144.6
-``rst_core_n`` setup and hold at ``clk_core`` 473.9, 235.6 302.5, 174.6 209.2, 141.2
-``rst_half_n`` setup and hold                 300.0, 185.8 189.2, 140.0 130.9, 114.3
-``rst_dfe_n`` setup and hold at ``clk_dfe``   292.6, 157.6 188.3, 112.3 134.5, 90.1
-``rst_reg_n`` setup and hold at ``clk_reg``   491.9, 152.8 324.7, 113.9 229.0, 92.2
-``scan_en`` setup and hold at ``clk_core``    785.6, 139.9 525.4, 113.3 400.2, 100.6
-``scan_en`` setup and hold at ``clk_half``    512.7, 34.7  332.4, 39.8  241.3, 43.7
-``scan_en`` setup and hold at ``clk_dfe``     542.6, 16.0  353.4, 22.3  245.2, 28.1
-``scan_en`` setup and hold at ``clk_reg``     526.0, 177.7 350.8, 132.0 249.1, 105.4
-============================================= ============ ============ ============
+============================================= ============== ============= ============
+Figure (ps)                                   SS             TT            FF
+============================================= ============== ============= ============
+clock to ``scan_out``, late and early         773.0, 451.1   537.7, 317.5  407.8, 239.7
+``scan_in`` setup and hold at ``clk_core``    -22.6, 249.8   -38.0, 187.3  -46.0, 152.2
+``rst_core_n`` setup and hold at ``clk_core`` 405.4, 205.0   263.2, 158.5  188.1, 131.0
+``rst_half_n`` setup and hold                 154.5, 236.9   96.0, 174.6   62.7, 139.2
+``rst_dfe_n`` setup and hold at ``clk_dfe``   317.0, 139.5   203.7, 105.2  142.8, 88.3
+``rst_reg_n`` setup and hold at ``clk_reg``   590.6, 114.8   383.5, 92.4   266.8, 76.6
+``scan_en`` setup and hold at ``clk_core``    1,063.9, 228.9 699.6, 178.5  498.5, 150.9
+``scan_en`` setup and hold at ``clk_half``    830.0, -265.2  541.5, -156.9 379.0, -97.4
+``scan_en`` setup and hold at ``clk_dfe``     1,122.9, -45.6 744.6, -12.8  534.6, 5.7
+``scan_en`` setup and hold at ``clk_reg``     694.0, 84.0    462.1, 68.8   326.7, 59.8
+============================================= ============== ============= ============
 
-The figures come from ``make views`` on the layout of run ``signoff-11``, with
-sign-off's extraction. The clock insertion is the same as in the functional
-models. ``make views`` checks the shift models as it checks the
-functional ones: their pins against the abstract, a timed path at every corner
-for each group of ports above, and scan output delays and minimum periods
-that fall from SS to FF. It also reads each shift model's text and fails unless
+The figures come from ``make views`` on the layout of run ``signoff-13``, with
+sign-off's extraction. The hold of ``scan_en`` is negative at ``clk_half`` at
+every corner and at ``clk_dfe`` at SS and TT, where release 2.0 had 16.0 to
+43.7 ps (run ``signoff-11``). Why these arcs moved was not traced. The clock
+insertion is the same as in the functional models. ``make views`` checks the
+shift models as it checks the functional ones: their pins against the
+abstract, a timed path at every corner for each group of ports above, and scan
+output delays and minimum periods that fall from SS to FF. It also reads each shift model's text and fails unless
 ``scan_en`` has a setup and a hold arc to each of the four clocks.
 
 Outline and pins
@@ -387,23 +456,35 @@ the positions below are along the edge from the south-west corner.
 Edge  Layer Pins                                                              Position (um)
 ===== ===== ================================================================= ==============
 west  M4    ``rst_dfe_n``, ``clk_dfe``                                        100.0 to 100.1
-west  M4    ``dfe_valid``, ``dfe_slot``, ``dfe_data[127:0]``                  100.2 to 112.6
+west  M4    ``dfe_valid``, ``dfe_slot``, ``dfe_data[127:0]``                  127.8 to 140.2
 east  M4    ``fft_valid``, ``fft_sym``, ``fft_ant``, ``fft_data[63:0]``       90.3 to 96.6
 north M5    ``rst_reg_n``, ``reg_*``, ``clk_reg``                             23.4 to 31.1
 north M5    ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``scan_mode`` 66.4 to 106.1
 north M5    ``rst_half_n``, ``rst_core_n``                                    106.2 to 106.3
-north M5    ``clk_core``, ``clk_half``, side by side                          107.4 to 107.5
-north M5    ``tim_strobe``, ``tim_lock``, ``tim_timing[23:0]``                128.9 to 131.3
+north M5    ``clk_core``, ``clk_half``, side by side                          111.2 to 111.3
+north M5    ``tim_strobe``, ``tim_lock``, ``tim_timing[23:0]``                116.0 to 118.4
 ===== ===== ================================================================= ==============
 
-The positions are those of the abstract of run ``signoff-11``. The edges and
-layers are those of release 1.1, but several pins have moved along their edge,
-so a top that was routed to the pins of 1.1 must be routed again. Some pins
-have also moved since the first cut of release 2.0 (run ``signoff-9``), so a
-top routed to the first cut must be routed again as well:
+The positions are those of the abstract of run ``signoff-13``, and every
+signal pin stands exactly where it stands in releases 1.0 and 1.1. Two checks
+show it. Sign-off's frozen check compared the pins, pin order, outline and
+SRAM places of the routed layout with a start written from the pin table of
+release 1.1 and found 0 changes in each (run ``signoff-12``). The PIN sections
+of the abstract, compared by ``scripts/lef_pins.py`` with those of release
+1.1's abstract rebuilt at commit ``c8cc43f`` (run ``pins-1``), are all equal:
+
+.. code-block:: text
+
+   lef_pins: PASS all 346 PIN sections equal
+
+A top routed to the pins of 1.0 or 1.1 therefore needs no new routing at the
+block. Release 2.0 and its first cut (run ``signoff-9``) had several pins
+elsewhere along the same edges, so a top routed to either must be routed
+again:
 
 ================================================== ================ ============== ================
-Pins                                               Release 1.1 (um) First cut (um) Release 2.0 (um)
+Pins                                               Releases 1.1 and First cut of   Release 2.0
+                                                   2.1 (um)         2.0 (um)       (um)
 ================================================== ================ ============== ================
 ``dfe_valid``, ``dfe_slot``, ``dfe_data[127:0]``   127.8 to 140.2   100.2 to 112.6 100.2 to 112.6
 ``clk_core``, ``clk_half``                         111.2 to 111.3   107.4 to 107.5 107.4 to 107.5
@@ -413,15 +494,16 @@ Pins                                               Release 1.1 (um) First cut (u
 ``scan_out[15:0]``                                 66.7 to 105.2    66.6 to 105.3  66.7 to 105.3
 ================================================== ================ ============== ================
 
-Against the first cut, ``scan_en`` and ``scan_mode`` have traded places, and 8
-of the ``scan_in`` pins and 7 of the ``scan_out`` pins stand elsewhere within
-the ranges above, by up to 15.8 um. Route the scan pins to the positions in
-``dlsync.lef``.
+Between the abstracts of releases 2.0 and 2.1 (runs ``signoff-11`` and
+``signoff-13``), ``scripts/lef_pins.py`` finds 178 of the 346 PIN sections
+different, 5 of the ``scan_in`` pins and 14 of the ``scan_out`` pins among
+them, within the ranges above.
 
 The supply pins are on M9 alone: 22 straps of ``VDD`` and 22 of ``VSS``, each
 1.6 um wide, from y = 2.151 to 155.259 um, at a pitch of 9.6 um. ``VSS`` starts
-at x = 5.36 um and ``VDD`` at x = 8.56 um. Your grid must land on these straps,
-because the abstract blocks M9 everywhere else.
+at x = 5.36 um and ``VDD`` at x = 8.56 um, as in releases 1.1 and 2.0. Your
+grid must land on these straps, because the abstract blocks M9 everywhere
+else.
 
 The block is laid out in R0, with the sample stream on the west and the FFT on
 the east. A mirrored copy (MY) has them the other way round. Place each copy
@@ -440,11 +522,11 @@ Pin             Frequency     Relation
 =============== ============= =================================================================
 
 Inside the block the ``clk_core`` and ``clk_half`` trees are matched to within
-25 ps from their pins. In run ``signoff-11`` their reference pins, each the
-register nearest its clock's mean arrival, are 10.9 ps apart at SS (see
-Constraints). The paths between the two domains are inside the block and are
-not in the timing models, so timing with the models cannot see skew
-between the two pins. Deliver both clocks to their pins with the same arrival,
+25 ps from their pins. In run ``signoff-13`` their reference pins, each the
+register nearest its clock's mean arrival, are 21.7 ps apart at SS (see
+Constraints), where release 2.0 had 10.9 ps. The paths between the two
+domains are inside the block and are not in the timing models, so timing with
+the models cannot see skew between the two pins. Deliver both clocks to their pins with the same arrival,
 and check the crossing in flat timing with ``dlsync.v`` and the SPEF of each
 instance (``read_spef -path INSTANCE``).
 
@@ -477,27 +559,27 @@ data pins and 10 fF on each output. A setup time is how long before the clock
 edge at the pin the data must arrive, and a hold time how long after it the
 data must stay. Each output has an early and a late arc from its clock. The
 figures come from ``dlsync_func_SS.lib``, ``dlsync_func_TT.lib`` and
-``dlsync_func_FF.lib`` of ``make views`` on the layout of run ``signoff-11``,
+``dlsync_func_FF.lib`` of ``make views`` on the layout of run ``signoff-13``,
 with sign-off's extraction.
 
 =================================================== ================ ================ ================
 Figure (ps)                                         SS               TT               FF
 =================================================== ================ ================ ================
-``clk_core`` to ``tim_*``, late and early           561.6, 452.7     390.1, 319.5     293.6, 243.3
-``clk_half`` to ``fft_*``, late and early           561.5, 455.1     393.8, 326.7     296.4, 252.2
-``clk_reg`` to ``reg_ack``, ``reg_rdata``           644.9, 413.2     434.3, 291.7     313.1, 219.8
-``dfe_*`` setup and hold at ``clk_dfe``             331.3, 145.5     212.9, 104.1     149.5, 81.7
-``reg_*`` inputs, setup and hold at ``clk_reg``     -47.4, 151.7     -44.2, 116.2     -42.1, 93.1
-``clk_core`` insertion (estimate)                   217.4 to 297.4   158.4 to 222.8   122.4 to 180.2
-``clk_half`` insertion                              294.1 to 301.9   218.4 to 224.3   173.9 to 178.6
-``clk_dfe`` insertion                               197.8 to 211.8   148.8 to 159.9   120.7 to 130.4
-``clk_reg`` insertion                               206.6 to 218.1   150.0 to 160.0   117.6 to 126.4
-``clk_core`` minimum period (estimate)              920.4            669.3            537.0
+``clk_core`` to ``tim_*``, late and early           564.8, 453.1     392.4, 323.7     295.8, 250.6
+``clk_half`` to ``fft_*``, late and early           574.8, 468.1     403.9, 338.6     306.6, 263.2
+``clk_reg`` to ``reg_ack``, ``reg_rdata``           584.9, 356.9     396.0, 249.6     290.0, 188.5
+``dfe_*`` setup and hold at ``clk_dfe``             331.5, 102.7     214.8, 82.8      149.7, 74.3
+``reg_*`` inputs, setup and hold at ``clk_reg``     -11.6, 119.2     -21.2, 94.3      -24.8, 76.4
+``clk_core`` insertion (estimate)                   222.8 to 296.8   162.0 to 221.3   123.1 to 178.7
+``clk_half`` insertion                              312.3 to 320.3   232.8 to 239.5   185.9 to 191.9
+``clk_dfe`` insertion                               195.0 to 208.9   148.2 to 158.1   120.8 to 128.8
+``clk_reg`` insertion                               158.2 to 169.1   117.7 to 126.7   94.5 to 102.6
+``clk_core`` minimum period (estimate)              895.7            660.6            537.6
 =================================================== ================ ================ ================
 
 On the models of release 1.0 the arcs came out the same with and without the
-constraints' 5% derate, and this was not checked again on release 2.0. Derate
-the ``dlsync`` cell at the top as you derate any other cell. These models hold
+constraints' 5% derate, and this was not checked again on releases 2.0 and
+2.1. Derate the ``dlsync`` cell at the top as you derate any other cell. These models hold
 ``scan_en`` and ``scan_mode`` at 0, so ``scan_out`` has no arc in them, and
 the scan shift models are described under Views. The model writer drops
 exceptions given with ``-through`` or ``-to``, so where such an exception is
@@ -525,8 +607,8 @@ shift, ``scan_in`` and ``scan_out`` have 4 ns budgets against the 100 MHz clock,
 and ``scan_en`` has 7 ns against each clock (see Scan shift models).
 In functional mode tie ``scan_en`` and ``scan_mode`` to 0. ``scan_out`` is
 then 0, as in release 1.1, because the scan insertion ends each chain with an
-AND gate with ``scan_mode``. The ``ID`` register of release 2.0 reads
-0x444C_5303 (0x444C_5302 in release 1.1).
+AND gate with ``scan_mode``. The ``ID`` register of releases 2.0 and 2.1
+reads 0x444C_5303 (0x444C_5302 in release 1.1).
 
 Power and IR drop
 -----------------
@@ -535,39 +617,53 @@ Each SRAM is clocked through a clock gate of its own, enabled by the
 registered ``ce`` of its access, so its clock pin toggles only on the edges
 that access it. Release 1.1 clocked every SRAM on every ``clk_core`` edge.
 Over the bench's steady window (the interval of its throughput figure) the
-delay banks are clocked on 11.6% of the ``clk_core`` edges, the energy banks
-on 0.19%, the preamble memory on 0.06% and the coefficient memories on 0.04%.
+delay banks of release 2.0 are clocked on 11.6% of the ``clk_core`` edges, the
+energy banks on 0.19%, the preamble memory on 0.06% and the coefficient
+memories on 0.04% (run ``steady-3``). Release 2.1 has the same gates, and over
+the whole workload run its SRAMs are clocked on the same shares of the edges
+as in release 2.0 (run ``signoff-12``: 5.73 to 5.75% for the delay banks,
+0.09% for each energy bank, 0.13% for the preamble memory and 0.21% for each
+coefficient memory).
+
+The write-data gates of the energy banks in release 2.1 keep the data pins of
+an idle bank still (see Release 2.1). Sign-off's power check charges no power
+on SRAM data pins, so the figures below do not show this saving, and the
+specification (Release 2.1) gives an estimate of it.
 
 Sign-off's power check gives the power of one instance at TT on the bench's
 workload. Every figure is an estimate:
 
-=============================================== ============= =============
-Power of one instance (mW)                      Release 1.1   Release 2.0
-=============================================== ============= =============
-whole workload run                              78.54         47.47
-of it SRAMs, assumed for the drop analysis      35.0          35.0
-of it SRAMs, Liberty power                      33.05         2.15
-of that, SRAM clock pins                        31.44         0.68
-of it logic                                     10.50         10.32
-steady window                                   84.00         53.70
-=============================================== ============= =============
+=============================================== ============= ============= =============
+Power of one instance (mW)                      Release 1.1   Release 2.0   Release 2.1
+=============================================== ============= ============= =============
+whole workload run                              78.54         47.47         47.59
+of it SRAMs, assumed for the drop analysis      35.0          35.0          35.0
+of it SRAMs, Liberty power                      33.05         2.15          2.14
+of that, SRAM clock pins                        31.44         0.68          0.68
+of it logic                                     10.50         10.32         10.445
+steady window                                   84.00         53.70         53.96
+=============================================== ============= ============= =============
 
-The whole-run figures are those of runs ``signoff-7`` (release 1.1) and
-``signoff-11`` (release 2.0). The whole run starts with the host's set-up, with
-the datapath idle, so the steady-window figures of runs ``steady-1`` and
-``steady-3`` (the steady-window part of run ``signoff-11``) show the block with
-its datapath running. There release 2.0 takes 36.1% less than 1.1. The logic
-takes 10.32 mW and meets its goal of at most 10.5 mW, which the first cut of
-release 2.0 (run ``signoff-9``, 10.71 mW) missed.
+The whole-run figures are those of runs ``signoff-7`` (release 1.1),
+``signoff-11`` (release 2.0) and ``signoff-12`` (release 2.1, the recorded
+sign-off of its layout). The whole run starts with the host's set-up, with the
+datapath idle, so the steady-window figures of runs ``steady-1``, ``steady-3``
+(the steady-window part of run ``signoff-11``) and ``steady-4`` (the
+steady-window part of run ``signoff-13``) show the block with its datapath
+running. There the goal
+of release 2.0 and later is at most 58.8 mW, 30% below release 1.1. The logic
+of release 2.1 takes 10.445 mW and meets its goal of at most 10.5 mW by
+0.055 mW (10.32 mW in release 2.0, and 10.71 mW in its first cut, run
+``signoff-9``, which missed the goal).
 
 The static IR drop must stay within 3% of the supply on each rail, measured
 from the modem's supply to the cells. The drops of the levels add, so the 3% is
 split in two halves. The block keeps its own drop, measured by sign-off with
 the supply held at its M9 pins, to at most 1.5% per rail, and your grid may
 lose at most the other 1.5% (10.5 mV at 0.7 V) between the supply and the
-block's pins, with both instances drawing their power. In run ``signoff-11``
-the block's own drop was 0.37% at worst (0.44% in the first cut of release
-2.0 and 0.91% in release 1.1), an estimate (see below). For the analysis,
+block's pins, with both instances drawing their power. In run ``signoff-12``
+the block's own drop was 0.33% at worst (0.37% in release 2.0, 0.44% in its
+first cut and 0.91% in release 1.1), an estimate (see below). For the analysis,
 each instance's SRAMs still draw their Liberty power at the workload plus
 35 mW (4 mW for each 256x128, 2 mW for the 64x256 and 0.5 mW for each 64x21).
 The power that your grid delivers to each instance falls with the figures

@@ -97,7 +97,7 @@ writes. Unlisted bits read 0. Write to a read-only register has no effect.
 ========= ============ ====== ================================================================================
 Address   Name         Access Fields (reset value)
 ========= ============ ====== ================================================================================
-0x000     ``ID``       RO     [31:0] 0x444C_5303 in release 2.0 (see the release table below)
+0x000     ``ID``       RO     [31:0] 0x444C_5303 in releases 2.0 and 2.1 (see the release table below)
 0x001     ``CTRL``     RW     [0] ``ENABLE`` (0), [12:8] ``PREAMBLE`` (0)
 0x002     ``INPUT``    RW     [3:0] ``ROUND_SHIFT`` (0)
 0x003     ``WINDOW``   RW     [11:0] ``WIN_START`` (64), legal 33 to 4,095; [19:16] ``WIN_LOG2`` (12), legal 5 to 12
@@ -124,10 +124,12 @@ Release ``ID``        Change at the ports
 1.0     0x444C_5301   first release, with ``scan_out`` carrying the end of each chain in every mode
 1.1     0x444C_5302   ``scan_out`` is 0 while ``scan_mode`` is low
 2.0     0x444C_5303   none beyond ``ID``: SRAM and register clocks are gated for power (see below)
+2.1     0x444C_5303   none: release 2.0 in a new layout with every pin where release 1.1 has it
 ======= ============= ==========================================================================
 
 Release 2.0 is a new layout of the same ports and outline, with its pins on the
-same edges but partly at new positions (:doc:`integration`, Outline and pins).
+same edges but partly at new positions. Release 2.1 puts every pin back where
+releases 1.0 and 1.1 have it (:doc:`integration`, Outline and pins).
 At the ports the chip sees only the new ``ID`` value, ``scan_out`` held at 0 while ``scan_mode`` is low as in
 release 1.1, and lower power. Each SRAM is clocked only on the edges that access
 it, and the resampler reads one time sample from the delay buffer per time sample

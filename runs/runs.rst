@@ -413,3 +413,30 @@ its name.
      - 0
      - 0 (router)
      - 6,762.8
+   * - signoff-12
+     - 3491d0d (layout of route-17)
+     - whole sign-off with --record, SIGNOFF PASS with the pins held (frozen 4 of 4), own checks passed
+     - +46.3
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 6,762.8
+   * - signoff-13
+     - 0e50635
+     - make signoff from a clean checkout beside the lock, SIGNOFF PASS, own checks, steady-window power and views
+     - +46.3
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 6,762.8
+   * - release-5
+     - 0e50635 (build of signoff-13)
+     - signoff run --release on release 2.1
+     - +46.3
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 6,762.8

@@ -24,7 +24,8 @@ same checks as in run ``sources-2`` (sign-off with ``--only
 lock,design,bench,coverage,mutants``) ran on that RTL before it was committed
 and gave the same figures: 28 of 30 and 17 of 20 caught, the same survivors and
 the same mutants set aside (14 and 16), and 98.66% of the lines and 97.32% of
-the branches covered.
+the branches covered. The whole sign-off runs ``signoff-12`` and ``signoff-13``
+gave the same figures on the committed RTL.
 
 ============== ========== ================================================= ==============
 2.0, 2.1 draw  1.1 draw   Change                                            Draw

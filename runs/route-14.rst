@@ -45,7 +45,7 @@ corner named when two are loaded:
      - as route-14
      - as route-14, then 0 by the recovery
      - 4,280 (10.94%)
-     - not run
+     - 10.43 mW
      - not run
 
 In run ``route-14`` the repairs sized and swapped scan flops instead of the
@@ -58,4 +58,6 @@ of what the cones saved.
 
 The recovery of run ``route-15`` changed no cell: it rebuilt 72 cones of logic
 and kept the area (``-0.0%``), with the worst setup slack at 17.3 ps over its
-margin. It was not taken further, and the flow keeps no recovery step.
+margin, and the logic came to 10.428 mW against 10.427 (sign-off with
+``--only bench,placement,power,goals``, all passed; its slack was not run). It
+was not taken further, and the flow keeps no recovery step.

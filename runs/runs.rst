@@ -388,7 +388,7 @@ its name.
      - 6,687.1
    * - route-15
      - route-14 with power recovery after global route
-     - the recovery changed no cell; not kept
+     - the recovery changed no cell, logic 10.43 mW; not kept
      - +18.4 (flow)
      - 0
      - +9.3 (FF, flow)

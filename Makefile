@@ -17,7 +17,7 @@ include scripts/checks.mk
 include tools/views.mk
 include flow/views.mk
 
-.PHONY: help cases test-model lint sim bench-verilator signoff-ci signoff-early check-targets ci signoff signoff-run power-window
+.PHONY: help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window
 
 help:
 	@echo "make cases          regenerate tests/cases from the reference model"
@@ -25,6 +25,8 @@ help:
 	@echo "make lint           lint the RTL"
 	@echo "make sim            every bench run in the simulator (four states)"
 	@echo "make bench-verilator every bench run in Verilator"
+	@echo "make sram-data      no data-pin change at an idle SRAM over every bench run of the RTL"
+	@echo "make sram-data-faults  the same check on the energy banks' write-data gates stuck open, where it must fail"
 	@echo "make synth | floorplan | place | place-report | place-check | layout-picture"
 	@echo "make layout-floorplan-picture  the routed block with SRAMs, units and pin groups"
 	@echo "make signoff-ci     sign-off of lock, design, bench and mutants"
@@ -50,6 +52,41 @@ test-model:
 # RTL lint
 lint:
 	verilator --lint-only -Wall -Wno-MULTITOP -Wno-LATCH --top-module dlsync $(RTL_FILES) $(wildcard tb/models/*.v)
+
+# Data pins of every SRAM over every bench run of the RTL, with the monitor bound into the SRAM wrappers: no
+# change at an SRAM that writes at neither edge (specification, SRAM clock gates and Energy banks' write data)
+SRAM_DATA_MONITOR := tests/sram_data/sram_data_monitor.sv
+SRAM_COUNT := 11
+SRAM_DATA := $(BUILD)/sram_data
+
+sram-data: $(addprefix $(SRAM_DATA)/rtl/,$(addsuffix .log,$(RUNS))) scripts/sram_data_pins.py
+	python3 scripts/sram_data_pins.py --expect $(SRAM_COUNT) $(filter %.log,$^)
+
+$(SRAM_DATA)/rtl/%.log: $(RTL_FILES) tb/dlsync_tb.sv $(wildcard tb/models/*.v) tests/cases/%/meta.hex $(SRAM_DATA_MONITOR)
+	@echo "sram-data: run $*"
+	$(call RUN_BENCH_MONITOR,$*,$@.tmp,$(RTL_FILES))
+	mv $@.tmp $@
+
+# The same check on a copy of the RTL whose energy banks take the shared write data ungated: the bench passes,
+# and the check must fail at every energy bank
+SRAM_DATA_FAULT := $(SRAM_DATA)/energy_gate_open
+sram-data-faults: $(RTL_FILES) tests/sram_data/energy_gate_open.patch scripts/sram_data_pins.py $(SRAM_DATA_MONITOR)
+	rm -rf $(SRAM_DATA_FAULT) && mkdir -p $(SRAM_DATA_FAULT) && cp -r rtl $(SRAM_DATA_FAULT)/
+	patch -s -p1 -d $(SRAM_DATA_FAULT) < tests/sram_data/energy_gate_open.patch
+	$(call RUN_BENCH_MONITOR,workload,$(SRAM_DATA_FAULT)/workload.log,$(addprefix $(SRAM_DATA_FAULT)/,$(RTL_FILES)))
+	@status=0; python3 scripts/sram_data_pins.py --expect $(SRAM_COUNT) $(SRAM_DATA_FAULT)/workload.log \
+	  > $(SRAM_DATA_FAULT)/judge.txt || status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(SRAM_DATA_FAULT)/judge.txt; \
+	  echo "sram-data-faults: FAIL the check gave exit $$status on the open gates, not 1"; exit 1; fi; \
+	grep -q '^BENCH PASS$$' $(SRAM_DATA_FAULT)/workload.log || { echo "sram-data-faults: FAIL the bench did not pass"; exit 1; }; \
+	for bank in 0 1 2 3; do \
+	  grep -q "^sram-data: FAIL workload: energy_window.bank\[$$bank\].ram data pins changed" $(SRAM_DATA_FAULT)/judge.txt \
+	    || { cat $(SRAM_DATA_FAULT)/judge.txt; echo "sram-data-faults: FAIL no miss at energy bank $$bank"; exit 1; }; \
+	done; \
+	grep '^sram-data: FAIL' $(SRAM_DATA_FAULT)/judge.txt; \
+	if grep '^sram-data: FAIL' $(SRAM_DATA_FAULT)/judge.txt | grep -v 'energy_window.bank'; then \
+	  echo "sram-data-faults: FAIL misses outside the energy banks"; exit 1; fi; \
+	echo "sram-data-faults: pass: the bench passed, and the check failed at all four energy banks and nowhere else"
 
 # Bench in the simulator, one log a run
 sim: $(addprefix $(BUILD)/sim/,$(addsuffix .log,$(RUNS)))
@@ -113,5 +150,5 @@ power-window:
 	python3 scripts/power_split.py $(BUILD)/signoff/dlsync | tee $(BUILD)/signoff/dlsync/power_split.txt
 
 # Everything that CI runs
-ci: test-model signoff-ci flow-place pin-faults signoff-early check-targets
+ci: test-model sram-data sram-data-faults signoff-ci flow-place pin-faults signoff-early check-targets
 	@echo "ci: all steps passed"

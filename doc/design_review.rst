@@ -382,7 +382,8 @@ or layout. Each row is a finding and what was done with it.
        ``route-6``). Since commit ``2a1509e`` each energy bank takes
        ``write_word`` through a gate of its own registered ``ce`` and ``we``,
        so the data pins of an idle bank stay at zero.
-     - ``make check-targets`` (utilization); rows R4 and R5
+     - ``make check-targets`` (utilization); ``make sram-data`` (run
+       ``sram-data-1``); rows R4 and R5
    * - PR-7
      - The specification still described the removed ECO stage of release 1.1
        and had no section on release 2.0.
@@ -492,4 +493,6 @@ check that covers it.
        (estimates); bench 9 of 9 in both simulators, coverage and mutants
        unchanged, synthesized netlist equal to the RTL (:doc:`verification`);
        sign-off ``equiv`` and ``rtl`` on the routed netlist (runs
-       ``signoff-12`` and ``signoff-13``)
+       ``signoff-12`` and ``signoff-13``); ``make sram-data``, no data-pin
+       change at an idle SRAM over the nine bench runs, failing at the four
+       energy banks on their gates stuck open (run ``sram-data-1``)

@@ -730,3 +730,7 @@ window (estimates; sign-off's power report charges no power on SRAM data
 pins). The gates cost 388 cells and 39.7 um2 at synthesis, and the starting
 utilization rises from 56.71% to 56.79% (``make check-targets``, run
 ``route-17``), within its tolerance.
+``make sram-data`` checks on the RTL that no SRAM's write data change between
+two edges at neither of which it writes, over the nine bench runs: none at any
+of the 11 SRAMs (run ``sram-data-1``), against 862 to 873 edges at each energy
+bank with release 2.0's RTL.

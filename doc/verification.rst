@@ -73,15 +73,24 @@ sign-off's power figures over the whole workload and over its steady window
 show the SRAM clock power, which a gate stuck open or a refill on every sample
 raises (see the integration notes for the figures).
 
-No check of the project covers the write-data gates of the energy banks.
-Sign-off's power report charges no power on SRAM data pins, and the switching
-of the shared nets is a few uW (commit ``2a1509e``), so a gate stuck open
-would not show in the power figures either. The count that found no data-pin
-change at an idle bank over the workload was made on the RTL with a monitor
-that is not part of the repository. The equivalence of the synthesized netlist
-with the RTL, which compares the SRAMs at their pins, shows that synthesis
-keeps the gates, and sign-off's ``equiv`` and ``rtl`` checks judge the routed
-netlist of release 2.1 (runs ``signoff-12`` and ``signoff-13``).
+``make sram-data`` covers the write-data gates of the energy banks, and the
+held write data of the other seven SRAMs. A monitor bound into the SRAM
+wrappers (``tests/sram_data``) counts, in each of the nine bench runs of the
+RTL, the edges at which an SRAM's write data differ from the edge before while
+the SRAM writes at neither edge, and ``scripts/sram_data_pins.py`` fails on any
+such edge, on a bench run that did not pass, and on an SRAM that reported in
+no run or was never written. On the RTL of release 2.1 it found none at any of
+the 11 SRAMs (run ``sram-data-1``). ``make sram-data-faults`` plants each
+energy bank's gate stuck open in a copy of the RTL: the bench passes and the
+check fails at the four energy banks and nowhere else. The same monitor found
+862 to 873 such edges at each energy bank on release 2.0's RTL. Both targets
+run in ``make ci``. Sign-off's power report charges no power on SRAM data
+pins, and the switching of the shared nets is a few uW (commit ``2a1509e``),
+so a gate stuck open would not show in the power figures. The check watches
+the RTL. The equivalence of the synthesized netlist with the RTL, which
+compares the SRAMs at their pins, shows that synthesis keeps the gates, and
+sign-off's ``equiv`` and ``rtl`` checks judge the routed netlist of release
+2.1 (runs ``signoff-12`` and ``signoff-13``).
 
 Register clock gates from synthesis
 -----------------------------------

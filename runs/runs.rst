@@ -440,3 +440,12 @@ its name.
      - 0
      - 0
      - 6,762.8
+   * - sram-data-1
+     - 7fcb6e6
+     - make sram-data and sram-data-faults on the RTL: no data-pin change at an idle SRAM over nine bench runs; fails at the four energy banks on their gates stuck open
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not synthesized

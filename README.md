@@ -71,6 +71,7 @@ abstract, typical-only views (timing, power and the SRAMs' share of the IR drop)
 | Scan shift through all 16 chains | every chain shifts | passed | passed | `make scan-shift` |
 | No unknown control output after reset | none | none | none | `make xprop` |
 | `scan_out` outside test mode | 0 | 0 in all 800 cycles watched, while the chains shift | the same | `make xprop` |
+| Data-pin changes at an idle SRAM (write data held between accesses, energy banks' data gated) | none | none at any of the 11 SRAMs over the nine bench runs of the RTL (run `sram-data-1`) | 862 to 873 edges at each energy bank, none elsewhere (same monitor on 2.0's RTL, run `sram-data-1`) | `make sram-data` |
 
 The power split, with each SRAM's share of the `clk_core` edges on which its clock pin
 toggled, is in `runs/signoff-13.rst`, with release 2.1 beside 2.0 and 1.1. Every power
@@ -122,8 +123,8 @@ Weak points:
 - The locked bench cannot see a fault that only clocks an SRAM on more edges, makes
   the resampler refill its history more often, or leaves an energy bank's write-data
   gate open, because no value at a port changes.
-  `make sram-clocks` checks the gates' structure, and the power figures show the
-  rest. `doc/verification.rst` lists these faults and maps the five surviving mutants
+  `make sram-clocks` checks the clock gates' structure, `make sram-data` the write-data
+  gates, and the power figures show the rest. `doc/verification.rst` lists these faults and maps the five surviving mutants
   (8, 29, 99, 101, 105, the same mutations as 1.1's 8, 30, 100, 102, 106) to the
   arguments of `tb/README.rst`.
 - The logic power meets its goal by 0.055 mW (10.445 against 10.5 mW, an estimate).
@@ -135,9 +136,9 @@ Weak points:
 - `clk_core` and `clk_half` lie 21.2 ps apart at SS against at most 25 ps
   (`runs/signoff-12.rst`). The root pad of `clk_half` is chosen on placement
   estimates, and the routed layout moved the two apart.
-- No check of the project watches the energy banks' write-data gates: sign-off's power
-  report charges no power on SRAM data pins, and the count of data-pin changes at idle
-  banks was made once, on the RTL (`doc/verification.rst`).
+- The energy banks' write-data gates are watched on the RTL only (`make sram-data`, run
+  `sram-data-1`). That synthesis and the layout keep them rests on the equivalence checks,
+  since sign-off's power report charges no power on SRAM data pins.
 - The scan shift bench of the final netlist does not fail when a register clock gate
   from synthesis keeps its test enable tied low: with that fault planted on
   `clockgate$_1` all 16 chains still shifted. `make own-checks-faults` keeps the case
@@ -174,7 +175,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's checks, `signoff run --only lock,design,bench,coverage,mutants`, the
+It runs the model's checks, the SRAM data-pin check over the nine bench runs of the RTL and
+its planted fault (`make sram-data sram-data-faults`), `signoff run --only lock,design,bench,coverage,mutants`, the
 flow through placement with its checks and the equivalence of the synthesized and the
 placed netlist with the RTL, the pin checks on planted faults (`make pin-faults`),
 sign-off's early checks on the placed DEF, and the floorplan and scan target check. `make signoff` builds release 2.1 from a clean
@@ -191,7 +193,7 @@ targets, and `doc/integration.rst` explains the views.
 | `model/` | bit-exact reference model and the case generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench and simulation models, locked to those of release 1.1 |
-| `tests/` | generated bench cases, model checks, scan and four-state netlist benches, bad inputs of the own checks and the pin checks |
+| `tests/` | generated bench cases, model checks, scan and four-state netlist benches, the SRAM data-pin monitor and its planted fault, bad inputs of the own checks and the pin checks |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, SRAM placement, the pin table of release 1.1 and its placement, power grid, scan, clock tree with the SRAM clock branches, routed ECO, views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |

@@ -449,3 +449,12 @@ its name.
      - not placed
      - not routed
      - not synthesized
+   * - signoff-14
+     - 313940c
+     - make signoff from a clean checkout on a replaced machine, SIGNOFF PASS (record 21 of 21), own checks, steady-window power and views
+     - +46.3
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 6,762.8

@@ -89,7 +89,9 @@ Release 2.1 is commit `0e50635`. `make signoff` from a clean checkout of it gave
 and `signoff run signoff/dlsync.toml --release` on that build gave `SIGNOFF PASS dlsync:
 31 passed` at the release bars (run `release-5`), so release 2.1 is signed off. Its
 layout is the one recorded in run `signoff-12` (`--record`, SIGNOFF PASS), laid out in
-run `route-17`. Every signal pin stands where release 1.1 has it: sign-off's frozen check
+run `route-17`. On a machine that replaced the one of those runs, `make signoff` from a
+clean checkout of `313940c`, with an empty build folder, gave the same verdict and
+figures (run `signoff-14`, record 21 of 21). Every signal pin stands where release 1.1 has it: sign-off's frozen check
 found 0 changes in pins, pin order, outline and SRAM places against the start written
 from the pin table, and the PIN sections of the LEF view equal release 1.1's (run
 `signoff-13`). Releases 1.0 (`4bd50b6`), 1.1 (`c8cc43f`) and 2.0 (`31113fa`) stay

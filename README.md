@@ -97,8 +97,10 @@ from the pin table, and the PIN sections of the LEF view equal release 1.1's (ru
 `signoff-13`). Releases 1.0 (`4bd50b6`), 1.1 (`c8cc43f`) and 2.0 (`31113fa`) stay
 signed off (runs `signoff-5`, `release-1`, `signoff-7`, `release-2`, `signoff-11`,
 `release-4`). CI (`.ci/run` on a clean clone with an empty HOME) passed on commit
-`f68d108` in 10 minutes, with the pin checks on planted faults; the commits after
-`0e50635` change documents, run records and the tool notes only.
+`a09f9d0` in 8 minutes on the replaced machine, with the SRAM data-pin check and its
+planted fault and the pin checks on planted faults; the commits after `0e50635` change
+documents, run records, the tool notes and these project checks only, not the RTL,
+constraints or layout scripts.
 
 Closed: every target in the table above and every sign-off check. `signoff/pending` is
 empty. What is not judged or only partly judged is listed under weak points, each with

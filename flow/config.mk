@@ -45,6 +45,10 @@ export MACRO_ROWS_HALO_Y   = 2.0
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/hooks/floorplan_post.tcl
 
+# Spare clusters, placed and fixed after the power grid, before the design's cells
+export POST_PDN_TCL        = $(FLOW_DIR)/hooks/pdn_post.tcl
+export DLSYNC_SPARE_TABLE  = $(FLOW_DIR)/spares.csv
+
 # Routing layers
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

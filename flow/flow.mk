@@ -8,7 +8,7 @@ FLOW_SDC    ?= $(FLOW_ROOT)/constraints/func.sdc
 FLOW_SCAN   ?= 1
 FLOW_SCRIPTS = $(wildcard $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.mk macros.tcl pins.tcl pins_release_1.1.csv \
   hooks/io_placement_post.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl \
-  hooks/floorplan_post.tcl hooks/place_skip_io_post.tcl hooks/resize_post.tcl))
+  hooks/floorplan_post.tcl hooks/place_skip_io_post.tcl hooks/resize_post.tcl hooks/pdn_post.tcl spares.tcl spares.csv))
 
 SYNTH_DIR    = $(FLOW_BUILD)/synth
 NETLIST      = $(SYNTH_DIR)/$(FLOW_TOP).v
@@ -58,6 +58,17 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(FLOW_SDC) $(OUTLINE) $(FLOW_SCRIPTS) $(FLOW
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	cp $(NETLIST) $@
 
+# Spare plan from a routed DEF of the same floorplan, which gives the rows, taps and where each unit's cells lie.
+# The count is what the utilization tolerance leaves over the synthesized cells, less one cluster.
+SPARE_PLAN_DEF    ?=
+SPARE_PLAN_SOURCE ?= $(SPARE_PLAN_DEF)
+SPARE_CLUSTERS    ?= 17
+.PHONY: spare-plan
+spare-plan:
+	@test -n "$(SPARE_PLAN_DEF)" || { echo "spare-plan: give SPARE_PLAN_DEF, a routed DEF of this floorplan"; exit 1; }
+	python3 $(FLOW_ROOT)/scripts/spare_plan.py --def $(SPARE_PLAN_DEF) --lef $(PICTURE_LEF) \
+	  --max-clusters $(SPARE_CLUSTERS) --source "$(SPARE_PLAN_SOURCE)" --output $(FLOW_ROOT)/flow/spares.csv
+
 # Floorplan, SRAMs, taps and power grid
 floorplan: $(RESULTS)/1_2_yosys.v
 	$(call RUN_ORFS,$(FLOW_BUILD),floorplan)
@@ -95,7 +106,7 @@ equivalence: $(NETLIST)
 STAMPS = $(FLOW_BUILD)/stamps
 LOGS   = $(call ORFS_LOGS,$(FLOW_BUILD))
 CTS_SCRIPTS    = $(addprefix $(FLOW_ROOT)/flow/,hooks/cts_pre.tcl hooks/cts_post.tcl clock_sram.tcl clock_half.tcl clock_report.tcl \
-  scan_reorder.tcl report_unrepaired.tcl)
+  scan_reorder.tcl report_unrepaired.tcl spares_keep.tcl)
 ROUTE_SCRIPTS  = $(FLOW_ROOT)/flow/hooks/grt_pre.tcl
 FINISH_SCRIPTS = $(FLOW_ROOT)/flow/hooks/final_report_pre.tcl
 

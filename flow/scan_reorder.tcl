@@ -311,12 +311,17 @@ for {set chain 0} {$chain < 16} {incr chain} {
     $consumer connect $net
     incr total [llength $new_flops]
 
-    # Clock the lockup latch from the new last flop's leaf and move it beside that flop, and go on behind it.
+    # Clock the lockup latch from the new last flop's leaf and move it beside that flop, and go on behind it. A
+    # spare flop's leaf is the input of its spare gate, which a later change may enable.
     # Left where the stitch put it, a latch hung on a far leaf: one got its clock 26 ps after the mean
     # flop, over 100 um of wire, which broke the domain's skew limit.
     if {$lockup ne ""} {
       set latch_clock [$lockup findITerm CLK]
       set last_leaf [[[lindex $new_flops end] findITerm CLK] getNet]
+      set driver [$last_leaf getFirstOutput]
+      if {$driver ne "NULL" && [string match spare_* [[$driver getInst] getName]]} {
+        set last_leaf [[[$driver getInst] findITerm CLK] getNet]
+      }
       if {[$latch_clock getNet] ne $last_leaf} {
         $latch_clock disconnect
         $latch_clock connect $last_leaf

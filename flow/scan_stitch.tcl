@@ -59,6 +59,17 @@ proc scan_prune_net {net} {
   }
 }
 
+# Clock net for a lockup latch behind a flop. A spare flop's own clock stops at its spare gate, which a later
+# change may enable, so the latch takes the gate's input instead.
+proc scan_lockup_clock {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match spare_* [[$driver getInst] getName]]} {
+    return [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return $net
+}
+
 proc scan_center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -241,7 +252,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       incr joins
       set latch [odb::dbInst_create $block $latch_master [format {scan_lockup_%d_%d} $chain $joins]]
       [$latch findITerm D] connect $net
-      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm CLK] connect [scan_lockup_clock $previous]
       set net [odb::dbNet_create $block [format {scan_lockup_%d_%d_q} $chain $joins]]
       [$latch findITerm Q] connect $net
       $latch setLocation {*}[$previous getLocation]

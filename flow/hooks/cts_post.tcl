@@ -11,6 +11,9 @@ if {$::env(DLSYNC_SCAN)} {
   source $::env(DLSYNC_FLOW_DIR)/scan_reorder.tcl
 }
 
+# Keep the spare gates and flops as placed, now that the tree and chains reach them
+source $::env(DLSYNC_FLOW_DIR)/spares_keep.tcl
+
 # Time against the built tree, so port budgets follow the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(DLSYNC_SDC)

@@ -105,8 +105,8 @@ equivalence: $(NETLIST)
 # A stage's scripts are noted in a stamp, and a change to them drops that stage's results and all later ones
 STAMPS = $(FLOW_BUILD)/stamps
 LOGS   = $(call ORFS_LOGS,$(FLOW_BUILD))
-CTS_SCRIPTS    = $(addprefix $(FLOW_ROOT)/flow/,hooks/cts_pre.tcl hooks/cts_post.tcl clock_sram.tcl clock_half.tcl clock_report.tcl \
-  scan_reorder.tcl report_unrepaired.tcl spares_keep.tcl)
+CTS_SCRIPTS    = $(addprefix $(FLOW_ROOT)/flow/,hooks/cts_pre.tcl hooks/cts_post.tcl clock_history.tcl clock_sram.tcl clock_half.tcl \
+  clock_report.tcl scan_reorder.tcl report_unrepaired.tcl spares_keep.tcl)
 ROUTE_SCRIPTS  = $(FLOW_ROOT)/flow/hooks/grt_pre.tcl
 FINISH_SCRIPTS = $(FLOW_ROOT)/flow/hooks/final_report_pre.tcl
 

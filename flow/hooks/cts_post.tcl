@@ -1,5 +1,8 @@
 # After the clock tree
 
+# Let the resampler's history registers lead the products that read them
+source $::env(DLSYNC_FLOW_DIR)/clock_history.tcl
+
 # Hang the SRAMs back on the register tree, ahead of the flops
 source $::env(DLSYNC_FLOW_DIR)/clock_sram.tcl
 

@@ -29,6 +29,7 @@ SIDES = [
     ("east", r"fft_.*"),
     ("north", r"tim_.*|reg_.*|clk_core|clk_half|clk_reg|rst_core_n|rst_half_n|rst_reg_n|scan_.*"),
 ]
+SPARE_PREFIX = "spare_"
 SCAN_HOOKS = {"POST_FLOORPLAN_TCL": "scan_swap.tcl", "POST_GLOBAL_PLACE_SKIP_IO_TCL": "scan_stitch.tcl"}
 SYNC_STAGE = re.compile(r"^(.*[./])stage([12])(\[\d+\])?(\$.*)?$")
 
@@ -149,6 +150,10 @@ def read_netlist_area(path, masters):
     instance = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
     for line in open(path):
         match = instance.match(line)
+
+        # Spare cells count once, from the layout
+        if match and match.group(2).startswith(SPARE_PREFIX):
+            continue
         if match and match.group(1) in masters and masters[match.group(1)]["class"] != "BLOCK":
             width, height = masters[match.group(1)]["size"]
             area += width * height
@@ -188,9 +193,10 @@ def check_outline(design, masters, netlist):
     report("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
            f"core aspect {aspect:.3f} (target {ASPECT}, tolerance {ASPECT_TOLERANCE})")
 
-    # Utilization at the floorplan: synthesized cells, taps and SRAMs over the core
-    taps = macros = 0.0
-    for component in design["components"].values():
+    # Utilization: synthesized cells, taps and SRAMs over the core, and the spare cells that placement adds
+    taps = macros = spares = 0.0
+    spare_cells = 0
+    for name, component in design["components"].items():
         master = masters.get(component["master"])
         if master is None:
             continue
@@ -199,15 +205,21 @@ def check_outline(design, masters, netlist):
             macros += width * height
         elif component["master"].startswith("TAPCELL"):
             taps += width * height
+        elif name.startswith(SPARE_PREFIX):
+            spares += width * height
+            spare_cells += 1
     cells, cell_area = read_netlist_area(netlist, masters)
     if cells == 0:
         report("utilization", False, f"no kit cell found in {netlist}")
         return
-    utilization = 100 * (cell_area + taps + macros) / core_area
+    starting = 100 * (cell_area + taps + macros) / core_area
+    added = 100 * spares / core_area
     print(f"check_targets: {cells} synthesized cells of {cell_area:.1f} um2, taps {taps:.1f} um2, "
           f"SRAMs {macros:.1f} um2, core {core_area:.1f} um2", flush=True)
-    report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-           f"{utilization:.2f}% (target {UTILIZATION}%, tolerance {UTILIZATION_TOLERANCE} points)")
+    print(f"check_targets: {spare_cells} spare cells of {spares:.1f} um2 in the placed layout", flush=True)
+    report("utilization", abs(starting + added - UTILIZATION) <= UTILIZATION_TOLERANCE,
+           f"{starting + added:.2f}%, {starting:.2f}% synthesized and {added:.2f}% spare "
+           f"(target {UTILIZATION}%, tolerance {UTILIZATION_TOLERANCE} points)")
 
 
 def check_macros(design, masters, settings):

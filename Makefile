@@ -35,6 +35,8 @@ help:
 	@echo "make pin-faults     the pin table's checks, each shown failing on a planted fault"
 	@echo "make layout         the flow from synthesis to the routed, filled GDS"
 	@echo "make own-checks     the project's own checks of the routed design"
+	@echo "make spare-report   spare cells of the placed design against flow/spares.csv"
+	@echo "make spare-faults   the spare report and utilization target, each shown failing on planted faults"
 	@echo "make views          hand-off views: GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF,"
 	@echo "                    constraints of both modes, hold report"
 	@echo "make views-sdc-faults  the constraints read-back, shown failing on planted faults"
@@ -150,5 +152,6 @@ power-window:
 	python3 scripts/power_split.py $(BUILD)/signoff/dlsync | tee $(BUILD)/signoff/dlsync/power_split.txt
 
 # Everything that CI runs
-ci: test-model sram-data sram-data-faults signoff-ci flow-place pin-faults signoff-early check-targets
+ci: test-model sram-data sram-data-faults signoff-ci flow-place pin-faults signoff-early check-targets \
+  spare-report spare-faults
 	@echo "ci: all steps passed"

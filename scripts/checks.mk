@@ -9,11 +9,11 @@ CHECKS_DEF        ?= $(CHECKS_RESULTS)/6_final.def
 CHECKS_NETLIST    ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_CHAINS     ?= $(CHECKS_REPORTS)/scan_chains.txt
 CHECKS_CONSTRAINTS ?= constraints
-CHECKS_TARGETS     = sram-clocks hold-report clock-report vt-share scan-shift xprop
+CHECKS_TARGETS     = sram-clocks hold-report clock-report vt-share scan-shift xprop spare-report-routed
 
 include tools/checks.mk
 
-.PHONY: $(CHECKS_TARGETS) own-checks own-checks-faults
+.PHONY: $(CHECKS_TARGETS) own-checks own-checks-faults spare-report spare-faults
 
 # Hold at TT in both modes is an item of sign-off's slack check (hold/func/TT, hold/shift/TT),
 # so it has no script here
@@ -47,6 +47,26 @@ scan-shift:
 xprop:
 	python3 scripts/cell_models.py --netlist $(CHECKS_NETLIST) --output $(CHECKS_BUILD)/sim/cells.v
 	$(call RUN_XPROP,$(CHECKS_BUILD)/sim/cells.v,$(CHECKS_NETLIST),$(CHECKS_BUILD)/sim/xprop.log)
+
+# Spare cells against their plan table, in the placed layout and in the routed one. SPARE_IN_USE names a file
+# of spares that a change has taken into use; SPARE_MAX_DISTANCE bounds the distance from a cell to a cluster (um).
+SPARE_PLAN         ?= flow/spares.csv
+SPARE_PLACED_DEF   ?= $(CHECKS_RESULTS)/3_place.def
+SPARE_IN_USE       ?=
+SPARE_MAX_DISTANCE ?=
+SPARE_OPTIONS       = --plan $(SPARE_PLAN) $(if $(SPARE_IN_USE),--in-use $(SPARE_IN_USE)) \
+  $(if $(SPARE_MAX_DISTANCE),--max-distance $(SPARE_MAX_DISTANCE))
+
+spare-report:
+	python3 scripts/spare_report.py --def $(SPARE_PLACED_DEF) $(SPARE_OPTIONS)
+
+spare-report-routed:
+	python3 scripts/spare_report.py --def $(CHECKS_DEF) $(SPARE_OPTIONS)
+
+# The spare report and the utilization target on faulty copies of the placed layout, where each must fail
+spare-faults:
+	python3 tests/spares/run_faults.py --def $(SPARE_PLACED_DEF) --plan $(SPARE_PLAN) \
+	  --netlist $(CHECKS_RESULTS)/1_2_yosys.v --chains $(CHECKS_CHAINS) --work $(CHECKS_BUILD)/spare_faults
 
 # Every own check, each run even where another failed
 own-checks:

@@ -134,12 +134,14 @@ final-report: finish
 	mkdir -p $(REPORTS)
 	$(call RUN_PNR_SCRIPT,$(FLOW_BUILD),$(FLOW_ROOT)/flow/report_routed.tcl,6_report_routed)
 
-# Repair the routed database against extracted parasitics, in each mode's own constraints, only where setup,
-# hold, slews or loads still fail. The result replaces the routed database, so the final stage runs again.
+# Balance clk_half against clk_core on the extracted routed wires, then repair the routed database against
+# extracted parasitics, in each mode's own constraints, only where setup, hold, slews or loads still fail. The
+# result replaces the routed database, so the final stage runs again.
 FLOW_ECO_MODES ?= func:$(FLOW_SDC) shift:$(FLOW_ROOT)/constraints/shift.sdc
 eco: route
 	@if [ ! -f $(STAMPS)/eco ] || [ $(RESULTS)/5_route.odb -nt $(STAMPS)/eco ] || \
-	    [ $(FLOW_ROOT)/flow/eco.tcl -nt $(STAMPS)/eco ]; then \
+	    [ $(FLOW_ROOT)/flow/eco.tcl -nt $(STAMPS)/eco ] || [ $(FLOW_ROOT)/flow/clock_balance.tcl -nt $(STAMPS)/eco ]; then \
+	  ( $(call RUN_PNR_SCRIPT,$(FLOW_BUILD),$(FLOW_ROOT)/flow/clock_balance.tcl,5_4_clock_balance) ) || exit 1; \
 	  for entry in $(FLOW_ECO_MODES); do \
 	    ( export DLSYNC_ECO_MODE=$${entry%%:*} DLSYNC_ECO_SDC=$${entry#*:}; \
 	      $(call RUN_PNR_SCRIPT,$(FLOW_BUILD),$(FLOW_ROOT)/flow/eco.tcl,5_4_eco_$${entry%%:*}) ) || exit 1; \

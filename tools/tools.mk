@@ -58,10 +58,15 @@ ORFS_LOGS    = $(1)/logs/asap7/dlsync/base
 # The tree builder's own options: a bound on skew, without which it spends skew on timing
 LAYPNR_CTS_OPTIONS = -max_skew 20
 
+# The repair's own options at global route and in the routed ECO: only steps that change a few cells, each
+# timed. Without it, one endpoint near its aim at global route resized every cell (run clock-1).
+LAYPNR_REPAIR_OPTIONS = -few_cells
+
 define RUN_ORFS
 mkdir -p $(1) && cd $(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOOLS_ROOT)/flow/config.mk WORK_HOME=$(1) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DLSYNC_CTS_OPTIONS='$(LAYPNR_CTS_OPTIONS)' \
+  DLSYNC_REPAIR_OPTIONS='$(LAYPNR_REPAIR_OPTIONS)' \
   -o $(call ORFS_RESULTS,$(1))/1_2_yosys.v -o $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc $(2)
 endef
 
@@ -70,6 +75,7 @@ define RUN_PNR_SCRIPT
 cd $(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOOLS_ROOT)/flow/config.mk WORK_HOME=$(1) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DLSYNC_CTS_OPTIONS='$(LAYPNR_CTS_OPTIONS)' \
+  DLSYNC_REPAIR_OPTIONS='$(LAYPNR_REPAIR_OPTIONS)' \
   -o $(call ORFS_RESULTS,$(1))/1_2_yosys.v -o $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc \
   run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
 endef

@@ -23,6 +23,13 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
+# Time the spare flip-flops as clocked. Their gates' enables are tied low until a metal change ties them to a
+# live signal, and the timer would take the tie as a constant that stops their clocks.
+set spare_clocks [get_pins -quiet spare_*_gate/GCLK]
+if {[llength $spare_clocks] > 0} {
+  set_logic_dc $spare_clocks
+}
+
 # Drive and load every port
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -4,7 +4,8 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # clk_half's tree is much smaller than clk_core's, and the two are timed together, so clk_half gets buffers at
-# its root until its mean register arrival at the slow corner lies within a few ps of clk_core's
+# its root until its mean register arrival at the slow corner lies within a few ps of clk_core's. Spare flops
+# are left out: the stage's constraints, written before they were placed, keep their gates closed.
 set reference_clock clk_core
 set padded_clock    clk_half
 set pad_cell        BUFx4_ASAP7_75t_L
@@ -15,7 +16,11 @@ proc pad_clock_mean {clock} {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match spare_* [get_property [get_property $pin instance] name]]} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
     incr count
   }
   return [expr {$total / $count}]

@@ -16,10 +16,14 @@ proc sram_pin_arrival {pin property} {
   get_property [get_pins $pin] $property
 }
 
+# Spare flops are left out: the stage's constraints, written before they were placed, keep their gates closed
 proc sram_clock_mean {clock property} {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[string match spare_* [get_property [get_property $pin instance] name]]} {
+      continue
+    }
     set total [expr {$total + [get_property $pin $property]}]
     incr count
   }

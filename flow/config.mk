@@ -89,6 +89,7 @@ export CAP_MARGIN             = 10
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/hooks/grt_pre.tcl
 # The ECO times extracted wires, so its hold margin is only what the chip takes
 export DLSYNC_ECO_HOLD_MARGIN = 5
+export DLSYNC_REPAIR_OPTIONS ?=
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/hooks/final_report_pre.tcl
 
 # Scan swap and stitch come from their own scripts

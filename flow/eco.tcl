@@ -83,7 +83,7 @@ if {$slews > 0 || $loads > 0} {
   eco_hold_test_ports
 }
 if {$repair_setup} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$::env(DLSYNC_REPAIR_OPTIONS)
 }
 if {$hold < $::env(DLSYNC_ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(DLSYNC_ECO_HOLD_MARGIN)

@@ -8,3 +8,12 @@ set_global_routing_layer_adjustment M2-M7 0.2
 # M6 is the only horizontal layer over the SRAMs, which block M1 to M4, so every crossing of a two-SRAM
 # block runs on it, and no cell pin lies below it there. Hold back a tenth of its tracks.
 set_global_routing_layer_adjustment M6 0.1
+
+# Append the repair's own options from the tool settings to this stage's repair. Without them, one endpoint near
+# the repair's aim resized cells all over the die and moved a fifth of them to SLVT (run clock-1).
+if {$::env(DLSYNC_REPAIR_OPTIONS) ne "" && [info commands repair_timing_helper_stock] eq ""} {
+  rename repair_timing_helper repair_timing_helper_stock
+  proc repair_timing_helper {args} {
+    repair_timing_helper_stock {*}$args {*}$::env(DLSYNC_REPAIR_OPTIONS)
+  }
+}

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import math
 import os
 import re
 import sys
@@ -523,7 +524,7 @@ def cell_centre(layout, component, scale):
 
 
 def check_distance(layout, clusters, scale, limit):
-    """Largest Manhattan distance from a design cell's centre to the centre of the nearest cluster."""
+    """Largest distance from a design cell's centre to the centre of the nearest cluster."""
     centres = []
     for number, cluster in sorted(clusters.items()):
         points = [cell_centre(layout, layout.components[row["instance"]], scale)
@@ -546,7 +547,7 @@ def check_distance(layout, clusters, scale, limit):
             continue
         cells += 1
         x, y = cell_centre(layout, component, scale)
-        distance, nearest = min((abs(x - cx) + abs(y - cy), number) for number, cx, cy in centres)
+        distance, nearest = min((math.hypot(x - cx, y - cy), number) for number, cx, cy in centres)
         if worst is None or distance > worst[0]:
             worst = (distance, nearest, name, master, x, y)
     if worst is None:
@@ -554,7 +555,7 @@ def check_distance(layout, clusters, scale, limit):
         return
     distance, nearest, name, master, x, y = worst
     say(f"distance: {cells} design cells; the farthest from a cluster centre is {name} ({master}) at "
-        f"({x:.3f}, {y:.3f}), {distance:.2f} um from cluster {nearest} (Manhattan)")
+        f"({x:.3f}, {y:.3f}), {distance:.2f} um from cluster {nearest}")
     if limit is not None and distance > limit:
         fail("distance", f"{name} is {distance:.2f} um from the nearest cluster centre ({nearest}), "
                          f"over the limit of {limit:.2f} um")

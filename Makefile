@@ -17,7 +17,7 @@ include scripts/checks.mk
 include tools/views.mk
 include flow/views.mk
 
-.PHONY: help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window
+.PHONY: help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window gate-cost
 
 help:
 	@echo "make cases          regenerate tests/cases from the reference model"
@@ -41,6 +41,7 @@ help:
 	@echo "                    constraints of both modes, hold report"
 	@echo "make views-sdc-faults  the constraints read-back, shown failing on planted faults"
 	@echo "make power-window   sign-off's power over the workload's steady window, and both power figures split"
+	@echo "make gate-cost      the energy banks' write-data gates: their power against what they save"
 	@echo "make signoff        layout, sign-off, own checks, steady-window power and views"
 	@echo "make ci             everything that CI runs"
 
@@ -121,7 +122,7 @@ check-targets: place-report
 	python3 scripts/check_targets.py --def $(RESULTS)/3_place.def --config flow/config.mk
 
 # Whole sign-off: the layout, sign-off's run, then the own checks on the same parasitics, the power over the
-# workload's steady window and the views. Every step runs even where an earlier one failed.
+# workload's steady window, the cost of the energy banks' write-data gates and the views. Every step runs even where an earlier one failed.
 SIGNOFF_LOGS := $(BUILD)/logs
 
 signoff: layout
@@ -129,6 +130,7 @@ signoff: layout
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS_PARASITICS=$(BUILD)/signoff/dlsync/parasitics || status=1; \
 	$(MAKE) --no-print-directory power-window || status=1; \
+	$(MAKE) --no-print-directory gate-cost || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see above and signoff/pending"; fi; \
 	exit $$status
@@ -150,6 +152,12 @@ power-window:
 	signoff run $(SIGNOFF_STEADY_CONFIG) --only bench,placement,power,goals --out $(BUILD)/signoff/steady -j 4
 	python3 scripts/power_split.py $(BUILD)/signoff/steady | tee $(BUILD)/signoff/steady/power_split.txt
 	python3 scripts/power_split.py $(BUILD)/signoff/dlsync | tee $(BUILD)/signoff/dlsync/power_split.txt
+
+# Power of the energy banks' write-data gates against what they save at the banks' data pins, over the workload
+# and over its steady window, from sign-off's power by instance
+gate-cost:
+	python3 scripts/gate_cost.py $(BUILD)/signoff/dlsync --netlist $(RESULTS)/6_final.v | tee $(BUILD)/signoff/dlsync/gate_cost.txt
+	python3 scripts/gate_cost.py $(BUILD)/signoff/steady --netlist $(RESULTS)/6_final.v | tee $(BUILD)/signoff/steady/gate_cost.txt
 
 # Everything that CI runs
 ci: test-model sram-data sram-data-faults signoff-ci flow-place pin-faults signoff-early check-targets \

@@ -122,7 +122,8 @@ check-targets: place-report
 	python3 scripts/check_targets.py --def $(RESULTS)/3_place.def --config flow/config.mk
 
 # Whole sign-off: the layout, sign-off's run, then the own checks on the same parasitics, the power over the
-# workload's steady window, the cost of the energy banks' write-data gates and the views. Every step runs even where an earlier one failed.
+# workload's steady window, the cost of the energy banks' write-data gates and the views. Every step runs even
+# where an earlier one failed.
 SIGNOFF_LOGS := $(BUILD)/logs
 
 signoff: layout

@@ -22,6 +22,7 @@ set balance_rounds  3
 read_db $results/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(DLSYNC_SDC)
+source $::env(DLSYNC_FLOW_DIR)/spares_timing.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)

@@ -11,6 +11,7 @@ file mkdir $reports
 read_db $results/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(DLSYNC_ECO_SDC)
+source $::env(DLSYNC_FLOW_DIR)/spares_timing.tcl
 set scan_enable [expr {$mode eq "shift" ? 1 : 0}]
 set scan_mode   [expr {$mode eq "shift" ? 1 : 0}]
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -106,7 +106,7 @@ equivalence: $(NETLIST)
 STAMPS = $(FLOW_BUILD)/stamps
 LOGS   = $(call ORFS_LOGS,$(FLOW_BUILD))
 CTS_SCRIPTS    = $(addprefix $(FLOW_ROOT)/flow/,hooks/cts_pre.tcl hooks/cts_post.tcl clock_history.tcl clock_sram.tcl clock_half.tcl \
-  clock_report.tcl scan_reorder.tcl report_unrepaired.tcl spares_keep.tcl)
+  clock_report.tcl scan_reorder.tcl report_unrepaired.tcl spares_keep.tcl spares_timing.tcl)
 ROUTE_SCRIPTS  = $(FLOW_ROOT)/flow/hooks/grt_pre.tcl
 FINISH_SCRIPTS = $(FLOW_ROOT)/flow/hooks/final_report_pre.tcl
 
@@ -140,7 +140,8 @@ final-report: finish
 FLOW_ECO_MODES ?= func:$(FLOW_SDC) shift:$(FLOW_ROOT)/constraints/shift.sdc
 eco: route
 	@if [ ! -f $(STAMPS)/eco ] || [ $(RESULTS)/5_route.odb -nt $(STAMPS)/eco ] || \
-	    [ $(FLOW_ROOT)/flow/eco.tcl -nt $(STAMPS)/eco ] || [ $(FLOW_ROOT)/flow/clock_balance.tcl -nt $(STAMPS)/eco ]; then \
+	    [ $(FLOW_ROOT)/flow/eco.tcl -nt $(STAMPS)/eco ] || [ $(FLOW_ROOT)/flow/clock_balance.tcl -nt $(STAMPS)/eco ] || \
+	    [ $(FLOW_ROOT)/flow/spares_timing.tcl -nt $(STAMPS)/eco ]; then \
 	  ( $(call RUN_PNR_SCRIPT,$(FLOW_BUILD),$(FLOW_ROOT)/flow/clock_balance.tcl,5_4_clock_balance) ) || exit 1; \
 	  for entry in $(FLOW_ECO_MODES); do \
 	    ( export DLSYNC_ECO_MODE=$${entry%%:*} DLSYNC_ECO_SDC=$${entry#*:}; \

@@ -20,6 +20,7 @@ source $::env(DLSYNC_FLOW_DIR)/spares_keep.tcl
 # Time against the built tree, so port budgets follow the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(DLSYNC_SDC)
+source $::env(DLSYNC_FLOW_DIR)/spares_timing.tcl
 set_propagated_clock [all_clocks]
 
 # Leave scan_en free for the rest of the flow. The constraints hold it at 0, which makes its buffer tree a

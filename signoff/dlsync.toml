@@ -2,7 +2,8 @@
 
 include = ["signoff/dlsync.limits.toml", "signoff/dlsync.common.toml"]
 
-# Power targets of release 2.0 at the workload: the whole block, and the logic without the SRAMs
+# Power targets at the workload: the whole block (release 2.0), and the logic without the SRAMs, spares included
+# (release 2.2)
 [[goal]]
 figure = "power_mw"
 max = 50.0
@@ -10,7 +11,7 @@ max = 50.0
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 10.5
+max = 10.40
 
 # Pins, SRAM places and outline of release 1.1, written from the tables that the flow places them by
 [frozen]

@@ -2,10 +2,12 @@ spares-1: how the timer sees a spare gate with its enable tied low
 ==================================================================
 
 Run ``spares-1`` ran sign-off's early check (``signoff run --early``, both
-modes) on the first placed layout with spare clusters (19 clusters, build
-``sp1`` of commit ``73d2a08`` before the constraints changed), and on copies
-of its DEF and constraints that change only how the spare gates' enables
-and outputs are seen.
+modes) on the first placed layout with spare clusters, and on copies of its
+DEF and constraints that change only how the spare gates' enables and
+outputs are seen. That layout had 19 clusters of a first plan, which
+commit ``73d2a08`` replaced with 17 to keep the utilization in its
+tolerance. Its enables were tied to TIELO and its constraints were those of
+release 2.1.
 
 With the enable tied to the cluster's TIELO cell, as the plan has it, the
 timer takes the tie as a constant that holds each spare gate closed, in

@@ -79,6 +79,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
 
+# Spare clusters, placed by the layout. Each spare flop drives only a scan input, which scan_en = 0 leaves unread,
+# so no output or register depends on it. With its gate closed it keeps a free value that matches no register of
+# the synthesized netlist, and equiv leaves its next state undecided (run spares-2). Held open, each spare flop
+# loads its tied-low D and is constant, and the gate drives nothing but its cluster's two flops.
+[[inserted]]
+hold = { "spare_*_gate/ENA" = 1 }
+ports = []
+stage = "layout"
+reason = "spare cells added by the layout; their flops feed only scan inputs, and are compared with their gates held open"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

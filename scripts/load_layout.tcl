@@ -1,5 +1,7 @@
 # Layout loading for the own timing checks
 
+set ::layout_spares_timing [file normalize [file join [file dirname [info script]] .. flow spares_timing.tcl]]
+
 # Read a list of files from the environment, failing on an empty list or a missing file
 proc layout_files {variable} {
   if {![info exists ::env($variable)] || [string trim $::env($variable)] eq ""} {
@@ -48,6 +50,7 @@ proc load_layout {tag} {
     read_sdc $sdc
     puts "$tag: read $sdc"
   }
+  source $::layout_spares_timing
   set_propagated_clock [all_clocks]
   sta::set_analysis_type_cmd on_chip_variation
 

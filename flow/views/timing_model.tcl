@@ -34,6 +34,7 @@ puts "views: [dict size $masters] masters, each in a $corner library"
 
 # Read the mode's delivered constraints without the port driving cell, so that no arc holds that cell's delay
 read_sdc $::env(VIEWS_SDC)
+source [file join [file dirname [info script]] .. spares_timing.tcl]
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_SPEF)
 

@@ -11,7 +11,9 @@ import layout_views as views  # noqa: E402
 
 SKEW_PS = 80.0
 INSERTION_PS = 350.0
-CORE_HALF_PS = 25.0
+# The specification allows 25 ps between clk_core and clk_half. Since release 2.2 the layout balances them on
+# its routed wires, and the check holds that step to half the limit.
+CORE_HALF_PS = 12.5
 CLOCKS = ["clk_core", "clk_half", "clk_dfe", "clk_reg"]
 LINE = re.compile(r"^CLOCK corner=(\S+) clock=(\S+) sinks=(\d+) srams=(\d+) min_ps=(-?[\d.]+) mean_ps=(-?[\d.]+) "
                   r"max_ps=(-?[\d.]+) skew_ps=(-?[\d.]+)$", re.M)
@@ -86,11 +88,11 @@ def main():
         good = difference <= CORE_HALF_PS
         failures += [] if good else [f"{corner} core-half"]
         print(f"clock_report: {corner:<6} mean insertion of clk_core {core['mean']:.1f} ps against clk_half "
-              f"{half['mean']:.1f} ps: {difference:.1f} ps apart (at most {CORE_HALF_PS:.0f}), "
+              f"{half['mean']:.1f} ps: {difference:.1f} ps apart (at most {CORE_HALF_PS:.1f}), "
               f"{'met' if good else 'missed'}", flush=True)
 
     print(f"clock_report: {'FAIL' if failures else 'PASS'} skew at most {SKEW_PS:.0f} ps, insertion at most "
-          f"{INSERTION_PS:.0f} ps, clk_core and clk_half within {CORE_HALF_PS:.0f} ps"
+          f"{INSERTION_PS:.0f} ps, clk_core and clk_half within {CORE_HALF_PS:.1f} ps"
           + (f"; missed: {', '.join(failures)}" if failures else ""), flush=True)
     return 2 if broken else 1 if failures else 0
 

@@ -16,7 +16,7 @@ MACRO = re.compile(r"^fakeram")
 
 
 def read_components(path):
-    """Master of every component in the DEF's COMPONENTS section."""
+    """Name and master of every component in the DEF's COMPONENTS section."""
     text = path.read_text(errors="replace")
     match = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.M | re.S)
     if not match:
@@ -28,7 +28,7 @@ def read_components(path):
             continue
         if words[0] != "-" or len(words) < 3:
             raise ValueError(f"{path}: cannot read the component '{statement.strip()[:80]}'")
-        masters.append(words[2])
+        masters.append((words[1], words[2]))
     if len(masters) != int(match.group(1)):
         raise ValueError(f"{path} declares {match.group(1)} components and lists {len(masters)}")
     return masters
@@ -48,20 +48,26 @@ def main():
         print(f"vt_share: FAIL cannot run: {error}", flush=True)
         return 2
 
-    # Count logic cells by flavour; taps, fill, decap and SRAMs carry no logic
+    # Count the design's logic cells by flavour; taps, fill, decap and SRAMs carry no logic, and spares are
+    # counted apart
     counts = {name: 0 for name in FLAVOURS.values()}
     left_out = 0
+    spares = 0
     unknown = set()
-    for master in masters:
+    for name, master in masters:
         if PHYSICAL.match(master) or MACRO.match(master):
             left_out += 1
+            continue
+        if name.startswith("spare_"):
+            spares += 1
             continue
         match = MASTER.match(master)
         if not match or match.group(1) not in FLAVOURS:
             unknown.add(master)
             continue
         counts[FLAVOURS[match.group(1)]] += 1
-    print(f"vt_share: {len(masters)} components, {left_out} taps, fill, decap and SRAMs left out", flush=True)
+    print(f"vt_share: {len(masters)} components, {left_out} taps, fill, decap and SRAMs left out, "
+          f"{spares} spare cells counted apart", flush=True)
     if unknown:
         print(f"vt_share: FAIL {len(unknown)} masters of no known flavour, such as {', '.join(sorted(unknown)[:4])}",
               flush=True)
@@ -75,7 +81,7 @@ def main():
         print(f"vt_share: {name:<5} {count:>7} cells {100 * count / total:6.2f}%", flush=True)
     share = 100 * counts["SLVT"] / total
     good = share <= SLVT_LIMIT_PCT
-    print(f"vt_share: {'PASS' if good else 'FAIL'} SLVT is {share:.2f}% of {total} cells "
+    print(f"vt_share: {'PASS' if good else 'FAIL'} SLVT is {share:.2f}% of {total} design cells "
           f"(at most {SLVT_LIMIT_PCT:.0f}%)", flush=True)
     return 0 if good else 1
 

@@ -13,6 +13,7 @@ import klayout.lay as lay
 
 UNITS = ["input_stage", "correlator", "energy_window", "control", "resampler", "output_stage", "registers"]
 CLOCK_TREE = "clock tree"
+SPARE = "spare cells"
 OTHER = "other"
 COLOURS = {
     "input_stage": 0x1f77b4,
@@ -23,6 +24,7 @@ COLOURS = {
     "output_stage": 0x17becf,
     "registers": 0xe6ab02,
     CLOCK_TREE: 0x404040,
+    SPARE: 0xe377c2,
     OTHER: 0xa0a0a0,
 }
 MACRO_FILL = 0xe4e4e4
@@ -168,7 +170,8 @@ def read_pin(words, pins):
 # hold123, rebuffer45) carries no unit. Such a cell is clock tree if it drives a clock net, else it takes in rounds
 # the unit that most of its neighbours already have, counting each labelled cell once per shared signal net, with
 # ties going to the earlier unit in UNITS. All cells of a round are decided together, so the order of the DEF does
-# not matter. Clock nets and scan pins are left out of the count, and a cell that no round reaches is other.
+# not matter. Clock nets and scan pins are left out of the count, and a cell that no round reaches is other. Spare
+# cells are drawn apart.
 def assign_units(design, macros):
     components = design["components"]
     units = {}
@@ -184,10 +187,12 @@ def assign_units(design, macros):
                 if "." not in unescape(instance):
                     units[instance] = CLOCK_TREE
     for name in components:
-        if name not in connected:
-            continue
         path = unescape(name)
-        if "." in path:
+        if path.startswith("spare_"):
+            units[name] = SPARE
+        elif name not in connected:
+            continue
+        elif "." in path:
             top = path.split(".")[0]
             units[name] = top if top in UNITS else OTHER
 
@@ -331,7 +336,7 @@ def main():
     if empty:
         sys.exit(f"picture_floorplan: no cell of {', '.join(empty)} in {args.def_file}")
     print(f"picture_floorplan: units settled in {rounds} rounds: " +
-          ", ".join(f"{unit} {counts.get(unit, 0)}" for unit in UNITS + [CLOCK_TREE, OTHER]))
+          ", ".join(f"{unit} {counts.get(unit, 0)}" for unit in UNITS + [CLOCK_TREE, SPARE, OTHER]))
 
     # Draw on one layer for each unit and each kind of mark
     layout = db.Layout()
@@ -339,7 +344,7 @@ def main():
     top = layout.create_cell("floorplan")
     numbers = {}
     layers = {}
-    for index, name in enumerate(UNITS + [CLOCK_TREE, OTHER, "sram", "back", "die", "pins", "leaders", "text"]):
+    for index, name in enumerate(UNITS + [CLOCK_TREE, SPARE, OTHER, "sram", "back", "die", "pins", "leaders", "text"]):
         numbers[name] = index + 1
         layers[name] = top.shapes(layout.layer(index + 1, 0))
 
@@ -447,7 +452,7 @@ def main():
     for edge in ("west", "east"):
         lines = max((label["string"].count("\n") + 1 for label in labels if label["edge"] == edge), default=0)
         margins[edge] = reach + 1.3 + lines * LINE_PITCH
-    entries = UNITS + [CLOCK_TREE, OTHER, "sram"]
+    entries = UNITS + [CLOCK_TREE, SPARE, OTHER, "sram"]
     columns = 5
     pitch = (x1 + margins["west"] + margins["east"]) / columns
     for index, entry in enumerate(entries):
@@ -470,7 +475,7 @@ def main():
     view.show_layout(layout, False)
     view.max_hier()
     view.clear_layers()
-    styles = [(unit, COLOURS[unit], COLOURS[unit], 0, 0) for unit in UNITS + [CLOCK_TREE, OTHER]]
+    styles = [(unit, COLOURS[unit], COLOURS[unit], 0, 0) for unit in UNITS + [CLOCK_TREE, SPARE, OTHER]]
     styles += [("sram", MACRO_FILL, 0x303030, 0, 1), ("back", 0xffffff, 0xffffff, 0, 0), ("die", INK, INK, 1, 1),
                ("pins", INK, INK, 0, 1), ("leaders", INK, INK, 1, 1), ("text", 0xffffff, 0xffffff, 1, 3)]
     for name, fill, frame, pattern, width in styles:

@@ -495,4 +495,142 @@ check that covers it.
        sign-off ``equiv`` and ``rtl`` on the routed netlist (runs
        ``signoff-12`` and ``signoff-13``); ``make sram-data``, no data-pin
        change at an idle SRAM over the nine bench runs, failing at the four
-       energy banks on their gates stuck open (run ``sram-data-1``)
+       energy banks on their gates stuck open (run ``sram-data-1``). Measured on release 2.1's layout (run ``gates-1``), the gates save
+       3.8 uW over the workload and 7.7 uW over the steady window at the
+       data pins, not 6 and 12 uW, because the written bank's pins now also
+       go to the data and back on each write. They cost 1.9 and 3.7 uW
+       themselves, so they pay and stay (row R8)
+
+Release 2.2 plan review
+-----------------------
+
+The plan of release 2.2 (spare cells in the base layers) was reviewed before
+the layout work by a reader who worked cases through it against the
+requirements and release 2.1. Its findings are numbered on from the release
+2.0 plan review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - Spare flip-flops with their clock pins tied low are registers that no
+       clock reaches, so sign-off's ``constrained`` would fail in both modes,
+       in CI's early check and in the whole run.
+     - serious
+     - Each cluster's two flops are clocked through a spare gate fed from the
+       ungated root of its domain, enable tied low, test enable on
+       ``scan_en``. With the enable tied low the timer still held every gate
+       closed and left 23 scan inputs after spare flops unconstrained (run
+       ``spares-1``), so the constraints of both modes take each spare gate's
+       output as unknown, and the flow and the own timing checks take the
+       enables as unknown too.
+     - sign-off's early check in CI and ``constrained`` in both modes (runs
+       ``spares-1``, ``signoff-15``)
+   * - DR-20
+     - The nearest leaf net of a spare's domain is often behind a gate that
+       opens on one edge in 8 or 16, or an SRAM clock branch.
+     - serious
+     - The flow connects each spare gate's clock to its domain's port net
+       before the tree, so the tree reaches it through clock buffers alone. A
+       lockup latch behind a spare flop takes its clock ahead of the spare
+       gate. ``make spare-report`` fails on a spare gate clocked through
+       another gate.
+     - ``make spare-report`` on the placed and routed layouts, and its planted
+       gated clock in ``make spare-faults`` (CI)
+   * - DR-21
+     - Spare flops without scan would leave a design that uses one not fully
+       scanned, and the chain checks count scan flops only.
+     - serious
+     - The spare flops are ``SDFHx1`` with D tied low and SE on ``scan_en``,
+       stitched into their domain's chain. The 16 chains hold 574 or 575
+       elements each.
+     - ``make scan-shift`` through all 16 chains of the routed netlist and the
+       chain counts of ``make check-targets`` (runs ``signoff-15``, CI)
+   * - DR-22
+     - A report that fails on any spare output that drives a net fails the
+       change that the spares exist for.
+     - minor
+     - A change lists the spares that it takes into use (``SPARE_IN_USE``),
+       and the report holds only the others to the tied state.
+     - ``make spare-faults``: a spare output on a design net fails, and passes
+       once that spare is listed in use
+   * - DR-23
+     - The utilization check took the cell area from the synthesized netlist,
+       which holds no spare, so 29 clusters would still have passed.
+     - minor
+     - The check adds the spares' area from the placed layout. The count is
+       derived from the tolerance (:doc:`specification`, Spare cells).
+     - ``make check-targets`` (56.99% with the spares) and its planted excess
+       of three clusters (57.01%) in ``make spare-faults``
+
+Review of release 2.1 for release 2.2
+-------------------------------------
+
+Release 2.1 was reviewed again ahead of release 2.2, and the findings were
+filed with the release 2.2 work under the numbers R6 to R9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6
+     - The resampler's ``history`` registers see their clock 36 to 49 ps
+       after the ``partial_i`` and ``partial_q`` registers that capture from
+       them, the repairs put 19.49% of the cells on SLVT, and the logic power
+       met its goal by 0.055 mW.
+     - serious
+     - In the mean the history registers are not late. The worst paths
+       lose about 40 ps to the 5% derate over the tree below the point where
+       the two branches part (run ``clock-1``). ``flow/clock_history.tcl``
+       hangs ``history_gate`` above a delay buffer that drives it alone, so
+       the history branch leads by about 35 ps, and no history path failed
+       before repair on release 2.1's tree. The tree of release 2.2 has no
+       such buffer, and 3 history paths fail by up to 16.4 ps there. The SLVT
+       share came from the repair at global route, which resized cells all
+       over the die once one endpoint lay near its aim. It now runs with the
+       repair's own option that changes a few cells at a time (tool notes).
+     - runs ``clock-1`` and ``signoff-15``: SLVT 7.10% of the design's
+       cells, logic 10.23 mW with the spares, against the targets of 15% and
+       10.40 mW
+   * - R7
+     - ``clk_core`` and ``clk_half`` lay 21.2 ps apart at SS against 25 ps,
+       because the ``clk_half`` root pads were chosen on placement estimates.
+     - serious
+     - ``flow/clock_balance.tcl`` runs first in the routed ECO. It times the
+       extracted routed database, takes out, adds or resizes root pads until
+       the two mean insertions lie within 6 ps at both corners, and routes
+       the pads' nets again. The clock report now holds the two to 12.5 ps.
+     - run ``clock-2`` on release 2.1's routed database (2.9, 1.0 and 1.9 ps
+       at SS, TT and FF); ``make clock-report`` of run ``signoff-15`` (2.9,
+       0.0 and 0.1 ps)
+   * - R8
+     - What the energy banks' write-data gates cost themselves was not
+       measured.
+     - minor
+     - ``scripts/gate_cost.py`` (``make gate-cost``, part of ``make
+       signoff``) sums sign-off's power by instance of the 512 gates, their
+       enable drivers and the buffers that serve only them. They cost 1.9 uW
+       over the workload and 3.7 uW over the steady window, and save 3.8 and
+       7.7 uW at the data pins, so they stay (row R5).
+     - run ``gates-1``, and ``make gate-cost`` in every ``make signoff``
+   * - R9
+     - Release 2.1 has no spare cells, so a fix after tape-out would need new
+       base layers.
+     - serious
+     - 17 spare clusters of 24 cells, placed and fixed before the design's
+       cells, kept from the repairs, fill and ECO steps, counted apart in every
+       report (:doc:`specification`, Spare cells; :doc:`integration`, Spare
+       cells).
+     - ``make spare-report`` (CI, placed layout) and the routed one in ``make
+       own-checks``, each planted fault in ``make spare-faults`` (CI)

@@ -669,6 +669,52 @@ each instance's SRAMs still draw their Liberty power at the workload plus
 The power that your grid delivers to each instance falls with the figures
 above, and the 35 mW stays in the analysis.
 
+Spare cells
+-----------
+
+Release 2.2 carries 17 spare clusters in its base layers, so that a later
+change of a few gates and flip-flops can be made in the metal and via layers
+alone. Each cluster holds four NAND2, four NOR2, four inverters, two buffers,
+two AOI22, two OAI22 and one XOR2, a TIELO and a TIEHI cell, and two
+``SDFHx1`` scan flip-flops behind one ``ICGx1`` clock gate, all RVT. Every
+input of a spare logic cell, both flops' D pins and the gate's enable are on
+the cluster's tie-low net ``spare_NN_low``, and every spare logic output is
+open. The gate takes its clock from the ungated tree of the cluster's domain
+and its test enable from ``scan_en``, so the spare flops shift in their
+domain's chain and hold in functional mode. ``flow/spares.csv`` gives each
+spare's instance (``spare_NN_ROLE``), master, place, unit and domain. Every
+standard cell lies within 35 um of a cluster (32.5 um at most in release
+2.2).
+
+A change that takes spares into use alters only the wires and vias of the
+signal layers, M1 to M7 and the vias between them, and no cell, place or
+fill. To take a spare:
+
+* Lift a logic cell's inputs off ``spare_NN_low`` and connect them and its
+  output to the nets of the change. A spare whose output is used must have
+  every input on a driven net.
+* Connect a spare flop's D to its next-state logic and its ``QN`` output (the
+  kit's scan flop has no ``Q``) to its loads, and leave SI, SE and the
+  existing ``QN`` connection to the next scan input as they are, so the flop
+  keeps its place in the chain. Then lift the cluster gate's enable off
+  ``spare_NN_low`` and connect it to the cluster's TIEHI output, or to the
+  enable that the new RTL implies. The flop keeps its clock, its tree and its
+  timing. Both flops of a cluster share the gate, so the other one then
+  loads its tied-low D on every edge.
+* List the spares taken into use, one instance a line, and give the file to
+  the spare report (``make spare-report-routed SPARE_IN_USE=FILE``). The
+  report holds only the others to the tied state.
+* For the equivalence check, take each used gate out of the ``hold`` pattern
+  of the spare entry in ``signoff/dlsync.common.toml`` by naming the unused
+  gates instead, since a held enable would hide the new one.
+
+Route the change on the routed database of the release as an incremental
+route of the touched nets, and give sign-off the new RTL's synthesized
+netlist as ``files.synth``. Sign-off's frozen check then keeps
+``base_layers`` (the same cells in the same places, fill included) against
+the routed database of release 2.2, so any cell that the change adds, moves or
+resizes fails it.
+
 Estimates
 ---------
 

@@ -734,3 +734,113 @@ utilization rises from 56.71% to 56.79% (``make check-targets``, run
 two edges at neither of which it writes, over the nine bench runs: none at any
 of the 11 SRAMs (run ``sram-data-1``), against 862 to 873 edges at each energy
 bank with release 2.0's RTL.
+
+Release 2.2
+-----------
+
+Release 2.2 adds spare cells to the base layers, so that a later functional
+change of a few gates and flip-flops can be made in the metal and via layers
+alone, and fixes at their cause the margins that release 2.1 left thin. It is
+a new layout of release 2.1's RTL. Function, ports, pins, outline, SRAM
+places, modes, the 16 scan chains, power grid, routing layers, port budgets
+and every limit are those of release 2.1, and ``ID`` stays 0x444C_5303.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare cluster holds 24 cells of the kit's RVT library:
+
+=================== ============== ==========================================
+Cells               Master         Connection
+=================== ============== ==========================================
+4 NAND2, 4 NOR2     ``NAND2x1``,   inputs on the cluster's tie-low net,
+                    ``NOR2x1``     outputs open
+4 inverters,        ``INVx1``,     the same
+2 buffers           ``BUFx2``
+2 AOI22, 2 OAI22,   ``AOI22x1``,   the same
+1 XOR2              ``OAI22x1``,
+                    ``XOR2x1``
+1 TIELO, 1 TIEHI    ``TIELOx1``,   TIELO drives the cluster's tie-low net,
+                    ``TIEHIx1``    TIEHI drives nothing
+1 clock gate        ``ICGx1``      clock from the domain's ungated root,
+                                   enable tied low, test enable on
+                                   ``scan_en``
+2 scan flip-flops   ``SDFHx1``     clock from the gate, D tied low, SE on
+                                   ``scan_en``, SI and QN in the chain
+=================== ============== ==========================================
+
+A cluster stands on three rows and is 2.858 um2. The count follows from the
+utilization target of 56% with its tolerance of one point, which the check
+judges on the synthesized cells, taps and SRAMs plus the spares counted from
+the placed layout. Release 2.1's netlist reads 56.84% (5,611.0 um2 of cells,
+129.0 um2 of taps and 12,915.4 um2 of SRAMs over the 32,819.4 um2 core), which
+leaves 51.5 um2 below 57.00%, or 18 clusters. The flow places 17 (48.6 um2),
+and the starting utilization with them is 56.99%, so that the check is not
+decided by the last cluster's rounding.
+
+The plan table ``flow/spares.csv`` gives every spare's master, place and
+orientation, with the cluster's unit and clock domain. ``scripts/spare_plan.py``
+generates it from release 2.1's routed DEF (``make spare-plan``): one cluster
+stands at the densest point of each unit's named cells, so that every unit's
+region has one, and each further cluster goes to the design cell farthest
+from any, after which the added clusters are centred on the cells that each
+serves. Each cluster then takes the nearest free place on three rows clear of
+taps and SRAM halos. The 17 clusters reach every standard cell of release
+2.1 within 31.8 um, and ``make spare-report`` bounds the distance at 35 um,
+since a new placement moves cells by a few um. The gate of a cluster in the
+input FIFO takes ``clk_dfe``, in the register block ``clk_reg``, in the
+output stage ``clk_half``, and elsewhere ``clk_core``.
+
+The flow places and fixes the clusters after the power grid, before the
+design's cells are placed. The logic and tie cells and the tie-low nets are
+kept from every later step at once. The gates and flops are kept once the
+tree has reached the gates and the scan chains are ordered, since both
+connect them, and any size that the repairs gave them is given back then.
+The scan stitch takes the spare flops into their domain's chain like any
+other flop, and a lockup latch behind a spare flop takes its clock from the
+spare gate's input.
+
+The timer takes a tied-low enable as a constant that holds the gate closed,
+and then leaves the spare flops unclocked and the scan inputs behind them
+unconstrained (run ``spares-1``). The constraints of both modes therefore
+take each spare gate's output as unknown, so the spare flops are timed and
+their scan paths repaired like those of any other flop, and the layout and
+the project's own timing checks take the enables as unknown as well, because
+OpenROAD's timer held the gates closed despite the constraints. In
+functional mode the gates stay closed, so the spares draw only the gates'
+clock pins: 5.2 uW over the workload by sign-off's power by instance (run
+``signoff-15``). Sign-off's equivalence check compares the spare flops with
+their gates held open, since a closed gate leaves each with a free value that
+no register of the synthesized netlist has (run ``spares-2``).
+
+``make spare-report`` counts the spares by master, unit and domain, gives the
+farthest design cell from a cluster, and fails on a floating spare input, a
+missing cluster or spare, a moved spare, a spare gate clocked through another
+gate or from another domain, an unused spare whose output drives anything but
+the next scan input, and a unit without a cluster. ``make spare-faults``
+plants each of these in a copy of the placed layout, and an excess of three
+clusters for the utilization check, and requires each to fail.
+
+Margins
+~~~~~~~
+
+The history registers of the resampler are not late in the mean. The worst
+paths into ``partial_i`` and ``partial_q`` lose about 40 ps to the 5% derate
+over the part of the tree that the two branches do not share (run
+``clock-1``). After the tree, ``flow/clock_history.tcl`` hangs
+``history_gate`` above any delay buffer that drives it alone, within a lead
+of 50 ps at SS. The SLVT share of release 2.1 came from the repair at global
+route, which resized cells all over the die once one endpoint lay near its
+aim, so that repair and the routed ECO's setup repair now change only a few
+cells at a time. Release 2.2 has 7.10% of its design cells on SLVT, and its
+logic power is 10.23 mW with the spares (run ``signoff-15``), against this
+release's targets of 15% and 10.40 mW.
+
+The ``clk_half`` root pads are chosen on placement estimates in the clock
+tree stage, and the routed wires moved the two trees apart by up to 21.2 ps.
+The routed ECO now starts with ``flow/clock_balance.tcl``, which times the
+extracted routed database at both corners and removes, adds or resizes pads
+until the two mean insertions lie within 6 ps, then routes the pads' nets
+again. ``make clock-report`` holds ``clk_core`` and ``clk_half`` to 12.5 ps at
+SS, TT and FF, half the limit above, and reads 2.9, 0.0 and 0.1 ps (run
+``signoff-15``).

@@ -458,3 +458,66 @@ its name.
      - 0
      - 0
      - 6,762.8
+   * - clock-1
+     - 313940c (flow of f065571)
+     - clock-tree stage and global route of release 2.1 again, with history_gate above its delay buffer and two other variants, 4 threads
+     - +27.0 at global route (kept variant)
+     - 0
+     - +9.0 (FF)
+     - not routed
+     - not routed
+     - not measured
+   * - gates-1
+     - 313940c (build of signoff-14)
+     - make gate-cost on release 2.1: the energy banks' write-data gates cost 1.9 and 3.7 uW and save 3.8 and 7.7 uW over the workload and the steady window
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - clock-2
+     - 313940c (flow of f6ef43e)
+     - clk_half balance on release 2.1's routed database, then the ECO and final stages: 21.2 to 2.9 ps at SS
+     - +46.3
+     - 0
+     - +8.3 (FF)
+     - 0
+     - not run
+     - 6,762.8
+   * - spares-1
+     - 73d2a08, 19 clusters of a first plan
+     - sign-off's early check on the placed layout with spares, the spare gate's enable and output taken six ways
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - route-18
+     - 2477c8e
+     - make gds final-report of release 2.2 with 17 spare clusters, 8 threads; SLVT 7.10% of the design's cells
+     - +23.7 (flow)
+     - 0
+     - +7.8 (FF, flow)
+     - 0
+     - 0
+     - 6,857.7
+   * - spares-2
+     - 2477c8e (layout of route-18)
+     - whole sign-off of route-18: all passed but equiv (18 spare flops undecided) and record; equiv passes with the spare gates held open
+     - +33.6
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 6,857.7
+   * - signoff-15
+     - 011a9c4 (layout of route-18)
+     - whole sign-off with --record, SIGNOFF PASS; own checks and views
+     - +33.6
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 6,857.7

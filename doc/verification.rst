@@ -1,11 +1,12 @@
-Verification of releases 2.0 and 2.1
-====================================
+Verification of releases 2.0 to 2.2
+===================================
 
-The testbench of release 1.1 judges releases 2.0 and 2.1 unchanged. Its
+The testbench of release 1.1 judges releases 2.0, 2.1 and 2.2 unchanged. Its
 description, ``tb/README.rst``, belongs to that bench and names the mutants of
 the 1.1 draw. This page gives what changed since: the new draw's numbers for
 the same survivors, the new logic that the bench cannot see, and the checks
-that keep the pins of release 2.1 where release 1.1 has them.
+that keep the pins of release 2.1 where release 1.1 has them, and the checks
+of release 2.2's spare cells.
 
 Mutants
 -------
@@ -25,7 +26,8 @@ lock,design,bench,coverage,mutants``) ran on that RTL before it was committed
 and gave the same figures: 28 of 30 and 17 of 20 caught, the same survivors and
 the same mutants set aside (14 and 16), and 98.66% of the lines and 97.32% of
 the branches covered. The whole sign-off runs ``signoff-12`` and ``signoff-13``
-gave the same figures on the committed RTL.
+gave the same figures on the committed RTL. Release 2.2 keeps that RTL, and
+run ``signoff-15`` gave the same figures again.
 
 ============== ========== ================================================= ==============
 2.0, 2.1 draw  1.1 draw   Change                                            Draw
@@ -160,6 +162,42 @@ every pin was already fixed. The LEF view of release 2.1 is compared with
 
 The pins of release 1.1 lengthen the resampler's paths from ``history`` to
 ``partial_i`` and ``partial_q`` (run ``route-13``). With the repairs free to
-size scan flops, the logic power meets its goal of 10.5 mW by 0.055 mW
-(10.445 mW in run ``route-17``, an estimate), so a later change to the layout
-can take it over the goal. This is a weak point of release 2.1.
+size scan flops, the logic power of release 2.1 met its goal of 10.5 mW by
+0.055 mW (10.445 mW in run ``route-17``, an estimate). Release 2.2 reaches
+10.23 mW with the spares against a goal of 10.40 mW (run ``signoff-15``).
+
+Spare cells
+-----------
+
+The spare cells of release 2.2 take no part in the function, so the bench
+cannot see them. Their checks are structural, on the placed layout in CI and
+on the routed one in ``make own-checks``, and each fault that they must catch
+is planted once in ``make spare-faults``, which runs in CI:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Planted in a copy of the placed layout
+     - Printed by the check
+   * - a spare input taken off its tie-low net
+     - ``spare_report: FAIL input: spare_00_nand2_0 pin B has no net``
+   * - the 24 spares of one cluster removed
+     - ``spare_report: FAIL missing: cluster 16 (energy_window): none of its 24 spares is in the layout``
+   * - a spare moved by four sites and left unfixed
+     - ``spare_report: FAIL moved: spare_00_inv_0 PLACED at ...``
+   * - a spare gate's clock moved behind a FIFO entry gate
+     - ``spare_report: FAIL clock: spare_00_gate pin CLK is clocked through clock gate ...``
+   * - an unused spare's output joined to a design net
+     - ``spare_report: FAIL output: spare_00_nand2_1 pin Y drives net ...``, and a
+       pass once that spare is listed in use
+   * - three more clusters without flops (6.4 um2)
+     - ``check_targets: FAIL utilization: 57.01%, 56.84% synthesized and 0.17% spare``
+
+The routed spare flops shift in their chains in the scan shift bench (all 16
+chains, run ``signoff-15``). Sign-off's ``equiv`` compares them with their
+gates held open, and ``rtl`` the same way, so that each loads its tied-low D
+(run ``spares-2``). A change that uses a spare gate must take it out of that
+hold (integration notes, Spare cells). The spare checks do not judge whether a
+spare can be reached by a metal change without a detour: the distance bound
+of 35 um is the only measure of that.

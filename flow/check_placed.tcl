@@ -58,6 +58,7 @@ foreach query $queries {
   rename ::$query {}
   rename ::check_original_$query ::$query
 }
+source $::env(DLSYNC_FLOW_DIR)/spares_timing.tcl
 foreach query $::unmatched {
   fail "constraint matches nothing: $query"
 }

@@ -49,8 +49,9 @@ def read_netlist(path):
             value = pin.group(2)
             nets = [net.strip() for net in value[1:-1].split(",")] if value.startswith("{") else [value]
             pins[pin.group(1)] = [net.lstrip("\\") for net in nets]
-        if not pins:
-            fail(f"{path}: instance {name} has no connection")
+        # A spare tie cell is written with no connection at all
+        if not pins and connections.strip():
+            fail(f"{path}: connections of instance {name} not understood: {connections.strip()[:80]}")
         instances[name.lstrip("\\")] = (master, pins)
     if not instances:
         fail(f"{path}: no instance")

@@ -622,8 +622,10 @@ filed with the release 2.2 work under the numbers R6 to R9.
        signoff``) sums sign-off's power by instance of the 512 gates, their
        enable drivers and the buffers that serve only them. They cost 1.9 uW
        over the workload and 3.7 uW over the steady window, and save 3.8 and
-       7.7 uW at the data pins, so they stay (row R5).
-     - run ``gates-1``, and ``make gate-cost`` in every ``make signoff``
+       7.7 uW at the data pins, so they stay (row R5). On release 2.2's
+       layout they cost 2.2 and 4.3 uW against the same saving.
+     - run ``gates-1`` (release 2.1), run ``signoff-17`` (release 2.2), and
+       ``make gate-cost`` in every ``make signoff``
    * - R9
      - Release 2.1 has no spare cells, so a fix after tape-out would need new
        base layers.

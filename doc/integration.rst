@@ -88,14 +88,14 @@ release 1.1 in these places:
 * Several signal pins stand at other positions along their edges, and some
   have also moved since the first cut (see Outline and pins).
 
-================================================ ================= ================== ==================
-``clk_reg`` at SS (ps)                           2.0, first cut    2.0                2.1
-                                                 (``signoff-9``)   (``signoff-11``)   (``signoff-13``)
-================================================ ================= ================== ==================
-insertion                                        110.3 to 117.2    206.6 to 218.1     158.2 to 169.1
-``reg_*`` inputs, setup and hold                 36.1, 62.1        -47.4, 151.7       -11.6, 119.2
-clock to ``reg_ack``, ``reg_rdata``, late, early 436.0, 316.9      644.9, 413.2       584.9, 356.9
-================================================ ================= ================== ==================
+================================================ ================= ================== ================== ==================
+``clk_reg`` at SS (ps)                           2.0, first cut    2.0                2.1                2.2
+                                                 (``signoff-9``)   (``signoff-11``)   (``signoff-13``)   (``signoff-17``)
+================================================ ================= ================== ================== ==================
+insertion                                        110.3 to 117.2    206.6 to 218.1     158.2 to 169.1     205.8 to 217.8
+``reg_*`` inputs, setup and hold                 36.1, 62.1        -47.4, 151.7       -11.6, 119.2       -26.6, 159.1
+clock to ``reg_ack``, ``reg_rdata``, late, early 436.0, 316.9      644.9, 413.2       584.9, 356.9       681.5, 429.7
+================================================ ================= ================== ================== ==================
 
 ============================================ ============ ============ ============
 Clock to ``scan_out``, late and early (ps)   SS           TT           FF
@@ -105,6 +105,7 @@ release 1.1 (run ``eco-3``)                  746.9, 401.5 515.5, 283.2 385.8, 21
 release 2.0, first cut (run ``signoff-9``)   747.0, 425.6 518.2, 292.9 386.3, 217.0
 release 2.0 (run ``signoff-11``)             834.0, 478.7 572.7, 328.5 428.2, 241.8
 release 2.1 (run ``signoff-13``)             773.0, 451.1 537.7, 317.5 407.8, 239.7
+release 2.2 (run ``signoff-17``)             706.3, 454.7 494.0, 322.7 374.9, 246.4
 ============================================ ============ ============ ============
 
 The ECO stage of release 1.1 and its ``make eco-views`` start from the 1.0
@@ -154,6 +155,33 @@ from the top, the views differ from those of release 2.0 in these places:
 * Timed against the budgets with an ideal driver, ``scan_in[2]`` must be held
   for 6 ps after the mean ``clk_core`` arrival in scan shift, where release
   2.0 needed 1 ps (see Hold in the model sessions).
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 is the RTL of release 2.1 in a new layout with 17 spare clusters
+in its base layers (see Spare cells). Every signal pin stands where it stands
+in releases 1.0 to 2.1, and the PIN sections of ``dlsync.lef`` equal those of
+release 2.1, so a top routed to 2.1 takes 2.2 without being routed again.
+The outline, supply pins, SRAM places, modes, port budgets and ``ID``
+(0x444C_5303) are those of release 2.1. Release 2.2 is built by run
+``signoff-17``, which rebuilds byte for byte the layout of run ``route-18``,
+recorded in run ``signoff-15``. Seen from the top, its views differ from those
+of release 2.1 in these places:
+
+* The ``clk_core`` and ``clk_half`` trees now lie within 12.5 ps of each other
+  at every corner (2.9, 0.0 and 0.1 ps at SS, TT and FF), where release 2.1
+  had 21.2 ps at SS. The reference pins of the delivered constraints are
+  2.6 ps apart at SS in functional mode.
+* The ``clk_reg`` insertion at SS is about 48 ps longer than in release 2.1,
+  close to release 2.0's. Why the tree builder made it longer was not
+  traced. The ``reg_*`` inputs need 39.9 ps more hold at the pin,
+  and ``clk_reg`` reaches ``reg_ack`` and ``reg_rdata`` 96.6 ps later on the
+  late arc and 72.8 ps later on the early one (first table above, at SS).
+* In the shift models the late arc from the clock to ``scan_out`` is 32.9 to
+  66.7 ps earlier than in release 2.1, and the early arc 3.6 to 6.7 ps later
+  (second table above).
+* Each scan chain holds 574 or 575 elements, the spare flops included.
 
 Constraints
 ~~~~~~~~~~~
@@ -522,9 +550,9 @@ Pin             Frequency     Relation
 =============== ============= =================================================================
 
 Inside the block the ``clk_core`` and ``clk_half`` trees are matched to within
-25 ps from their pins. In run ``signoff-13`` their reference pins, each the
-register nearest its clock's mean arrival, are 21.7 ps apart at SS (see
-Constraints), where release 2.0 had 10.9 ps. The paths between the two
+12.5 ps from their pins in release 2.2 (25 ps before). In run ``signoff-17``
+their reference pins, each the register nearest its clock's mean arrival, are
+2.6 ps apart at SS (see Constraints), where release 2.1 had 21.7 ps. The paths between the two
 domains are inside the block and are not in the timing models, so timing with
 the models cannot see skew between the two pins. Deliver both clocks to their pins with the same arrival,
 and check the crossing in flat timing with ``dlsync.v`` and the SPEF of each
@@ -596,8 +624,9 @@ Hold a reset low for at least two cycles of its own clock. You may reset one
 domain alone. The block clears both sides of every crossing itself, and
 :doc:`interface` states what each reset alone does.
 
-The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 572 or
-573 flip-flops each. The scan report of the flow
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 574 or
+575 flip-flops each in release 2.2, two spare flops of each cluster among them
+(572 or 573 in release 2.1). The scan report of the flow
 (``build/flow/reports/asap7/dlsync/base/scan_chains.txt``) lists the order and
 the domains of each chain. Where a chain passes from one domain to the next it
 has a lockup latch. For shift, set ``scan_en`` and ``scan_mode`` to 1 and run

@@ -733,7 +733,12 @@ utilization rises from 56.71% to 56.79% (``make check-targets``, run
 ``make sram-data`` checks on the RTL that no SRAM's write data change between
 two edges at neither of which it writes, over the nine bench runs: none at any
 of the 11 SRAMs (run ``sram-data-1``), against 862 to 873 edges at each energy
-bank with release 2.0's RTL.
+bank with release 2.0's RTL. Measured from sign-off's power by instance
+(``make gate-cost``), the gates save 3.8 uW over the workload and 7.7 uW over
+the steady window at the data pins, less than the estimate above because the
+written bank's pins now also return to 0 after each write, and cost 1.9 and
+3.7 uW themselves in release 2.1's layout (run ``gates-1``) and 2.2 and 4.3 uW
+in release 2.2's (run ``signoff-17``), so they stay.
 
 Release 2.2
 -----------
@@ -769,7 +774,9 @@ Cells               Master         Connection
                                    ``scan_en``, SI and QN in the chain
 =================== ============== ==========================================
 
-A cluster stands on three rows and is 2.858 um2. The count follows from the
+The layout of release 2.2 places 40,391 design cells and the 408 spare cells
+of 17 clusters (run ``signoff-17``), which every report counts apart. A
+cluster stands on three rows and is 2.858 um2. The count follows from the
 utilization target of 56% with its tolerance of one point, which the check
 judges on the synthesized cells, taps and SRAMs plus the spares counted from
 the placed layout. Release 2.1's netlist reads 56.84% (5,611.0 um2 of cells,

@@ -496,7 +496,7 @@ its name.
      - not measured
    * - route-18
      - 2477c8e
-     - make gds final-report of release 2.2 with 17 spare clusters, 8 threads; SLVT 7.10% of the design's cells
+     - make gds final-report of release 2.2, 8 threads: 40,391 design cells and 408 spare cells in 17 clusters; SLVT 7.10% of the design's cells
      - +23.7 (flow)
      - 0
      - +7.8 (FF, flow)
@@ -515,6 +515,24 @@ its name.
    * - signoff-15
      - 011a9c4 (layout of route-18)
      - whole sign-off with --record, SIGNOFF PASS; own checks and views
+     - +33.6
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 6,857.7
+   * - signoff-16
+     - 39fb6ce
+     - make signoff from a clean checkout: layout equal to route-18 byte for byte, SIGNOFF PASS (record 21 of 21), own checks, steady window and views passed; make gate-cost stopped on the spare tie cells, exit 2
+     - +33.6
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 6,857.7
+   * - release-6
+     - 39fb6ce (build of signoff-16)
+     - signoff run --release, SIGNOFF PASS
      - +33.6
      - 0
      - +8.2 (FF)

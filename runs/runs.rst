@@ -539,3 +539,12 @@ its name.
      - 0
      - 0
      - 6,857.7
+   * - signoff-17
+     - 42407f1
+     - make signoff from a clean checkout beside the lock, SIGNOFF PASS (record 21 of 21), own checks, steady-window power (steady-5), gate cost and views; layout equal to route-18 byte for byte
+     - +33.6
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 6,857.7

@@ -548,3 +548,12 @@ its name.
      - 0
      - 0
      - 6,857.7
+   * - release-7
+     - 42407f1 (build of signoff-17)
+     - signoff run --release on release 2.2, SIGNOFF PASS
+     - +33.6
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 6,857.7

@@ -13,11 +13,12 @@ PIN_START := $(BUILD)/pins/release_1.1.def
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 include tools/views.mk
 include flow/views.mk
 
-.PHONY: help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window gate-cost
+.PHONY: eco-signoff-ci help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window gate-cost
 
 help:
 	@echo "make cases          regenerate tests/cases from the reference model"
@@ -159,6 +160,12 @@ power-window:
 gate-cost:
 	python3 scripts/gate_cost.py $(BUILD)/signoff/dlsync --netlist $(RESULTS)/6_final.v | tee $(BUILD)/signoff/dlsync/gate_cost.txt
 	python3 scripts/gate_cost.py $(BUILD)/signoff/steady --netlist $(RESULTS)/6_final.v | tee $(BUILD)/signoff/steady/gate_cost.txt
+
+# Sign-off of release 2.3's patched sources: lock, design, bench, coverage and mutants
+SIGNOFF_ECO_CONFIG := signoff/dlsync_eco.toml
+
+eco-signoff-ci: eco-sources
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco-ci
 
 # Everything that CI runs
 ci: test-model sram-data sram-data-faults signoff-ci flow-place pin-faults signoff-early check-targets \

@@ -1,26 +1,7 @@
 # Settings that every sign-off configuration of dlsync shares
-design = "design.json"
 
 # clk_half is clk_core divided by two and rises with it
 related_clocks = [["clk_core", "clk_half"]]
-
-# The flow's results; -D results=FOLDER judges another build
-[vars]
-results = "build/flow/results/asap7/dlsync/base"
-
-[files]
-synth = "$results/1_2_yosys.v"
-def = "$results/6_final.def"
-gds = "$results/6_final.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # Port budgets in shift mode, equal to the functional ones
 [[timing.port]]
@@ -78,16 +59,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
-
-# Spare clusters, placed by the layout. Each spare flop drives only a scan input, which scan_en = 0 leaves unread,
-# so no output or register depends on it. With its gate closed it keeps a free value that matches no register of
-# the synthesized netlist, and equiv leaves its next state undecided (run spares-2). Held open, each spare flop
-# loads its tied-low D and is constant, and the gate drives nothing but its cluster's two flops.
-[[inserted]]
-hold = { "spare_*_gate/ENA" = 1 }
-ports = []
-stage = "layout"
-reason = "spare cells added by the layout; their flops feed only scan inputs, and are compared with their gates held open"
 
 [[allow]]
 what = "latch"

@@ -2,6 +2,37 @@
 
 include = ["signoff/dlsync.limits.toml", "signoff/dlsync.common.toml"]
 
+design = "design.json"
+
+# The flow's results; -D results=FOLDER judges another build
+[vars]
+results = "build/flow/results/asap7/dlsync/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Spare clusters, placed by the layout. Each spare flop drives only a scan input, which scan_en = 0 leaves unread,
+# so no output or register depends on it. With its gate closed it keeps a free value that matches no register of
+# the synthesized netlist, and equiv leaves its next state undecided (run spares-2). Held open, each spare flop
+# loads its tied-low D and is constant, and the gate drives nothing but its cluster's two flops.
+[[inserted]]
+hold = { "spare_*_gate/ENA" = 1 }
+ports = []
+stage = "layout"
+reason = "spare cells added by the layout; their flops feed only scan inputs, and are compared with their gates held open"
+
+
 # Power targets at the workload: the whole block (release 2.0), and the logic without the SRAMs, spares included
 # (release 2.2)
 [[goal]]

@@ -7,6 +7,26 @@
 include = ["signoff/dlsync.limits.toml", "signoff/dlsync.common.toml"]
 name = "dlsync-steady"
 
+design = "design.json"
+
+# The flow's results; -D results=FOLDER judges another build
+[vars]
+results = "build/flow/results/asap7/dlsync/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [power]
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"

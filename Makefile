@@ -18,7 +18,7 @@ include scripts/checks.mk
 include tools/views.mk
 include flow/views.mk
 
-.PHONY: eco-signoff-ci help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window gate-cost
+.PHONY: eco-signoff-ci eco-signoff-run signoff-2.2 lef-pins help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window gate-cost
 
 help:
 	@echo "make cases          regenerate tests/cases from the reference model"
@@ -122,23 +122,56 @@ signoff-early: place-report $(PIN_START)
 check-targets: place-report
 	python3 scripts/check_targets.py --def $(RESULTS)/3_place.def --config flow/config.mk
 
-# Whole sign-off: the layout, sign-off's run, then the own checks on the same parasitics, the power over the
-# workload's steady window, the cost of the energy banks' write-data gates and the views. Every step runs even
-# where an earlier one failed.
+# Whole sign-off of release 2.3: release 2.2's layout from its sources, checked against its released checksums,
+# the change on its routed database, sign-off's run, then the own checks on the same parasitics, the slack on
+# the changed paths, the mask layers and LEF pins against release 2.2's, the power over the workload's steady
+# window, the cost of the energy banks' write-data gates and the views. Every step runs even where an earlier
+# one failed.
 SIGNOFF_LOGS := $(BUILD)/logs
+ECO_SIGNOFF   = $(BUILD)/signoff/dlsync-eco
+ECO_CHECKS    = CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=$(BUILD)/checks-eco CHECKS_PARASITICS=$(ECO_SIGNOFF)/parasitics \
+  CHECKS_CONSTRAINTS=$(ECO_SOURCES)/constraints SPARE_IN_USE=eco/spares_in_use.txt
+ECO_POWER     = POWER_CONFIG=signoff/dlsync_eco_steady.toml POWER_STEADY=$(BUILD)/signoff/eco-steady \
+  POWER_WHOLE=$(ECO_SIGNOFF) POWER_NETLIST=$(ECO_RESULTS)/6_final.v
+ECO_VIEWS     = VIEWS_FROM=$(ECO_RESULTS) VIEWS_SIGNOFF=$(abspath $(ECO_SIGNOFF))/parasitics \
+  VIEWS_CONSTRAINTS=$(ECO_SOURCES)/constraints
 
-signoff: layout
+signoff: eco-layout
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco-paths || status=1; \
+	$(MAKE) --no-print-directory gds-layers || status=1; \
+	$(MAKE) --no-print-directory power-window $(ECO_POWER) || status=1; \
+	$(MAKE) --no-print-directory gate-cost $(ECO_POWER) || status=1; \
+	$(MAKE) --no-print-directory views $(ECO_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory lef-pins || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see above and signoff/pending"; fi; \
+	exit $$status
+
+eco-signoff-run: eco-layout eco-synth
+	signoff run $(SIGNOFF_ECO_CONFIG) -j 8
+
+# Whole sign-off of release 2.2 alone, as it was released
+signoff-2.2: layout
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS_PARASITICS=$(BUILD)/signoff/dlsync/parasitics || status=1; \
 	$(MAKE) --no-print-directory power-window || status=1; \
 	$(MAKE) --no-print-directory gate-cost || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see above and signoff/pending"; fi; \
+	if [ $$status -ne 0 ]; then echo "signoff-2.2: not signed off, see above"; fi; \
 	exit $$status
 
 signoff-run: $(PIN_START)
 	signoff run $(SIGNOFF_CONFIG) -j 8
+
+# Every LEF PIN section of release 2.3's abstract equal to release 2.2's, whose abstract is written from its
+# routed database
+LEF_PINS_BEFORE = $(abspath $(BUILD))/views-2.2
+lef-pins:
+	$(MAKE) --no-print-directory views-lef VIEWS_DIR=$(LEF_PINS_BEFORE)
+	python3 scripts/lef_pins.py $(LEF_PINS_BEFORE)/dlsync.lef $(abspath $(BUILD))/views/dlsync.lef
 
 # Start of sign-off's frozen check: the outline, and release 1.1's SRAMs and pins, written from the tables that
 # the flow places them by
@@ -148,18 +181,21 @@ $(PIN_START): flow/pins_release_1.1.csv flow/srams_release_1.1.csv flow/outline.
 
 # Power over the workload's steady window, and both power figures split by kind, with each SRAM's share of
 # clock edges
-SIGNOFF_STEADY_CONFIG := signoff/dlsync_steady.toml
+POWER_CONFIG  ?= signoff/dlsync_steady.toml
+POWER_STEADY  ?= $(BUILD)/signoff/steady
+POWER_WHOLE   ?= $(BUILD)/signoff/dlsync
+POWER_NETLIST ?= $(RESULTS)/6_final.v
 
 power-window:
-	signoff run $(SIGNOFF_STEADY_CONFIG) --only bench,placement,power,goals --out $(BUILD)/signoff/steady -j 4
-	python3 scripts/power_split.py $(BUILD)/signoff/steady | tee $(BUILD)/signoff/steady/power_split.txt
-	python3 scripts/power_split.py $(BUILD)/signoff/dlsync | tee $(BUILD)/signoff/dlsync/power_split.txt
+	signoff run $(POWER_CONFIG) --only bench,placement,power,goals --out $(POWER_STEADY) -j 4
+	python3 scripts/power_split.py $(POWER_STEADY) | tee $(POWER_STEADY)/power_split.txt
+	python3 scripts/power_split.py $(POWER_WHOLE) | tee $(POWER_WHOLE)/power_split.txt
 
 # Power of the energy banks' write-data gates against what they save at the banks' data pins, over the workload
 # and over its steady window, from sign-off's power by instance
 gate-cost:
-	python3 scripts/gate_cost.py $(BUILD)/signoff/dlsync --netlist $(RESULTS)/6_final.v | tee $(BUILD)/signoff/dlsync/gate_cost.txt
-	python3 scripts/gate_cost.py $(BUILD)/signoff/steady --netlist $(RESULTS)/6_final.v | tee $(BUILD)/signoff/steady/gate_cost.txt
+	python3 scripts/gate_cost.py $(POWER_WHOLE) --netlist $(POWER_NETLIST) | tee $(POWER_WHOLE)/gate_cost.txt
+	python3 scripts/gate_cost.py $(POWER_STEADY) --netlist $(POWER_NETLIST) | tee $(POWER_STEADY)/gate_cost.txt
 
 # Sign-off of release 2.3's patched sources: lock, design, bench, coverage and mutants
 SIGNOFF_ECO_CONFIG := signoff/dlsync_eco.toml

@@ -60,3 +60,22 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(subst /results/,/reports/,$(RESULTS))/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
 	$(call RUN_ORFS,$(ECO_FLOW),do-6_report)
 	$(call RUN_ORFS,$(ECO_FLOW),do-gds)
+
+# Slack on the paths that the change touches, on release 2.3's database with its sign-off parasitics
+ECO_PATHS_SPEF ?= $(abspath $(BUILD))/signoff/dlsync-eco/parasitics
+ECO_PATHS_WORK  = $(ECO_DIR)/paths
+ECO_PATHS_LOGS  = $(call ORFS_LOGS,$(ECO_PATHS_WORK))
+
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p $(ECO_PATHS_WORK) $(ECO_REPORTS)
+	for mode in func shift; do \
+	  ( export DLSYNC_PATHS_MODE=$$mode DLSYNC_PATHS_SDC=$(ECO_SOURCES)/constraints/$$mode.sdc \
+	      DLSYNC_PATHS_DB=$(ECO_RESULTS)/6_final.odb DLSYNC_PATHS_SPEF=$(ECO_PATHS_SPEF); \
+	    $(call RUN_PNR_SCRIPT,$(ECO_PATHS_WORK),$(FLOW_ROOT)/flow/eco_paths.tcl,paths_$$mode) > /dev/null ) || exit 1; \
+	  grep '^eco_paths:' $(ECO_PATHS_LOGS)/paths_$$mode.log; \
+	done | tee $(ECO_REPORTS)/eco_paths.txt
+	@test $$(grep -c ' ps$$' $(ECO_REPORTS)/eco_paths.txt) -eq 15 || \
+	  { echo "eco-paths: FAIL expected 15 lines of slack"; exit 1; }
+	@! grep -q ' - ps' $(ECO_REPORTS)/eco_paths.txt || { echo "eco-paths: FAIL a path was not found"; exit 1; }
+	@! grep -q ' -[0-9.]* ps' $(ECO_REPORTS)/eco_paths.txt || { echo "eco-paths: FAIL a path has negative slack"; exit 1; }

@@ -13,7 +13,7 @@ Release 2.3: the gate of cluster spare_02 is in use, so its output leaves the li
 +# cluster spare_02 is in use, with its enable tied high, so it passes clk_core to its two flops like any other
 +# clock gate and stays out of this list.
 +set spare_clocks {}
-+foreach cluster {01 03 04 05 06 07 08 09 10 11 12 13 14 15 16 17} {
++foreach cluster {00 01 03 04 05 06 07 08 09 10 11 12 13 14 15 16} {
 +  lappend spare_clocks {*}[get_pins -quiet spare_${cluster}_gate/GCLK]
 +}
  if {[llength $spare_clocks] > 0} {
@@ -32,7 +32,7 @@ Release 2.3: the gate of cluster spare_02 is in use, so its output leaves the li
 +# cluster spare_02 is in use, with its enable tied high, so it passes clk_core to its two flops like any other
 +# clock gate and stays out of this list.
 +set spare_clocks {}
-+foreach cluster {01 03 04 05 06 07 08 09 10 11 12 13 14 15 16 17} {
++foreach cluster {00 01 03 04 05 06 07 08 09 10 11 12 13 14 15 16} {
 +  lappend spare_clocks {*}[get_pins -quiet spare_${cluster}_gate/GCLK]
 +}
  if {[llength $spare_clocks] > 0} {

@@ -27,7 +27,7 @@ sdc = ["$sources/constraints/shift.sdc"]
 # Unused spare clusters, compared with their gates held open as in release 2.2. The gate of spare_02 is in use,
 # with its enable tied high, and its flops are compared with the registers of the resynthesized RTL.
 [[inserted]]
-hold = { "spare_01_gate/ENA" = 1, "spare_03_gate/ENA" = 1, "spare_04_gate/ENA" = 1, "spare_05_gate/ENA" = 1, "spare_06_gate/ENA" = 1, "spare_07_gate/ENA" = 1, "spare_08_gate/ENA" = 1, "spare_09_gate/ENA" = 1, "spare_10_gate/ENA" = 1, "spare_11_gate/ENA" = 1, "spare_12_gate/ENA" = 1, "spare_13_gate/ENA" = 1, "spare_14_gate/ENA" = 1, "spare_15_gate/ENA" = 1, "spare_16_gate/ENA" = 1, "spare_17_gate/ENA" = 1 }
+hold = { "spare_00_gate/ENA" = 1, "spare_01_gate/ENA" = 1, "spare_03_gate/ENA" = 1, "spare_04_gate/ENA" = 1, "spare_05_gate/ENA" = 1, "spare_06_gate/ENA" = 1, "spare_07_gate/ENA" = 1, "spare_08_gate/ENA" = 1, "spare_09_gate/ENA" = 1, "spare_10_gate/ENA" = 1, "spare_11_gate/ENA" = 1, "spare_12_gate/ENA" = 1, "spare_13_gate/ENA" = 1, "spare_14_gate/ENA" = 1, "spare_15_gate/ENA" = 1, "spare_16_gate/ENA" = 1 }
 ports = []
 stage = "layout"
 reason = "spare cells added by the layout and not in use; their flops feed only scan inputs, and are compared with their gates held open"

@@ -39,3 +39,12 @@ define RUN_BENCH_MONITOR
 @$(POPPY) sim --top dlsync_tb --threads 1 --seed 1 $(3) $(wildcard tb/models/*.v) tb/dlsync_tb.sv $(SRAM_DATA_MONITOR) \
   +test=$(1) +period_ns=$(CORE_PERIOD_NS) > $(2) 2>&1 || (tail -30 $(2); false)
 endef
+
+# Directed bench of one unit in the simulator, as one shell command that fails unless the bench prints its PASS
+# line: $(1) bench top, $(2) sources, $(3) log
+define RUN_DIRECTED
+mkdir -p $(dir $(3)); status=0; \
+  $(POPPY) sim --top $(1) --threads 1 --seed 1 $(2) > $(3) 2>&1 || status=$$?; \
+  grep '^$(1):' $(3) || true; \
+  if [ $$status -ne 0 ] || ! grep -q '^$(1): PASS' $(3); then grep -m5 '^ERROR' $(3) || true; exit 1; fi
+endef

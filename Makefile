@@ -44,6 +44,8 @@ help:
 	@echo "make power-window   sign-off's power over the workload's steady window, and both power figures split"
 	@echo "make gate-cost      the energy banks' write-data gates: their power against what they save"
 	@echo "make signoff        layout, sign-off, own checks, steady-window power and views"
+	@echo "make eco-unlock-sim release 2.3's register core: UNLOCK set, cleared and kept by an event over a clear"
+	@echo "make eco-unlock-sim-fault  the same bench with the clear winning, where it must fail"
 	@echo "make ci             everything that CI runs"
 
 # Reference model and generated cases
@@ -167,7 +169,35 @@ SIGNOFF_ECO_CONFIG := signoff/dlsync_eco.toml
 eco-signoff-ci: eco-sources
 	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco-ci
 
+# Directed bench of release 2.3's register core: UNLOCK set by an event, cleared by writing 1 to STATUS bit 11,
+# kept by an event in the cycle of a clear, and read back with ID 0x444C_5304
+UNLOCK_BENCH := tests/unlock/registers_core_tb.sv
+UNLOCK_UNITS := rtl/dlsync_registers_core.sv rtl/dlsync_sync.sv
+UNLOCK_SIM := $(BUILD)/unlock_sim
+UNLOCK_FAULT := $(UNLOCK_SIM)/clear_wins
+UNLOCK_EVENT_WINS := event wins over a clear in the same cycle
+
+.PHONY: eco-unlock-sim eco-unlock-sim-fault
+
+eco-unlock-sim: eco-sources $(UNLOCK_BENCH)
+	$(call RUN_DIRECTED,registers_core_tb,$(addprefix $(ECO_SOURCES)/,$(UNLOCK_UNITS)) $(UNLOCK_BENCH),$(UNLOCK_SIM)/eco.log)
+
+# The same bench on a copy of the patched RTL in which the clear wins over the event: it must fail at the
+# event-wins check and at no other
+eco-unlock-sim-fault: eco-sources $(UNLOCK_BENCH) tests/faults/unlock_clear_wins.patch
+	rm -rf $(UNLOCK_FAULT) && mkdir -p $(UNLOCK_FAULT) && cp -r $(ECO_SOURCES)/rtl $(UNLOCK_FAULT)/
+	patch -s -p1 -d $(UNLOCK_FAULT) < tests/faults/unlock_clear_wins.patch
+	@if ( $(call RUN_DIRECTED,registers_core_tb,$(addprefix $(UNLOCK_FAULT)/,$(UNLOCK_UNITS)) $(UNLOCK_BENCH),$(UNLOCK_FAULT)/sim.log) ); then \
+	  echo "eco-unlock-sim-fault: FAIL the bench passed with the clear winning"; exit 1; fi; \
+	grep -q '^registers_core_tb: FAIL' $(UNLOCK_FAULT)/sim.log \
+	  || { echo "eco-unlock-sim-fault: FAIL the bench did not run to its verdict"; exit 1; }; \
+	grep -q '^registers_core_tb: $(UNLOCK_EVENT_WINS), .*: WRONG' $(UNLOCK_FAULT)/sim.log \
+	  || { echo "eco-unlock-sim-fault: FAIL no miss at the event-wins check"; exit 1; }; \
+	if grep ': WRONG' $(UNLOCK_FAULT)/sim.log | grep -v '$(UNLOCK_EVENT_WINS)\|reads the flag kept by the event'; then \
+	  echo "eco-unlock-sim-fault: FAIL misses outside the event-wins check"; exit 1; fi; \
+	echo "eco-unlock-sim-fault: pass: the bench failed at the event-wins check and its read-back only"
+
 # Everything that CI runs
 ci: test-model sram-data sram-data-faults signoff-ci flow-place pin-faults signoff-early check-targets \
-  spare-report spare-faults
+  spare-report spare-faults eco-unlock-sim eco-unlock-sim-fault
 	@echo "ci: all steps passed"

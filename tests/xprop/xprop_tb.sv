@@ -9,6 +9,8 @@ module xprop_tb;
   localparam int RESET_CYCLES = 24;
   localparam int WATCHED_CYCLES = 400;
   localparam int SCAN_CYCLES = 800;
+  localparam int ACK_TIMEOUT = 100;
+  localparam logic [11:0] STATUS_ADDR = 12'h008;
 
   logic clk_core = 1'b0;
   logic clk_half = 1'b0;
@@ -28,10 +30,13 @@ module xprop_tb;
   wire  [23:0] tim_timing;
   wire         tim_strobe;
   wire         tim_lock;
+  logic        reg_req = 1'b0;
+  logic        reg_we = 1'b0;
+  logic [11:0] reg_addr = '0;
   wire         reg_ack;
   wire  [31:0] reg_rdata;
 
-  // Functional mode with quiet inputs
+  // Functional mode with quiet inputs but the register port
   dlsync dut (
     .clk_core   (clk_core),
     .clk_half   (clk_half),
@@ -51,9 +56,9 @@ module xprop_tb;
     .tim_timing (tim_timing),
     .tim_strobe (tim_strobe),
     .tim_lock   (tim_lock),
-    .reg_req    (1'b0),
-    .reg_we     (1'b0),
-    .reg_addr   (12'd0),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
     .reg_wdata  (32'd0),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
@@ -86,7 +91,11 @@ module xprop_tb;
   initial begin
     int unknown_cycles;
     int scan_cycles = 0;
+    int waited;
+    bit status_bad = 1'b0;
+    logic [31:0] status_value;
     string first;
+    string bits;
 
     // Hold every reset over the same span as the main testbench, then release each on a falling edge of its clock
     $display("xprop: resets asserted for %0d clk_dfe cycles", RESET_CYCLES);
@@ -117,6 +126,43 @@ module xprop_tb;
     else
       $display("xprop: no control output is unknown after reset");
 
+    // Read STATUS through the register port, so that the sticky flags after reset reach reg_rdata
+    @(negedge clk_reg);
+    reg_we = 1'b0;
+    reg_addr = STATUS_ADDR;
+    @(negedge clk_reg) reg_req = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < ACK_TIMEOUT) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    status_value = reg_rdata;
+    reg_req = 1'b0;
+    if (reg_ack !== 1'b1) begin
+      status_bad = 1'b1;
+      $error("xprop: FAIL no reg_ack to the STATUS read in %0d clk_reg cycles", ACK_TIMEOUT);
+    end else if ($isunknown(status_value)) begin
+      status_bad = 1'b1;
+      bits = "";
+      for (int bit_index = 31; bit_index >= 0; bit_index--)
+        if ($isunknown(status_value[bit_index]))
+          bits = {bits, $sformatf(" %0d", bit_index)};
+      $error("xprop: FAIL unknown bits in the STATUS read data:%s (reg_rdata %b)", bits, status_value);
+    end else begin
+      $display("xprop: STATUS reads 0x%08h after %0d clk_reg cycles, no bit unknown", status_value, waited);
+    end
+
+    // Close the handshake before the scan shift
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < ACK_TIMEOUT) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    if (reg_ack !== 1'b0) begin
+      status_bad = 1'b1;
+      $error("xprop: FAIL reg_ack still high %0d clk_reg cycles after the request fell", ACK_TIMEOUT);
+    end
+
     // Judge the scan outputs, which the block gates with scan_mode. Shift random data through the chains
     // meanwhile for 600 clk_core cycles, more than the 537 flops of a chain, so that the ends of the chains on
     // clk_core carry shifted data and not only their state after reset.
@@ -138,7 +184,7 @@ module xprop_tb;
       $error("xprop: FAIL scan_out is not 0 in functional mode in %0d cycles, first %s", scan_cycles, first);
     else
       $display("xprop: scan_out is 0 in functional mode");
-    if (unknown_cycles > 0 || scan_cycles > 0)
+    if (unknown_cycles > 0 || status_bad || scan_cycles > 0)
       $display("xprop: FAIL");
     else
       $display("xprop: PASS");

@@ -36,6 +36,7 @@ help:
 	@echo "make pin-faults     the pin table's checks, each shown failing on a planted fault"
 	@echo "make layout         the flow from synthesis to the routed, filled GDS"
 	@echo "make own-checks     the project's own checks of the routed design"
+	@echo "make xprop-faults   the unknown-output bench on a netlist with STATUS bit 11's read data open, where it must fail"
 	@echo "make spare-report   spare cells of the placed design against flow/spares.csv"
 	@echo "make spare-faults   the spare report and utilization target, each shown failing on planted faults"
 	@echo "make views          hand-off views: GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF,"

@@ -13,7 +13,7 @@ CHECKS_TARGETS     = sram-clocks hold-report clock-report vt-share scan-shift xp
 
 include tools/checks.mk
 
-.PHONY: $(CHECKS_TARGETS) own-checks own-checks-faults spare-report spare-faults
+.PHONY: $(CHECKS_TARGETS) own-checks own-checks-faults spare-report spare-faults xprop-faults
 
 # Hold at TT in both modes is an item of sign-off's slack check (hold/func/TT, hold/shift/TT),
 # so it has no script here
@@ -47,6 +47,11 @@ scan-shift:
 xprop:
 	python3 scripts/cell_models.py --netlist $(CHECKS_NETLIST) --output $(CHECKS_BUILD)/sim/cells.v
 	$(call RUN_XPROP,$(CHECKS_BUILD)/sim/cells.v,$(CHECKS_NETLIST),$(CHECKS_BUILD)/sim/xprop.log)
+
+# The same bench on a copy of the final netlist whose read data flop of STATUS bit 11 has its D open, where the
+# STATUS read must fail
+xprop-faults:
+	python3 tests/xprop/run_faults.py --netlist $(CHECKS_NETLIST) --work $(CHECKS_BUILD)/xprop_faults
 
 # Spare cells against their plan table, in the placed layout and in the routed one. SPARE_IN_USE names a file
 # of spares that a change has taken into use. SPARE_MAX_DISTANCE bounds the distance from a cell to a cluster:

@@ -72,6 +72,24 @@ def untest_gate(text, name):
     return text[:head.start()] + cell + text[end:]
 
 
+def open_d(text, name):
+    """Cut the D input of one flop from its net and leave it undriven, as an open at the pin would."""
+    pattern = r"^\s*\w+\s+\\?" + re.escape(name) + r"(?:\$\S*)?\s+\("
+    heads = list(re.finditer(pattern, text, re.M))
+    if len(heads) != 1:
+        raise ValueError(f"{len(heads)} instances named {name} in the netlist, not 1")
+    head = heads[0]
+    end = text.index(");", head.end())
+    net = re.search(r"\.D\(([^)]*)\)", text[head.start():end])
+    if not net:
+        raise ValueError(f"{name} has no input D")
+    cell = re.sub(r"\.D\([^)]*\)", ".D(fault_d_open)", text[head.start():end])
+    text = text[:head.start()] + cell + text[end:]
+    text = text.replace("endmodule", " wire fault_d_open;\nendmodule", 1)
+    print(f"netlist_fault: D of {name} cut from {net.group(1).strip()} and left undriven", flush=True)
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=Path, required=True)
@@ -82,6 +100,7 @@ def main():
     parser.add_argument("--open-output", metavar="PORT")
     parser.add_argument("--ungate-scan-out", type=int, metavar="CHAIN")
     parser.add_argument("--untest-gate", metavar="INSTANCE", help="a clock gate whose test enable is tied low")
+    parser.add_argument("--open-d", metavar="INSTANCE", help="a flop whose D input is left undriven")
     args = parser.parse_args()
 
     try:
@@ -97,6 +116,8 @@ def main():
             text = ungate_scan_out(text, args.ungate_scan_out)
         if args.untest_gate:
             text = untest_gate(text, args.untest_gate)
+        if args.open_d:
+            text = open_d(text, args.open_d)
     except ValueError as error:
         print(f"netlist_fault: FAIL {error}", flush=True)
         return 2

@@ -557,3 +557,21 @@ its name.
      - 0
      - 0
      - 6,857.7
+   * - unlock-sim-1
+     - 26eb5f1
+     - make eco-unlock-sim and eco-unlock-sim-fault: the register core's directed bench passes 15 checks on release 2.3's patched RTL and fails at the event-wins check with the clear winning
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not synthesized
+   * - xprop-status-1
+     - 26eb5f1 (netlist of release 2.2)
+     - make xprop and xprop-faults: STATUS reads 0x00000000 with no bit unknown after reset; fails at bit 11 with the read data flop's D open
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - 6,857.7

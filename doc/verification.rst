@@ -201,3 +201,52 @@ gates held open, and ``rtl`` the same way, so that each loads its tied-low D
 hold (integration notes, Spare cells). The spare checks do not judge whether a
 spare can be reached by a metal change without a detour: the distance bound
 of 35 um is the only measure of that.
+
+Release 2.3
+-----------
+
+Directed simulation of the register core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench cannot place an UNLOCK event in the clk_core cycle in which a host
+write to STATUS takes effect, because that cycle depends on the register
+port's synchronizers. ``tests/unlock/registers_core_tb.sv`` therefore drives
+``dlsync_registers_core`` of the patched sources at its own ports. A request on
+``cross_req`` executes in the cycle after the third clk_core edge (two
+synchronizer flops, then the capture), so the bench raises ``status_unlock`` in
+that cycle. At its closing edge the bench checks that ``status_unlock``,
+``write`` and the clear of bit 11 are all high, so the event-wins check cannot
+pass with the event in another cycle.
+
+==================================================== ====================================================
+Step                                                 Expected
+==================================================== ====================================================
+reads after the core reset                           ``ID`` is 0x444C_5304, STATUS bit 11 is 0
+one-cycle ``status_unlock``                          UNLOCK is set, STATUS bit 11 reads 1
+write of 0x700 to STATUS                             UNLOCK stays set
+write of 0x800 to STATUS                             UNLOCK is cleared, STATUS bit 11 reads 0
+write of 0x800 with ``status_unlock`` in its write   UNLOCK is 1 after that edge and reads 1, with the
+cycle                                                flag set before and with it clear before
+==================================================== ====================================================
+
+``make eco-unlock-sim`` runs the bench after ``make eco-sources`` and must
+print ``registers_core_tb: PASS, 15 checks``. ``make eco-unlock-sim-fault``
+applies ``tests/faults/unlock_clear_wins.patch`` to a copy of the patched RTL,
+in which the clear is applied after the event is merged in. The bench must
+fail there at the event-wins check and its read-back and at no other check
+(run ``unlock-sim-1``: 4 of 15 checks wrong). Both targets run in ``make ci``.
+
+Four-state read of STATUS
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make xprop`` reads STATUS through the register port after the resets and
+fails if any bit of ``reg_rdata`` is unknown or ``reg_ack`` does not complete
+the handshake. ``reg_rdata`` is reset to 0, so only a read shows the flags of
+the core. On release 2.2's routed netlist STATUS reads 0x00000000 (run
+``xprop-status-1``). ``make xprop-faults`` leaves the D input of the core's
+read data flop of bit 11 (``registers.core.cross_rdata[11]``) undriven in a
+copy of the netlist, and the bench must then fail with ``xprop: FAIL unknown
+bits in the STATUS read data: 11``. The bench without the read passed that
+copy. The routed netlist of release 2.3 had not been built when the read was
+added, so it ran only on the synthesized netlist of the patched sources, where
+it passed and failed on the same planted fault.

@@ -97,7 +97,7 @@ writes. Unlisted bits read 0. Write to a read-only register has no effect.
 ========= ============ ====== ================================================================================
 Address   Name         Access Fields (reset value)
 ========= ============ ====== ================================================================================
-0x000     ``ID``       RO     [31:0] 0x444C_5303 in releases 2.0 and 2.1 (see the release table below)
+0x000     ``ID``       RO     [31:0] 0x444C_5304 in release 2.3 (see the release table below)
 0x001     ``CTRL``     RW     [0] ``ENABLE`` (0), [12:8] ``PREAMBLE`` (0)
 0x002     ``INPUT``    RW     [3:0] ``ROUND_SHIFT`` (0)
 0x003     ``WINDOW``   RW     [11:0] ``WIN_START`` (64), legal 33 to 4,095; [19:16] ``WIN_LOG2`` (12), legal 5 to 12
@@ -105,8 +105,8 @@ Address   Name         Access Fields (reset value)
                               [23:16] ``THRESH`` (64)
 0x005     ``DELAY``    RW     [12:0] ``BASE`` (0)
 0x006     ``SYMBOL``   RW     [11:0] ``SYM_LEN`` (2,048), legal 4 to 4,095
-0x008     ``STATUS``   RO/W1C [0] ``LOCK``, [1] ``ALIGNED``; sticky, cleared by writing 1: [8] ``RANGE``,
-                              [9] ``HOST_ERROR``, [10] ``VOID``
+0x008     ``STATUS``   RO/W1C [0] ``LOCK``, [1] ``ALIGNED``; sticky, cleared by writing 1: [8] ``RANGE`` (0),
+                              [9] ``HOST_ERROR`` (0), [10] ``VOID`` (0), [11] ``UNLOCK`` (0)
 0x009     ``TIMING``   RO     [23:0] the last ``tim_timing``
 0x00A     ``APPLIED``  RO     [15:0] the applied delay T in 1/64 of a sample
 0x010     ``MEM_SEL``  RW     [11:0] ``INDEX`` (0), [12] ``MEMORY`` (0): 0 energy, 1 delay buffer
@@ -125,6 +125,8 @@ Release ``ID``        Change at the ports
 1.1     0x444C_5302   ``scan_out`` is 0 while ``scan_mode`` is low
 2.0     0x444C_5303   none beyond ``ID``: SRAM and register clocks are gated for power (see below)
 2.1     0x444C_5303   none: release 2.0 in a new layout with every pin where release 1.1 has it
+2.2     0x444C_5303   none: release 2.1 in a new layout with spare cells in its base layers
+2.3     0x444C_5304   ``STATUS[11]`` ``UNLOCK``, made in the metal and via layers of release 2.2
 ======= ============= ==========================================================================
 
 Release 2.0 is a new layout of the same ports and outline, with its pins on the
@@ -137,11 +139,30 @@ in steady state, so the register map, the protocol, the outcomes below and the
 stream at every port are those of release 1.1. The power figures are in
 :doc:`integration`.
 
+Release 2.3 changes only the wiring of release 2.2's layout. Its pins, abstract,
+outline, modes and port budgets are those of release 2.2, and at the ports it
+differs only in ``STATUS[11]`` and the ``ID`` value (:doc:`specification`,
+Release 2.3).
+
 ``LOCK`` equals ``tim_lock``. ``ALIGNED`` is high while a locked timing is
 applied and the lock has not been lost since. ``RANGE`` is set when a timing
 that passed its lock test was outside the delay range and not applied.
 ``HOST_ERROR`` is set by a host write to the energy or delay SRAMs while
 ``ENABLE`` is high. ``VOID`` is set by every void frame.
+
+``UNLOCK`` is set at the strobe of a track evaluation that takes the lock
+away, that is the ``LOSS_FRAMES``-th miss in a row while locked. It tells you
+that the lock was lost even when the controller has locked again before you
+read ``STATUS``, which ``LOCK`` alone cannot show. ``UNLOCK`` is not set when
+``tim_lock`` falls for any other reason. A core reset, even a ``rst_core_n``
+pulse of one ``clk_core`` cycle, clears it, and clearing ``ENABLE`` while
+locked leaves it as it was. A failed search does not set it either, since the
+controller is not locked then. Bit 11 reads 0 in releases before 2.3.
+
+Each sticky bit is cleared by a ``STATUS`` write with a 1 in its position, and
+a 0 leaves it as it is. When the bit's event and such a write fall in the same
+``clk_core`` cycle, the event wins and the bit stays set. The core reset
+clears all four.
 
 ``MEM_DATA`` reaches the energy SRAMs with ``INDEX`` as the position d (bank
 d[3:2], word d[11:4], lane d[1:0]), and the delay SRAMs with ``INDEX`` =
@@ -175,9 +196,9 @@ Slot marker early (before the end guard)    The frame is void and a new frame st
 Slot marker twice                           As early: the second marker starts a new frame.
 Slot marker late or missing                 The window still closes at its end guard; the next frame starts
                                             at the next marker, whenever it comes.
-``ENABLE`` falls                            The datapath stops, ``tim_lock`` falls without a strobe, the east
-                                            port stops after the time samples already in flight. Samples are
-                                            read and discarded.
+``ENABLE`` falls                            The datapath stops, ``tim_lock`` falls without a strobe and
+                                            ``UNLOCK`` is not set, the east port stops after the time samples
+                                            already in flight. Samples are read and discarded.
 ``ENABLE`` rises                            A restart.
 =========================================== ===================================================================
 

@@ -263,9 +263,11 @@ same cycle. The sequence counts strobes from 0 after each restart, including
 one caused by ``rst_dfe_n`` alone. The timing in use is the last timing that
 passed its lock test, whether or not its delay was in range. It places the
 track window, and a track miss reports it again. A failed search reports its
-own estimate with ``tim_lock`` low. In track
-the window is the 32 positions from p0 = sat(position - 16, 0, N - 32) of the
-timing in use, that is samples ``WIN_START`` + p0 to ``WIN_START`` + p0 + 31.
+own estimate with ``tim_lock`` low. From release 2.3 the strobe of a track
+evaluation that unlocks also sets the status flag ``UNLOCK`` (Release 2.3).
+In track the window is the 32 positions from p0 = sat(position - 16, 0,
+N - 32) of the timing in use, that is samples ``WIN_START`` + p0 to
+``WIN_START`` + p0 + 31.
 
 The strobe leaves at most 30 ``clk_core`` cycles after the end guard's sample
 is presented at the west port.
@@ -810,11 +812,20 @@ spare gate's input.
 The timer takes a tied-low enable as a constant that holds the gate closed,
 and then leaves the spare flops unclocked and the scan inputs behind them
 unconstrained (run ``spares-1``). The constraints of both modes therefore
-take each spare gate's output as unknown, so the spare flops are timed and
-their scan paths repaired like those of any other flop, and the layout and
-the project's own timing checks take the enables as unknown as well, because
-OpenROAD's timer held the gates closed despite the constraints. In
-functional mode the gates stay closed, so the spares draw only the gates'
+take each spare gate's output as unknown, and the layout and the project's
+own timing checks take the enables as unknown as well, because OpenROAD's
+timer held the gates closed despite the constraints. This was meant to time
+the spare flops as clocked in both modes, but it was found after release 2.2
+that sign-off's timing gives the clock pins of all 34 spare flops as tied and
+unclocked in functional mode
+[FIGURE: run whose sign-off timing lists the 34 unclocked spare flop clock pins in functional mode].
+The spare flops are clocked in shift mode, where ``scan_en`` opens each gate
+through its test enable, so their scan paths are timed there. An unused spare
+flop drives only the next scan input, so its value in functional mode reaches
+no design path. The flops that release 2.3 takes into use have their gate's
+enable tied high and are clocked and timed in both modes (Release 2.3).
+
+In functional mode the gates stay closed, so the spares draw only the gates'
 clock pins: 5.2 uW over the workload by sign-off's power by instance (run
 ``signoff-15``). Sign-off's equivalence check compares the spare flops with
 their gates held open, since a closed gate leaves each with a free value that
@@ -851,3 +862,102 @@ until the two mean insertions lie within 6 ps, then routes the pads' nets
 again. ``make clock-report`` holds ``clk_core`` and ``clk_half`` to 12.5 ps at
 SS, TT and FF, half the limit above, and reads 2.9, 0.0 and 0.1 ps (run
 ``signoff-15``).
+
+Release 2.3
+-----------
+
+Release 2.3 adds the sticky status flag ``UNLOCK`` (``STATUS[11]``), which
+records a loss of lock, and reads ``ID`` 0x444C_5304. A host learns of a loss
+of lock by polling ``STATUS``, and ``LOCK`` alone does not show one when the
+controller locks again between two polls. The change is made in the metal and
+via layers of release 2.2's routed database alone, with spare cells of two
+clusters. Cells, places and fill, pins, the abstract, outline, modes, the 16
+scan chains, port budgets and every target are those of release 2.2. Release
+2.2's RTL, constraints and layout scripts stay in the tree unchanged, and
+release 2.2 stays buildable from commit ``42407f1``.
+
+Loss of lock
+~~~~~~~~~~~~
+
+``UNLOCK`` is set at the strobe of a track evaluation that unlocks, that is
+the ``LOSS_FRAMES``-th miss in a row while locked. The controller keeps
+``locked_prev``, a copy of ``locked`` one ``clk_core`` cycle late, and the
+register block holds the flag:
+
+.. code-block:: text
+
+   status_unlock = tim_strobe & locked_prev & ~locked
+   unlock_flag  <= status_unlock | (unlock_flag & ~(write & select_status & access_wdata[11]))
+
+The core reset clears ``unlock_flag``. A ``STATUS`` write with bit 11 set
+clears it, and an event in the same ``clk_core`` cycle wins over the clear,
+as for ``RANGE``, ``HOST_ERROR`` and ``VOID``.
+
+The event is taken at the strobe and never from a bare fall of ``locked``,
+because ``locked`` also falls when ``ENABLE`` is cleared and at a core reset,
+and neither is a loss of lock. Both clear ``tim_strobe``, so neither sets the
+flag, and ``locked_prev`` needs no reset. After a core reset, even a
+``rst_core_n`` pulse of one cycle, it can still hold 1 for one cycle, and no
+strobe can come in that cycle. A failed search gives its strobe with
+``locked_prev`` low, and a track miss short of ``LOSS_FRAMES`` leaves
+``locked`` high, so neither sets the flag either.
+
+Change in the metal
+~~~~~~~~~~~~~~~~~~~
+
+The two new registers, ``locked_prev`` and ``unlock_flag``, are the two
+flip-flops of the ``clk_core`` cluster ``spare_02``. Its clock gate's enable
+is lifted off the tie-low net and tied high to the cluster's TIEHI cell, so
+the gate passes every ``clk_core`` edge to both flops. Each flop keeps its SI,
+SE and the ``QN`` connection to the next scan input, and with them its place
+in the chain. The flag's next state with the core reset, the read data of
+``STATUS[11]`` and the new ``ID`` value, which differs from 0x444C_5303 in
+bits 0 to 2, are built from spare logic cells of ``spare_02`` and of the
+register block's cluster ``spare_01`` and from their tie cells.
+Existing cells keep their masters and places, and a few of their pins move to
+the new nets.
+
+[FIGURE: spare cells taken into use, by cluster and master, with the run]
+
+The router then routes again only the nets that gained or lost a pin.
+
+[FIGURE: count of nets rerouted and the wire length of each, with the run]
+
+The constraints of both modes take ``spare_02``'s gate out of the list of gate
+outputs taken as unknown, because with its enable tied high the timer clocks
+its flops through it as through any other gate. The other 16 gates stay on
+the list, and their 32 flops stay unclocked in functional mode, as in release
+2.2.
+
+[FIGURE: unclocked register clock pins in functional mode, 32 expected, with the run]
+
+The build of release 2.3 first rebuilds release 2.2's routed database from the
+tree and checks it against release 2.2's checksums. It then applies the
+release's patches to a copy of the RTL, the reference model and the
+constraints, synthesizes the patched RTL and makes the change on that
+database. Release 2.3 has its own sign-off configuration. Its frozen check
+keeps the base layers (every cell, place and fill cell), pins, pin order and
+outline against release 2.2's routed database, and fails on any cell added,
+removed, resized or moved. Its equivalence check compares the two flops of
+``spare_02`` with the registers of the synthesized patched RTL, and the unused
+spare flops with their gates held open, as in release 2.2.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+The two flops of ``spare_02`` are clocked by ``clk_core`` in both modes and
+timed like any other sink, on the tree and at the places of release 2.2. No
+cell can be added, so the new paths get no hold buffers and no resizing, and
+their timing rests on the spare cells' drive and the new wires.
+
+[FIGURE: worst setup and hold slack at SS and FF in functional mode into locked_prev, unlock_flag and the read data register of STATUS bit 11, with the run]
+
+[FIGURE: worst setup and hold slack in shift mode on the scan paths through the two flops of spare_02, with the run]
+
+The two flops and their gate now draw clock power on every ``clk_core`` edge.
+The power targets are those of release 2.2: at most 50.0 mW at the workload,
+with at most 10.40 mW of logic.
+
+[FIGURE: sign-off's power and logic power at the workload and over the steady window, beside release 2.2's, with the run]
+
+[FIGURE: power of spare_02's gate and flops by sign-off's power by instance, with the run]

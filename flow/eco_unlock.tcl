@@ -313,7 +313,9 @@ global_route -start_incremental
 set touched [lsort -unique $touched]
 foreach name $touched {
   set net [$block findNet $name]
+  set start_length($name) 0.0
   if {[$net getWire] ne "NULL"} {
+    set start_length($name) [expr {[[$net getWire] getLength] / 1000.0}]
     odb::dbWire_destroy [$net getWire]
   }
 }
@@ -365,13 +367,13 @@ set drc_lines [llength [regexp -all -inline -line {^\s*violation type} [read $dr
 close $drc
 note "router: $drc_lines violations left"
 
-# Wire length of each rerouted net
+# Wire length of each rerouted net, in release 2.2 and now
 foreach name $touched {
   set wire [[$block findNet $name] getWire]
   if {$wire eq "NULL"} {
     error "eco_unlock: $name has no wire after routing"
   }
-  note [format "wire: %-32s %8.2f um" $name [expr {[$wire getLength] / 1000.0}]]
+  note [format "wire: %-32s %8.2f um from %8.2f um" $name [expr {[$wire getLength] / 1000.0}] $start_length($name)]
 }
 
 # No cell added, removed, moved or resized, fill included

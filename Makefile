@@ -18,7 +18,7 @@ include scripts/checks.mk
 include tools/views.mk
 include flow/views.mk
 
-.PHONY: eco-signoff-ci help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window gate-cost
+.PHONY: eco-signoff-ci gds-layers gds-layers-faults help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window gate-cost
 
 help:
 	@echo "make cases          regenerate tests/cases from the reference model"
@@ -44,6 +44,9 @@ help:
 	@echo "make power-window   sign-off's power over the workload's steady window, and both power figures split"
 	@echo "make gate-cost      the energy banks' write-data gates: their power against what they save"
 	@echo "make signoff        layout, sign-off, own checks, steady-window power and views"
+	@echo "make gds-layers     mask layers that differ between the GDS of releases 2.2 and 2.3 (metal and via only)"
+	@echo "make gds-layers-faults  the GDS layer comparison on planted faults in a small synthetic layout, or in"
+	@echo "                    a copy of GDS_FAULTS_FROM=<gds>"
 	@echo "make ci             everything that CI runs"
 
 # Reference model and generated cases
@@ -167,7 +170,24 @@ SIGNOFF_ECO_CONFIG := signoff/dlsync_eco.toml
 eco-signoff-ci: eco-sources
 	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco-ci
 
+# Mask layers of release 2.2's GDS against release 2.3's, compared flat: only metal and via layers may differ.
+# The script needs the klayout module, which $(PYTHON_EXE) has.
+GDS_BEFORE        ?= $(RESULTS)/6_final.gds
+GDS_AFTER         ?= $(ECO_RESULTS)/6_final.gds
+GDS_LAYERS_REPORT ?= $(ECO_REPORTS)/gds_layers.txt
+GDS_LAYERS_JOBS   ?= 2
+GDS_FAULTS_FROM   ?=
+KLAYOUT_PYTHON     = $(or $(PYTHON_EXE),$(error PYTHON_EXE is not set, and it must name a Python with the klayout module))
+
+gds-layers:
+	$(KLAYOUT_PYTHON) scripts/gds_layers.py --before $(GDS_BEFORE) --after $(GDS_AFTER) --output $(GDS_LAYERS_REPORT) \
+	  --jobs $(GDS_LAYERS_JOBS)
+
+gds-layers-faults:
+	$(KLAYOUT_PYTHON) tests/gds_layers/run_faults.py $(GDS_FAULTS_FROM) --jobs $(GDS_LAYERS_JOBS) \
+	  --work $(BUILD)/gds_layers_faults/$(if $(GDS_FAULTS_FROM),layout,synthetic)
+
 # Everything that CI runs
 ci: test-model sram-data sram-data-faults signoff-ci flow-place pin-faults signoff-early check-targets \
-  spare-report spare-faults
+  spare-report spare-faults gds-layers-faults
 	@echo "ci: all steps passed"

@@ -9,7 +9,11 @@ import sys
 import time
 from pathlib import Path
 
-import klayout.db as db
+try:
+    import klayout.db as db
+except ImportError:
+    print(f"gds_layers_faults: FAIL {sys.executable} has no klayout module (run it with $PYTHON_EXE)", flush=True)
+    sys.exit(1)
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent

@@ -744,6 +744,21 @@ netlist as ``files.synth``. Sign-off's frozen check then keeps
 the routed database of release 2.2, so any cell that the change adds, moves or
 resizes fails it.
 
+The masks are compared as well, in the GDS. ``make gds-layers`` flattens the
+top cell of release 2.2's GDS and of the change's, takes the XOR of each
+layer and datatype, and writes a table of the shape counts and XOR area of
+every layer to ``build/eco/flow/reports/asap7/dlsync/base/gds_layers.txt``.
+It passes only when every layer that differs is a metal or a via. The layers
+are named by the kit's stream layer map and by the platform's KLayout
+technology, which names the die area and the routed layers that the GDS
+merge writes. Pin and label purposes count with their metal, and V0 counts as
+a base layer, because it joins M1 to the local interconnect inside the cells.
+A layer that neither map names, a top cell of another name or a file that
+cannot be read fails the comparison. Set ``PYTHON_EXE`` to a Python with the
+klayout module, and set ``GDS_BEFORE`` and ``GDS_AFTER`` to compare other
+files. Note that the kit's SRAM cells are empty in the GDS, so the comparison
+sees an SRAM only through its wires, not by its place.
+
 Estimates
 ---------
 

@@ -201,3 +201,47 @@ gates held open, and ``rtl`` the same way, so that each loads its tied-low D
 hold (integration notes, Spare cells). The spare checks do not judge whether a
 spare can be reached by a metal change without a detour: the distance bound
 of 35 um is the only measure of that.
+
+GDS layers
+----------
+
+A metal-only change must leave every base layer of the GDS as it was.
+``make gds-layers`` compares the two GDS files flat, layer by layer
+(integration notes, Spare cells), and ``make gds-layers-faults`` plants each
+fault that it must judge in a small synthetic layout that the test draws, so
+that it runs in CI without a layout. With ``GDS_FAULTS_FROM=<gds>`` the same
+faults go into a copy of a routed GDS. Every planted copy is compared with the
+unchanged file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Planted in the copy
+     - Printed by the comparison
+   * - nothing (the file written again)
+     - ``gds_layers: PASS no layer differs``
+   * - a 0.2 um square on M4 in the top cell
+     - ``gds_layers: PASS only metal and via layers differ: 40/0 M4.drawing``
+   * - an 18 nm square on V3
+     - ``gds_layers: PASS only metal and via layers differ: 35/0 V3.drawing``
+   * - an M4 pin label moved by 0.1 um
+     - ``gds_layers: PASS only metal and via layers differ: 40/2 M4.label``
+   * - a 0.2 um square on Active in the top cell
+     - ``gds_layers: FAIL layers other than metal and via differ: 11/0 Active.drawing``
+   * - an 18 nm square on V0
+     - ``gds_layers: FAIL layers other than metal and via differ: 18/0 V0.drawing``
+   * - a standard cell moved by one site
+     - ``gds_layers: FAIL layers other than metal and via differ: 1/0 well.drawing, ...``
+   * - one Active shape taken out of a standard cell
+     - ``gds_layers: FAIL layers other than metal and via differ: 11/0 Active.drawing``
+   * - a square on 250/0, which no layer map names
+     - ``gds_layers: FAIL unclassified layers: 250/0``
+   * - the top cell renamed
+     - ``gds_layers: FAIL top cells differ: dlsync before, dlsync_renamed after``
+   * - the file cut to half its length
+     - ``gds_layers: FAIL cannot read after: Unexpected end-of-file ...``
+
+The test passes only when every copy gives its own verdict and exit code, and
+each copy with one planted layer lists exactly that layer. The comparison sees the
+kit's SRAM cells as empty, so it does not judge an SRAM's place.

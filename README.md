@@ -214,7 +214,9 @@ flow through placement with its checks and the equivalence of the synthesized an
 placed netlist with the RTL, the pin checks on planted faults (`make pin-faults`),
 sign-off's early checks on the placed DEF, the floorplan and scan target check, and the
 spare report on the placed layout with its planted faults (`make spare-report
-spare-faults`). `make signoff` builds release 2.2 from a clean checkout and runs
+spare-faults`), and the GDS layer comparison on faults planted in a small synthetic
+layout (`make gds-layers-faults`, with `PYTHON_EXE` naming a Python that has the klayout
+module). `make signoff` builds release 2.2 from a clean checkout and runs
 everything named under Releases. The hand-off views are in
 `build/views/` (`make views`): GDS, LEF, Liberty of both modes at SS, TT and FF,
 netlist, SPEF, plain SDC of both modes, and the hold report. `make help` lists the other

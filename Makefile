@@ -18,7 +18,7 @@ include scripts/checks.mk
 include tools/views.mk
 include flow/views.mk
 
-.PHONY: eco-signoff-ci eco-signoff-run signoff-2.2 lef-pins help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window gate-cost
+.PHONY: eco-signoff-ci eco-signoff-run signoff-2.2 lef-pins gds-layers gds-layers-faults help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window gate-cost
 
 help:
 	@echo "make cases          regenerate tests/cases from the reference model"
@@ -44,9 +44,13 @@ help:
 	@echo "make views-sdc-faults  the constraints read-back, shown failing on planted faults"
 	@echo "make power-window   sign-off's power over the workload's steady window, and both power figures split"
 	@echo "make gate-cost      the energy banks' write-data gates: their power against what they save"
-	@echo "make signoff        layout, sign-off, own checks, steady-window power and views"
+	@echo "make signoff        release 2.3: 2.2's layout, the change, sign-off, own checks, steady-window power and views"
+	@echo "make signoff-2.2    release 2.2 alone: layout, sign-off, own checks, steady-window power and views"
 	@echo "make eco-unlock-sim release 2.3's register core: UNLOCK set, cleared and kept by an event over a clear"
 	@echo "make eco-unlock-sim-fault  the same bench with the clear winning, where it must fail"
+	@echo "make gds-layers     mask layers that differ between the GDS of releases 2.2 and 2.3 (metal and via only)"
+	@echo "make gds-layers-faults  the GDS layer comparison on planted faults in a small synthetic layout, or in"
+	@echo "                    a copy of GDS_FAULTS_FROM=<gds>"
 	@echo "make ci             everything that CI runs"
 
 # Reference model and generated cases
@@ -234,7 +238,24 @@ eco-unlock-sim-fault: eco-sources $(UNLOCK_BENCH) tests/faults/unlock_clear_wins
 	  echo "eco-unlock-sim-fault: FAIL misses outside the event-wins check"; exit 1; fi; \
 	echo "eco-unlock-sim-fault: pass: the bench failed at the event-wins check and its read-back only"
 
+# Mask layers of release 2.2's GDS against release 2.3's, compared flat: only metal and via layers may differ.
+# The script needs the klayout module, which $(PYTHON_EXE) has.
+GDS_BEFORE        ?= $(RESULTS)/6_final.gds
+GDS_AFTER         ?= $(ECO_RESULTS)/6_final.gds
+GDS_LAYERS_REPORT ?= $(ECO_REPORTS)/gds_layers.txt
+GDS_LAYERS_JOBS   ?= 2
+GDS_FAULTS_FROM   ?=
+KLAYOUT_PYTHON     = $(or $(PYTHON_EXE),$(error PYTHON_EXE is not set, and it must name a Python with the klayout module))
+
+gds-layers:
+	$(KLAYOUT_PYTHON) scripts/gds_layers.py --before $(GDS_BEFORE) --after $(GDS_AFTER) --output $(GDS_LAYERS_REPORT) \
+	  --jobs $(GDS_LAYERS_JOBS)
+
+gds-layers-faults:
+	$(KLAYOUT_PYTHON) tests/gds_layers/run_faults.py $(GDS_FAULTS_FROM) --jobs $(GDS_LAYERS_JOBS) \
+	  --work $(BUILD)/gds_layers_faults/$(if $(GDS_FAULTS_FROM),layout,synthetic)
+
 # Everything that CI runs
 ci: test-model sram-data sram-data-faults signoff-ci flow-place pin-faults signoff-early check-targets \
-  spare-report spare-faults eco-unlock-sim eco-unlock-sim-fault
+  spare-report spare-faults eco-unlock-sim eco-unlock-sim-fault gds-layers-faults
 	@echo "ci: all steps passed"

@@ -245,7 +245,7 @@ GDS_AFTER         ?= $(ECO_RESULTS)/6_final.gds
 GDS_LAYERS_REPORT ?= $(ECO_REPORTS)/gds_layers.txt
 GDS_LAYERS_JOBS   ?= 2
 GDS_FAULTS_FROM   ?=
-KLAYOUT_PYTHON     = $(or $(PYTHON_EXE),$(error PYTHON_EXE is not set, and it must name a Python with the klayout module))
+KLAYOUT_PYTHON     = $(or $(PYTHON_EXE),python3)
 
 gds-layers:
 	$(KLAYOUT_PYTHON) scripts/gds_layers.py --before $(GDS_BEFORE) --after $(GDS_AFTER) --output $(GDS_LAYERS_REPORT) \

@@ -86,7 +86,8 @@
       "+test=edge +cases=build/eco/src/tests/cases",
       "+test=resets +cases=build/eco/src/tests/cases",
       "+test=host +cases=build/eco/src/tests/cases",
-      "+test=range +cases=build/eco/src/tests/cases"
+      "+test=range +cases=build/eco/src/tests/cases",
+      "+test=unlock +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

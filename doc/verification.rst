@@ -1,12 +1,12 @@
-Verification of releases 2.0 to 2.2
+Verification of releases 2.0 to 2.3
 ===================================
 
-The testbench of release 1.1 judges releases 2.0, 2.1 and 2.2 unchanged. Its
+The testbench of release 1.1 judges releases 2.0 to 2.3 unchanged. Its
 description, ``tb/README.rst``, belongs to that bench and names the mutants of
 the 1.1 draw. This page gives what changed since: the new draw's numbers for
 the same survivors, the new logic that the bench cannot see, and the checks
-that keep the pins of release 2.1 where release 1.1 has them, and the checks
-of release 2.2's spare cells.
+that keep the pins of release 2.1 where release 1.1 has them, the checks
+of release 2.2's spare cells and the cases of release 2.3's ``UNLOCK`` flag.
 
 Mutants
 -------
@@ -201,3 +201,142 @@ gates held open, and ``rtl`` the same way, so that each loads its tied-low D
 hold (integration notes, Spare cells). The spare checks do not judge whether a
 spare can be reached by a metal change without a detour: the distance bound
 of 35 um is the only measure of that.
+
+Release 2.3
+-----------
+
+Release 2.3 adds the sticky flag ``UNLOCK`` in bit 11 of ``STATUS`` and reads
+``ID`` 0x444C_5304. Its RTL is release 2.2's with the release's RTL patch
+applied in a copy, and the bench is unchanged. The bench takes every expected
+value from the case files, so the new behaviour reaches it through the
+reference model and the case generator, which ``eco/unlock_tests.patch``
+changes in the same copy. ``make eco-sources`` applies the patches and
+generates the cases of release 2.3 in ``build/eco/src/tests/cases``.
+
+The model sets ``UNLOCK`` at the strobe of a track evaluation that makes the
+``LOSS_FRAMES``-th miss in a row, and clears it on a write of 1 to bit 11 of
+``STATUS`` and on a core reset. ``ENABLE`` falling, a reset and a failed search
+leave it as it is. The nine runs of release 2.2 change only in their reads of
+``ID``, two in ``host`` and eight in ``resets``. Their reads of ``STATUS`` give
+the values of release 2.2, because the masked ones leave out bit 11 and those
+of every bit come before the first lock.
+
+Whether a clear near a loss of lock leaves ``UNLOCK`` set depends on the order
+of the two in ``clk_core`` cycles, which the bench does not control. The
+generator therefore keeps every write of 1 to bit 11 of ``STATUS`` at least 64
+``clk_dfe`` cycles away from the end guard of a track frame that loses the
+lock (Bench cases, Host timing). With the clear before the second loss moved to 35 cycles ahead of it,
+generation stopped with ``op at 8592 (0x008 <= 00000800) within 64 cycles of a
+unlock``.
+
+The run ``unlock`` holds the new cases. A path at 20.4 is tracked with N = 64,
+F = 1, ``THRESH`` = 28 and ``LOSS_FRAMES`` = 2, in frames of 600 samples. Noise
+frames without a preamble give the misses and the failed searches. Each read
+of ``STATUS`` compares ``LOCK``, ``ALIGNED`` and the four sticky flags (mask
+0xF03), and every read lies at least 80 ``clk_dfe`` cycles from any change of
+``STATUS`` that the stream makes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Case
+     - ``STATUS`` read
+     - What it shows
+   * - locked in track before any loss
+     - 0x003
+     - no ``UNLOCK`` without a loss
+   * - first loss, a failed search, then the search locks again
+     - 0x803 in the next track frame
+     - a loss of lock read after the controller has locked again
+   * - a write of 0xFFFFF7FF to ``STATUS``, and of 0x800 to ``MEM_SEL``
+     - 0x803
+     - only bit 11 of a write to ``STATUS`` clears ``UNLOCK``
+   * - a clear after the first miss of the second loss, read, then a second
+       clear as the last access before the loss
+     - 0x003, then 0x800 after the loss
+     - a clear wholly before a loss leaves the loss set
+   * - a clear after the second loss
+     - 0x000
+     - a clear after the loss takes effect
+   * - the failed search that follows
+     - 0x000
+     - a failed search sets nothing
+   * - ``ENABLE`` cleared while locked, then set again
+     - 0x000, and 0x003 after the next lock
+     - ``ENABLE`` falling while locked sets nothing
+   * - third loss, the search locks again, then ``rst_core_n`` low for 8
+       ``clk_core`` cycles while locked
+     - 0x803 before the pulse, 0x000 after it and 0x003 after the next lock
+     - a long core reset clears ``UNLOCK`` and sets nothing
+   * - ``rst_core_n`` low for one cycle while locked, with ``UNLOCK`` at 0
+     - 0x000, and 0x003 after the next lock
+     - a one-cycle core reset sets nothing
+
+The one-cycle pulse is needed as well as the long one. After a long pulse the
+lock falls while the flag is still held in reset. After a one-cycle pulse the
+flag leaves reset while the lock's value of the cycle before is still 1, so a
+strobe term lost from the event would set ``UNLOCK`` there. With
+``tim_strobe`` stuck at 1 in the event and the reads after ``ENABLE`` falling
+left out, only the read after the one-cycle pulse failed.
+
+Run ``bench-23`` (sign-off with ``--only lock,design,bench,coverage,mutants``
+on the sources of commit ``1193cc7``, the ten runs in the patched copy) passed
+every check, with the default draw of mutants from the patched RTL.
+
+============================== ======================== ========================
+Figure                         Release 2.2              Release 2.3
+============================== ======================== ========================
+lines covered                  98.66% (1,108 of 1,123)  98.67% (1,112 of 1,127)
+branches covered               97.32% (435 of 447)      97.32% (435 of 447)
+mutants caught, all modules    28 of 30                 28 of 30
+mutants caught, control logic  17 of 20                 17 of 20
+bench runs                     9                        10
+all runs in Verilator          8.9 s                    11.0 s
+============================== ======================== ========================
+
+The counts of release 2.2 come from the bench and coverage checks of its own
+configuration on the same commit, recorded with run ``bench-23``. The draw
+keeps its numbers: the same five mutations survive (8, 29, 99, 101 and 105,
+as in the table under Mutants), and 14 and 16 are set aside again.
+
+No mutant of the draw lies in the new logic, so the draw does not judge it.
+The new logic was therefore mutated by hand in a private copy of the patched
+RTL (not kept), one mutation at a time, and each mutant ran all ten runs. The
+34 mutations, in sign-off's terms, are:
+
+- ``locked_prev`` stuck at 0, stuck at 1 and inverted,
+- in ``status_unlock``: ``tim_strobe``, ``locked_prev`` and ``~locked`` each
+  stuck at 0 and at 1, ``~locked`` inverted, ``tim_strobe & locked_prev``
+  stuck at 1 and inverted, and ``status_unlock`` stuck at 1 and inverted,
+- in the next state of ``unlock_flag``: the event and the held flag each stuck
+  at 0 and at 1, ``access_wdata[11]`` stuck at 1 and at 0 and replaced by
+  ``access_wdata[10]``, ``write`` and ``select_status`` stuck at 1, the clear
+  stuck at 1 and at 0, its inversion, the AND and the OR each inverted, and
+  the clear winning over the event,
+- the reset of ``unlock_flag`` lost, and its reset value at 1,
+- bit 11 of the ``STATUS`` read stuck at 0 and at 1, and bit 0 of ``ID``
+  inverted.
+
+All but one failed the run ``unlock``, or for ``ID`` the runs ``host`` and
+``resets``. Three of them passed every run of the first draft of ``unlock``
+and led to cases in the table above. ``access_wdata[11]`` and ``select_status``
+stuck at 1 are caught by the writes of 0xFFFFF7FF to ``STATUS`` and 0x800 to
+``MEM_SEL``. ``write`` stuck at 1 keeps a clear in force until the next access
+and is caught by the clear that is the last access before a loss.
+
+One mutation survives: the clear winning over a loss of lock in the same
+cycle, ``(status_unlock | unlock_flag) & ~clear`` in place of ``status_unlock
+| (unlock_flag & ~clear)``, where ``clear`` is ``write & select_status &
+access_wdata[11]``. The bench starts each host operation on a
+``clk_dfe`` cycle, and its access reaches the core up to about 100
+``clk_core`` cycles later, so no case can place a clear in the cycle of a
+strobe. The directed simulation of the register core, ``make eco-unlock-sim``,
+catches it.
+
+Not run for release 2.3: the bench in the four-state simulator (``make sim``
+runs the RTL of release 2.2), sign-off's ``gatesim`` and its planted faults.
+``tests/test_model.py`` checks the committed cases of release 2.2 and is not
+part of the copy. It passed on the unpatched model (27 tests), and on a scratch
+copy of the patched model with the generated cases of release 2.3 (28 tests,
+the run ``unlock`` included).

@@ -557,3 +557,12 @@ its name.
      - 0
      - 0
      - 6,857.7
+   * - bench-23
+     - 1193cc7
+     - sign-off's lock, design, bench, coverage and mutants on release 2.3's patched sources with the run unlock, all passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

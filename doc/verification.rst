@@ -217,7 +217,7 @@ The model sets ``UNLOCK`` at the strobe of a track evaluation that makes the
 ``LOSS_FRAMES``-th miss in a row, and clears it on a write of 1 to bit 11 of
 ``STATUS`` and on a core reset. ``ENABLE`` falling, a reset and a failed search
 leave it as it is. The nine runs of release 2.2 change only in their reads of
-``ID``, two in ``host`` and eight in ``resets``. Their reads of ``STATUS`` give
+``ID``, two in ``host`` and 14 in ``resets``. Their reads of ``STATUS`` give
 the values of release 2.2, because the masked ones leave out bit 11 and those
 of every bit come before the first lock.
 

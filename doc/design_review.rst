@@ -528,10 +528,14 @@ requirements and release 2.1. Its findings are numbered on from the release
        ``scan_en``. With the enable tied low the timer still held every gate
        closed and left 23 scan inputs after spare flops unconstrained (run
        ``spares-1``), so the constraints of both modes take each spare gate's
-       output as unknown, and the flow and the own timing checks take the
-       enables as unknown too.
+       output as unknown, which made those scan inputs constrained, and the
+       flow and the own timing checks take the enables as unknown too. This
+       does not clock the spare flops in sign-off's timing. The timer still
+       takes the tied-low enable as a constant, so in functional mode no spare
+       flop is clocked at SS, TT or FF, and in shift mode all 34 are, through
+       ``scan_en`` on the gate's test enable (run ``spares-3``, row R10).
      - sign-off's early check in CI and ``constrained`` in both modes (runs
-       ``spares-1``, ``signoff-15``)
+       ``spares-1``, ``signoff-15``); run ``spares-3``
    * - DR-20
      - The nearest leaf net of a spare's domain is often behind a gate that
        opens on one edge in 8 or 16, or an SRAM clock branch.
@@ -636,3 +640,131 @@ filed with the release 2.2 work under the numbers R6 to R9.
        cells).
      - ``make spare-report`` (CI, placed layout) and the routed one in ``make
        own-checks``, each planted fault in ``make spare-faults`` (CI)
+
+Release 2.3 plan review
+-----------------------
+
+The plan of release 2.3 (the flag ``UNLOCK`` made in the metal and via layers
+of release 2.2) was reviewed, and its findings are numbered on from the
+release 2.2 plan review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-24
+     - The register block's own cluster, ``spare_01``, is clocked by
+       ``clk_reg``. Its flops would hold ``locked_prev`` and ``unlock_flag``,
+       which the RTL clocks by ``clk_core``, so the event and the flag would
+       cross between asynchronous clocks with no synchronizer.
+     - serious
+     - The two flops are those of ``spare_02``, a ``clk_core`` cluster, with
+       its gate's enable tied high, and the flag's next state uses
+       ``spare_02``'s logic cells. The read data of ``STATUS[11]``, the
+       ``ID`` terms and their constant one use logic cells of ``spare_01``,
+       which carry no clock (row R11).
+     - sign-off ``crossings`` and ``slack`` in both modes on release 2.3 (run
+       ``eco-4``; [FIGURE: ``crossings`` and ``slack`` of run
+       ``signoff-18``]); the routed spare report with the spares in use
+       (``make own-checks`` with ``SPARE_IN_USE=eco/spares_in_use.txt``,
+       [FIGURE: result of the routed spare report, run ``signoff-18``])
+   * - DR-25
+     - An event taken from a fall of ``locked`` alone sets ``UNLOCK`` when
+       ``ENABLE`` is cleared while locked and at a core reset, and neither is
+       a loss of lock.
+     - serious
+     - The event is taken at the strobe: ``tim_strobe & locked_prev &
+       ~locked``. Clearing ``ENABLE`` and the core reset both clear
+       ``tim_strobe``, so ``locked_prev`` needs no reset, and a failed search
+       gives its strobe with ``locked_prev`` low (:doc:`specification`,
+       Release 2.3).
+     - the cases of run ``bench-23``: ``ENABLE`` cleared while locked, long
+       and one-cycle ``rst_core_n`` pulses while locked, and a failed search
+   * - DR-26
+     - The bench cannot place an ``UNLOCK`` event in the ``clk_core`` cycle
+       in which a host write to ``STATUS`` takes effect, because that cycle
+       depends on the register port's synchronizers. A flag whose clear wins
+       over the event passes every bench run.
+     - serious
+     - A directed bench drives the register core of the patched sources at
+       its own ports and raises the event in the write's own cycle (``make
+       eco-unlock-sim``). ``make eco-unlock-sim-fault`` plants the clear
+       winning, where the bench must fail at the event-wins check and its
+       read-back and at no other check. Both run in CI. :doc:`verification` lists the mutant that
+       survives the bench with this bench as its argument.
+     - run ``unlock-sim-1`` (15 checks passed, and the planted fault failed 4
+       of 15, at the event-wins check and its read-back); ``make ci``
+
+Review of release 2.2 for release 2.3
+-------------------------------------
+
+Release 2.2 was reviewed again ahead of release 2.3, and the findings were
+filed with the release 2.3 work under the numbers R10 to R12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - The integration notes, the specification and the README said that the
+       spare flops are timed as clocked, because the constraints take each
+       spare gate's output as unknown. Sign-off's timing of release 2.2
+       clocks none of the 34 in functional mode at SS, TT or FF and all 34 in
+       shift mode. The tied-low enable keeps the clock from them, not the
+       gate's output.
+     - minor
+     - The documents now say what the timer does. An unused spare flop
+       drives only the next scan input, which ``scan_en`` = 0 leaves unread,
+       so the functional timing misses no path of the design, and its scan
+       paths are timed in shift mode. A change that takes a gate into use
+       ties its enable high, after which the timer clocks its flops, and the
+       constraints of release 2.3 take ``spare_02``'s gate out of the outputs
+       taken as unknown.
+     - run ``spares-3`` (release 2.2); run ``eco-4``: in functional mode 2
+       of 34 spare flops clocked (``register spare_02_flop_0/CLK 0 0 1 0``:
+       on a macro 0, tied 0, clocked 1, ideal 0), the other 32 tied
+       (``register spare_01_flop_0/CLK 0 1 0 0``), and 34 of 34 clocked in
+       shift mode; [FIGURE: spare flops clocked in the functional and shift
+       timing of run ``signoff-18``]
+   * - R11
+     - The register block's cluster ``spare_01`` is on ``clk_reg``, so the
+       two ``clk_core`` flops of the change come from ``spare_02``, about
+       31 um away, and the flag's net runs 38.4 um to ``spare_01``. No cell
+       can be added, so the new paths get no hold buffer and no resizing.
+     - minor
+     - The flag's logic stands beside its flops in ``spare_02``, and only the
+       flag itself runs to ``spare_01``. ``make eco-paths`` reports setup and
+       hold of every path that the change touches and fails on a path not
+       found or a negative slack. A later new layout should give the
+       register core a ``clk_core`` cluster.
+     - ``make eco-paths`` on the database of run ``eco-4`` (preliminary, the
+       flow's timer with sign-off's parasitics and 5% OCV): all positive,
+       setup +160.8 ps at SS into ``cross_rdata[11]``, worst hold +20.4 ps;
+       [FIGURE: worst setup and hold slack of the changed paths, ``make
+       eco-paths`` of run ``signoff-18``]
+   * - R12
+     - Four figures that rose from release 2.1 to 2.2 were not traced: the
+       ``thresh`` to multiplier paths before repair (up to -88.5 ps), the hold
+       buffers (478 to 770), the static drop (0.33% to 0.51%) and the
+       ``clk_reg`` insertion.
+     - minor
+     - Run ``trace-1`` traced them on two clean builds: a threshold flop that
+       global placement left small and the chain order then gave a long scan
+       hop, a hold repair at global route that went on after its worst
+       endpoint stopped moving, a group of SRAM clock feeds at a point of the
+       grid with about twice the drop per microwatt, and two more ``clk_reg``
+       buffer levels stacked in place. What turned global placement and why
+       the tree is deeper stay open. The README lists each cause with what a
+       later layout should change (Status, weak points). Release 2.3 changes no cell, so none of
+       the changes applies to it.
+     - run ``trace-1``

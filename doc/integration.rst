@@ -183,6 +183,99 @@ of release 2.1 in these places:
   (second table above).
 * Each scan chain holds 574 or 575 elements, the spare flops included.
 
+Release 2.3
+~~~~~~~~~~~
+
+Release 2.3 adds the sticky flag ``UNLOCK`` in bit 11 of ``STATUS`` and reads
+``ID`` 0x444C_5304 (:doc:`interface`, Register map). It is made in the metal
+and via layers of release 2.2's routed database alone. Cells, places and fill,
+pins, outline, supply pins, SRAM places, modes, port budgets and the 16 scan
+chains are those of release 2.2, so a top that takes 2.2 takes 2.3 without
+being routed again. Release 2.3 is built by run ``signoff-18`` (``make
+signoff`` on a clean checkout of commit [FIGURE: commit of release 2.3]) and
+judged at the release bars in run ``release-8``. The change was first made and
+checked in run ``eco-4``, on a clean rebuild of release 2.2's routed database
+whose routed DEF and netlist match release 2.2's checksums. Seen from the top,
+release 2.3 differs from release 2.2 in these places:
+
+* ``STATUS[11]`` is set at the strobe of a track evaluation that loses the
+  lock and cleared by a ``STATUS`` write with bit 11 set. It reads 0 in
+  earlier releases. ``ID`` reads 0x444C_5304, so software that checks it must
+  accept the new value. No port, pin or mode changes.
+* ``make signoff`` writes the views from the changed database. They have the
+  ports and pins of release 2.2, and the PIN sections of ``dlsync.lef`` are
+  compared with those of release 2.2's abstract by ``make lef-pins``
+  ([FIGURE: result of ``make lef-pins``, run ``signoff-18``]). The arcs of the
+  timing models are timed again on the new wires with sign-off's extraction.
+  No rerouted net is a clock net, but the inverted output of the
+  ``tim_strobe`` register (``_08805_``), which drives ``tim_strobe`` through
+  an inverter and the output buffer, gained a load of the change and 34.1 um
+  of wire, so the arc from ``clk_core`` to ``tim_strobe`` can move. [FIGURE:
+  port arcs of the functional and shift models at SS, TT and FF that differ
+  from release 2.2's, with the largest difference, ``make views`` of run
+  ``signoff-18``]
+* The GDS differs from release 2.2's in metal and via layers alone, and only
+  their masks need to be made again. ``make gds-layers`` compares the two
+  layouts layer by layer and fails if any other layer differs (see Spare
+  cells). [FIGURE: mask
+  layers that differ from release 2.2's GDS, ``make gds-layers`` of run
+  ``signoff-18``]
+* The constraints of both modes take the outputs of the 16 unused spare gates
+  as unknown, and no longer that of ``spare_02``, whose flops are now clocked
+  in both modes (see Spare cells).
+
+The change takes 15 spare cells of two clusters into use:
+
+============================================================== ============ ==================================================================================================
+Use                                                            Cluster      Spares
+============================================================== ============ ==================================================================================================
+``locked_prev``, D on ``locked`` (net ``net409``)              ``spare_02`` ``spare_02_flop_0``
+``unlock_flag``                                                ``spare_02`` ``spare_02_flop_1``
+clock of both flops, enable tied high                          ``spare_02`` ``spare_02_gate``
+the one on the gate's enable, input left on the tie-low net    ``spare_02`` ``spare_02_inv_3``
+the flag's next state, with the ``STATUS`` clear and the reset ``spare_02`` ``spare_02_nor2_0``, ``spare_02_inv_0`` to ``_inv_2``, ``spare_02_nand2_0``, ``spare_02_aoi22_0``, ``spare_02_nor2_1``
+a one for the read data and ``ID``, input left on the tie-low  ``spare_01`` ``spare_01_inv_1``
+``STATUS[11]`` into the read data register ``cross_rdata[11]`` ``spare_01`` ``spare_01_aoi22_0``, ``spare_01_inv_0``
+the address-0 term of ``ID`` bit 2                             ``spare_01`` ``spare_01_nand2_0``
+============================================================== ============ ==================================================================================================
+
+``spare_01`` is the register block's cluster, but it is clocked by
+``clk_reg``, so the two ``clk_core`` flops come from ``spare_02``, about 31 um
+away. ``ID`` bits 0 and 1 lose the address-0 term: the E inputs of their AND5
+cells move from that term to ``spare_01``'s one. Bit 2 gains the term through
+``spare_01_nand2_0``, and the inverter that drove that input before
+(``_41542_``) keeps its place with its output open. The ones come from spare
+inverters whose input stays on the cluster's tie-low net, and not from the
+clusters' TIEHI cells (see Spare cells).
+
+393 spare cells stay unused: all of 15 clusters (``spare_00`` and ``spare_03``
+to ``spare_16``), 20 cells of ``spare_01`` with both its flops and its gate,
+and 13 of ``spare_02``. So 16 clusters keep their two flops and gate for a
+later change. ``spare_01_tiehi`` and ``spare_02_tiehi`` stay unconnected, like
+every other TIEHI cell. ``eco/spares_in_use.txt`` lists the 15 spares in use,
+and the routed spare report of the own checks holds only the others to the
+tied state ([FIGURE: result of the routed spare report with the spares in
+use, run ``signoff-18``]).
+
+The router routed again only the 25 nets that gained or lost a pin, with
+every other wire held as fixed wiring while it worked, and left 0 violations.
+No cell was added, removed, moved or resized (run ``eco-4``). Five of the
+rerouted nets link the change to the design's registers or join the two
+clusters. Each length is that of the whole net after the change:
+
+=============== ====================================================== ==========
+Net             Carries                                                Wire (um)
+=============== ====================================================== ==========
+``net4055``     the core reset, now also to the flag's next state      127.4
+``net409``      ``locked``, now also to ``spare_02``                   41.9
+``_38376_``     the ``STATUS`` write strobe, now also to ``spare_02``  38.7
+``unlock_flag`` the flag, from ``spare_02`` to ``spare_01``            38.4
+``_08805_``     the inverted output of the ``tim_strobe`` register     34.1
+=============== ====================================================== ==========
+
+The lengths are those of run ``eco-4``. [FIGURE: nets rerouted, router
+violations and the lengths of these five nets, run ``signoff-18``]
+
 Constraints
 ~~~~~~~~~~~
 
@@ -625,8 +718,8 @@ domain alone. The block clears both sides of every crossing itself, and
 :doc:`interface` states what each reset alone does.
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 574 or
-575 flip-flops each in release 2.2, two spare flops of each cluster among them
-(572 or 573 in release 2.1). The scan report of the flow
+575 flip-flops each in releases 2.2 and 2.3, two spare flops of each cluster
+among them (572 or 573 in release 2.1). The scan report of the flow
 (``build/flow/reports/asap7/dlsync/base/scan_chains.txt``) lists the order and
 the domains of each chain. Where a chain passes from one domain to the next it
 has a lockup latch. For shift, set ``scan_en`` and ``scan_mode`` to 1 and run
@@ -636,8 +729,8 @@ shift, ``scan_in`` and ``scan_out`` have 4 ns budgets against the 100 MHz clock,
 and ``scan_en`` has 7 ns against each clock (see Scan shift models).
 In functional mode tie ``scan_en`` and ``scan_mode`` to 0. ``scan_out`` is
 then 0, as in release 1.1, because the scan insertion ends each chain with an
-AND gate with ``scan_mode``. The ``ID`` register of releases 2.0 and 2.1
-reads 0x444C_5303 (0x444C_5302 in release 1.1).
+AND gate with ``scan_mode``. The ``ID`` register reads 0x444C_5304 in release
+2.3, 0x444C_5303 in releases 2.0 to 2.2 and 0x444C_5302 in release 1.1.
 
 Power and IR drop
 -----------------
@@ -707,13 +800,30 @@ alone. Each cluster holds four NAND2, four NOR2, four inverters, two buffers,
 two AOI22, two OAI22 and one XOR2, a TIELO and a TIEHI cell, and two
 ``SDFHx1`` scan flip-flops behind one ``ICGx1`` clock gate, all RVT. Every
 input of a spare logic cell, both flops' D pins and the gate's enable are on
-the cluster's tie-low net ``spare_NN_low``, and every spare logic output is
-open. The gate takes its clock from the ungated tree of the cluster's domain
-and its test enable from ``scan_en``, so the spare flops shift in their
-domain's chain and hold in functional mode. ``flow/spares.csv`` gives each
-spare's instance (``spare_NN_ROLE``), master, place, unit and domain. Every
-standard cell lies within 35 um of a cluster (32.5 um at most in release
-2.2).
+the cluster's tie-low net ``spare_NN_low``, every spare logic output is open,
+and the TIEHI cell has no connection. The gate takes its clock from the
+ungated tree of the cluster's domain and its test enable from ``scan_en``, so
+the spare flops shift in their domain's chain and hold in functional mode.
+``flow/spares.csv`` gives each spare's instance (``spare_NN_ROLE``), master,
+place, unit and domain. Every standard cell lies within 35 um of a cluster
+(32.5 um at most in release 2.2). Release 2.3 takes 15 spares of ``spare_02``
+and ``spare_01`` into use (see Release 2.3).
+
+The constraints of both modes take each unused spare gate's output as
+unknown, but the timer takes the tied-low enable as a constant that holds the
+gate closed. Sign-off's timing of release 2.2 therefore clocks none of the 34
+spare flops in functional mode at SS, TT or FF, and all 34 in shift mode,
+where ``scan_en`` opens each gate through its test enable (run ``spares-3``).
+The scan paths through the spare flops are timed in shift mode. An unused
+spare flop drives only the next scan input, which ``scan_en`` = 0 leaves
+unread, so the functional timing misses no path of the design. The layout
+flow, the project's own timing checks and the timing sessions of ``make
+views`` take the enables as unknown as well, and so clock the spare flops in
+both modes. Once a change ties a gate's enable high, the timer clocks its
+flops like any other sink. In release 2.3 sign-off's functional timing clocks
+the two flops of ``spare_02`` and leaves the other 32 tied, and its shift
+timing clocks all 34 (run ``eco-4``). [FIGURE: spare flops clocked in the
+functional and shift timing, run ``signoff-18``]
 
 A change that takes spares into use alters only the wires and vias of the
 signal layers, M1 to M7 and the vias between them, and no cell, place or
@@ -722,27 +832,36 @@ fill. To take a spare:
 * Lift a logic cell's inputs off ``spare_NN_low`` and connect them and its
   output to the nets of the change. A spare whose output is used must have
   every input on a driven net.
+* Take a constant one from a spare inverter whose input stays on
+  ``spare_NN_low``, and not from the cluster's TIEHI cell. Sign-off's frozen
+  check counts a TIEHI cell as added once it is connected, because it has no
+  connection in release 2.2, although the instance rows and base layers that
+  it compares are unchanged (run ``eco-4``).
 * Connect a spare flop's D to its next-state logic and its ``QN`` output (the
   kit's scan flop has no ``Q``) to its loads, and leave SI, SE and the
   existing ``QN`` connection to the next scan input as they are, so the flop
   keeps its place in the chain. Then lift the cluster gate's enable off
-  ``spare_NN_low`` and connect it to the cluster's TIEHI output, or to the
-  enable that the new RTL implies. The flop keeps its clock, its tree and its
-  timing. Both flops of a cluster share the gate, so the other one then
-  loads its tied-low D on every edge.
+  ``spare_NN_low`` and connect it to such a one, or to the enable that the new
+  RTL implies, and take the gate out of the list of spare gate outputs that
+  the constraints of both modes take as unknown. The flop keeps its clock and
+  its tree, and the timer now clocks it in both modes. Both flops of a cluster
+  share the gate, so the other one then loads its tied-low D on every edge.
 * List the spares taken into use, one instance a line, and give the file to
   the spare report (``make spare-report-routed SPARE_IN_USE=FILE``). The
   report holds only the others to the tied state.
-* For the equivalence check, take each used gate out of the ``hold`` pattern
-  of the spare entry in ``signoff/dlsync.common.toml`` by naming the unused
-  gates instead, since a held enable would hide the new one.
+* For the equivalence check, take each used gate out of the ``hold`` of the
+  spare entry in the release's sign-off configuration, since a held enable
+  would hide the new one. The hold stands in each configuration:
+  ``signoff/dlsync.toml`` holds every ``spare_*_gate/ENA`` at 1 for release
+  2.2, and ``signoff/dlsync_eco.toml`` names the 16 unused gates of release
+  2.3.
 
 Route the change on the routed database of the release as an incremental
-route of the touched nets, and give sign-off the new RTL's synthesized
-netlist as ``files.synth``. Sign-off's frozen check then keeps
-``base_layers`` (the same cells in the same places, fill included) against
-the routed database of release 2.2, so any cell that the change adds, moves or
-resizes fails it.
+route of the touched nets, with every other wire held, and give sign-off the
+new RTL's synthesized netlist as ``files.synth``. Sign-off's frozen check then
+keeps ``base_layers`` (the same cells in the same places, fill included)
+against the routed database of release 2.2, so any cell that the change adds,
+moves or resizes fails it.
 
 The masks are compared as well, in the GDS. ``make gds-layers`` flattens the
 top cell of release 2.2's GDS and of the change's, takes the XOR of each

@@ -907,13 +907,17 @@ Change in the metal
 
 The two new registers, ``locked_prev`` and ``unlock_flag``, are the two
 flip-flops of the ``clk_core`` cluster ``spare_02``. Its clock gate's enable
-is lifted off the tie-low net and tied high to the cluster's TIEHI cell, so
-the gate passes every ``clk_core`` edge to both flops. Each flop keeps its SI,
+is lifted off the tie-low net and tied high by the cluster's spare inverter
+``spare_02_inv_3``, whose input stays on that net, so the gate passes every
+``clk_core`` edge to both flops. The clusters' TIEHI cells have no connection
+in release 2.2, and sign-off's frozen check counts such a cell as added once
+it is connected (run ``eco-4``). Each flop keeps its SI,
 SE and the ``QN`` connection to the next scan input, and with them its place
 in the chain. The flag's next state with the core reset, the read data of
 ``STATUS[11]`` and the new ``ID`` value, which differs from 0x444C_5303 in
 bits 0 to 2, are built from spare logic cells of ``spare_02`` and of the
-register block's cluster ``spare_01`` and from their tie cells.
+register block's cluster ``spare_01``, whose ones come from a spare inverter
+on the cluster's tie-low net in the same way.
 Existing cells keep their masters and places, and a few of their pins move to
 the new nets.
 

@@ -192,7 +192,7 @@ set flag_n        [pin_net $flag_flop QN]
 
 # Ones come from a spare inverter whose input stays on its cluster's TIELO net. The clusters' TIEHI cells have
 # no connection in release 2.2, and sign-off's frozen check counts such a cell as added once it is connected
-# (run unlock-1).
+# (run eco-4).
 proc tied_high {inverter cluster} {
   if {[[pin_net $inverter A] getName] ne "${cluster}_low"} {
     error "eco_unlock: [$inverter getName] is not on ${cluster}_low"

@@ -67,9 +67,9 @@ max = 10.40
 [[fault]]
 patch = "tests/faults/strobe_latency.patch"
 build = "make eco-sources"
-fails = "bench:run/test=workload,cases=build/eco/src/tests/cases"
+fails = "bench:run/test=workload,cases=cases"
 
 [[fault]]
 patch = "tests/faults/input_stall.patch"
 build = "make eco-sources"
-fails = "bench:run/test=workload,cases=build/eco/src/tests/cases"
+fails = "bench:run/test=workload,cases=cases"

@@ -670,9 +670,9 @@ release 2.2 plan review.
        which carry no clock (row R11).
      - sign-off ``crossings`` and ``slack`` in both modes on release 2.3 (run
        ``eco-4``; [FIGURE: ``crossings`` and ``slack`` of run
-       ``signoff-18``]); the routed spare report with the spares in use
+       ``signoff-19``]); the routed spare report with the spares in use
        (``make own-checks`` with ``SPARE_IN_USE=eco/spares_in_use.txt``,
-       [FIGURE: result of the routed spare report, run ``signoff-18``])
+       [FIGURE: result of the routed spare report, run ``signoff-19``])
    * - DR-25
      - An event taken from a fall of ``locked`` alone sets ``UNLOCK`` when
        ``ENABLE`` is cleared while locked and at a core reset, and neither is
@@ -735,7 +735,7 @@ filed with the release 2.3 work under the numbers R10 to R12.
        on a macro 0, tied 0, clocked 1, ideal 0), the other 32 tied
        (``register spare_01_flop_0/CLK 0 1 0 0``), and 34 of 34 clocked in
        shift mode; [FIGURE: spare flops clocked in the functional and shift
-       timing of run ``signoff-18``]
+       timing of run ``signoff-19``]
    * - R11
      - The register block's cluster ``spare_01`` is on ``clk_reg``, so the
        two ``clk_core`` flops of the change come from ``spare_02``, about
@@ -751,7 +751,7 @@ filed with the release 2.3 work under the numbers R10 to R12.
        flow's timer with sign-off's parasitics and 5% OCV): all positive,
        setup +160.8 ps at SS into ``cross_rdata[11]``, worst hold +20.4 ps;
        [FIGURE: worst setup and hold slack of the changed paths, ``make
-       eco-paths`` of run ``signoff-18``]
+       eco-paths`` of run ``signoff-19``]
    * - R12
      - Four figures that rose from release 2.1 to 2.2 were not traced: the
        ``thresh`` to multiplier paths before repair (up to -88.5 ps), the hold

@@ -191,7 +191,7 @@ Release 2.3 adds the sticky flag ``UNLOCK`` in bit 11 of ``STATUS`` and reads
 and via layers of release 2.2's routed database alone. Cells, places and fill,
 pins, outline, supply pins, SRAM places, modes, port budgets and the 16 scan
 chains are those of release 2.2, so a top that takes 2.2 takes 2.3 without
-being routed again. Release 2.3 is built by run ``signoff-18`` (``make
+being routed again. Release 2.3 is built by run ``signoff-19`` (``make
 signoff`` on a clean checkout of commit [FIGURE: commit of release 2.3]) and
 judged at the release bars in run ``release-8``. The change was first made and
 checked in run ``eco-4``, on a clean rebuild of release 2.2's routed database
@@ -205,7 +205,7 @@ release 2.3 differs from release 2.2 in these places:
 * ``make signoff`` writes the views from the changed database. They have the
   ports and pins of release 2.2, and the PIN sections of ``dlsync.lef`` are
   compared with those of release 2.2's abstract by ``make lef-pins``
-  ([FIGURE: result of ``make lef-pins``, run ``signoff-18``]). The arcs of the
+  ([FIGURE: result of ``make lef-pins``, run ``signoff-19``]). The arcs of the
   timing models are timed again on the new wires with sign-off's extraction.
   No rerouted net is a clock net, but the inverted output of the
   ``tim_strobe`` register (``_08805_``), which drives ``tim_strobe`` through
@@ -213,13 +213,13 @@ release 2.3 differs from release 2.2 in these places:
   of wire, so the arc from ``clk_core`` to ``tim_strobe`` can move. [FIGURE:
   port arcs of the functional and shift models at SS, TT and FF that differ
   from release 2.2's, with the largest difference, ``make views`` of run
-  ``signoff-18``]
+  ``signoff-19``]
 * The GDS differs from release 2.2's in metal and via layers alone, and only
   their masks need to be made again. ``make gds-layers`` compares the two
   layouts layer by layer and fails if any other layer differs (see Spare
   cells). [FIGURE: mask
   layers that differ from release 2.2's GDS, ``make gds-layers`` of run
-  ``signoff-18``]
+  ``signoff-19``]
 * The constraints of both modes take the outputs of the 16 unused spare gates
   as unknown, and no longer that of ``spare_02``, whose flops are now clocked
   in both modes (see Spare cells).
@@ -255,7 +255,7 @@ later change. ``spare_01_tiehi`` and ``spare_02_tiehi`` stay unconnected, like
 every other TIEHI cell. ``eco/spares_in_use.txt`` lists the 15 spares in use,
 and the routed spare report of the own checks holds only the others to the
 tied state ([FIGURE: result of the routed spare report with the spares in
-use, run ``signoff-18``]).
+use, run ``signoff-19``]).
 
 The router routed again only the 25 nets that gained or lost a pin, with
 every other wire held as fixed wiring while it worked, and left 0 violations.
@@ -274,7 +274,7 @@ Net             Carries                                                Wire (um)
 =============== ====================================================== ==========
 
 The lengths are those of run ``eco-4``. [FIGURE: nets rerouted, router
-violations and the lengths of these five nets, run ``signoff-18``]
+violations and the lengths of these five nets, run ``signoff-19``]
 
 Constraints
 ~~~~~~~~~~~
@@ -823,7 +823,7 @@ both modes. Once a change ties a gate's enable high, the timer clocks its
 flops like any other sink. In release 2.3 sign-off's functional timing clocks
 the two flops of ``spare_02`` and leaves the other 32 tied, and its shift
 timing clocks all 34 (run ``eco-4``). [FIGURE: spare flops clocked in the
-functional and shift timing, run ``signoff-18``]
+functional and shift timing, run ``signoff-19``]
 
 A change that takes spares into use alters only the wires and vias of the
 signal layers, M1 to M7 and the vias between them, and no cell, place or

@@ -28,7 +28,7 @@ with the spares in use and the rerouted nets, and the run that drew it].*
 | 2.0 | `31113fa` | `signoff-11`, `release-4` | A new layout in the same outline. Each SRAM is clocked through its own clock gate, opened by the registered `ce` of the access, the resampler reads one time sample per time sample in steady state, and every SRAM's address and write enable, and the write data of all but the energy banks, hold between accesses. Synthesis gates the clocks of 367 register bits that load under an enable. The change of 1.1 is in the RTL and the scan insertion, and `ID` reads 0x444C_5303. Power at the workload falls from 78.5 to 47.47 mW (estimate). A first cut at `69cfeb0` (runs `signoff-9`, `release-3`) missed the logic power goal and was not signed off. |
 | 2.1 | `0e50635` | `signoff-13`, `release-5` | Release 2.0's RTL and power in a new layout whose every pin stands exactly where release 1.1's does, placed from a pin table taken from 1.1's rebuilt routed DEF and held by sign-off's frozen check. The repairs may size scan flops, which kept the logic power within its goal with 1.1's pins. Each energy bank takes the shared write data through a gate of its own `ce` and `we`, so an idle bank's data pins stay still. `ID` stays 0x444C_5303. Release 2.1 replaces 2.0's LEF. |
 | 2.2 | `42407f1` | `signoff-17`, `release-7` | Release 2.1's RTL and pins in a new layout with 17 spare clusters in the base layers (408 cells: logic gates, ties and two scan flops behind a clock gate each), placed and fixed before the design's cells, so that a later change of a few gates and flops needs new metal and via layers only. The setup repairs change a few cells at a time, which takes the SLVT share from 19.49% to 7.10% and the logic power from 10.445 to 10.23 mW with the spares, and a step on the routed layout balances `clk_half` against `clk_core` (2.9 ps at SS, from 21.2). `ID` stays 0x444C_5303, and the pins and LEF PIN sections are release 1.1's. |
-| 2.3 | [FIGURE: commit of release 2.3] | `signoff-18`, `release-8` | `STATUS[11]` `UNLOCK`, a sticky flag set at the strobe of a track evaluation that loses the lock and cleared by writing 1, and `ID` 0x444C_5304, made in the metal and via layers of release 2.2's routed database. Two spare flops, their clock gate and 12 spare logic cells of clusters `spare_02` and `spare_01` are taken into use, and only the 25 nets that gained or lost a pin are routed again. No cell is added, removed, moved or resized, and the pins and abstract are release 2.2's. |
+| 2.3 | [FIGURE: commit of release 2.3] | `signoff-19`, `release-8` | `STATUS[11]` `UNLOCK`, a sticky flag set at the strobe of a track evaluation that loses the lock and cleared by writing 1, and `ID` 0x444C_5304, made in the metal and via layers of release 2.2's routed database. Two spare flops, their clock gate and 12 spare logic cells of clusters `spare_02` and `spare_01` are taken into use, and only the 25 nets that gained or lost a pin are routed again. No cell is added, removed, moved or resized, and the pins and abstract are release 2.2's. |
 
 `make signoff` on a clean checkout of main builds release 2.3. It builds release 2.2's
 layout from the RTL to the routed database, checks its routed DEF and netlist against
@@ -52,7 +52,7 @@ which main no longer builds.
 
 ## Targets and results
 
-The figures of release 2.3 come from run `signoff-18` (`make signoff` on a clean checkout
+The figures of release 2.3 come from run `signoff-19` (`make signoff` on a clean checkout
 of commit [FIGURE: commit of release 2.3]) unless a row names another run. Run `eco-4` is
 the development run of the change: the same change on a clean rebuild of release 2.2's
 routed database, whose routed DEF and netlist matched release 2.2's checksums, signed off
@@ -85,7 +85,7 @@ typical-only views (timing, power and the SRAMs' share of the IR drop).
 | Signal and power layers | signals M1 to M7, power M8 and M9 | [FIGURE: layers of the signal wires and of the power grid] | signals on M2 to M7, power on M1, M2 (rails), M5 to M7 (straps), M8 and M9 (mesh and pins) | sign-off `routing`, `flow/pdn.tcl` |
 | Power at the workload | at most 50.0 mW | [FIGURE: mW], estimate | 47.38 mW, estimate | sign-off `power`, goal |
 | Logic power (power less the SRAMs') | at most 10.5 mW; releases 2.2 and 2.3 at most 10.40 mW with the spares | [FIGURE: mW, and the part in the spares], estimate | 10.233 mW, estimate, of it 0.005 mW in the spares | sign-off goal |
-| Power over the steady window | at least 30% below release 1.1 (58.8 mW) | [FIGURE: mW and cut below release 1.1, with the name of the steady-window run within `signoff-18`], estimate | 53.50 mW (36.3% below; run `steady-5`, part of `signoff-17`), estimate | `make power-window` |
+| Power over the steady window | at least 30% below release 1.1 (58.8 mW) | [FIGURE: mW and cut below release 1.1, with the name of the steady-window run within `signoff-19`], estimate | 53.50 mW (36.3% below; run `steady-5`, part of `signoff-17`), estimate | `make power-window` |
 | Energy banks' write-data gates | save more than they cost | [FIGURE: cost and saving over the workload and over the steady window] | cost 2.2 uW, save 3.8 uW over the workload; cost 4.3 uW, save 7.7 uW over the steady window | `make gate-cost` |
 | Mutants caught | 85% overall, 70% control | [FIGURE: both figures, on the patched RTL] | 93%, 85% | sign-off `mutants` |
 | RTL lines and branches covered | 90% | [FIGURE: lines and branches, on the patched RTL] | 98.66%, 97.32% | sign-off `coverage` |
@@ -109,7 +109,7 @@ and M7 allows no landing as wide as an M9 strap. They take 14.2% of the M7 track
 ## Status
 
 Release 2.3 is commit [FIGURE: commit of release 2.3]. `make signoff` from a clean
-checkout of it gave [FIGURE: sign-off's summary line] (run `signoff-18`), with [FIGURE:
+checkout of it gave [FIGURE: sign-off's summary line] (run `signoff-19`), with [FIGURE:
 outcome of the own checks, `make eco-paths`, `make gds-layers`, the steady-window power,
 the gate cost, the views and `make lef-pins`], and `signoff run signoff/dlsync_eco.toml
 --release` on that build gave [FIGURE: sign-off's summary line at the release bars] (run
@@ -152,7 +152,7 @@ pin table, and the 346 PIN sections of the LEF view equal those of release 2.1 (
 duration on the commit of release 2.3].
 
 Release 2.3 keeps every target of release 2.2 (specification, Release 2.3). Closed on
-release 2.3: [FIGURE: targets and sign-off checks closed in runs `signoff-18` and
+release 2.3: [FIGURE: targets and sign-off checks closed in runs `signoff-19` and
 `release-8`, and the rows of `signoff/pending`]. What is not judged or only partly judged
 is listed under weak points, each with its reason.
 

@@ -817,8 +817,7 @@ own timing checks take the enables as unknown as well, because OpenROAD's
 timer held the gates closed despite the constraints. This was meant to time
 the spare flops as clocked in both modes, but it was found after release 2.2
 that sign-off's timing gives the clock pins of all 34 spare flops as tied and
-unclocked in functional mode
-[FIGURE: run whose sign-off timing lists the 34 unclocked spare flop clock pins in functional mode].
+unclocked in functional mode (run ``spares-3``).
 The spare flops are clocked in shift mode, where ``scan_en`` opens each gate
 through its test enable, so their scan paths are timed there. An unused spare
 flop drives only the next scan input, so its value in functional mode reaches
@@ -921,11 +920,18 @@ on the cluster's tie-low net in the same way.
 Existing cells keep their masters and places, and a few of their pins move to
 the new nets.
 
-[FIGURE: spare cells taken into use, by cluster and master, with the run]
+Run ``eco-4`` takes 15 spares into use (``eco/spares_in_use.txt``): 11 of
+``spare_02`` (both flops, the gate, four inverters, one NAND2, two NOR2 and
+one AOI22) and 4 of ``spare_01`` (two inverters, one NAND2 and one AOI22).
 
 The router then routes again only the nets that gained or lost a pin.
 
-[FIGURE: count of nets rerouted and the wire length of each, with the run]
+In run ``eco-4`` 25 nets were routed again, with no router violation. The
+longest new wires are the core reset's (127.4 um in all, now reaching
+``spare_02``), ``locked`` to ``spare_02_flop_0`` (41.9 um), the ``STATUS``
+write strobe (38.7 um), the flag to the read data in ``spare_01`` (38.4 um)
+and ``tim_strobe`` (34.1 um). The change's report lists all 25 with their
+lengths in release 2.2.
 
 The constraints of both modes take ``spare_02``'s gate out of the list of gate
 outputs taken as unknown, because with its enable tied high the timer clocks
@@ -933,7 +939,9 @@ its flops through it as through any other gate. The other 16 gates stay on
 the list, and their 32 flops stay unclocked in functional mode, as in release
 2.2.
 
-[FIGURE: unclocked register clock pins in functional mode, 32 expected, with the run]
+Sign-off's functional timing of run ``signoff-18`` gives the two flops of
+``spare_02`` as clocked and the other 32 spare flops as tied at SS, TT and FF.
+In shift mode all 34 are clocked.
 
 The build of release 2.3 first rebuilds release 2.2's routed database from the
 tree and checks it against release 2.2's checksums. It then applies the
@@ -954,9 +962,13 @@ timed like any other sink, on the tree and at the places of release 2.2. No
 cell can be added, so the new paths get no hold buffers and no resizing, and
 their timing rests on the spare cells' drive and the new wires.
 
-[FIGURE: worst setup and hold slack at SS and FF in functional mode into locked_prev, unlock_flag and the read data register of STATUS bit 11, with the run]
+With sign-off's parasitics of run ``signoff-18`` and 5% OCV (``make
+eco-paths``), setup at SS and hold at FF are +644.2 and +57.9 ps into
+``locked_prev``, +362.5 and +46.8 ps into ``unlock_flag``, and +163.4 and
++61.3 ps into the read data register of ``STATUS[11]``.
 
-[FIGURE: worst setup and hold slack in shift mode on the scan paths through the two flops of spare_02, with the run]
+In shift mode the scan paths into and out of the two flops keep at least
++20.4 ps of hold at FF and over 9.6 ns of setup at SS.
 
 The two flops and their gate now draw clock power on every ``clk_core`` edge.
 The power targets are those of release 2.2: at most 50.0 mW at the workload,
@@ -964,4 +976,7 @@ with at most 10.40 mW of logic.
 
 [FIGURE: sign-off's power and logic power at the workload and over the steady window, beside release 2.2's, with the run]
 
-[FIGURE: power of spare_02's gate and flops by sign-off's power by instance, with the run]
+By sign-off's power by instance, ``spare_02``'s gate and flops draw 4.24 uW
+over the workload in run ``signoff-18`` (1.76 uW in the gate, 1.18 and
+1.30 uW in the flops), against 0.36 uW in release 2.2 (run ``signoff-17``),
+where only the gate's clock pin toggled.

@@ -45,8 +45,9 @@ eco-start: layout
 # The change on the routed database, then the final stage and the GDS of 2.3 in a folder of their own
 eco-layout: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_START) $(ECO_SCRIPT) $(ECO_STAMP)
-	$(MAKE) --no-print-directory eco-start
+# The start is checked by its checksums, so it comes in as an order-only step, and the views' rule for a missing
+# final database is never asked for it
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SCRIPT) $(ECO_STAMP) | eco-start
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	cp $(ECO_SDC) $(ECO_RESULTS)/1_2_yosys.sdc

@@ -584,3 +584,39 @@ its name.
      - not run
      - not run
      - not run
+   * - spares-3
+     - 42407f1 (build of signoff-17)
+     - release 2.2's sign-off timing read for the spare flops: none clocked in functional mode, all 34 in shift mode, at SS, TT and FF
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - trace-1
+     - 42407f1 (build of signoff-17), 0e50635 (a build of release 2.1)
+     - the four rises of release 2.2 traced from its reports and databases; nothing changed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - eco-4
+     - df0f239
+     - the metal-only change of release 2.3 on a rebuilt release 2.2: 15 spares in use, 25 nets rerouted, router 0 violations, no cell added, removed, resized or moved; partial sign-off passed
+     - +33.6
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 6,857.7
+   * - signoff-18
+     - df0f239 with the sources of fcaa74a
+     - whole sign-off of release 2.3 on eco-4's layout with --record, SIGNOFF PASS (30 checks)
+     - +33.6
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 6,857.7

@@ -3,8 +3,9 @@ trace-1: four rises from release 2.1 to 2.2
 
 Run ``trace-1`` traced four figures that rose from release 2.1 to release 2.2
 and that runs ``route-18`` and ``signoff-15`` left untraced. It read two clean
-builds, ``rel22b`` (release 2.2, commit ``42407f1``, the layout of run
-``signoff-17``) and ``release-d`` (release 2.1, commit ``0e50635``). Both
+builds: release 2.2 (commit ``42407f1``, the build of run ``signoff-17``) and
+release 2.1 (commit ``0e50635``, whose routed DEF has the checksum of run
+``signoff-14``). Both
 start from the same synthesized netlist (``1_2_yosys.v`` and
 ``1_synth.odb`` are byte for byte equal), so every synthesized cell has the
 same name in both layouts. Besides the reports, instance places and masters

@@ -257,5 +257,5 @@ gds-layers-faults:
 
 # Everything that CI runs
 ci: test-model sram-data sram-data-faults signoff-ci flow-place pin-faults signoff-early check-targets \
-  spare-report spare-faults eco-unlock-sim eco-unlock-sim-fault gds-layers-faults
+  spare-report spare-faults eco-signoff-ci eco-unlock-sim eco-unlock-sim-fault gds-layers-faults
 	@echo "ci: all steps passed"

@@ -18,7 +18,7 @@ include scripts/checks.mk
 include tools/views.mk
 include flow/views.mk
 
-.PHONY: eco-signoff-ci eco-signoff-run signoff-2.2 lef-pins gds-layers gds-layers-faults help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window gate-cost
+.PHONY: eco-signoff-ci eco-signoff-run signoff-2.2 lef-pins gds-layers gds-layers-faults layout-change-picture help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window gate-cost
 
 help:
 	@echo "make cases          regenerate tests/cases from the reference model"
@@ -51,6 +51,7 @@ help:
 	@echo "make gds-layers     mask layers that differ between the GDS of releases 2.2 and 2.3 (metal and via only)"
 	@echo "make gds-layers-faults  the GDS layer comparison on planted faults in a small synthetic layout, or in"
 	@echo "                    a copy of GDS_FAULTS_FROM=<gds>"
+	@echo "make layout-change-picture  the wires that release 2.3 added and removed, and its spares in use"
 	@echo "make ci             everything that CI runs"
 
 # Reference model and generated cases
@@ -149,6 +150,7 @@ signoff: eco-layout
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco-paths || status=1; \
 	$(MAKE) --no-print-directory gds-layers || status=1; \
+	$(MAKE) --no-print-directory layout-change-picture || status=1; \
 	$(MAKE) --no-print-directory power-window $(ECO_POWER) || status=1; \
 	$(MAKE) --no-print-directory gate-cost $(ECO_POWER) || status=1; \
 	$(MAKE) --no-print-directory views $(ECO_VIEWS) || status=1; \
@@ -254,6 +256,16 @@ gds-layers:
 gds-layers-faults:
 	$(KLAYOUT_PYTHON) tests/gds_layers/run_faults.py $(GDS_FAULTS_FROM) --jobs $(GDS_LAYERS_JOBS) \
 	  --work $(BUILD)/gds_layers_faults/$(if $(GDS_FAULTS_FROM),layout,synthetic)
+
+# Picture of the change: the window around the shapes that differ on the changed layers
+CHANGE_BEFORE ?= $(RESULTS)/6_final.gds
+CHANGE_AFTER  ?= $(ECO_RESULTS)/6_final.gds
+CHANGE_DEF    ?= $(ECO_RESULTS)/6_final.def
+CHANGE_SPARES ?= eco/spares_in_use.txt
+
+layout-change-picture:
+	$(KLAYOUT_PYTHON) flow/picture_change.py --before $(CHANGE_BEFORE) --after $(CHANGE_AFTER) --def $(CHANGE_DEF) \
+	  --spares $(CHANGE_SPARES) --output doc/layout_change.png
 
 # Everything that CI runs
 ci: test-model sram-data sram-data-faults signoff-ci flow-place pin-faults signoff-early check-targets \

@@ -669,10 +669,9 @@ release 2.2 plan review.
        ``ID`` terms and their constant one use logic cells of ``spare_01``,
        which carry no clock (row R11).
      - sign-off ``crossings`` and ``slack`` in both modes on release 2.3 (run
-       ``eco-4``; [FIGURE: ``crossings`` and ``slack`` of run
-       ``signoff-19``]); the routed spare report with the spares in use
+       ``eco-4``; ``crossings`` 9 of 9 and ``slack`` 36 of 36 in both modes, run ``signoff-19``); the routed spare report with the spares in use
        (``make own-checks`` with ``SPARE_IN_USE=eco/spares_in_use.txt``,
-       [FIGURE: result of the routed spare report, run ``signoff-19``])
+       ``spare_report: PASS 408 spares in 17 clusters`` with the 15 in use, run ``signoff-19``)
    * - DR-25
      - An event taken from a fall of ``locked`` alone sets ``UNLOCK`` when
        ``ENABLE`` is cleared while locked and at a core reset, and neither is
@@ -734,8 +733,7 @@ filed with the release 2.3 work under the numbers R10 to R12.
        of 34 spare flops clocked (``register spare_02_flop_0/CLK 0 0 1 0``:
        on a macro 0, tied 0, clocked 1, ideal 0), the other 32 tied
        (``register spare_01_flop_0/CLK 0 1 0 0``), and 34 of 34 clocked in
-       shift mode; [FIGURE: spare flops clocked in the functional and shift
-       timing of run ``signoff-19``]
+       shift mode; run ``signoff-19``: 2 of 34 clocked in functional mode at SS, TT and FF (``spare_02_flop_0`` and ``_1``), 34 of 34 in shift mode
    * - R11
      - The register block's cluster ``spare_01`` is on ``clk_reg``, so the
        two ``clk_core`` flops of the change come from ``spare_02``, about
@@ -750,8 +748,7 @@ filed with the release 2.3 work under the numbers R10 to R12.
      - ``make eco-paths`` on the database of run ``eco-4`` (preliminary, the
        flow's timer with sign-off's parasitics and 5% OCV): all positive,
        setup +160.8 ps at SS into ``cross_rdata[11]``, worst hold +20.4 ps;
-       [FIGURE: worst setup and hold slack of the changed paths, ``make
-       eco-paths`` of run ``signoff-19``]
+       setup at SS +163.4 ps or more, hold at FF +20.4 ps or more, ``make eco-paths`` of run ``signoff-19``
    * - R12
      - Four figures that rose from release 2.1 to 2.2 were not traced: the
        ``thresh`` to multiplier paths before repair (up to -88.5 ps), the hold

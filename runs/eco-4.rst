@@ -82,30 +82,92 @@ Twenty-five nets gained or lost a pin, and only those were routed again. The
 other 44,850 routed nets were held as fixed wiring while the router worked.
 The detailed route ended with no violation, and the script found every
 instance of release 2.2 with its master, place and orientation unchanged.
-The whole stage took 11 s. The longest new wires:
+The whole stage took 11 s. The change's report of run ``signoff-19``, which
+repeated the change byte for byte and also gives each net's wire in release
+2.2, lists every rerouted net (whole nets):
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 55 20
+   :widths: 40 30 30
 
    * - Net
-     - Connects
-     - Wire (um)
-   * - ``net4055``
-     - core reset, now also to ``spare_02``
-     - 127.4
-   * - ``net409``
-     - ``locked`` to ``spare_02_flop_0``
-     - 41.9
-   * - ``_38376_``
-     - STATUS write strobe to ``spare_02``
-     - 38.7
-   * - ``unlock_flag``
-     - flag to the read data in ``spare_01``
-     - 38.4
+     - Wire now (um)
+     - In release 2.2 (um)
+   * - ``_00311_``
+     - 26.61
+     - 25.99
    * - ``_08805_``
-     - ``tim_strobe`` to ``spare_02``
-     - 34.1
+     - 34.13
+     - 27.51
+   * - ``_12500_``
+     - 5.82
+     - 1.74
+   * - ``_12510_``
+     - 25.65
+     - 26.79
+   * - ``_12540_``
+     - 9.56
+     - 5.88
+   * - ``_12541_``
+     - 11.16
+     - 7.20
+   * - ``_12597_``
+     - 13.42
+     - 1.07
+   * - ``_38376_``
+     - 38.67
+     - 9.40
+   * - ``net4055``
+     - 127.43
+     - 92.61
+   * - ``net409``
+     - 41.93
+     - 0.16
+   * - ``scan_net_9_516``
+     - 1.56
+     - 0.56
+   * - ``scan_net_9_517``
+     - 5.51
+     - 5.09
+   * - ``spare_01_high``
+     - 7.35
+     - new
+   * - ``spare_01_low``
+     - 7.18
+     - 8.21
+   * - ``spare_02_high``
+     - 0.56
+     - new
+   * - ``spare_02_low``
+     - 5.20
+     - 8.14
+   * - ``unlock_clear_n``
+     - 0.45
+     - new
+   * - ``unlock_flag``
+     - 38.41
+     - new
+   * - ``unlock_locked_prev``
+     - 2.03
+     - new
+   * - ``unlock_next``
+     - 0.34
+     - new
+   * - ``unlock_next_n``
+     - 0.86
+     - new
+   * - ``unlock_rdata``
+     - 13.07
+     - new
+   * - ``unlock_rdata_n``
+     - 1.73
+     - new
+   * - ``unlock_strobe_unlocked``
+     - 0.86
+     - new
+   * - ``unlock_wdata``
+     - 2.89
+     - new
 
 ``make gds-layers`` against release 2.2's GDS: only metal and via layers
 differ, M2 to M7 and V1 to V6. M1, V0 and every base layer are unchanged.

@@ -620,3 +620,21 @@ its name.
      - 0
      - 0
      - 6,857.7
+   * - signoff-19
+     - 12213ab
+     - make signoff of release 2.3 from a clean checkout beside the lock: release 2.2 rebuilt to its checksums, the change, SIGNOFF PASS (record 21 of 21), own checks, changed paths, mask layers, steady-window power, gate cost, views and LEF pins passed; routed DEF equal to eco-4's
+     - +33.6
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 6,857.7
+   * - release-8
+     - 12213ab (build of signoff-19)
+     - signoff run signoff/dlsync_eco.toml --release, SIGNOFF PASS
+     - +33.6
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 6,857.7

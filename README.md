@@ -16,8 +16,7 @@ unit, the 17 spare clusters in pink, and each pin group bracketed with its pin c
 synthesis carries no unit takes, in rounds, the unit that most of its neighbours on
 shared signal nets have (scan pins left out), and one that drives a clock net counts as
 clock tree. The routed wires are in `doc/layout_routed.png`. Release 2.3 changes only
-wires and vias of this layout, and its picture is [FIGURE: layout picture of release 2.3,
-with the spares in use and the rerouted nets, and the run that drew it].*
+wires and vias of this layout, and its picture is `doc/layout_change.png` (drawn by `make layout-change-picture` from the GDS files of release 2.2 and of run `eco-4`, whose routed DEF run `signoff-19` reproduced byte for byte), with the spares in use and the wires added and removed.*
 
 ## Releases
 
@@ -28,7 +27,7 @@ with the spares in use and the rerouted nets, and the run that drew it].*
 | 2.0 | `31113fa` | `signoff-11`, `release-4` | A new layout in the same outline. Each SRAM is clocked through its own clock gate, opened by the registered `ce` of the access, the resampler reads one time sample per time sample in steady state, and every SRAM's address and write enable, and the write data of all but the energy banks, hold between accesses. Synthesis gates the clocks of 367 register bits that load under an enable. The change of 1.1 is in the RTL and the scan insertion, and `ID` reads 0x444C_5303. Power at the workload falls from 78.5 to 47.47 mW (estimate). A first cut at `69cfeb0` (runs `signoff-9`, `release-3`) missed the logic power goal and was not signed off. |
 | 2.1 | `0e50635` | `signoff-13`, `release-5` | Release 2.0's RTL and power in a new layout whose every pin stands exactly where release 1.1's does, placed from a pin table taken from 1.1's rebuilt routed DEF and held by sign-off's frozen check. The repairs may size scan flops, which kept the logic power within its goal with 1.1's pins. Each energy bank takes the shared write data through a gate of its own `ce` and `we`, so an idle bank's data pins stay still. `ID` stays 0x444C_5303. Release 2.1 replaces 2.0's LEF. |
 | 2.2 | `42407f1` | `signoff-17`, `release-7` | Release 2.1's RTL and pins in a new layout with 17 spare clusters in the base layers (408 cells: logic gates, ties and two scan flops behind a clock gate each), placed and fixed before the design's cells, so that a later change of a few gates and flops needs new metal and via layers only. The setup repairs change a few cells at a time, which takes the SLVT share from 19.49% to 7.10% and the logic power from 10.445 to 10.23 mW with the spares, and a step on the routed layout balances `clk_half` against `clk_core` (2.9 ps at SS, from 21.2). `ID` stays 0x444C_5303, and the pins and LEF PIN sections are release 1.1's. |
-| 2.3 | [FIGURE: commit of release 2.3] | `signoff-19`, `release-8` | `STATUS[11]` `UNLOCK`, a sticky flag set at the strobe of a track evaluation that loses the lock and cleared by writing 1, and `ID` 0x444C_5304, made in the metal and via layers of release 2.2's routed database. Two spare flops, their clock gate and 12 spare logic cells of clusters `spare_02` and `spare_01` are taken into use, and only the 25 nets that gained or lost a pin are routed again. No cell is added, removed, moved or resized, and the pins and abstract are release 2.2's. |
+| 2.3 | `12213ab` | `signoff-19`, `release-8` | `STATUS[11]` `UNLOCK`, a sticky flag set at the strobe of a track evaluation that loses the lock and cleared by writing 1, and `ID` 0x444C_5304, made in the metal and via layers of release 2.2's routed database. Two spare flops, their clock gate and 12 spare logic cells of clusters `spare_02` and `spare_01` are taken into use, and only the 25 nets that gained or lost a pin are routed again. No cell is added, removed, moved or resized, and the pins and abstract are release 2.2's. |
 
 `make signoff` on a clean checkout of main builds release 2.3. It builds release 2.2's
 layout from the RTL to the routed database, checks its routed DEF and netlist against
@@ -53,7 +52,7 @@ which main no longer builds.
 ## Targets and results
 
 The figures of release 2.3 come from run `signoff-19` (`make signoff` on a clean checkout
-of commit [FIGURE: commit of release 2.3]) unless a row names another run. Run `eco-4` is
+of commit `12213ab`) unless a row names another run. Run `eco-4` is
 the development run of the change: the same change on a clean rebuild of release 2.2's
 routed database, whose routed DEF and netlist matched release 2.2's checksums, signed off
 with `--only logic,timing,layout,decks`. The figures of release 2.2 come from run
@@ -63,39 +62,39 @@ typical-only views (timing, power and the SRAMs' share of the IR drop).
 
 | Target | Limit | Release 2.3 | Release 2.2 | Source |
 |---|---|---|---|---|
-| Sustained throughput | 983.04 Msample/s | [FIGURE: Msample/s] | 983.04 | bench `workload` |
-| Strobe latency after the window's last sample | at most 30 `clk_core` cycles | [FIGURE: cycles, lowest to highest] | 25 to 26 | every bench run, which fails past 30 |
-| Every pin where release 1.1 has it | all 344 signal pins, pin order, outline | 0 changes in base layers, pins, pin order and outline against release 2.2 (run `eco-4`); [FIGURE: LEF PIN sections equal to release 2.2's] | 0 changes in pins, pin order, outline and SRAM places; all 346 LEF PIN sections equal 1.1's | sign-off `frozen`; `scripts/lef_pins.py` (`make lef-pins`) |
-| Cells added, removed, resized or moved against release 2.2 | none | 0 of each, 25 nets rerouted, router 0 violations (run `eco-4`); [FIGURE: the four counts and the nets rerouted] | not applicable | sign-off `frozen` and its goals |
-| Mask layers that differ from release 2.2's GDS | metal and via layers only | [FIGURE: layers that differ] | not applicable | `make gds-layers` |
-| Setup at SS with 5% OCV, both modes, clock gating checks included | met | +33.6 ps (func, run `eco-4`), [FIGURE: shift setup WNS], estimate | +33.6 ps (func), +4,392.7 ps (shift), estimate | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | met | [FIGURE: hold WNS at SS and TT], +8.2 ps at FF (run `eco-4`), estimate | +31.4, +15.5, +8.2 ps, estimate | sign-off `slack` |
-| Slack on the paths that the change touches | met in both modes | all positive, setup +160.8 ps at SS into `cross_rdata[11]`, worst hold +20.4 ps (run `eco-4`, preliminary); [FIGURE: worst setup and hold slack of the changed paths] | not applicable | `make eco-paths` |
-| Hold-buffer area | under 10% of cell area | [FIGURE: share of cell area and buffer count]; no cell added (run `eco-4`) | 0.92% (770 buffers, 0.35% on scan inputs, 0.20% at SRAM inputs) | `make hold-report` |
-| Clock skew per domain, SRAM pins included | at most 80 ps | [FIGURE: worst skew and its clock], estimate | 64.0 ps worst (`clk_core` at SS), estimate | `make clock-report` |
-| SRAM clock advance over the mean flop | about 61 ps at SS, at least 27 ps at FF | [FIGURE: advance at SS and FF], estimate | 56.3 to 63.0 ps at SS, 30.2 to 39.1 ps at FF, estimate | flow's routed report |
-| Every SRAM clock pin through its own gate | 11 of 11 | [FIGURE: count] | 11 of 11 | `make sram-clocks` |
-| Every clock gate's test enable on `scan_en` | all | [FIGURE: count] | all 139 (57 of the RTL, 65 of synthesis, 17 spare) | `make sram-clocks` |
-| Insertion delay | at most 350 ps | [FIGURE: worst insertion] | 323.0 ps worst (`clk_core` at SS) | `make clock-report` |
-| `clk_core` to `clk_half` insertion | within 25 ps; releases 2.2 and 2.3 within 12.5 ps at SS, TT and FF | [FIGURE: at SS, TT and FF] | 2.9, 0.0, 0.1 ps | `make clock-report` |
+| Sustained throughput | 983.04 Msample/s | 983.04 | 983.04 | bench `workload` |
+| Strobe latency after the window's last sample | at most 30 `clk_core` cycles | 25 to 26 | 25 to 26 | every bench run, which fails past 30 |
+| Every pin where release 1.1 has it | all 344 signal pins, pin order, outline | 0 changes in base layers, pins, pin order and outline against release 2.2; all 346 LEF PIN sections equal 2.2's, and the LEF is byte-equal to it (`make lef-pins`) | 0 changes in pins, pin order, outline and SRAM places; all 346 LEF PIN sections equal 1.1's | sign-off `frozen`; `scripts/lef_pins.py` (`make lef-pins`) |
+| Cells added, removed, resized or moved against release 2.2 | none | 0 of each, 25 nets rerouted, router 0 violations | not applicable | sign-off `frozen` and its goals |
+| Mask layers that differ from release 2.2's GDS | metal and via layers only | M2 to M7 and V1 to V6 only; M1, V0 and every base layer unchanged | not applicable | `make gds-layers` |
+| Setup at SS with 5% OCV, both modes, clock gating checks included | met | +33.6 ps (func), +4,392.8 ps (shift), estimate | +33.6 ps (func), +4,392.7 ps (shift), estimate | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | met | +31.4, +15.5, +8.2 ps, estimate | +31.4, +15.5, +8.2 ps, estimate | sign-off `slack` |
+| Slack on the paths that the change touches | met in both modes | setup at SS +163.4 ps or more, hold at FF +20.4 ps or more, in both modes, with sign-off's parasitics and 5% OCV | not applicable | `make eco-paths` |
+| Hold-buffer area | under 10% of cell area | 0.92% (770 buffers, release 2.2's; no cell added) | 0.92% (770 buffers, 0.35% on scan inputs, 0.20% at SRAM inputs) | `make hold-report` |
+| Clock skew per domain, SRAM pins included | at most 80 ps | 64.0 ps worst (`clk_core` at SS), estimate | 64.0 ps worst (`clk_core` at SS), estimate | `make clock-report` |
+| SRAM clock advance over the mean flop | about 61 ps at SS, at least 27 ps at FF | 56.3 to 63.0 ps at SS, 30.2 to 39.1 ps at FF, with no clock net rerouted, estimate | 56.3 to 63.0 ps at SS, 30.2 to 39.1 ps at FF, estimate | flow's routed report |
+| Every SRAM clock pin through its own gate | 11 of 11 | 11 of 11 | 11 of 11 | `make sram-clocks` |
+| Every clock gate's test enable on `scan_en` | all | all 139 (57 of the RTL, 65 of synthesis, 17 spare) | all 139 (57 of the RTL, 65 of synthesis, 17 spare) | `make sram-clocks` |
+| Insertion delay | at most 350 ps | 323.0 ps worst (`clk_core` at SS) | 323.0 ps worst (`clk_core` at SS) | `make clock-report` |
+| `clk_core` to `clk_half` insertion | within 25 ps; releases 2.2 and 2.3 within 12.5 ps at SS, TT and FF | 2.9, 0.0, 0.1 ps | 2.9, 0.0, 0.1 ps | `make clock-report` |
 | SLVT share | at most 35% of cells; releases 2.2 and 2.3 at most 15% | 7.10% of the design's cells, no cell resized (run `eco-4`) | 7.10% of the design's cells | `make vt-share` |
 | Starting utilization, aspect | 56%, 1.4 | 56.99% with the spares, 1.400, the cells and outline of release 2.2 (run `eco-4`) | 56.99% with the spares (56.84% synthesized, 0.15% spare), 1.400 | `make check-targets` |
 | Die area at RTL freeze | at most 34,426 um2 | 34,425.6 um2, outline unchanged (run `eco-4`) | 34,425.6 um2 | sign-off `goals` |
-| Static IR drop | 3% per rail, 1.5% of it in the block | [FIGURE: worst rail], estimate | 0.51% worst rail, estimate | sign-off `ir` |
-| Signal and power layers | signals M1 to M7, power M8 and M9 | [FIGURE: layers of the signal wires and of the power grid] | signals on M2 to M7, power on M1, M2 (rails), M5 to M7 (straps), M8 and M9 (mesh and pins) | sign-off `routing`, `flow/pdn.tcl` |
-| Power at the workload | at most 50.0 mW | [FIGURE: mW], estimate | 47.38 mW, estimate | sign-off `power`, goal |
-| Logic power (power less the SRAMs') | at most 10.5 mW; releases 2.2 and 2.3 at most 10.40 mW with the spares | [FIGURE: mW, and the part in the spares], estimate | 10.233 mW, estimate, of it 0.005 mW in the spares | sign-off goal |
-| Power over the steady window | at least 30% below release 1.1 (58.8 mW) | [FIGURE: mW and cut below release 1.1, with the name of the steady-window run within `signoff-19`], estimate | 53.50 mW (36.3% below; run `steady-5`, part of `signoff-17`), estimate | `make power-window` |
-| Energy banks' write-data gates | save more than they cost | [FIGURE: cost and saving over the workload and over the steady window] | cost 2.2 uW, save 3.8 uW over the workload; cost 4.3 uW, save 7.7 uW over the steady window | `make gate-cost` |
-| Mutants caught | 85% overall, 70% control | [FIGURE: both figures, on the patched RTL] | 93%, 85% | sign-off `mutants` |
-| RTL lines and branches covered | 90% | [FIGURE: lines and branches, on the patched RTL] | 98.66%, 97.32% | sign-off `coverage` |
+| Static IR drop | 3% per rail, 1.5% of it in the block | 0.51% worst rail (0.513%), estimate | 0.51% worst rail, estimate | sign-off `ir` |
+| Signal and power layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (25 nets rerouted on M2 to M7), power as release 2.2 | signals on M2 to M7, power on M1, M2 (rails), M5 to M7 (straps), M8 and M9 (mesh and pins) | sign-off `routing`, `flow/pdn.tcl` |
+| Power at the workload | at most 50.0 mW | 47.38 mW, estimate | 47.38 mW, estimate | sign-off `power`, goal |
+| Logic power (power less the SRAMs') | at most 10.5 mW; releases 2.2 and 2.3 at most 10.40 mW with the spares | 10.238 mW, of which `spare_02`'s gate and flops now draw 4.24 uW against 0.36 uW, estimate | 10.233 mW, estimate, of it 0.005 mW in the spares | sign-off goal |
+| Power over the steady window | at least 30% below release 1.1 (58.8 mW) | 53.51 mW, 36.3% below release 1.1 (`make power-window`, steady-window run in `signoff-19`), estimate | 53.50 mW (36.3% below; run `steady-5`, part of `signoff-17`), estimate | `make power-window` |
+| Energy banks' write-data gates | save more than they cost | cost 2.2 uW, save 3.8 uW over the workload; cost 4.3 uW, save 7.7 uW over the steady window | cost 2.2 uW, save 3.8 uW over the workload; cost 4.3 uW, save 7.7 uW over the steady window | `make gate-cost` |
+| Mutants caught | 85% overall, 70% control | 93%, 85% (the five survivors of release 2.2; the new logic's mutants are caught, the clear-wins one by `make eco-unlock-sim`, run `bench-23`) | 93%, 85% | sign-off `mutants` |
+| RTL lines and branches covered | 90% | 98.67%, 97.32% | 98.66%, 97.32% | sign-off `coverage` |
 | `UNLOCK` set, cleared, and kept by an event in the cycle of a clear | every check of the register core's bench | 15 of 15 checks; the planted fault in which the clear wins fails 4 of them (run `unlock-sim-1`) | not applicable | `make eco-unlock-sim`, `make eco-unlock-sim-fault` |
 | Cells | about 50,000 placed | 40,391 placed and 408 spare, 15 of them in use (run `eco-4`) | 40,391 placed and 408 spare (`TAPS` = 64, the largest) | sign-off `placement`, `make vt-share` |
-| Spare cells | clusters in every unit's region, every cell near one | release 2.2's 17 clusters, 15 spares in use in `spare_02` and `spare_01`, 393 unused; [FIGURE: result of the routed spare report with the spares in use] | 17 clusters of 24 cells in 7 units, every cell within 32.5 um of one (bound 35 um) | `make spare-report`, `make spare-report-routed` |
-| DRC, LVS | clean | [FIGURE: DRC and LVS, with the windows checked] | clean (DRC on 71 of 352 windows) | sign-off `drc`, `lvs` |
-| Scan shift through all 16 chains | every chain shifts | [FIGURE: result and chain lengths] | passed, 574 or 575 elements a chain with the spare flops | `make scan-shift` |
-| No unknown control output or `STATUS` bit after reset | none | [FIGURE: result, with the `STATUS` read] | none (`STATUS` reads 0x00000000, run `xprop-status-1`) | `make xprop` |
-| `scan_out` outside test mode | 0 | [FIGURE: result] | 0 in all 800 cycles watched, while the chains shift | `make xprop` |
+| Spare cells | clusters in every unit's region, every cell near one | release 2.2's 17 clusters, 15 spares in use in `spare_02` and `spare_01`, 393 unused; passed, with the 15 spares in use (farthest cell 32.5 um from a cluster) | 17 clusters of 24 cells in 7 units, every cell within 32.5 um of one (bound 35 um) | `make spare-report`, `make spare-report-routed` |
+| DRC, LVS | clean | clean (DRC on 71 of 352 windows) | clean (DRC on 71 of 352 windows) | sign-off `drc`, `lvs` |
+| Scan shift through all 16 chains | every chain shifts | passed, 574 or 575 elements a chain with both `spare_02` flops in their places | passed, 574 or 575 elements a chain with the spare flops | `make scan-shift` |
+| No unknown control output or `STATUS` bit after reset | none | none (`STATUS` reads 0x00000000) | none (`STATUS` reads 0x00000000, run `xprop-status-1`) | `make xprop` |
+| `scan_out` outside test mode | 0 | 0 in all 800 cycles watched, while the chains shift | 0 in all 800 cycles watched, while the chains shift | `make xprop` |
 | Data-pin changes at an idle SRAM (write data held between accesses, energy banks' data gated) | none | not run on the patched RTL; the change drives no SRAM pin | none at any of the 11 SRAMs over the nine bench runs of the RTL (run `sram-data-1`) | `make sram-data` |
 
 The power split of release 2.2, with each SRAM's share of the `clk_core` edges on which
@@ -108,12 +107,18 @@ and M7 allows no landing as wide as an M9 strap. They take 14.2% of the M7 track
 
 ## Status
 
-Release 2.3 is commit [FIGURE: commit of release 2.3]. `make signoff` from a clean
-checkout of it gave [FIGURE: sign-off's summary line] (run `signoff-19`), with [FIGURE:
-outcome of the own checks, `make eco-paths`, `make gds-layers`, the steady-window power,
-the gate cost, the views and `make lef-pins`], and `signoff run signoff/dlsync_eco.toml
---release` on that build gave [FIGURE: sign-off's summary line at the release bars] (run
-`release-8`).
+Release 2.3 is commit `12213ab`, and it is signed off. `make signoff` from a clean
+checkout of it beside the lock, with an empty build folder (run `signoff-19`), gave
+`SIGNOFF PASS dlsync-eco: 31 passed; not applicable: antenna, rebuilt, levels`, with the
+figures recorded by run `signoff-18` compared (21 of 21). The rebuilt release 2.2 matched
+its released checksums, and the routed DEF of the change equals run `eco-4`'s byte for
+byte. Every own check passed, as did `make eco-paths`, `make gds-layers` (only M2 to M7
+and V1 to V6 differ), the steady-window goal (53.51 mW), the gate cost, the views and
+`make lef-pins` (346 of 346 PIN sections equal). `signoff run signoff/dlsync_eco.toml
+--release` on that build gave `SIGNOFF PASS dlsync-eco: 31 passed; not applicable:
+antenna, rebuilt, levels` (run `release-8`). The RTL of release 2.3 is frozen at commit
+`acbc225`, where `eco/unlock_rtl.patch` was written, with `STATUS[11]` `UNLOCK` as the
+reason, and the patch has not changed since.
 
 The change was first made and checked in run `eco-4`, on a clean rebuild of release
 2.2's routed database whose routed DEF and netlist matched release 2.2's checksums
@@ -123,9 +128,8 @@ left 0 violations, and no cell was added, removed, moved or resized. Its sign-of
 `--only logic,timing,layout,decks` passed `frozen` (0 changes in base layers, pins, pin
 order and outline), `equiv` and `rtl` (`rtl` a full proof, `equiv` with the enables of
 the 16 unused spare gates held at 1), `crossings` and `slack`, whose setup of +33.6 ps in
-functional mode at SS and hold of +8.2 ps at FF are release 2.2's. Every path that the
-change touches had positive slack in `make eco-paths` on that database, a preliminary
-figure from the flow's timer with sign-off's parasitics and 5% OCV. The ones of the
+functional mode at SS and hold of +8.2 ps at FF are release 2.2's. Its whole sign-off with
+`--record` is run `signoff-18` (SIGNOFF PASS). The ones of the
 change come from a spare inverter on each cluster's tie-low net. The clusters' TIEHI
 cells have no connection in release 2.2, and with two of them connected sign-off's frozen
 check counted 2 cells added (run `eco-4`), although its instance rows and base layers
@@ -148,12 +152,10 @@ pin table, and the 346 PIN sections of the LEF view equal those of release 2.1 (
 1.1 (`c8cc43f`), 2.0 (`31113fa`) and 2.1 (`0e50635`) stay signed off (runs `signoff-5`,
 `release-1`, `signoff-7`, `release-2`, `signoff-11`, `release-4`, `signoff-13`,
 `release-5`). CI (`.ci/run` on a clean clone with an empty HOME) passed on commit
-`04fedd9` of release 2.2 in 9 minutes, and on release 2.3 gave [FIGURE: CI result and
-duration on the commit of release 2.3].
+`04fedd9` of release 2.2 in 9 minutes, and on release 2.3 gave a pass in 11 minutes on commit `59297c7`.
 
 Release 2.3 keeps every target of release 2.2 (specification, Release 2.3). Closed on
-release 2.3: [FIGURE: targets and sign-off checks closed in runs `signoff-19` and
-`release-8`, and the rows of `signoff/pending`]. What is not judged or only partly judged
+release 2.3: every target of the table above, sign-off whole and at the release bars, and every own check; `signoff/pending` is empty. What is not judged or only partly judged
 is listed under weak points, each with its reason.
 
 The RTL of release 2.3 is release 2.2's with the change of `eco/unlock_rtl.patch`: the
@@ -214,8 +216,8 @@ Weak points:
   the gate's output as unknown, so in release 2.2 none of the 34 spare flops is clocked in
   functional mode at SS, TT or FF, and all 34 are clocked in shift mode (run `spares-3`).
   In release 2.3 the two flops of `spare_02`, whose gate's enable is tied high, are
-  clocked in both modes, and the other 32 stay unclocked in functional mode (run
-  `eco-4`). An unused spare flop drives only the next scan input, which `scan_en` = 0
+  clocked in both modes, and the other 32 stay unclocked in functional mode (runs
+  `eco-4` and `signoff-19`). An unused spare flop drives only the next scan input, which `scan_en` = 0
   leaves unread, so no functional path goes untimed. The flow and the own timing checks
   take the enables as unknown, so they clock every spare flop. Sign-off's `equiv` and
   `rtl` compare the unused spare flops with their gates held open (run `spares-2`), and
@@ -230,10 +232,11 @@ Weak points:
 - The register block's cluster `spare_01` is on `clk_reg`, so the two `clk_core` flops of
   release 2.3 come from `spare_02`, about 31 um away, and the flag's net runs 38.4 um to
   `spare_01` (run `eco-4`). No cell can be added, so the new paths get no hold buffer
-  and no resizing. They keep [FIGURE: worst setup and hold slack of the changed paths]
-  (+160.8 ps of setup at SS into `cross_rdata[11]` and +20.4 ps of worst hold in run
-  `eco-4`, preliminary). A later new layout should give the register core a `clk_core`
-  cluster.
+  and no resizing. They keep setup at SS of +163.4 ps into the read data register of
+  `STATUS[11]` and hold at FF of +20.4 ps or more (run `signoff-19`). The strobe flop's
+  inverted output now also runs 34 um to `spare_02`, so the clock-to-output arc of
+  `tim_strobe` is up to 25.7 ps later at SS than in release 2.2 (integration notes,
+  Release 2.3). A later new layout should give the register core a `clk_core` cluster.
 - Four rises from release 2.1 to 2.2 are traced to their causes (run `trace-1`), each
   with what a later layout should change:
   - The 26 `thresh` to multiplier paths that failed by up to 88.5 ps before repair start
@@ -255,6 +258,9 @@ Weak points:
     (integration notes, Release 2.2). Whether the spare gate of `spare_01`, its one new
     sink, caused it was not tested. Bound the tree's depth or check it after the tree
     stage.
+- `make sram-data` ran on release 2.2's RTL only, not on the patched RTL of release 2.3.
+  The change drives no SRAM pin, so by reasoning it cannot change an SRAM's data pins,
+  but that was not run.
 - The energy banks' write-data gates are watched on the RTL only (`make sram-data`, run
   `sram-data-1`). That synthesis and the layout keep them rests on the equivalence checks,
   since sign-off's power report charges no power on SRAM data pins. Their cost was

@@ -33,11 +33,11 @@ define RUN_BENCH_VERILATOR
 endef
 
 # Bench run in the simulator with the SRAM data-pin monitor bound in, judged afterwards by
-# scripts/sram_data_pins.py: $(1) run name, $(2) log, $(3) RTL files
+# scripts/sram_data_pins.py: $(1) run name, $(2) log, $(3) RTL files, $(4) more plusargs
 define RUN_BENCH_MONITOR
 @mkdir -p $(dir $(2))
 @$(POPPY) sim --top dlsync_tb --threads 1 --seed 1 $(3) $(wildcard tb/models/*.v) tb/dlsync_tb.sv $(SRAM_DATA_MONITOR) \
-  +test=$(1) +period_ns=$(CORE_PERIOD_NS) > $(2) 2>&1 || (tail -30 $(2); false)
+  +test=$(1) +period_ns=$(CORE_PERIOD_NS) $(4) > $(2) 2>&1 || (tail -30 $(2); false)
 endef
 
 # Directed bench of one unit in the simulator, as one shell command that fails unless the bench prints its PASS

@@ -18,7 +18,7 @@ include scripts/checks.mk
 include tools/views.mk
 include flow/views.mk
 
-.PHONY: eco-signoff-ci eco-signoff-run signoff-2.2 lef-pins gds-layers gds-layers-faults layout-change-picture help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window gate-cost
+.PHONY: eco-sram-data eco-signoff-ci eco-signoff-run signoff-2.2 lef-pins gds-layers gds-layers-faults layout-change-picture help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window gate-cost
 
 help:
 	@echo "make cases          regenerate tests/cases from the reference model"
@@ -27,6 +27,7 @@ help:
 	@echo "make sim            every bench run in the simulator (four states)"
 	@echo "make bench-verilator every bench run in Verilator"
 	@echo "make sram-data      no data-pin change at an idle SRAM over every bench run of the RTL"
+	@echo "make eco-sram-data  the same on release 2.3's patched RTL and cases"
 	@echo "make sram-data-faults  the same check on the energy banks' write-data gates stuck open, where it must fail"
 	@echo "make synth | floorplan | place | place-report | place-check | layout-picture"
 	@echo "make layout-floorplan-picture  the routed block with SRAMs, units and pin groups"
@@ -99,6 +100,19 @@ sram-data-faults: $(RTL_FILES) tests/sram_data/energy_gate_open.patch scripts/sr
 	if grep '^sram-data: FAIL' $(SRAM_DATA_FAULT)/judge.txt | grep -v 'energy_window.bank'; then \
 	  echo "sram-data-faults: FAIL misses outside the energy banks"; exit 1; fi; \
 	echo "sram-data-faults: pass: the bench passed, and the check failed at all four energy banks and nowhere else"
+
+# The same check on release 2.3's patched RTL and cases, the run unlock included
+ECO_RUNS := $(RUNS) unlock
+ECO_SRAM_DATA_LOGS = $(addprefix $(SRAM_DATA)/eco/,$(addsuffix .log,$(ECO_RUNS)))
+
+eco-sram-data: eco-sources
+	$(MAKE) --no-print-directory $(ECO_SRAM_DATA_LOGS)
+	python3 scripts/sram_data_pins.py --expect $(SRAM_COUNT) $(ECO_SRAM_DATA_LOGS)
+
+$(SRAM_DATA)/eco/%.log: $(ECO_STAMP) tb/dlsync_tb.sv $(wildcard tb/models/*.v) $(SRAM_DATA_MONITOR)
+	@echo "sram-data: run $* of release 2.3"
+	$(call RUN_BENCH_MONITOR,$*,$@.tmp,$(ECO_RTL),+cases=$(ECO_SOURCES)/tests/cases)
+	mv $@.tmp $@
 
 # Bench in the simulator, one log a run
 sim: $(addprefix $(BUILD)/sim/,$(addsuffix .log,$(RUNS)))
@@ -269,5 +283,5 @@ layout-change-picture:
 
 # Everything that CI runs
 ci: test-model sram-data sram-data-faults signoff-ci flow-place pin-faults signoff-early check-targets \
-  spare-report spare-faults eco-signoff-ci eco-unlock-sim eco-unlock-sim-fault gds-layers-faults
+  spare-report spare-faults eco-signoff-ci eco-sram-data eco-unlock-sim eco-unlock-sim-fault gds-layers-faults
 	@echo "ci: all steps passed"

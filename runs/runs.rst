@@ -638,3 +638,12 @@ its name.
      - 0
      - 0
      - 6,857.7
+   * - sram-data-2
+     - e98c3a2
+     - no data-pin change at an idle SRAM over the ten bench runs of release 2.3's patched RTL
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not synthesized

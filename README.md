@@ -95,7 +95,7 @@ typical-only views (timing, power and the SRAMs' share of the IR drop).
 | Scan shift through all 16 chains | every chain shifts | passed, 574 or 575 elements a chain with both `spare_02` flops in their places | passed, 574 or 575 elements a chain with the spare flops | `make scan-shift` |
 | No unknown control output or `STATUS` bit after reset | none | none (`STATUS` reads 0x00000000) | none (`STATUS` reads 0x00000000, run `xprop-status-1`) | `make xprop` |
 | `scan_out` outside test mode | 0 | 0 in all 800 cycles watched, while the chains shift | 0 in all 800 cycles watched, while the chains shift | `make xprop` |
-| Data-pin changes at an idle SRAM (write data held between accesses, energy banks' data gated) | none | not run on the patched RTL; the change drives no SRAM pin | none at any of the 11 SRAMs over the nine bench runs of the RTL (run `sram-data-1`) | `make sram-data` |
+| Data-pin changes at an idle SRAM (write data held between accesses, energy banks' data gated) | none | none at any of the 11 SRAMs over the ten bench runs of the patched RTL (run `sram-data-2`, `make eco-sram-data`) | none at any of the 11 SRAMs over the nine bench runs of the RTL (run `sram-data-1`) | `make sram-data` |
 
 The power split of release 2.2, with each SRAM's share of the `clk_core` edges on which
 its clock pin toggled, is in `runs/signoff-17.rst`, beside releases 2.1 and 1.1. Every
@@ -258,9 +258,6 @@ Weak points:
     (integration notes, Release 2.2). Whether the spare gate of `spare_01`, its one new
     sink, caused it was not tested. Bound the tree's depth or check it after the tree
     stage.
-- `make sram-data` ran on release 2.2's RTL only, not on the patched RTL of release 2.3.
-  The change drives no SRAM pin, so by reasoning it cannot change an SRAM's data pins,
-  but that was not run.
 - The energy banks' write-data gates are watched on the RTL only (`make sram-data`, run
   `sram-data-1`). That synthesis and the layout keep them rests on the equivalence checks,
   since sign-off's power report charges no power on SRAM data pins. Their cost was

@@ -152,7 +152,7 @@ pin table, and the 346 PIN sections of the LEF view equal those of release 2.1 (
 1.1 (`c8cc43f`), 2.0 (`31113fa`) and 2.1 (`0e50635`) stay signed off (runs `signoff-5`,
 `release-1`, `signoff-7`, `release-2`, `signoff-11`, `release-4`, `signoff-13`,
 `release-5`). CI (`.ci/run` on a clean clone with an empty HOME) passed on commit
-`04fedd9` of release 2.2 in 9 minutes, and on release 2.3 gave a pass in 11 minutes on commit `59297c7` and in 12 minutes on commit `2a8334e`.
+`04fedd9` of release 2.2 in 9 minutes, and on release 2.3 gave a pass in 11 minutes on commit `59297c7`, in 12 minutes on commit `2a8334e` and in 11 minutes on commit `bd121d5`, with `make eco-sram-data`.
 
 Release 2.3 keeps every target of release 2.2 (specification, Release 2.3). Closed on
 release 2.3: every target of the table above, sign-off whole and at the release bars, and every own check; `signoff/pending` is empty. What is not judged or only partly judged

@@ -373,6 +373,63 @@ def run_resets():
     return case
 
 
+def run_unlock():
+    case = Case('unlock', 10, dict(win_log2=6, loss_frames=2, base=30, sym_len=100, thresh=28),
+                'losses of lock read in STATUS, cleared before and after a loss, and none after ENABLE low, '
+                'core resets and failed searches')
+    common_setup(case)
+    gains = case.gains()
+    paths = [Path(20.4, 1.0, gains)]
+    plan = ['search', 'track', 'miss', 'miss', 'failed search', 'search', 'track', 'miss', 'miss',
+            'failed search', 'search', 'track', 'search', 'track', 'miss', 'miss', 'search', 'track', 'search',
+            'track', 'search', 'track']
+    for note in plan:
+        if note in ('miss', 'failed search'):
+            case.add_frame(600, paths, preamble=None, data=False, noise=1.5, note=note)
+        else:
+            case.add_frame(600, paths, note=note)
+
+    # Pulse rst_core_n while locked, first long, then for one cycle
+    pulses = {17: (8, 'a long'), 19: (1, 'a one-cycle')}
+    case.layout()
+    case.resets = [(case.frames[index].start + 150, 0, cycles) for index, (cycles, _) in pulses.items()]
+    case.layout()
+    status = 0xF03
+
+    # First loss of lock, read once the controller has locked again
+    case.read(case.cycle(1, 200), model.ADDR_STATUS, status, note='locked, no UNLOCK')
+    case.read(case.cycle(6, 200), model.ADDR_STATUS, status, note='UNLOCK after locking again')
+
+    # Keep UNLOCK through a clear of every other STATUS bit and a write of bit 11 elsewhere
+    case.write(case.cycle(6, 232), model.ADDR_STATUS, 0xFFFFF7FF, note='clear all but UNLOCK')
+    case.write(case.cycle(6, 264), model.ADDR_MEM_SEL, 0x800, note='bit 11 outside STATUS')
+    case.read(case.cycle(6, 296), model.ADDR_STATUS, status)
+
+    # Clear wholly before the second loss, and after it. The last access before the loss is a clear, so that
+    # a clear held after its access would show.
+    case.write(case.cycle(7, 200), model.ADDR_STATUS, 0x800, note='clear before the loss')
+    case.read(case.cycle(7, 232), model.ADDR_STATUS, status)
+    case.write(case.cycle(7, 264), model.ADDR_STATUS, 0x800)
+    case.read(case.cycle(8, 200), model.ADDR_STATUS, status, note='UNLOCK set by the loss')
+    case.write(case.cycle(8, 232), model.ADDR_STATUS, 0x800, note='clear after the loss')
+    case.read(case.cycle(8, 264), model.ADDR_STATUS, status)
+    case.read(case.cycle(9, 200), model.ADDR_STATUS, status, note='no UNLOCK after a failed search')
+
+    # ENABLE low while locked
+    case.write(case.cycle(11, 200), model.ADDR_CTRL, 0, note='ENABLE low while locked')
+    case.read(case.cycle(11, 232), model.ADDR_STATUS, status)
+    case.write(case.cycle(11, 264), model.ADDR_CTRL, 1)
+    case.read(case.cycle(13, 200), model.ADDR_STATUS, status, note='no UNLOCK after ENABLE low')
+
+    # Core resets while locked, the long one with UNLOCK set
+    case.read(case.cycle(16, 200), model.ADDR_STATUS, status, note='UNLOCK before the long rst_core_n')
+    for index, event in zip(pulses, case.reset_events):
+        case.configuration(event.end + 1)
+        case.read(case.cycle(index, 400), model.ADDR_STATUS, status, note='after %s rst_core_n' % pulses[index][1])
+        case.read(case.cycle(index + 1, 200), model.ADDR_STATUS, status, note='locked again, no UNLOCK')
+    return case
+
+
 class Scheduler:
     """Place host ops one after another, those that need a quiet time inside a frame's quiet zone."""
 
@@ -572,6 +629,7 @@ RUNS = {
     'resets': run_resets,
     'range': run_range,
     'host': run_host_traffic,
+    'unlock': run_unlock,
 }
 
 

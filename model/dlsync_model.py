@@ -6,7 +6,7 @@ from collections import defaultdict
 import numpy as np
 
 TAPS = 64
-ID_VALUE = 0x444C5303
+ID_VALUE = 0x444C5305
 CYCLES_PER_OP = 24
 SAFETY = 16
 MARGIN = 64
@@ -370,6 +370,7 @@ class Registers:
         self.range = 0
         self.host_error = 0
         self.void = 0
+        self.unlock = 0
 
 
 class Frame:
@@ -503,7 +504,7 @@ class DlsyncModel:
     def status_word(self):
         registers = self.registers
         return (int(self.locked) | (int(self.aligned) << 1) | (registers.range << 8)
-                | (registers.host_error << 9) | (registers.void << 10))
+                | (registers.host_error << 9) | (registers.void << 10) | (registers.unlock << 11))
 
     def set_locked(self, value):
         before = self.status_word()
@@ -611,6 +612,8 @@ class DlsyncModel:
                 registers.host_error = 0
             if data & (1 << 10):
                 registers.void = 0
+            if data & (1 << 11):
+                registers.unlock = 0
         elif addr == ADDR_MEM_SEL:
             registers.index = data & 0xFFF
             registers.memory = (data >> 12) & 1
@@ -788,6 +791,8 @@ class DlsyncModel:
                 self.tracking = False
                 self.set_locked(False)
                 self.set_aligned(False)
+                self.set_status('unlock', 1)
+                self.result.events['unlock'].append(self.cycle)
                 self.accumulated = 0
         else:
             self.set_locked(False)
@@ -885,6 +890,8 @@ class DlsyncModel:
             op.sensitive = ('apply',)
         elif ADDR_PREAMBLE <= op.addr < ADDR_PREAMBLE + 512 and registers.enable:
             op.sensitive = ('slot_line',)
+        elif op.addr == ADDR_STATUS and op.data & (1 << 11):
+            op.sensitive = ('unlock',)
 
 
 def schedule_ops(host_ops):

@@ -55,6 +55,7 @@ module dlsync #(
   logic         status_aligned;
   logic         status_range;
   logic         status_void;
+  logic         status_unlock;
   logic [23:0]  status_timing;
   logic [15:0]  status_applied;
 
@@ -172,6 +173,7 @@ module dlsync #(
     .status_aligned (status_aligned),
     .status_range   (status_range),
     .status_void    (status_void),
+    .status_unlock  (status_unlock),
     .status_timing  (status_timing),
     .status_applied (status_applied),
     .hm_pre_req     (hm_pre_req),
@@ -313,6 +315,7 @@ module dlsync #(
     .status_aligned (status_aligned),
     .status_range   (status_range),
     .status_void    (status_void),
+    .status_unlock  (status_unlock),
     .status_timing  (status_timing),
     .status_applied (status_applied)
   );

@@ -38,6 +38,7 @@ module dlsync_control (
   output logic        status_aligned,
   output logic        status_range,
   output logic        status_void,
+  output logic        status_unlock,
   output logic [23:0] status_timing,
   output logic [15:0] status_applied
 );
@@ -110,6 +111,7 @@ module dlsync_control (
   logic [11:0] report_position;
   logic [5:0]  report_fraction;
   logic        locked;
+  logic        locked_prev;
   logic [3:0]  miss_count;
   logic        miss_limit;
   logic [11:0] use_position;
@@ -436,6 +438,13 @@ module dlsync_control (
     end
   end
 
+  // Loss of lock in track: a strobe whose evaluation took the lock away. A fall of locked without a strobe
+  // (ENABLE cleared, a core reset) is no event, and tim_strobe is cleared by both, so locked_prev needs no reset.
+  always_ff @(posedge clk_core) begin
+    locked_prev <= locked;
+  end
+
+  assign status_unlock = tim_strobe & locked_prev & ~locked;
   assign tim_lock = locked;
   assign status_lock = locked;
   assign status_aligned = rs_aligned;

@@ -28,6 +28,7 @@ module dlsync_registers (
   input  logic        status_aligned,
   input  logic        status_range,
   input  logic        status_void,
+  input  logic        status_unlock,
   input  logic [23:0] status_timing,
   input  logic [15:0] status_applied,
 
@@ -115,6 +116,7 @@ module dlsync_registers (
     .status_aligned (status_aligned),
     .status_range   (status_range),
     .status_void    (status_void),
+    .status_unlock  (status_unlock),
     .status_timing  (status_timing),
     .status_applied (status_applied),
     .hm_pre_req     (hm_pre_req),

@@ -31,6 +31,7 @@ module dlsync_registers_core (
   input  logic        status_aligned,
   input  logic        status_range,
   input  logic        status_void,
+  input  logic        status_unlock,
   input  logic [23:0] status_timing,
   input  logic [15:0] status_applied,
 
@@ -57,7 +58,7 @@ module dlsync_registers_core (
   input  logic [31:0] hm_res_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h444C_5303;
+  localparam logic [31:0] ID_VALUE = 32'h444C_5305;
 
   logic        port_reset_req_sync;
   logic        port_reset_ack_sync;
@@ -74,6 +75,7 @@ module dlsync_registers_core (
   logic        range_flag;
   logic        host_error;
   logic        void_flag;
+  logic        unlock_flag;
   logic [11:0] mem_index;
   logic        mem_memory;
 
@@ -320,10 +322,12 @@ module dlsync_registers_core (
       range_flag <= 1'b0;
       host_error <= 1'b0;
       void_flag <= 1'b0;
+      unlock_flag <= 1'b0;
     end else begin
       range_flag <= status_range | (range_flag & ~(write & select_status & access_wdata[8]));
       host_error <= (write & reject) | (host_error & ~(write & select_status & access_wdata[9]));
       void_flag <= status_void | (void_flag & ~(write & select_status & access_wdata[10]));
+      unlock_flag <= status_unlock | (unlock_flag & ~(write & select_status & access_wdata[11]));
     end
   end
 
@@ -337,7 +341,7 @@ module dlsync_registers_core (
       12'h004: register_rdata = {8'b0, thresh, 4'b0, loss_frames, 5'b0, frames_log2};
       12'h005: register_rdata = {19'b0, base};
       12'h006: register_rdata = {20'b0, sym_len};
-      12'h008: register_rdata = {21'b0, void_flag, host_error, range_flag, 6'b0, status_aligned, status_lock};
+      12'h008: register_rdata = {20'b0, unlock_flag, void_flag, host_error, range_flag, 6'b0, status_aligned, status_lock};
       12'h009: register_rdata = {8'b0, status_timing};
       12'h00A: register_rdata = {16'b0, status_applied};
       12'h010: register_rdata = {19'b0, mem_memory, mem_index};

@@ -10,6 +10,20 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SIGNOFF_CONFIG := signoff/dlsync.toml
 PIN_START := $(BUILD)/pins/release_1.1.def
 
+# The grade: clk_core's period, which the constraints read from DLSYNC_CLK_CORE_PS and the bench from
+# +period_ns. The layout closes at the fast grade, 1,125 MHz; GRADE=1062 gives 1,062.5 MHz.
+GRADE ?= 1125
+ifeq ($(GRADE),1125)
+CLK_CORE_PS    := 888.889
+CORE_PERIOD_NS := 0.888889
+else ifeq ($(GRADE),1062)
+CLK_CORE_PS    := 941.1765
+CORE_PERIOD_NS := 0.941177
+else
+$(error GRADE is 1125 or 1062, not $(GRADE))
+endif
+export DLSYNC_CLK_CORE_PS := $(CLK_CORE_PS)
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk

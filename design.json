@@ -27,13 +27,13 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.941177,
-      "target_ns": 0.941177
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
     },
     {
       "port": "clk_half",
-      "period_ns": 1.882353,
-      "target_ns": 1.882353
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
     },
     {
       "port": "clk_dfe",
@@ -86,7 +86,8 @@
       "+test=edge",
       "+test=resets",
       "+test=host",
-      "+test=range"
+      "+test=range",
+      "+test=unlock"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,13 +2,21 @@
 
 source /opt/signoff/sdc.tcl
 
+# The grade: clk_core's period in ps is the one variable of the timing, 888.889 at 1,125 MHz (release 3.0's
+# fast grade) or 941.1765 at 1,062.5 MHz. Each sign-off configuration and the layout set DLSYNC_CLK_CORE_PS
+# in the environment; with none set the constraints stop, so that no grade is taken by default.
+if {![info exists ::env(DLSYNC_CLK_CORE_PS)]} {
+  error "func.sdc: set DLSYNC_CLK_CORE_PS to clk_core's period in ps (888.889 or 941.1765)"
+}
+set clk_core_ps $::env(DLSYNC_CLK_CORE_PS)
+
 # Define the core clock from the modem PLL
-create_clock -name clk_core -period 941.1765 -waveform {0 470.588} [get_ports clk_core]
+create_clock -name clk_core -period $clk_core_ps -waveform [list 0 [expr {$clk_core_ps / 2.0}]] [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 
 # clk_half is clk_core divided by two in the clock controller and rises with it. Its period is exactly twice
 # clk_core's and both waveforms start at 0, so every path between the two is timed as synchronous.
-create_clock -name clk_half -period 1882.353 -waveform {0 941.1765} [get_ports clk_half]
+create_clock -name clk_half -period [expr {2.0 * $clk_core_ps}] -waveform [list 0 $clk_core_ps] [get_ports clk_half]
 set_clock_uncertainty -setup 55 [get_clocks clk_half]
 
 # Define the front-end and control fabric clocks, asynchronous to the core
@@ -75,53 +83,53 @@ set_input_delay {*}$core_arrival 0 [get_ports rst_core_n]
 set_input_delay {*}$half_arrival 0 [get_ports rst_half_n]
 set_input_delay {*}$dfe_arrival 0 [get_ports rst_dfe_n]
 set_input_delay {*}$reg_arrival 0 [get_ports rst_reg_n]
-set_max_delay -ignore_clock_latency 941 -from [get_ports rst_*_n]
+set_max_delay -ignore_clock_latency $clk_core_ps -from [get_ports rst_*_n]
 # The synchronizer absorbs any arrival, so a reset pin has no hold requirement
 set_false_path -hold -from [get_ports rst_*_n]
 
 # The Gray write pointer and the write side's reset handshake cross from clk_dfe into two-stage synchronizers
 # on clk_core. The bound keeps the bits of the pointer within one core period of each other.
 set dfe_to_core_sync [get_cells {input_stage?write_gray_sync?stage1* input_stage?write_request_sync?stage1* input_stage?write_ack_sync?stage1*}]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_dfe] -to $dfe_to_core_sync
+set_max_delay -ignore_clock_latency $clk_core_ps -from [get_clocks clk_dfe] -to $dfe_to_core_sync
 # Synchronized crossings have no hold requirement
 set_false_path -hold -from [get_clocks clk_dfe] -to $dfe_to_core_sync
 
 # A FIFO word is read on clk_core no earlier than two core cycles after its Gray pointer reaches the
 # synchronizer, so a bound of one core period keeps the word settled when it is read
 set fifo_words [get_cells {input_stage?word_data* input_stage?word_slot*}]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_dfe] -to $fifo_words
+set_max_delay -ignore_clock_latency $clk_core_ps -from [get_clocks clk_dfe] -to $fifo_words
 # The word is stable while the read side takes it, so it has no hold requirement
 set_false_path -hold -from [get_clocks clk_dfe] -to $fifo_words
 
 # The read side's reset handshake crosses from clk_core into a two-stage synchronizer on clk_dfe
 set core_to_dfe_sync [get_cells input_stage?read_hold_sync?stage1*]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_core] -to $core_to_dfe_sync
+set_max_delay -ignore_clock_latency $clk_core_ps -from [get_clocks clk_core] -to $core_to_dfe_sync
 # Synchronized crossings have no hold requirement
 set_false_path -hold -from [get_clocks clk_core] -to $core_to_dfe_sync
 
 # The request level and the port's reset handshake cross from clk_reg into two-stage synchronizers on clk_core
 set reg_to_core_sync [get_cells registers?core?*_synchronizer?stage1*]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_reg] -to $reg_to_core_sync
+set_max_delay -ignore_clock_latency $clk_core_ps -from [get_clocks clk_reg] -to $reg_to_core_sync
 # Synchronized crossings have no hold requirement
 set_false_path -hold -from [get_clocks clk_reg] -to $reg_to_core_sync
 
 # Write enable, address and data are held on clk_reg from before the request rises until the acknowledge, and
 # the core takes them after the synchronized request
 set reg_to_core_words [get_cells registers?core?access_*]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_reg] -to $reg_to_core_words
+set_max_delay -ignore_clock_latency $clk_core_ps -from [get_clocks clk_reg] -to $reg_to_core_words
 # The words are stable while the core takes them, so they have no hold requirement
 set_false_path -hold -from [get_clocks clk_reg] -to $reg_to_core_words
 
 # Completion and the core's reset handshake cross from clk_core into two-stage synchronizers on clk_reg
 set core_to_reg_sync [get_cells registers?port?*_synchronizer?stage1*]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_core] -to $core_to_reg_sync
+set_max_delay -ignore_clock_latency $clk_core_ps -from [get_clocks clk_core] -to $core_to_reg_sync
 # Synchronized crossings have no hold requirement
 set_false_path -hold -from [get_clocks clk_core] -to $core_to_reg_sync
 
 # The read data is held on clk_core from before completion rises, and the port takes it after the synchronized
 # completion
 set core_to_reg_words [get_cells registers?port?reg_rdata*]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_core] -to $core_to_reg_words
+set_max_delay -ignore_clock_latency $clk_core_ps -from [get_clocks clk_core] -to $core_to_reg_words
 # The read data is stable while the port takes it, so it has no hold requirement
 set_false_path -hold -from [get_clocks clk_core] -to $core_to_reg_words
 
@@ -140,7 +148,7 @@ if {[llength [get_pins -quiet */SI]] > 0} {
   # shift mode.
   set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
   if {[llength $lockup_outputs] > 0} {
-    set_max_delay -ignore_clock_latency 941 -through $lockup_outputs
+    set_max_delay -ignore_clock_latency $clk_core_ps -through $lockup_outputs
     # Timed for hold in shift mode
     set_false_path -hold -through $lockup_outputs
   }

@@ -8,7 +8,7 @@ VERILATOR = verilator
 SIM_THREADS ?= 2
 
 SIM_SOURCES = $(RTL_FILES) $(wildcard tb/models/*.v) tb/dlsync_tb.sv
-CORE_PERIOD_NS = 0.941177
+CORE_PERIOD_NS ?= 0.888889
 
 # Bench run in the simulator: $(1) run name, $(2) log
 define RUN_BENCH

@@ -2,13 +2,16 @@
 
 source /opt/signoff/sdc.tcl
 
-# The grade: clk_core's period in ps is the one variable of the timing, 888.889 at 1,125 MHz (release 3.0's
-# fast grade) or 941.1765 at 1,062.5 MHz. Each sign-off configuration and the layout set DLSYNC_CLK_CORE_PS
-# in the environment; with none set the constraints stop, so that no grade is taken by default.
-if {![info exists ::env(DLSYNC_CLK_CORE_PS)]} {
+# The grade: clk_core's period in ps is the one variable of the timing, 888.889 at 1,125 MHz or 941.1765 at
+# 1,062.5 MHz. The layout and each sign-off configuration set DLSYNC_CLK_CORE_PS, in the environment or as a
+# Tcl variable. With neither set the constraints stop, so that no grade is taken by default.
+if {[info exists ::env(DLSYNC_CLK_CORE_PS)]} {
+  set clk_core_ps $::env(DLSYNC_CLK_CORE_PS)
+} elseif {[info exists ::DLSYNC_CLK_CORE_PS]} {
+  set clk_core_ps $::DLSYNC_CLK_CORE_PS
+} else {
   error "func.sdc: set DLSYNC_CLK_CORE_PS to clk_core's period in ps (888.889 or 941.1765)"
 }
-set clk_core_ps $::env(DLSYNC_CLK_CORE_PS)
 
 # Define the core clock from the modem PLL
 create_clock -name clk_core -period $clk_core_ps -waveform [list 0 [expr {$clk_core_ps / 2.0}]] [get_ports clk_core]

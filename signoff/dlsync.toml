@@ -1,4 +1,4 @@
-# Sign-off of dlsync
+# Sign-off of dlsync at the fast grade, clk_core at 1,125 MHz
 
 include = ["signoff/dlsync.limits.toml", "signoff/dlsync.common.toml"]
 
@@ -17,6 +17,7 @@ gds = "$results/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { DLSYNC_CLK_CORE_PS = "888.889" }
 
 [[mode]]
 name = "shift"
@@ -33,8 +34,13 @@ stage = "layout"
 reason = "spare cells added by the layout; their flops feed only scan inputs, and are compared with their gates held open"
 
 
+# The grade: clk_core at 1,125 MHz
+[[goal]]
+figure = "period_ns"
+max = 0.888889
+
 # Power targets at the workload: the whole block (release 2.0), and the logic without the SRAMs, spares included
-# (release 2.2)
+# (release 3.0)
 [[goal]]
 figure = "power_mw"
 max = 50.0
@@ -42,12 +48,12 @@ max = 50.0
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 10.40
+max = 12.0
 
-# Pins, SRAM places and outline of release 1.1, written from the tables that the flow places them by
+# Pins and outline of release 1.1, written from the tables that the flow places them by. The SRAMs may move.
 [frozen]
 start = "build/pins/release_1.1.def"
-keep = ["pins", "pin_order", "outline", "placement"]
+keep = ["pins", "pin_order", "outline"]
 
 # Planted faults that the bench's strobe latency and throughput checks must catch: first as sign-off's bench
 # sees them, then in the project's own run of the workload, which must print the check's own message

@@ -1,4 +1,4 @@
-# Power of dlsync over the workload's steady window
+# Power of dlsync over the workload's steady window, at the fast grade
 #
 # The bench prints the window that its throughput figure uses: the first to the last complete time sample at
 # the east port, without the fill after reset and the drain. Run it with --only bench,placement,power,goals,
@@ -22,6 +22,7 @@ gds = "$results/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { DLSYNC_CLK_CORE_PS = "888.889" }
 
 [[mode]]
 name = "shift"

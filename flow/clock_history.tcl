@@ -2,13 +2,32 @@
 
 set block [ord::get_db_block]
 
-# The resampler's history registers feed only its products, which fail after the tree, while the paths into
-# them keep over 170 ps of setup slack. The tree builder lines history_gate up with the ungated flops by
-# delay buffers that drive the gate alone. Take those out, so that the history branch leads by their delay.
-# The bound of 50 ps at the slow corner, about half that at the fast one, leaves the scan hold paths out of the
-# history (16 ps before repair) to a few hold buffers.
+# The resampler's history registers feed only its products, which fail after the tree. The tree builder lines
+# history_gate up with the ungated flops by delay buffers that drive the gate alone. Take those out, so that the
+# history branch leads by their delay. The lead comes out of the setup slack of the paths into the history
+# registers, so it is bounded by half of that slack at this grade's period, and by 50 ps at most, which
+# leaves the scan hold paths out of the history (16 ps before repair in release 2.2) to a few hold buffers.
+# Release 2.2 had 170 ps into history at 941.2 ps; at 888.9 ps about 120 ps was expected (review item DR-30).
 set history_gate_pattern resampler.history_gate.*
-set history_lead_max     50.0
+set history_register_pattern {^resampler\.history\\?\[}
+set history_lead_limit 50.0
+
+# Bound the lead by the slack into the history registers
+set history_inputs {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp $history_register_pattern $name] && [$inst findITerm D] ne "NULL"} {
+    lappend history_inputs [get_pins [string map {[ \\[ ] \\]} $name]/D]
+  }
+}
+if {[llength $history_inputs] == 0} {
+  error "clock_history: no history register matches $history_register_pattern"
+}
+set history_path [lindex [find_timing_paths -path_delay max -to $history_inputs -group_path_count 1] 0]
+set history_slack [expr {[$history_path slack] * 1e12}]
+set history_lead_max [expr {min($history_lead_limit, $history_slack / 2.0)}]
+puts [format "clock_history: %d history registers keep %.1f ps of setup slack at the slow corner (worst %s), so the lead is bounded at %.1f ps" \
+  [llength $history_inputs] $history_slack [get_full_name [$history_path endpoint]] $history_lead_max]
 
 proc history_arrival {pin} {
   get_property [get_pins $pin] arrival_max_rise

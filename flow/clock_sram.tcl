@@ -295,14 +295,21 @@ for {set round 0} {$round < $rounds} {incr round} {
   }
 }
 
-# Hang each SRAM on its best choice and legalize the branch cells
+# Hang each SRAM on its best choice and legalize the branch cells. Feeds that tap one net would all stand at its
+# pin nearest to the SRAMs. In release 2.2 six of them stood within 1.3 um of a clk_core leaf buffer at a weak
+# point of the grid and set the block's worst drop (review item R12), so each further feed on a net steps four
+# rows up or down from the last.
 set tapped {}
+set feed_row_step [expr {4 * 270 * $dbu / 1000}]
 foreach entry $srams {
   lassign $entry inst_name pin_name pin_place driver_name feed_name gate_name
   if {[dict get $state $inst_name best] eq ""} {
     error "clock_sram: no tree net within $reach um gave $inst_name a timed branch"
   }
   lassign [dict get $state $inst_name best] error net cells place
+  set sharing [llength [expr {[dict exists $tapped $net] ? [dict get $tapped $net] : {}}]]
+  set step [expr {($sharing + 1) / 2 * ($sharing % 2 ? 1 : -1)}]
+  lset place 1 [expr {[lindex $place 1] + $step * $feed_row_step}]
   dict lappend tapped $net $inst_name
   sram_hang $driver_name $feed_name $gate_name $net $cells $place
   puts "clock_sram: $inst_name feed [lindex $cells 1], gate [lindex $cells 2], driver [lindex $cells 0]"
@@ -313,6 +320,18 @@ estimate_parasitics -placement
 # Keep the branch cells, the gates among them, out of later repairs
 foreach entry $srams {
   set_dont_touch [get_cells [lrange $entry 3 5]]
+}
+
+# Report how the feeds on each tapped net spread after legalizing
+dict for {net names} $tapped {
+  set places [lmap name $names {
+    set feed [$block findInst sram_clock_feed_[lsearch -exact [lmap entry $srams {lindex $entry 0}] $name]]
+    list [expr {[[$feed getBBox] xMin] / double($dbu)}] [expr {[[$feed getBBox] yMin] / double($dbu)}]
+  }]
+  set ys [lmap place $places {lindex $place 1}]
+  set xs [lmap place $places {lindex $place 0}]
+  puts [format "clock_sram: tap %-24s feeds over %.2f um of rows and %.2f um across" [$net getName] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
 }
 
 # Report the slew and load of each tapped tree net with its feeds on it. Only the first tree levels arrive

@@ -74,6 +74,8 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/hooks/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/hooks/cts_post.tcl
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export DLSYNC_CTS_OPTIONS    ?=
+# Buffers from the clk_reg port to its deepest clock pin: release 2.1's tree (run trace-1)
+export DLSYNC_CLK_REG_DEPTH_MAX = 5
 
 # Repair after the tree and at global route, setup and hold at both corners. The hold margin covers the
 # estimate's error against extraction (3 ps at 95% of the scan inputs, run hold-1) and the 5 ps that flat

@@ -106,8 +106,8 @@ equivalence: $(NETLIST)
 STAMPS = $(FLOW_BUILD)/stamps
 LOGS   = $(call ORFS_LOGS,$(FLOW_BUILD))
 CTS_SCRIPTS    = $(addprefix $(FLOW_ROOT)/flow/,hooks/cts_pre.tcl hooks/cts_post.tcl clock_history.tcl clock_sram.tcl clock_half.tcl \
-  clock_report.tcl scan_reorder.tcl report_unrepaired.tcl spares_keep.tcl spares_timing.tcl)
-ROUTE_SCRIPTS  = $(FLOW_ROOT)/flow/hooks/grt_pre.tcl
+  clock_report.tcl scan_reorder.tcl report_unrepaired.tcl spares_keep.tcl spares_timing.tcl repair_rounds.tcl clock_depth.tcl sram_pin_slack.tcl)
+ROUTE_SCRIPTS  = $(FLOW_ROOT)/flow/hooks/grt_pre.tcl $(FLOW_ROOT)/flow/repair_rounds.tcl
 FINISH_SCRIPTS = $(FLOW_ROOT)/flow/hooks/final_report_pre.tcl
 
 $(STAMPS)/cts: $(CTS_SCRIPTS)

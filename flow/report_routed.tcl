@@ -24,6 +24,10 @@ foreach corner {slow fast} {
     [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
 }
 
+# Read the SRAM input pins apart
+source $::env(DLSYNC_FLOW_DIR)/sram_pin_slack.tcl
+puts $summary [sram_pin_slack]
+
 # Count the router's last violations
 set violations 0
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt

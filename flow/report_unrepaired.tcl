@@ -29,6 +29,10 @@ foreach path_end $path_ends {
 close $out
 puts "unrepaired: [llength $path_ends] setup endpoints under $limit ps written to $::env(DLSYNC_UNREPAIRED_REPORT)"
 
+# Read the SRAM input pins apart, failing or not
+source $::env(DLSYNC_FLOW_DIR)/sram_pin_slack.tcl
+puts "unrepaired: [sram_pin_slack]"
+
 # Write the worst few in full
 set full [file rootname $::env(DLSYNC_UNREPAIRED_REPORT)]_worst.txt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack \

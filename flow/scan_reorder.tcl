@@ -178,7 +178,12 @@ proc reorder_leaf_changes {chains} {
 }
 set changes_before [reorder_leaf_changes $chains]
 
-# Reorder each segment between scan ports and lockup latches
+# Reorder each segment between scan ports and lockup latches. Release 2.2's chain order hung a 110.8 um hop on a
+# flop whose output fed a multiplier, which kept that flop at the smallest drive (review item R12), so hops over
+# the bound are buffered.
+set ::reorder_hop_limit 25.0
+set ::reorder_hops {}
+set ::reorder_hop_buffers {}
 set strip_width [expr {round(4.0 * $dbu)}]
 set changed 0
 set total 0
@@ -284,9 +289,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set consumer [reorder_tail_pin [lindex $ending 2] [lindex $ending 3]]
     lappend ::reorder_moved $consumer
 
-    # Connect the new order
+    # Connect the new order. A hop longer than the bound gets a buffer beside the flop that drives it, so that
+    # the long wire loads the buffer and not the flop's functional output.
     set net $segment_input
     set position 0
+    set previous ""
     foreach inst $new_flops {
       if {$inst ne [lindex $flops $position]} {
         incr changed
@@ -294,6 +301,24 @@ for {set chain 0} {$chain < 16} {incr chain} {
       incr position
       set scan_input [$inst findITerm SI]
       $scan_input disconnect
+      if {$previous ne ""} {
+        lassign [reorder_center $previous] x0 y0
+        lassign [reorder_center $inst] x1 y1
+        set hop [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+        lappend ::reorder_hops $hop
+        if {$hop > $::reorder_hop_limit} {
+          regexp {_ASAP7_75t_(\w+)$} [[$previous getMaster] getName] -> flavour
+          set name [format {scan_hop_buffer_%d} [llength $::reorder_hop_buffers]]
+          set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_$flavour] $name]
+          [$buffer findITerm A] connect $net
+          set net [odb::dbNet_create $block [format {scan_hop_%d} [llength $::reorder_hop_buffers]]]
+          [$buffer findITerm Y] connect $net
+          $buffer setLocation {*}[$previous getLocation]
+          $buffer setPlacementStatus PLACED
+          lappend ::reorder_hop_buffers [list $hop [$previous getName]]
+        }
+      }
+      set previous $inst
       $scan_input connect $net
       set net [[$inst findITerm QN] getNet]
       lappend lines "flop [$inst getName] [[[$inst findITerm CLK] getNet] getName]"
@@ -424,6 +449,12 @@ foreach line $report {
   }
 }
 puts "scan_reorder: $changed of $total flops moved in their chain; flop-to-flop steps that change clock net: $changes_before before, $leaf_changes of $hops after"
+
+# Report the hop lengths and the buffered hops
+set long_hops [lsort -real -decreasing -index 0 $::reorder_hop_buffers]
+puts [format "scan_reorder: %d flop-to-flop hops, longest %.1f um, %d over %.1f um buffered at their driving flop%s" \
+  [llength $::reorder_hops] [tcl::mathfunc::max 0 {*}$::reorder_hops] [llength $long_hops] $::reorder_hop_limit \
+  [expr {[llength $long_hops] ? ", the longest from [lindex $long_hops 0 1]" : ""}]]
 
 # Write the chain report in the stitch's format
 if {[info exists ::env(REPORTS_DIR)]} {

@@ -39,8 +39,9 @@ set_case_analysis 0 [get_ports scan_mode]
 set ::env(DLSYNC_UNREPAIRED_REPORT) $::env(DLSYNC_REPORTS)/cts_unrepaired.tsv
 source $::env(DLSYNC_FLOW_DIR)/report_unrepaired.tcl
 
-# Repair setup and hold at both corners, then legalize
-repair_timing_helper
+# Repair setup, then hold in rounds, at both corners, then legalize
+source $::env(DLSYNC_FLOW_DIR)/repair_rounds.tcl
+repair_timing_rounds repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
@@ -49,3 +50,6 @@ report_worst_slack -min
 # Report the tree
 set ::env(DLSYNC_CLOCK_REPORT) $::env(DLSYNC_REPORTS)/clock_tree_cts.txt
 source $::env(DLSYNC_FLOW_DIR)/clock_report.tcl
+
+# Check the depth of each clock's tree
+source $::env(DLSYNC_FLOW_DIR)/clock_depth.tcl

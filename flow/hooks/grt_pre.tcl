@@ -9,11 +9,13 @@ set_global_routing_layer_adjustment M2-M7 0.2
 # block runs on it, and no cell pin lies below it there. Hold back a tenth of its tracks.
 set_global_routing_layer_adjustment M6 0.1
 
-# Append the repair's own options from the tool settings to this stage's repair. Without them, one endpoint near
-# the repair's aim resized cells all over the die and moved a fifth of them to SLVT (run clock-1).
-if {$::env(DLSYNC_REPAIR_OPTIONS) ne "" && [info commands repair_timing_helper_stock] eq ""} {
+# Repair setup first and hold in rounds that stop once the worst hold endpoint stops moving, with the repair's
+# own options from the tool settings appended. Without them, one endpoint near the repair's aim resized cells
+# all over the die and moved a fifth of them to SLVT (run clock-1).
+source $::env(DLSYNC_FLOW_DIR)/repair_rounds.tcl
+if {[info commands repair_timing_helper_stock] eq ""} {
   rename repair_timing_helper repair_timing_helper_stock
   proc repair_timing_helper {args} {
-    repair_timing_helper_stock {*}$args {*}$::env(DLSYNC_REPAIR_OPTIONS)
+    repair_timing_rounds repair_timing_helper_stock {*}$args {*}$::env(DLSYNC_REPAIR_OPTIONS)
   }
 }

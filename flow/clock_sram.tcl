@@ -295,21 +295,36 @@ for {set round 0} {$round < $rounds} {incr round} {
   }
 }
 
-# Hang each SRAM on its best choice and legalize the branch cells. Feeds that tap one net would all stand at its
-# pin nearest to the SRAMs. In release 2.2 six of them stood within 1.3 um of a clk_core leaf buffer at a weak
-# point of the grid and set the block's worst drop (review item R12), so each further feed on a net steps four
-# rows up or down from the last.
+# Hang each SRAM on its best choice and legalize the branch cells. Feeds that tap one net would stand at its pins
+# nearest to the SRAMs, often on one spot. In release 2.2 six of them stood within 1.3 um of a clk_core leaf buffer
+# at a weak point of the grid and set the block's worst drop (review item R12), so a feed that lands within
+# 2.5 um of another steps four rows at a time, up and down by turns, until it stands clear.
 set tapped {}
 set feed_row_step [expr {4 * 270 * $dbu / 1000}]
+set feed_clearance [expr {2.5 * $dbu}]
+set feed_places {}
 foreach entry $srams {
   lassign $entry inst_name pin_name pin_place driver_name feed_name gate_name
   if {[dict get $state $inst_name best] eq ""} {
     error "clock_sram: no tree net within $reach um gave $inst_name a timed branch"
   }
   lassign [dict get $state $inst_name best] error net cells place
-  set sharing [llength [expr {[dict exists $tapped $net] ? [dict get $tapped $net] : {}}]]
-  set step [expr {($sharing + 1) / 2 * ($sharing % 2 ? 1 : -1)}]
-  lset place 1 [expr {[lindex $place 1] + $step * $feed_row_step}]
+  lassign $place fx fy
+  for {set turn 0} {$turn < 40} {incr turn} {
+    set y [expr {$fy + ($turn + 1) / 2 * ($turn % 2 ? 1 : -1) * $feed_row_step}]
+    set clear 1
+    foreach other $feed_places {
+      if {hypot($fx - [lindex $other 0], $y - [lindex $other 1]) < $feed_clearance} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      break
+    }
+  }
+  set place [list $fx $y]
+  lappend feed_places $place
   dict lappend tapped $net $inst_name
   sram_hang $driver_name $feed_name $gate_name $net $cells $place
   puts "clock_sram: $inst_name feed [lindex $cells 1], gate [lindex $cells 2], driver [lindex $cells 0]"
@@ -322,17 +337,20 @@ foreach entry $srams {
   set_dont_touch [get_cells [lrange $entry 3 5]]
 }
 
-# Report how the feeds on each tapped net spread after legalizing
-dict for {net names} $tapped {
-  set places [lmap name $names {
-    set feed [$block findInst sram_clock_feed_[lsearch -exact [lmap entry $srams {lindex $entry 0}] $name]]
-    list [expr {[[$feed getBBox] xMin] / double($dbu)}] [expr {[[$feed getBBox] yMin] / double($dbu)}]
-  }]
-  set ys [lmap place $places {lindex $place 1}]
-  set xs [lmap place $places {lindex $place 0}]
-  puts [format "clock_sram: tap %-24s feeds over %.2f um of rows and %.2f um across" [$net getName] \
-    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+# Report how close the feeds stand after legalizing
+set feed_insts [lmap entry $srams {$block findInst [lindex $entry 4]}]
+set closest ""
+foreach feed $feed_insts {
+  foreach other $feed_insts {
+    if {$other ne $feed} {
+      set distance [expr {hypot([[$feed getBBox] xMin] - [[$other getBBox] xMin], [[$feed getBBox] yMin] - [[$other getBBox] yMin]) / double($dbu)}]
+      if {$closest eq "" || $distance < [lindex $closest 0]} {
+        set closest [list $distance [$feed getName] [$other getName]]
+      }
+    }
+  }
 }
+puts [format "clock_sram: the closest two feeds, %s and %s, stand %.2f um apart" {*}[lrange $closest 1 2] [lindex $closest 0]]
 
 # Report the slew and load of each tapped tree net with its feeds on it. Only the first tree levels arrive
 # early enough for the advance, so several SRAMs may share a net there.

@@ -11,9 +11,11 @@ import numpy
 
 SITE_WIDTH_UM = 0.054
 ROW_HEIGHT_UM = 0.270
-UNITS = ["input_stage", "registers", "correlator", "energy_window", "control", "resampler", "output_stage"]
-DOMAIN_OF = {"input_stage": "clk_dfe", "registers": "clk_reg", "output_stage": "clk_half"}
+UNITS = ["input_stage", "registers", "correlator", "energy_window", "control", "resampler", "output_stage",
+         "registers_core"]
+DOMAIN_OF = {"input_stage": "clk_dfe", "registers": "clk_reg", "output_stage": "clk_half", "registers_core": "clk_core"}
 NOT_DESIGN = re.compile(r"^(FILLER|TAPCELL|DECAP|fakeram)")
+REGISTER_CORE = re.compile(r"^registers\\?[./]core\\?[./]")
 
 # Cluster contents, row by row from the bottom: role and master
 CLUSTER_ROWS = [
@@ -71,6 +73,8 @@ def read_def(path):
 
 
 def unit_of(name):
+    if REGISTER_CORE.match(name):
+        return "registers_core"
     head = re.split(r"[.\\/]", name, maxsplit=1)[0]
     return head if head in UNITS else None
 
@@ -85,6 +89,9 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
+    if args.max_clusters < len(UNITS):
+        log(f"FAIL {args.max_clusters} clusters are fewer than the {len(UNITS)} regions")
+        return 1
     sizes = read_sizes(args.lef)
     rows, components = read_def(args.def_file)
     log(f"{len(rows)} rows and {len(components)} components read")
@@ -98,10 +105,18 @@ def main():
     srams = [(x, y, x + sizes[master][0], y + sizes[master][1])
              for name, master, x, y, orient in components if master.startswith("fakeram")]
 
+    # Drop the spares of an earlier plan, which the new layout will not have
+    spares = [component for component in components if component[0].startswith("spare_")]
+    components = [component for component in components if not component[0].startswith("spare_")]
+    if spares:
+        log(f"{len(spares)} spare cells of an earlier plan left out")
+
     # Design cells that carry a unit's name
     named = [(unit_of(name), x + sizes.get(master, (0, 0))[0] / 2, y + ROW_HEIGHT_UM / 2)
              for name, master, x, y, orient in components if not NOT_DESIGN.match(master) and unit_of(name)]
     log(f"{len(named)} design cells carry a unit's name")
+    for unit in UNITS:
+        log(f"  {unit:16s} {sum(1 for owner, x, y in named if owner == unit):5d} cells")
     design = [(name, x + sizes.get(master, (0, 0))[0] / 2, y + ROW_HEIGHT_UM / 2)
               for name, master, x, y, orient in components if not NOT_DESIGN.match(master)]
 
@@ -115,6 +130,8 @@ def main():
     # Seeds: each unit's densest point
     def densest(unit):
         cells = [(x, y) for owner, x, y in named if owner == unit]
+        if not cells:
+            raise ValueError(f"no design cell of {unit} in the DEF")
         step = max(1, len(cells) // 400)
         return max(cells[::step], key=lambda cell: sum(1 for x, y in cells
                                                         if math.hypot(x - cell[0], y - cell[1]) <= args.region_radius))
@@ -143,7 +160,7 @@ def main():
     worst = design[int(served.argmax())][0]
     log(f"{len(points)} points, farthest design cell {worst} at {farthest:.1f} um before legalizing")
 
-    # Region of a point: the unit with most named cells nearby, else the nearest one
+    # Region of an added point: the unit with most named cells nearby, else the nearest one
     def region_at(px, py):
         counts = {}
         nearest = None
@@ -157,12 +174,9 @@ def main():
             return max(counts, key=counts.get)
         return nearest[1]
 
-    targets = [(x, y, "point") for x, y in points]
-    regions = [region_at(x, y) for x, y in points]
-    missing = [unit for unit in UNITS if unit not in regions]
-    if missing:
-        log(f"FAIL no cluster in the region of {', '.join(missing)}")
-        return 1
+    # A seed keeps its own unit, since a small unit such as the register core is outnumbered by its neighbours
+    targets = [(x, y, "seed" if index < len(UNITS) else "point") for index, (x, y) in enumerate(points)]
+    regions = UNITS + [region_at(x, y) for x, y in points[len(UNITS):]]
 
     # Legal places: three rows on top of each other, each with a free span for its cells
     widths = [sum(sizes[master + LIBRARY_SUFFIX][0] for role, master in row) for row in CLUSTER_ROWS]
@@ -227,8 +241,9 @@ def main():
         f"{len(targets) * cluster_area:.1f} um2 in all")
     with open(args.output, "w") as stream:
         stream.write(f"# Spare cells of dlsync, placed and fixed before the design's cells\n")
-        stream.write(f"# {len(targets)} clusters, one at each unit's densest point and the rest where the design cells "
-                     f"lie farthest from one, then centred on the cells that each serves\n")
+        stream.write(f"# {len(targets)} clusters, one at each unit's densest point, the register core counted as a unit, "
+                     f"and the rest where the design cells lie farthest from one, then centred on the cells that each "
+                     f"serves\n")
         stream.write(f"# Places and regions from {args.source}\n")
         stream.write("# Generated by scripts/spare_plan.py; do not edit\n")
         stream.write("instance,master,x_um,y_um,orient,cluster,region,domain\n")

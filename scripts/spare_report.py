@@ -39,6 +39,7 @@ SPARE_NAME = re.compile(r"^spare_(\d{2})_([a-z0-9]+?)(?:_(\d))?$")
 REGION_DOMAIN = {
     "input_stage": "clk_dfe",
     "registers": "clk_reg",
+    "registers_core": "clk_core",
     "correlator": "clk_core",
     "energy_window": "clk_core",
     "control": "clk_core",

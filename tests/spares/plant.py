@@ -145,6 +145,20 @@ def gated_clock(text, layout, cluster, domain):
     raise ValueError(f"no clock gate of {domain} in the layout")
 
 
+def core_on_register_clock(text, layout, plan):
+    cluster = next((row["cluster"] for row in plan if row["region"] == "registers_core"), None)
+    if cluster is None:
+        raise ValueError("the plan has no registers_core cluster")
+    name = f"spare_{cluster}_gate"
+    port_net = next((net for net, ports in sorted(layout.ports_of.items()) if "clk_reg" in ports), None)
+    if port_net is None:
+        raise ValueError("no net on port clk_reg in the layout")
+    text.disconnect(name, "CLK")
+    text.connect(text.raw_net(port_net), name, "CLK")
+    return (f"{name} pin CLK moved to port clk_reg's net {port_net}",
+            rf"^spare_report: FAIL clock: {name} pin CLK comes from port clk_reg, the cluster's domain is clk_core$")
+
+
 def output_on_design_net(text, layout, cluster):
     name = f"spare_{cluster}_nand2_1"
     for net, (inst, pin) in sorted(layout.driver_of.items()):
@@ -206,6 +220,7 @@ def main():
             ("missing_cluster", lambda text: missing_cluster(text, last, size)),
             ("moved_spare", lambda text: moved_spare(text, first)),
             ("gated_clock", lambda text: gated_clock(text, layout, first, domain)),
+            ("core_on_register_clock", lambda text: core_on_register_clock(text, layout, plan)),
             ("output_on_design_net", lambda text: output_on_design_net(text, layout, first)),
             ("excess_area", lambda text: excess_area(text, plan, masters, die_area, design["scale"]))):
         text = DefText(args.def_file)

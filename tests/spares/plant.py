@@ -176,7 +176,7 @@ EXCESS_CLUSTERS = 3
 
 def excess_area(text, plan, masters, die_area, scale):
     """Extra clusters without their flops, which would need stitching: three of them (6.4 um2) are the smallest
-    excess that takes the layout of release 2.2, at 56.99%, over the tolerance."""
+    excess that takes the layout of release 3.0, at 56.98% with its 9 clusters, over the tolerance (to 57.003%)."""
     roles = spare_report.expected_roles()
     per_cluster = sum(masters[roles[role]]["size"][0] * masters[roles[role]]["size"][1] for role in EXTRA_ROLES)
     count = EXCESS_CLUSTERS

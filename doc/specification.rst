@@ -776,29 +776,81 @@ Cells               Master         Connection
                                    ``scan_en``, SI and QN in the chain
 =================== ============== ==========================================
 
-The layout of release 2.2 places 40,391 design cells and the 408 spare cells
-of 17 clusters (run ``signoff-17``), which every report counts apart. A
-cluster stands on three rows and is 2.858 um2. The count follows from the
-utilization target of 56% with its tolerance of one point, which the check
-judges on the synthesized cells, taps and SRAMs plus the spares counted from
-the placed layout. Release 2.1's netlist reads 56.84% (5,611.0 um2 of cells,
-129.0 um2 of taps and 12,915.4 um2 of SRAMs over the 32,819.4 um2 core), which
-leaves 51.5 um2 below 57.00%, or 18 clusters. The flow places 17 (48.6 um2),
-and the starting utilization with them is 56.99%, so that the check is not
-decided by the last cluster's rounding.
+A cluster stands on three rows and is 2.858 um2, and every report counts the
+spares apart from the design cells. The count follows from the utilization
+target of 56% with its tolerance of one point, which the check judges on the
+synthesized cells, taps and SRAMs plus the spares counted from the placed
+layout. The clusters fill what the tolerance leaves below 57.00% over the
+synthesized cells, in whole clusters, less one, so that the check is not
+decided by the last cluster's rounding. Release 3.0 takes the figures from
+the synthesis of its RTL (``make synth``, run ``synth-3``) in release 2.2's
+floorplan:
+
+================================== ==========
+Item                               Area (um2)
+================================== ==========
+Synthesized cells (35,511)         5,631.5
+Taps                               129.0
+SRAMs (11)                         12,915.4
+Sum, 56.90% of the core            18,675.9
+Core                               32,819.4
+57.00% of the core                 18,707.1
+Left below 57.00%                  31.2
+================================== ==========
+
+The 31.2 um2 hold 10 whole clusters (10.9), so the flow places 9 (216 cells,
+25.7 um2), and the starting utilization with them is 56.98%. The count is
+``SPARE_CLUSTERS`` of the flow settings. Release 2.2 placed 17 clusters by
+the same rule over release 2.1's netlist, which read 56.84% with 5,611.0 um2
+of cells (run ``signoff-17``). Release 3.0's netlist is 20.5 um2 larger, and
+with 17 clusters it would read 57.05%.
 
 The plan table ``flow/spares.csv`` gives every spare's master, place and
-orientation, with the cluster's unit and clock domain. ``scripts/spare_plan.py``
-generates it from release 2.1's routed DEF (``make spare-plan``): one cluster
-stands at the densest point of each unit's named cells, so that every unit's
-region has one, and each further cluster goes to the design cell farthest
-from any, after which the added clusters are centred on the cells that each
-serves. Each cluster then takes the nearest free place on three rows clear of
-taps and SRAM halos. The 17 clusters reach every standard cell of release
-2.1 within 31.8 um, and ``make spare-report`` bounds the distance at 35 um,
-since a new placement moves cells by a few um. The gate of a cluster in the
-input FIFO takes ``clk_dfe``, in the register block ``clk_reg``, in the
-output stage ``clk_half``, and elsewhere ``clk_core``.
+orientation, with the cluster's region and clock domain.
+``scripts/spare_plan.py`` generates it (``make spare-plan``) from release
+2.2's routed DEF as run ``signoff-19`` rebuilt it from commit ``12213ab``,
+whose floorplan release 3.0 keeps, and leaves out that DEF's own spares. The
+register core (cells named ``registers.core``) counts as a unit of its own,
+apart from the register port. One cluster stands at the densest point of
+each unit's named cells and takes that unit as its region, so that every unit
+has one. Each further cluster goes to the design cell farthest from any, is
+then centred on the cells that it serves, and takes the unit with the most
+cells nearby as its region. Each cluster then takes the nearest free place on
+three rows clear of taps and SRAM halos. Clusters 00 to 07 stand at the
+units' densest points, and cluster 08 in the south-east corner:
+
+======= ================== ============ ================
+Cluster Region             Domain       Centre (um)
+======= ================== ============ ================
+00      ``input_stage``    ``clk_dfe``  149.6, 113.9
+01      ``registers``      ``clk_reg``  75.0, 145.2
+02      ``correlator``     ``clk_core`` 125.4, 139.8
+03      ``energy_window``  ``clk_core`` 82.7, 44.2
+04      ``control``        ``clk_core`` 13.9, 100.9
+05      ``resampler``      ``clk_core`` 142.1, 74.4
+06      ``output_stage``   ``clk_half`` 204.7, 102.0
+07      ``registers_core`` ``clk_core`` 122.3, 102.8
+08      ``resampler``      ``clk_core`` 193.3, 2.6
+======= ================== ============ ================
+
+The gate of a cluster in the input FIFO takes ``clk_dfe``, in the register
+port ``clk_reg``, in the output stage ``clk_half``, and elsewhere, the
+register core included, ``clk_core``. The register core's cluster
+``spare_07`` stands 11.0 um from the middle of the register core's cells in
+release 2.2's layout, and 6.9 um from the ``UNLOCK`` flag's flop in a first
+placement of release 3.0 (run ``spares-4``). In release 2.3 the register
+block's only cluster, ``spare_01``, was on ``clk_reg``, so the two
+``clk_core`` flops of ``UNLOCK`` came from ``spare_02``, about 31 um away
+(:doc:`design_review`, Review of release 2.2 for release 2.3, R11).
+
+The nine clusters reach every standard cell of release 2.2's layout within
+67.9 um, and ``make spare-report`` bounds the distance at 72 um. That keeps
+the margin of 3.2 um that release 2.2 left for cells that a new placement
+moves, when 17 clusters reached every cell of release 2.1 within 31.8 um and
+the bound was 35 um. In the first placement of release 3.0 the farthest cell
+lies 67.2 um from a cluster (run ``spares-4``). With one cluster left after
+the units, the south-west corner is the farthest from a spare, and a change
+there has the longest wires.
 
 The flow places and fixes the clusters after the power grid, before the
 design's cells are placed. The logic and tie cells and the tie-low nets are
@@ -825,18 +877,20 @@ no design path. The flops that release 2.3 takes into use have their gate's
 enable tied high and are clocked and timed in both modes (Release 2.3).
 
 In functional mode the gates stay closed, so the spares draw only the gates'
-clock pins: 5.2 uW over the workload by sign-off's power by instance (run
-``signoff-15``). Sign-off's equivalence check compares the spare flops with
-their gates held open, since a closed gate leaves each with a free value that
-no register of the synthesized netlist has (run ``spares-2``).
+clock pins: 5.2 uW for release 2.2's 17 gates over the workload by sign-off's
+power by instance (run ``signoff-15``). Sign-off's equivalence check compares
+the spare flops with their gates held open, since a closed gate leaves each
+with a free value that no register of the synthesized netlist has (run
+``spares-2``).
 
 ``make spare-report`` counts the spares by master, unit and domain, gives the
 farthest design cell from a cluster, and fails on a floating spare input, a
 missing cluster or spare, a moved spare, a spare gate clocked through another
 gate or from another domain, an unused spare whose output drives anything but
 the next scan input, and a unit without a cluster. ``make spare-faults``
-plants each of these in a copy of the placed layout, and an excess of three
-clusters for the utilization check, and requires each to fail.
+plants each of these in a copy of the placed layout, the register core's gate
+on ``clk_reg`` among them, and an excess of three clusters for the
+utilization check, and requires each to fail.
 
 Margins
 ~~~~~~~

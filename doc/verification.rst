@@ -200,7 +200,7 @@ gates held open, and ``rtl`` the same way, so that each loads its tied-low D
 (run ``spares-2``). A change that uses a spare gate must take it out of that
 hold (integration notes, Spare cells). The spare checks do not judge whether a
 spare can be reached by a metal change without a detour: the distance bound
-of 35 um is the only measure of that.
+of 72 um is the only measure of that.
 
 Release 2.3
 -----------

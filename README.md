@@ -226,7 +226,7 @@ Weak points:
 - A spare TIEHI cell cannot be taken into use, because it has no connection in release
   2.2 and sign-off's frozen check counts it as added once it is connected (run
   `eco-4`). A one takes a spare inverter with its input on the cluster's tie-low net.
-- The spare report bounds the distance from a cell to its nearest cluster (35 um), but
+- The spare report bounds the distance from a cell to its nearest cluster (72 um), but
   does not judge whether a metal change can reach a spare without a detour through
   crowded tracks.
 - The register block's cluster `spare_01` is on `clk_reg`, so the two `clk_core` flops of

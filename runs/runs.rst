@@ -647,3 +647,12 @@ its name.
      - not placed
      - not routed
      - not synthesized
+   * - spares-4
+     - 66e293c (placement), 0b1f1cf (settings)
+     - release 3.0's spare plan: 9 clusters from run synth-3's 31.2 um2 below 57.00%, a clk_core cluster in the register core, farthest cell 67.9 um, bound 72 um; a placement for the spares alone, spare report and spare faults (10 of 10) passed
+     - +35.0 (placed, ideal clocks, not judged)
+     - -285.1 (two scan lockup paths, not judged)
+     - not timed
+     - not routed
+     - not routed
+     - 5,631.5 at synthesis

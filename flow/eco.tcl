@@ -87,7 +87,8 @@ if {$repair_setup} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$::env(DLSYNC_REPAIR_OPTIONS)
 }
 if {$hold < $::env(DLSYNC_ECO_HOLD_MARGIN)} {
-  repair_timing -hold -hold_margin $::env(DLSYNC_ECO_HOLD_MARGIN)
+  source $::env(DLSYNC_FLOW_DIR)/repair_rounds.tcl
+  repair_hold_rounds repair_timing $::env(DLSYNC_ECO_HOLD_MARGIN)
 }
 
 # Legalize the new and resized cells, and route the touched nets again

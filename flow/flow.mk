@@ -51,8 +51,19 @@ $(FLOW_SETTINGS): FORCE
 .PHONY: FORCE
 FORCE:
 
+# A stamp that holds the checksums of its inputs and is rewritten only when their content changes, so that a
+# stage runs again for a changed input and never for a new date alone: $(1) stamp, $(2) inputs
+define CONTENT_STAMP
+@mkdir -p $(dir $(1))
+@sha256sum $(2) | sed 's| $(FLOW_ROOT)/| |' | cmp -s - $(1) || sha256sum $(2) | sed 's| $(FLOW_ROOT)/| |' > $(1)
+endef
+
+START_STAMP = $(FLOW_BUILD)/stamps/start.sum
+$(START_STAMP): $(NETLIST) $(OUTLINE) $(FLOW_SETTINGS) FORCE
+	$(call CONTENT_STAMP,$@,$(NETLIST) $(FLOW_SDC) $(OUTLINE) $(FLOW_SCRIPTS) $(FLOW_SETTINGS))
+
 # Hand the netlist and constraints to the layout run; a change restarts it at the floorplan
-$(RESULTS)/1_2_yosys.v: $(NETLIST) $(FLOW_SDC) $(OUTLINE) $(FLOW_SCRIPTS) $(FLOW_SETTINGS)
+$(RESULTS)/1_2_yosys.v: $(START_STAMP)
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/2_*.odb $(RESULTS)/3_*.odb
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
@@ -107,17 +118,22 @@ equivalence: $(NETLIST)
 STAMPS = $(FLOW_BUILD)/stamps
 LOGS   = $(call ORFS_LOGS,$(FLOW_BUILD))
 CTS_SCRIPTS    = $(addprefix $(FLOW_ROOT)/flow/,hooks/cts_pre.tcl hooks/cts_post.tcl clock_history.tcl clock_sram.tcl clock_half.tcl \
-  clock_report.tcl scan_reorder.tcl report_unrepaired.tcl spares_keep.tcl spares_timing.tcl repair_rounds.tcl clock_depth.tcl sram_pin_slack.tcl)
+  clock_report.tcl scan_reorder.tcl report_unrepaired.tcl spares_keep.tcl spares_timing.tcl clock_depth.tcl sram_pin_slack.tcl)
 ROUTE_SCRIPTS  = $(FLOW_ROOT)/flow/hooks/grt_pre.tcl $(FLOW_ROOT)/flow/repair_rounds.tcl
 FINISH_SCRIPTS = $(FLOW_ROOT)/flow/hooks/final_report_pre.tcl
 
-$(STAMPS)/cts: $(CTS_SCRIPTS)
+$(STAMPS)/%.sum: FORCE
+	$(call CONTENT_STAMP,$@,$($(call uppercase,$*)_SCRIPTS))
+
+uppercase = $(subst cts,CTS,$(subst route,ROUTE,$(subst finish,FINISH,$(1))))
+
+$(STAMPS)/cts: $(STAMPS)/cts.sum
 	mkdir -p $(STAMPS) && rm -f $(RESULTS)/4_*.odb $(RESULTS)/4_*.sdc && touch $@
 
-$(STAMPS)/route: $(ROUTE_SCRIPTS) $(STAMPS)/cts
+$(STAMPS)/route: $(STAMPS)/route.sum $(STAMPS)/cts
 	mkdir -p $(STAMPS) && rm -f $(RESULTS)/5_*.odb $(RESULTS)/5_*.sdc && touch $@
 
-$(STAMPS)/finish: $(FINISH_SCRIPTS) $(STAMPS)/route
+$(STAMPS)/finish: $(STAMPS)/finish.sum $(STAMPS)/route
 	mkdir -p $(STAMPS) && rm -f $(RESULTS)/6_*.odb $(RESULTS)/6_*.sdc && touch $@
 
 # Clock tree: SRAMs ahead of the flops, clk_half padded, setup and hold repaired at both corners
@@ -139,18 +155,18 @@ final-report: finish
 # extracted parasitics, in each mode's own constraints, only where setup, hold, slews or loads still fail. The
 # result replaces the routed database, so the final stage runs again.
 FLOW_ECO_MODES ?= func:$(FLOW_SDC) shift:$(FLOW_ROOT)/constraints/shift.sdc
+ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl clock_balance.tcl spares_timing.tcl repair_rounds.tcl)
+ECO_SUMS    = sha256sum $(RESULTS)/5_route.odb $(ECO_SCRIPTS) | sed 's| $(FLOW_ROOT)/| |'
 eco: route
-	@if [ ! -f $(STAMPS)/eco ] || [ $(RESULTS)/5_route.odb -nt $(STAMPS)/eco ] || \
-	    [ $(FLOW_ROOT)/flow/eco.tcl -nt $(STAMPS)/eco ] || [ $(FLOW_ROOT)/flow/clock_balance.tcl -nt $(STAMPS)/eco ] || \
-	    [ $(FLOW_ROOT)/flow/spares_timing.tcl -nt $(STAMPS)/eco ]; then \
+	@if ! $(ECO_SUMS) | cmp -s - $(STAMPS)/eco; then \
 	  ( $(call RUN_PNR_SCRIPT,$(FLOW_BUILD),$(FLOW_ROOT)/flow/clock_balance.tcl,5_4_clock_balance) ) || exit 1; \
 	  for entry in $(FLOW_ECO_MODES); do \
 	    ( export DLSYNC_ECO_MODE=$${entry%%:*} DLSYNC_ECO_SDC=$${entry#*:}; \
 	      $(call RUN_PNR_SCRIPT,$(FLOW_BUILD),$(FLOW_ROOT)/flow/eco.tcl,5_4_eco_$${entry%%:*}) ) || exit 1; \
 	  done; \
-	  touch $(STAMPS)/eco; \
+	  $(ECO_SUMS) > $(STAMPS)/eco; \
 	else \
-	  echo "eco: the routed database is unchanged since the last ECO"; \
+	  echo "eco: the routed database and the ECO scripts are unchanged since the last ECO"; \
 	fi
 
 # Final database, DEF and netlist, with the final report
@@ -200,3 +216,13 @@ equivalence-placed: place
 	$(call RUN_EQUIVALENCE_PLACED,$(FLOW_TOP),$(FLOW_RTL),$(PLACED_EQ_NETLIST),$(SYNTH_DIR)/stages,$(PLACED_EQ_DIR),$(PLACED_EQ_LEFT_OUT))
 
 flow-place: equivalence-placed
+
+# Hold repair at global route on the tree stage's database, in one call and in rounds, each from the same start
+# (review item R12)
+.PHONY: hold-rounds-compare
+hold-rounds-compare: cts
+	for style in single rounds; do \
+	  ( export DLSYNC_HOLD_STYLE=$$style; \
+	    $(call RUN_PNR_SCRIPT,$(FLOW_BUILD),$(FLOW_ROOT)/tests/hold_rounds/compare.tcl,9_hold_$$style) ) || exit 1; \
+	done
+	grep -h '^hold_compare:' $(LOGS)/9_hold_single.log $(LOGS)/9_hold_rounds.log | tee $(REPORTS)/hold_rounds_compare.txt

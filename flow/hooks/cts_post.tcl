@@ -39,9 +39,10 @@ set_case_analysis 0 [get_ports scan_mode]
 set ::env(DLSYNC_UNREPAIRED_REPORT) $::env(DLSYNC_REPORTS)/cts_unrepaired.tsv
 source $::env(DLSYNC_FLOW_DIR)/report_unrepaired.tcl
 
-# Repair setup, then hold in rounds, at both corners, then legalize
-source $::env(DLSYNC_FLOW_DIR)/repair_rounds.tcl
-repair_timing_rounds repair_timing_helper
+# Repair setup and hold at both corners, then legalize. Hold is repaired in one call here: in rounds, the
+# repair stopped with 91 endpoints under the margin, which the routed ECO then took 324 buffers to mend (run
+# route-22).
+repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -298,10 +298,10 @@ for {set round 0} {$round < $rounds} {incr round} {
 # Hang each SRAM on its best choice and legalize the branch cells. Feeds that tap one net would stand at its pins
 # nearest to the SRAMs, often on one spot. In release 2.2 six of them stood within 1.3 um of a clk_core leaf buffer
 # at a weak point of the grid and set the block's worst drop (review item R12), so a feed that lands within
-# 2.5 um of another steps four rows at a time, up and down by turns, until it stands clear.
+# 5 um of another steps four rows at a time, up and down by turns, until it stands clear.
 set tapped {}
 set feed_row_step [expr {4 * 270 * $dbu / 1000}]
-set feed_clearance [expr {2.5 * $dbu}]
+set feed_clearance [expr {5.0 * $dbu}]
 set feed_places {}
 foreach entry $srams {
   lassign $entry inst_name pin_name pin_place driver_name feed_name gate_name

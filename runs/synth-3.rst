@@ -1,0 +1,34 @@
+synth-3: release 3.0's RTL at 888.9 ps
+======================================
+
+Run ``synth-3`` is ``make synth`` of commit ``c66c5a1``: release 2.3's
+``UNLOCK`` change in the RTL, ``ID`` 0x444C_5305, and the functional
+constraints at the fast grade (``DLSYNC_CLK_CORE_PS`` 888.889, from
+``GRADE=1125``). Synthesis took 7 s at 8 threads.
+
+.. code-block:: text
+
+   [SEQ-011] module dlsync: 57 clock gates for 322 bits, of which 0 keep a multiplexer
+   [FLOW-040] 35579 cells, 9157 of them registers, area 18284.2; the clock of 889 ps is met with 0 ps to spare, by an estimate of the layout
+   [FLOW-046] the latest path runs from correlator.select[0]$_SDFF_PP0_/QN to correlator.i_tree.level[8].reduce.operand[89]$_DFF_P_/D
+
+================================== ============== ============== ==============
+Item                               release 2.2    release 2.3    synth-3
+                                   (941.2 ps)     RTL (941.2 ps) (888.9 ps)
+================================== ============== ============== ==============
+Cells                              35,354         35,170         35,579
+Registers                          9,155          9,157          9,157
+Area with the SRAMs (um2)          18,265.9       18,249.4       18,284.2
+Estimate at the period             +1 ps          +3 ps          0 ps
+Kit cells by the utilization check 5,611.0 um2    not read       5,631.5 um2
+================================== ============== ============== ==============
+
+The release 2.3 column is the synthesis of the patched RTL that sign-off of
+release 2.3 proved its layout against (run ``signoff-19``). The two new
+registers and the gates of ``UNLOCK`` cost little; the faster clock grew the
+netlist by 409 cells and 34.8 um2 of area against that synthesis, all of it
+in sizing and adder structure, since no register was added.
+
+With these 5,631.5 um2 the utilization check reads 56.90% before spares,
+which leaves 31.2 um2 under 57.00%. Run ``spares-4`` derives the spare count
+from it.

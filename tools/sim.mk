@@ -48,3 +48,15 @@ mkdir -p $(dir $(3)); status=0; \
   grep '^$(1):' $(3) || true; \
   if [ $$status -ne 0 ] || ! grep -q '^$(1): PASS' $(3); then grep -m5 '^ERROR' $(3) || true; exit 1; fi
 endef
+
+# The workload on a final netlist in the simulator, with each pin's activity written as SAIF under the bench's
+# dlsync_tb/dut: $(1) cell models, $(2) netlist, $(3) case folder, $(4) SAIF file, $(5) log
+define RUN_WORKLOAD_ACTIVITY
+@mkdir -p $(dir $(4))
+@$(POPPY) sim --top dlsync_tb --threads $(SIM_THREADS) --seed 1 $(1) $(wildcard tb/models/fakeram*.v) $(2) tb/dlsync_tb.sv \
+  +test=workload +cases=$(3) +period_ns=$(CORE_PERIOD_NS) --activity $(4) --activity-scope dlsync_tb.dut \
+  > $(5) 2>&1 || (tail -30 $(5); false)
+@if grep -q '^BENCH FAIL' $(5) || ! grep -qx 'BENCH PASS' $(5); then tail -30 $(5); false; fi
+@test -s $(4) || { echo "workload activity: no SAIF at $(4)"; false; }
+@grep '^FIGURE' $(5) || true
+endef

@@ -176,6 +176,40 @@ layout-floorplan-picture: finish
 sram-clock-check: finish
 	python3 $(FLOW_ROOT)/scripts/check_sram_clocks.py --def $(RESULTS)/6_final.def
 
+# Static drop of the routed layout, twice: as the final report computes it, and with the workload's activity, the
+# typical corner and supply and the specification's SRAM power, which sign-off's drop analysis assumes. The final
+# report's own figures rest on default activity at the slow corner (run ir-1). DROP_RESULTS may name another
+# build's results, and GRADE must be the grade that the layout was signed off at.
+DROP_RESULTS ?= $(RESULTS)
+DROP_WORK    ?= $(FLOW_BUILD)/drop
+DROP_CASES   ?= $(FLOW_ROOT)/tests/cases
+DROP_LIMITS  ?= $(FLOW_ROOT)/signoff/dlsync.limits.toml
+DROP_SCOPE   ?= dlsync_tb/dut
+DROP_SAIF     = $(DROP_WORK)/workload.saif
+DROP_LOGS     = $(call ORFS_LOGS,$(DROP_WORK))
+DROP_MACRO_MW = $(shell python3 -c "import tomllib; power = tomllib.load(open('$(DROP_LIMITS)', 'rb'))['power']; \
+  print(' '.join(f'{name} {mw}' for name, mw in power['macro_mw'].items()))")
+
+.PHONY: drop-report
+drop-report: $(if $(filter $(RESULTS),$(DROP_RESULTS)),finish)
+	@test -n "$(DROP_MACRO_MW)" || { echo "drop-report: no [power] macro_mw in $(DROP_LIMITS)"; exit 1; }
+	mkdir -p $(DROP_WORK) && rm -f $(DROP_WORK)/drop_*.txt $(DROP_SAIF)
+	python3 $(FLOW_ROOT)/scripts/cell_models.py --netlist $(DROP_RESULTS)/6_final.v --output $(DROP_WORK)/cells.v
+	$(call RUN_WORKLOAD_ACTIVITY,$(DROP_WORK)/cells.v,$(DROP_RESULTS)/6_final.v,$(DROP_CASES),$(DROP_SAIF),$(DROP_WORK)/workload.log)
+	@for mode in stock workload; do \
+	  echo "drop-report: $$mode"; \
+	  ( export DLSYNC_DROP_MODE=$$mode DLSYNC_DROP_RESULTS=$(DROP_RESULTS) DLSYNC_DROP_REPORTS=$(DROP_WORK) \
+	      DLSYNC_DROP_SAIF=$(DROP_SAIF) DLSYNC_DROP_SCOPE=$(DROP_SCOPE) DLSYNC_MACRO_MW='$(DROP_MACRO_MW)'; \
+	    $(call RUN_PNR_SCRIPT,$(DROP_WORK),$(FLOW_ROOT)/flow/report_drop.tcl,6_drop_$$mode) > /dev/null ) || \
+	    { tail -20 $(DROP_LOGS)/6_drop_$$mode.log; exit 1; }; \
+	  test $$(grep -c ' worst ' $(DROP_WORK)/drop_$$mode.txt) -eq 2 || \
+	    { echo "drop-report: FAIL no worst pin of both nets in $(DROP_WORK)/drop_$$mode.txt"; exit 1; }; \
+	done
+	@echo "drop-report: the final report's own figures"
+	@grep -E 'Net  |Total power|Supply voltage|Worstcase IR drop|Percentage drop' \
+	  $(subst /results/,/logs/,$(DROP_RESULTS))/6_report.log || echo "drop-report: no final report log beside $(DROP_RESULTS)"
+	@for mode in stock workload; do echo "drop-report: $$mode"; cat $(DROP_WORK)/drop_$$mode.txt; done
+
 # Everything from placement to the GDS
 layout: gds final-report sram-clock-check layout-routed-picture layout-floorplan-picture
 

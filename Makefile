@@ -50,6 +50,7 @@ help:
 	@echo "make check-targets  floorplan and scan targets of the placed design"
 	@echo "make pin-faults     the pin table's checks, each shown failing on a planted fault"
 	@echo "make layout         the flow from synthesis to the routed, filled GDS"
+	@echo "make drop-report    static drop as the final report takes it and at the workload's power and typical supply"
 	@echo "make own-checks     the project's own checks of the routed design"
 	@echo "make xprop-faults   the unknown-output bench on a netlist with STATUS bit 11's read data open, where it must fail"
 	@echo "make spare-report   spare cells of the placed design against flow/spares.csv"

@@ -647,3 +647,12 @@ its name.
      - not placed
      - not routed
      - not synthesized
+   * - ir-1
+     - b7bf73d, on the build of signoff-19 (12213ab)
+     - the final report's static drop of release 2.3 (5.49% VDD, 5.78% VSS at default activity and the slow corner) traced item by item; make drop-report with the workload's activity, the typical supply and the assumed SRAM power gave 47.39 mW and 0.49% and 0.68% at sign-off's worst pins, against sign-off's 0.42% and 0.51%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -158,8 +158,8 @@ Corner and supply
   final report does. Why the second corner changes the first's power was not
   traced.
 Layer resistance
-  ``setRC.tcl`` gives M1 to M7 and V1 to V8 per length. Times each layer's
-  width these equal sign-off's values (M1 1.268, M2 0.832, M7 0.401 ohm a
+  ``setRC.tcl`` gives M1 to M7 per length and V1 to V8 per cut. Times each
+  layer's width these equal sign-off's values (M1 1.268, M2 0.832, M7 0.401 ohm a
   square, V1 17.2 ohm a cut). The hook ``final_report_pre.tcl`` gives M8 and
   M9 8.4e-3 and 8.9e-3 kohm/um, 0.336 and 0.356 ohm a square at their width
   of 0.04 um, where sign-off takes 0.401. Setting sign-off's values changed

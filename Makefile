@@ -27,12 +27,11 @@ export DLSYNC_CLK_CORE_PS := $(CLK_CORE_PS)
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
-include flow/eco.mk
 include scripts/checks.mk
 include tools/views.mk
 include flow/views.mk
 
-.PHONY: eco-sram-data eco-signoff-ci eco-signoff-run signoff-2.2 lef-pins gds-layers gds-layers-faults layout-change-picture help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window gate-cost
+.PHONY: lef-pins help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window gate-cost
 
 help:
 	@echo "make cases          regenerate tests/cases from the reference model"
@@ -41,11 +40,10 @@ help:
 	@echo "make sim            every bench run in the simulator (four states)"
 	@echo "make bench-verilator every bench run in Verilator"
 	@echo "make sram-data      no data-pin change at an idle SRAM over every bench run of the RTL"
-	@echo "make eco-sram-data  the same on release 2.3's patched RTL and cases"
 	@echo "make sram-data-faults  the same check on the energy banks' write-data gates stuck open, where it must fail"
 	@echo "make synth | floorplan | place | place-report | place-check | layout-picture"
 	@echo "make layout-floorplan-picture  the routed block with SRAMs, units and pin groups"
-	@echo "make signoff-ci     sign-off of lock, design, bench and mutants"
+	@echo "make signoff-ci     sign-off of lock, design, bench, coverage and mutants"
 	@echo "make signoff-early  sign-off's early checks on the placed DEF"
 	@echo "make check-targets  floorplan and scan targets of the placed design"
 	@echo "make pin-faults     the pin table's checks, each shown failing on a planted fault"
@@ -59,14 +57,9 @@ help:
 	@echo "make views-sdc-faults  the constraints read-back, shown failing on planted faults"
 	@echo "make power-window   sign-off's power over the workload's steady window, and both power figures split"
 	@echo "make gate-cost      the energy banks' write-data gates: their power against what they save"
-	@echo "make signoff        release 2.3: 2.2's layout, the change, sign-off, own checks, steady-window power and views"
-	@echo "make signoff-2.2    release 2.2 alone: layout, sign-off, own checks, steady-window power and views"
-	@echo "make eco-unlock-sim release 2.3's register core: UNLOCK set, cleared and kept by an event over a clear"
-	@echo "make eco-unlock-sim-fault  the same bench with the clear winning, where it must fail"
-	@echo "make gds-layers     mask layers that differ between the GDS of releases 2.2 and 2.3 (metal and via only)"
-	@echo "make gds-layers-faults  the GDS layer comparison on planted faults in a small synthetic layout, or in"
-	@echo "                    a copy of GDS_FAULTS_FROM=<gds>"
-	@echo "make layout-change-picture  the wires that release 2.3 added and removed, and its spares in use"
+	@echo "make signoff        the layout, sign-off, own checks, steady-window power, views and LEF pins"
+	@echo "make unlock-sim     the register core's UNLOCK: set, cleared, and kept by an event over a clear"
+	@echo "make unlock-sim-fault  the same bench with the clear winning, where it must fail"
 	@echo "make ci             everything that CI runs"
 
 # Reference model and generated cases
@@ -115,19 +108,6 @@ sram-data-faults: $(RTL_FILES) tests/sram_data/energy_gate_open.patch scripts/sr
 	  echo "sram-data-faults: FAIL misses outside the energy banks"; exit 1; fi; \
 	echo "sram-data-faults: pass: the bench passed, and the check failed at all four energy banks and nowhere else"
 
-# The same check on release 2.3's patched RTL and cases, the run unlock included
-ECO_RUNS := $(RUNS) unlock
-ECO_SRAM_DATA_LOGS = $(addprefix $(SRAM_DATA)/eco/,$(addsuffix .log,$(ECO_RUNS)))
-
-eco-sram-data: eco-sources
-	$(MAKE) --no-print-directory $(ECO_SRAM_DATA_LOGS)
-	python3 scripts/sram_data_pins.py --expect $(SRAM_COUNT) $(ECO_SRAM_DATA_LOGS)
-
-$(SRAM_DATA)/eco/%.log: $(ECO_STAMP) tb/dlsync_tb.sv $(wildcard tb/models/*.v) $(SRAM_DATA_MONITOR)
-	@echo "sram-data: run $* of release 2.3"
-	$(call RUN_BENCH_MONITOR,$*,$@.tmp,$(ECO_RTL),+cases=$(ECO_SOURCES)/tests/cases)
-	mv $@.tmp $@
-
 # Bench in the simulator, one log a run
 sim: $(addprefix $(BUILD)/sim/,$(addsuffix .log,$(RUNS)))
 
@@ -158,46 +138,20 @@ signoff-early: place-report $(PIN_START)
 check-targets: place-report
 	python3 scripts/check_targets.py --def $(RESULTS)/3_place.def --config flow/config.mk
 
-# Whole sign-off of release 2.3: release 2.2's layout from its sources, checked against its released checksums,
-# the change on its routed database, sign-off's run, then the own checks on the same parasitics, the slack on
-# the changed paths, the mask layers and LEF pins against release 2.2's, the power over the workload's steady
-# window, the cost of the energy banks' write-data gates and the views. Every step runs even where an earlier
-# one failed.
+# Whole sign-off: the layout, sign-off's run, then the own checks on the same parasitics, the power over the
+# workload's steady window, the cost of the energy banks' write-data gates, the views and the LEF pins. Every
+# step runs even where an earlier one failed.
 SIGNOFF_LOGS := $(BUILD)/logs
-ECO_SIGNOFF   = $(BUILD)/signoff/dlsync-eco
-ECO_CHECKS    = CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=$(BUILD)/checks-eco CHECKS_PARASITICS=$(ECO_SIGNOFF)/parasitics \
-  CHECKS_CONSTRAINTS=$(ECO_SOURCES)/constraints SPARE_IN_USE=eco/spares_in_use.txt
-ECO_POWER     = POWER_CONFIG=signoff/dlsync_eco_steady.toml POWER_STEADY=$(BUILD)/signoff/eco-steady \
-  POWER_WHOLE=$(ECO_SIGNOFF) POWER_NETLIST=$(ECO_RESULTS)/6_final.v
-ECO_VIEWS     = VIEWS_FROM=$(ECO_RESULTS) VIEWS_SIGNOFF=$(abspath $(ECO_SIGNOFF))/parasitics \
-  VIEWS_CONSTRAINTS=$(ECO_SOURCES)/constraints
 
-signoff: eco-layout
-	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory eco-paths || status=1; \
-	$(MAKE) --no-print-directory gds-layers || status=1; \
-	$(MAKE) --no-print-directory layout-change-picture || status=1; \
-	$(MAKE) --no-print-directory power-window $(ECO_POWER) || status=1; \
-	$(MAKE) --no-print-directory gate-cost $(ECO_POWER) || status=1; \
-	$(MAKE) --no-print-directory views $(ECO_VIEWS) || status=1; \
-	$(MAKE) --no-print-directory lef-pins || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see above and signoff/pending"; fi; \
-	exit $$status
-
-eco-signoff-run: eco-layout eco-synth
-	signoff run $(SIGNOFF_ECO_CONFIG) -j 8
-
-# Whole sign-off of release 2.2 alone, as it was released
-signoff-2.2: layout
+signoff: layout
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS_PARASITICS=$(BUILD)/signoff/dlsync/parasitics || status=1; \
 	$(MAKE) --no-print-directory power-window || status=1; \
 	$(MAKE) --no-print-directory gate-cost || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff-2.2: not signed off, see above"; fi; \
+	$(MAKE) --no-print-directory lef-pins || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see above and signoff/pending"; fi; \
 	exit $$status
 
 signoff-run: $(PIN_START)
@@ -234,68 +188,35 @@ gate-cost:
 	python3 scripts/gate_cost.py $(POWER_WHOLE) --netlist $(POWER_NETLIST) | tee $(POWER_WHOLE)/gate_cost.txt
 	python3 scripts/gate_cost.py $(POWER_STEADY) --netlist $(POWER_NETLIST) | tee $(POWER_STEADY)/gate_cost.txt
 
-# Sign-off of release 2.3's patched sources: lock, design, bench, coverage and mutants
-SIGNOFF_ECO_CONFIG := signoff/dlsync_eco.toml
-
-eco-signoff-ci: eco-sources
-	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco-ci
-
-# Directed bench of release 2.3's register core: UNLOCK set by an event, cleared by writing 1 to STATUS bit 11,
-# kept by an event in the cycle of a clear, and read back with ID 0x444C_5304
+# Directed bench of the register core: UNLOCK set by an event, cleared by writing 1 to STATUS bit 11, kept by
+# an event in the cycle of a clear, and read back with ID 0x444C_5305
 UNLOCK_BENCH := tests/unlock/registers_core_tb.sv
 UNLOCK_UNITS := rtl/dlsync_registers_core.sv rtl/dlsync_sync.sv
 UNLOCK_SIM := $(BUILD)/unlock_sim
 UNLOCK_FAULT := $(UNLOCK_SIM)/clear_wins
 UNLOCK_EVENT_WINS := event wins over a clear in the same cycle
 
-.PHONY: eco-unlock-sim eco-unlock-sim-fault
+.PHONY: unlock-sim unlock-sim-fault
 
-eco-unlock-sim: eco-sources $(UNLOCK_BENCH)
-	$(call RUN_DIRECTED,registers_core_tb,$(addprefix $(ECO_SOURCES)/,$(UNLOCK_UNITS)) $(UNLOCK_BENCH),$(UNLOCK_SIM)/eco.log)
+unlock-sim: $(UNLOCK_UNITS) $(UNLOCK_BENCH)
+	$(call RUN_DIRECTED,registers_core_tb,$(UNLOCK_UNITS) $(UNLOCK_BENCH),$(UNLOCK_SIM)/rtl.log)
 
-# The same bench on a copy of the patched RTL in which the clear wins over the event: it must fail at the
-# event-wins check and at no other
-eco-unlock-sim-fault: eco-sources $(UNLOCK_BENCH) tests/faults/unlock_clear_wins.patch
-	rm -rf $(UNLOCK_FAULT) && mkdir -p $(UNLOCK_FAULT) && cp -r $(ECO_SOURCES)/rtl $(UNLOCK_FAULT)/
+# The same bench on a copy of the RTL in which the clear wins over the event: it must fail at the event-wins
+# check and its read-back, and at no other
+unlock-sim-fault: $(UNLOCK_UNITS) $(UNLOCK_BENCH) tests/faults/unlock_clear_wins.patch
+	rm -rf $(UNLOCK_FAULT) && mkdir -p $(UNLOCK_FAULT) && cp -r rtl $(UNLOCK_FAULT)/
 	patch -s -p1 -d $(UNLOCK_FAULT) < tests/faults/unlock_clear_wins.patch
 	@if ( $(call RUN_DIRECTED,registers_core_tb,$(addprefix $(UNLOCK_FAULT)/,$(UNLOCK_UNITS)) $(UNLOCK_BENCH),$(UNLOCK_FAULT)/sim.log) ); then \
-	  echo "eco-unlock-sim-fault: FAIL the bench passed with the clear winning"; exit 1; fi; \
+	  echo "unlock-sim-fault: FAIL the bench passed with the clear winning"; exit 1; fi; \
 	grep -q '^registers_core_tb: FAIL' $(UNLOCK_FAULT)/sim.log \
-	  || { echo "eco-unlock-sim-fault: FAIL the bench did not run to its verdict"; exit 1; }; \
+	  || { echo "unlock-sim-fault: FAIL the bench did not run to its verdict"; exit 1; }; \
 	grep -q '^registers_core_tb: $(UNLOCK_EVENT_WINS), .*: WRONG' $(UNLOCK_FAULT)/sim.log \
-	  || { echo "eco-unlock-sim-fault: FAIL no miss at the event-wins check"; exit 1; }; \
+	  || { echo "unlock-sim-fault: FAIL no miss at the event-wins check"; exit 1; }; \
 	if grep ': WRONG' $(UNLOCK_FAULT)/sim.log | grep -v '$(UNLOCK_EVENT_WINS)\|reads the flag kept by the event'; then \
-	  echo "eco-unlock-sim-fault: FAIL misses outside the event-wins check"; exit 1; fi; \
-	echo "eco-unlock-sim-fault: pass: the bench failed at the event-wins check and its read-back only"
-
-# Mask layers of release 2.2's GDS against release 2.3's, compared flat: only metal and via layers may differ.
-# The script needs the klayout module, which $(PYTHON_EXE) has.
-GDS_BEFORE        ?= $(RESULTS)/6_final.gds
-GDS_AFTER         ?= $(ECO_RESULTS)/6_final.gds
-GDS_LAYERS_REPORT ?= $(ECO_REPORTS)/gds_layers.txt
-GDS_LAYERS_JOBS   ?= 2
-GDS_FAULTS_FROM   ?=
-KLAYOUT_PYTHON     = $(or $(PYTHON_EXE),python3)
-
-gds-layers:
-	$(KLAYOUT_PYTHON) scripts/gds_layers.py --before $(GDS_BEFORE) --after $(GDS_AFTER) --output $(GDS_LAYERS_REPORT) \
-	  --jobs $(GDS_LAYERS_JOBS)
-
-gds-layers-faults:
-	$(KLAYOUT_PYTHON) tests/gds_layers/run_faults.py $(GDS_FAULTS_FROM) --jobs $(GDS_LAYERS_JOBS) \
-	  --work $(BUILD)/gds_layers_faults/$(if $(GDS_FAULTS_FROM),layout,synthetic)
-
-# Picture of the change: the window around the shapes that differ on the changed layers
-CHANGE_BEFORE ?= $(RESULTS)/6_final.gds
-CHANGE_AFTER  ?= $(ECO_RESULTS)/6_final.gds
-CHANGE_DEF    ?= $(ECO_RESULTS)/6_final.def
-CHANGE_SPARES ?= eco/spares_in_use.txt
-
-layout-change-picture:
-	$(KLAYOUT_PYTHON) flow/picture_change.py --before $(CHANGE_BEFORE) --after $(CHANGE_AFTER) --def $(CHANGE_DEF) \
-	  --spares $(CHANGE_SPARES) --output doc/layout_change.png
+	  echo "unlock-sim-fault: FAIL misses outside the event-wins check"; exit 1; fi; \
+	echo "unlock-sim-fault: pass: the bench failed at the event-wins check and its read-back only"
 
 # Everything that CI runs
-ci: test-model sram-data sram-data-faults signoff-ci flow-place pin-faults signoff-early check-targets \
-  spare-report spare-faults eco-signoff-ci eco-sram-data eco-unlock-sim eco-unlock-sim-fault gds-layers-faults
+ci: test-model sram-data sram-data-faults signoff-ci unlock-sim unlock-sim-fault flow-place \
+  pin-faults signoff-early check-targets spare-report spare-faults
 	@echo "ci: all steps passed"

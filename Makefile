@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 BUILD := build
-RUNS := workload fraction track multipath void edge resets host range
+RUNS := workload fraction track multipath void edge resets host range unlock
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SIGNOFF_CONFIG := signoff/dlsync.toml
 PIN_START := $(BUILD)/pins/release_1.1.def

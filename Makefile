@@ -31,7 +31,7 @@ include scripts/checks.mk
 include tools/views.mk
 include flow/views.mk
 
-.PHONY: lef-pins help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window gate-cost
+.PHONY: lef-pins help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-ci-1062 signoff-early check-targets ci signoff signoff-run power-window gate-cost
 
 help:
 	@echo "make cases          regenerate tests/cases from the reference model"
@@ -43,7 +43,8 @@ help:
 	@echo "make sram-data-faults  the same check on the energy banks' write-data gates stuck open, where it must fail"
 	@echo "make synth | floorplan | place | place-report | place-check | layout-picture"
 	@echo "make layout-floorplan-picture  the routed block with SRAMs, units and pin groups"
-	@echo "make signoff-ci     sign-off of lock, design, bench, coverage and mutants"
+	@echo "make signoff-ci     sign-off of lock, design, bench, coverage and mutants at 1,125 MHz"
+	@echo "make signoff-ci-1062  sign-off of lock, design and bench at 1,062.5 MHz"
 	@echo "make signoff-early  sign-off's early checks on the placed DEF"
 	@echo "make check-targets  floorplan and scan targets of the placed design"
 	@echo "make pin-faults     the pin table's checks, each shown failing on a planted fault"
@@ -127,9 +128,14 @@ $(BUILD)/verilator/%.log: $(BUILD)/verilator/dlsync_tb tests/cases/%/meta.hex
 	$(call RUN_BENCH_VERILATOR,$<,$*,$@.tmp)
 	mv $@.tmp $@
 
-# Sign-off of the sources, and of the placed design's constraints
+# Sign-off of the sources at both grades, and of the placed design's constraints
+SIGNOFF_CI_JOBS ?= 3
+
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(SIGNOFF_CI_JOBS)
+
+signoff-ci-1062:
+	signoff run signoff/dlsync_1062.toml --only lock,design,bench --out $(BUILD)/signoff/ci-1062 -j $(SIGNOFF_CI_JOBS)
 
 signoff-early: place-report $(PIN_START)
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
@@ -217,6 +223,6 @@ unlock-sim-fault: $(UNLOCK_UNITS) $(UNLOCK_BENCH) tests/faults/unlock_clear_wins
 	echo "unlock-sim-fault: pass: the bench failed at the event-wins check and its read-back only"
 
 # Everything that CI runs
-ci: test-model sram-data sram-data-faults signoff-ci unlock-sim unlock-sim-fault flow-place \
+ci: test-model sram-data sram-data-faults signoff-ci signoff-ci-1062 unlock-sim unlock-sim-fault flow-place \
   pin-faults signoff-early check-targets spare-report spare-faults
 	@echo "ci: all steps passed"

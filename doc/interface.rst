@@ -13,7 +13,7 @@ budgets count from the mean clock arrival at those registers.
 ================== ===== ====== ============ ==============================================================
 Port               Width Dir    Clock        Function
 ================== ===== ====== ============ ==============================================================
-``clk_core``       1     in                  core clock, 1,062.5 MHz
+``clk_core``       1     in                  core clock, 1,125 MHz, or 1,062.5 MHz at the slower grade
 ``clk_half``       1     in                  ``clk_core`` / 2, edge-aligned
 ``clk_dfe``        1     in                  front-end clock, 245.76 MHz
 ``clk_reg``        1     in                  register-port clock, 250 MHz
@@ -97,7 +97,7 @@ writes. Unlisted bits read 0. Write to a read-only register has no effect.
 ========= ============ ====== ================================================================================
 Address   Name         Access Fields (reset value)
 ========= ============ ====== ================================================================================
-0x000     ``ID``       RO     [31:0] 0x444C_5304 in release 2.3 (see the release table below)
+0x000     ``ID``       RO     [31:0] 0x444C_5305 in release 3.0 (see the release table below)
 0x001     ``CTRL``     RW     [0] ``ENABLE`` (0), [12:8] ``PREAMBLE`` (0)
 0x002     ``INPUT``    RW     [3:0] ``ROUND_SHIFT`` (0)
 0x003     ``WINDOW``   RW     [11:0] ``WIN_START`` (64), legal 33 to 4,095; [19:16] ``WIN_LOG2`` (12), legal 5 to 12
@@ -127,6 +127,8 @@ Release ``ID``        Change at the ports
 2.1     0x444C_5303   none: release 2.0 in a new layout with every pin where release 1.1 has it
 2.2     0x444C_5303   none: release 2.1 in a new layout with spare cells in its base layers
 2.3     0x444C_5304   ``STATUS[11]`` ``UNLOCK``, made in the metal and via layers of release 2.2
+3.0     0x444C_5305   none beyond ``ID``: ``clk_core`` at 1,125 MHz, and 1,062.5 MHz at the
+                      slower grade
 ======= ============= ==========================================================================
 
 Release 2.0 is a new layout of the same ports and outline, with its pins on the
@@ -143,6 +145,11 @@ Release 2.3 changes only the wiring of release 2.2's layout. Its pins, abstract,
 outline, modes and port budgets are those of release 2.2, and at the ports it
 differs only in ``STATUS[11]`` and the ``ID`` value (:doc:`specification`,
 Release 2.3).
+
+Release 3.0 keeps the function, register map and protocol of release 2.3, and
+its pins and outline. It is signed off at two grades on one layout, with
+``clk_core`` at 1,125 MHz and at 1,062.5 MHz and ``clk_half`` at half of
+either, and both grades read the same ``ID``.
 
 ``LOCK`` equals ``tim_lock``. ``ALIGNED`` is high while a locked timing is
 applied and the lock has not been lost since. ``RANGE`` is set when a timing

@@ -9,8 +9,9 @@ resampled stream to the FFT on the east port. The modem carries two
 instances, one per component carrier, so the block is hardened once as a
 single flat level and delivered with its own abstract and timing views.
 
-The block is built in ASAP7 and closed at 1,062.5 MHz at the SS corner
-(0.63 V, 100 C). Ports, registers and the register-port protocol are in
+The block is built in ASAP7 and closed at 1,125 MHz at the SS corner
+(0.63 V, 100 C), and the same layout is also signed off at 1,062.5 MHz as a
+slower grade. Ports, registers and the register-port protocol are in
 :doc:`interface`. The algorithms follow the thesis on downlink timing
 synchronization for the GMC-TDD-XDMA system, chapter 4 (frame
 synchronization, integer and FIR interpolation) and chapter 5 (the
@@ -21,10 +22,11 @@ Data flow and rates
 
 The west port delivers one time sample per ``clk_dfe`` cycle: four antennas of
 16-bit I and Q in 128 bits. At 245.76 MHz that is 983.04 M antenna-samples
-per second. The core runs one antenna-sample per ``clk_core`` cycle, so it is
-busy 983.04 / 1,062.5 = 92.5% of cycles and handles each time sample in four
-consecutive cycles, antenna 0 first. Time samples therefore reach the core at
-least four core cycles apart, and on average 4.32 cycles apart.
+per second. The core runs one antenna-sample per ``clk_core`` cycle, so at
+1,125 MHz it is busy 983.04 / 1,125 = 87.4% of cycles (92.5% at 1,062.5 MHz)
+and handles each time sample in four consecutive cycles, antenna 0 first. Time
+samples therefore reach the core at least four core cycles apart, and on
+average 4.58 cycles apart (4.32 at 1,062.5 MHz).
 
 .. code-block:: text
 
@@ -350,11 +352,15 @@ Clocks, resets and modes
 ============ ============= ============ ===================== ===============================================
 Clock        Frequency     Period (ps)  Source                Notes
 ============ ============= ============ ===================== ===============================================
-``clk_core`` 1,062.5 MHz   941.176      modem PLL             most of the logic and every SRAM
-``clk_half`` 531.25 MHz    1,882.353    clock controller      ``clk_core`` / 2, edge-aligned, timed with it
+``clk_core`` 1,125 MHz     888.889      modem PLL             most of the logic and every SRAM
+``clk_half`` 562.5 MHz     1,777.778    clock controller      ``clk_core`` / 2, edge-aligned, timed with it
 ``clk_dfe``  245.76 MHz    4,069.010    front end             asynchronous
 ``clk_reg``  250 MHz       4,000        control fabric        asynchronous
 ============ ============= ============ ===================== ===============================================
+
+At the slower grade ``clk_core`` runs at 1,062.5 MHz (941.176 ps) and
+``clk_half`` at 531.25 MHz (1,882.353 ps). The other clocks and the port
+budgets are the same at both grades.
 
 Each domain has its own active-low reset, synchronized in its own domain and
 then used synchronously, because the kit's scan flip-flops have no
@@ -409,9 +415,9 @@ A register-to-register stage on ``clk_core`` at SS must fit
 
 .. code-block:: text
 
-   941.2 - 30 (setup uncertainty) - 25 (scan flip-flop setup) >= 1.05 x (clock-to-Q + logic + wire)
+   888.9 - 30 (setup uncertainty) - 25 (scan flip-flop setup) >= 1.05 x (clock-to-Q + logic + wire)
 
-With a clock-to-Q of about 80 ps this leaves 764 ps for logic and wire, before
+With a clock-to-Q of about 80 ps this leaves 714 ps for logic and wire, before
 clock skew and the spread of the tree. Every stage is therefore designed for at
 most 700 ps of logic and wire. A clock-gate enable must arrive earlier, because
 the gate's latch closes on the rising edge and its own setup is larger, so its
@@ -430,18 +436,20 @@ bench measured on the RTL are:
 ============================================================= ======= =======================
 Step                                                          Plan    RTL
 ============================================================= ======= =======================
-presented at the port until the ``clk_dfe`` capture edge       4.3     4.3 at most
+presented at the port until the ``clk_dfe`` capture edge       4.6     4.6 at most
 FIFO crossing, read, rounding and window shift                3       included in the total
 correlator, antenna 0, plus three cycles until antenna 3      5 + 3   3 + 3
 squared magnitude, antenna sum, sliding sum, accumulation     5       4
 peak update, fraction, output register                        6       7
-margin                                                        3.7
+margin                                                        3.4
 total                                                         30      25 to 26
 ============================================================= ======= =======================
 
-The total is the range of sign-off's figure ``bench_strobe_latency_cycles``
-over the bench runs (nine in release 2.2, ten in release 2.3), after the controller's fraction divider was split over more stages so
-that synthesis meets the clock.
+The first step is one ``clk_dfe`` period, 4.6 ``clk_core`` cycles at
+1,125 MHz and 4.3 at 1,062.5 MHz, where the margin is 3.7 cycles. The total is
+the range of sign-off's figure ``bench_strobe_latency_cycles`` over the ten
+bench runs, the same at both grades (run ``bench-30``), after the controller's
+fraction divider was split over more stages so that synthesis meets the clock.
 
 Floorplan
 ---------

@@ -1,12 +1,100 @@
-Verification of releases 2.0 to 2.3
+Verification of releases 2.0 to 3.0
 ===================================
 
-The testbench of release 1.1 judges releases 2.0 to 2.3 unchanged. Its
+The testbench of release 1.1 judges every later release unchanged. Its
 description, ``tb/README.rst``, belongs to that bench and names the mutants of
-the 1.1 draw. This page gives what changed since: the new draw's numbers for
-the same survivors, the new logic that the bench cannot see, and the checks
-that keep the pins of release 2.1 where release 1.1 has them, the checks
-of release 2.2's spare cells and the cases of release 2.3's ``UNLOCK`` flag.
+the 1.1 draw. Release 3.0 has the function of release 2.3, with the sticky
+flag ``UNLOCK`` in ``STATUS[11]`` and ``ID`` 0x444C_5305, now in ``rtl/``,
+``model/`` and ``tests/cases``, and it is verified at both grades, with
+``clk_core`` at 1,125 MHz and at 1,062.5 MHz. The sections after Release 3.0
+keep what earlier releases added: the new draw's numbers for the same
+survivors, the logic that the bench cannot see, the checks of the pins, of the
+spare cells and of the ``UNLOCK`` cases.
+
+Release 3.0
+-----------
+
+Three benches judge the RTL, and sign-off's planted faults judge the main
+bench. All but the register core's bench, which makes its own clock, run at
+both grades:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Bench
+     - Make target
+     - Runs
+   * - ``tb/dlsync_tb.sv`` with the ten case sets of ``tests/cases`` (the
+       nine of release 2.2 and ``unlock``), in Verilator as sign-off runs it
+     - ``make signoff-ci`` (1,125 MHz: lock, design, bench, coverage,
+       mutants), ``make signoff-ci-1062`` (1,062.5 MHz: lock, design, bench)
+     - ``bench-30``
+   * - the same bench and cases in the four-state simulator, with the SRAM
+       data-pin monitor bound in
+     - ``make sram-data``, ``make sram-data-faults``
+     - ``sram-data-3``
+   * - ``tests/unlock/registers_core_tb.sv``, the register core alone
+     - ``make unlock-sim``, ``make unlock-sim-fault``
+     - ``unlock-sim-2``
+   * - sign-off's planted faults (``input_stall``, ``strobe_latency`` and
+       their own messages)
+     - ``signoff run ... --only faults``
+     - ``bench-30``
+
+Every target above runs in ``make ci`` except the planted faults, and CI runs
+``make sram-data`` at 1,125 MHz only (``GRADE=1062`` gives the other). The bench
+takes ``clk_core``'s period from ``+period_ns``, which sign-off adds from the
+design file of the grade and the Makefile sets from ``GRADE``. Every run
+prints it in its second line, as ``clk_core 0.888889 ns`` at 1,125 MHz and
+``clk_core 0.941177 ns`` at 1,062.5 MHz, and in both runs of ``bench-30``
+each of the ten runs printed its grade's value.
+
+Sign-off judges coverage and mutants at 1,062.5 MHz only when you run them by
+hand (``signoff run signoff/dlsync_1062.toml --only coverage,mutants``), as
+run ``bench-30`` did. Both grades gave the figures of release 2.3:
+
+============================= ========================== ======================= =======================
+Figure                        Release 2.3 (``bench-23``) 3.0 at 1,125 MHz        3.0 at 1,062.5 MHz
+============================= ========================== ======================= =======================
+lines covered                 98.67% (1,112 of 1,127)    98.67% (1,112 of 1,127) 98.67% (1,112 of 1,127)
+branches covered              97.32% (435 of 447)        97.32% (435 of 447)     97.32% (435 of 447)
+mutants caught, all modules   28 of 30 (93%)             28 of 30 (93%)          28 of 30 (93%)
+mutants caught, control logic 17 of 20 (85%)             17 of 20 (85%)          17 of 20 (85%)
+strobe latency (cycles)       25 to 26                   25 to 26                25 to 26
+workload cycles               not recorded               35,961                  33,963
+============================= ========================== ======================= =======================
+
+The draw is that of release 2.3, because the RTL is the same. The same five
+mutants survive at both grades (8, 29, 99, 101 and 105, in the table under
+Mutants), and 14 and 16 are set aside again as changing only a RAM's idle
+pins, unused reads or scan mode. None of the five moves a value at a port
+against the specification (Dolina-DLSYNC testbench, Surviving mutants), so no case
+of the reference model can catch them, and they stay listed weak points of
+the bench. No mutant of the draw lies in the logic of ``UNLOCK``. That logic
+was mutated by hand for release 2.3 (Release 2.3 below), and the one mutation
+that no case can time, the clear winning over the event, is caught by ``make
+unlock-sim-fault``.
+
+The planted faults of sign-off passed at both grades (run ``bench-30``). With
+the input FIFO read every five cycles (``tests/faults/input_stall.patch``),
+the workload run fails at 1,125 MHz with its own message::
+
+   ERROR [workload] 15776.852 ns (clk_dfe cycle 3853): sustained rate 898.48 Msample/s below 983.04: 85 time samples over 93 input periods
+
+At 1,125 MHz the core has 4.58 cycles for each time sample, against 4.32 at
+1,062.5 MHz, so the fault fills the FIFO later (first wrong east transfer 126,
+against 60). A fault that slows the core to between 4.32 and 4.58 cycles a
+sample would pass at 1,125 MHz and fail only at 1,062.5 MHz, so the planted
+faults are run at both grades.
+
+Not run for release 3.0: sign-off's ``gatesim``, the scan shift bench, the
+unknown-output bench of the final netlist (``make xprop``, ``make
+xprop-faults``) and the spare checks, which all need a netlist or a layout.
+The unknown-output bench ran once on the RTL in the four-state simulator,
+where ``STATUS`` read 0x00000000 with no bit unknown, and failed with
+``unknown bits in the STATUS read data: 11`` when bit 11 of the core's read
+data was made unknown (run ``bench-30``).
 
 Mutants
 -------
@@ -27,7 +115,9 @@ and gave the same figures: 28 of 30 and 17 of 20 caught, the same survivors and
 the same mutants set aside (14 and 16), and 98.66% of the lines and 97.32% of
 the branches covered. The whole sign-off runs ``signoff-12`` and ``signoff-13``
 gave the same figures on the committed RTL. Release 2.2 keeps that RTL, and
-run ``signoff-15`` gave the same figures again.
+run ``signoff-15`` gave the same figures again. Releases 2.3 and 3.0 keep the
+numbers of the draw and its five survivors (runs ``bench-23`` and
+``bench-30``).
 
 ============== ========== ================================================= ==============
 2.0, 2.1 draw  1.1 draw   Change                                            Draw
@@ -77,22 +167,23 @@ raises (see the integration notes for the figures).
 
 ``make sram-data`` covers the write-data gates of the energy banks, and the
 held write data of the other seven SRAMs. A monitor bound into the SRAM
-wrappers (``tests/sram_data``) counts, in each of the nine bench runs of the
-RTL, the edges at which an SRAM's write data differ from the edge before while
-the SRAM writes at neither edge, and ``scripts/sram_data_pins.py`` fails on any
-such edge, on a bench run that did not pass, and on an SRAM that reported in
-no run or was never written. On the RTL of release 2.1 it found none at any of
-the 11 SRAMs (run ``sram-data-1``). ``make sram-data-faults`` plants each
-energy bank's gate stuck open in a copy of the RTL: the bench passes and the
-check fails at the four energy banks and nowhere else. The same monitor found
-862 to 873 such edges at each energy bank on release 2.0's RTL. Both targets
-run in ``make ci``. Sign-off's power report charges no power on SRAM data
-pins, and the switching of the shared nets is a few uW (commit ``2a1509e``),
-so a gate stuck open would not show in the power figures. The check watches
-the RTL. The equivalence of the synthesized netlist with the RTL, which
-compares the SRAMs at their pins, shows that synthesis keeps the gates, and
-sign-off's ``equiv`` and ``rtl`` checks judge the routed netlist of release
-2.1 (runs ``signoff-12`` and ``signoff-13``).
+wrappers (``tests/sram_data``) counts, in each bench run of the RTL, the edges
+at which an SRAM's write data differ from the edge before while the SRAM
+writes at neither edge, and ``scripts/sram_data_pins.py`` fails on any such
+edge, on a bench run that did not pass, and on an SRAM that reported in no run
+or was never written. On the RTL of release 2.1 it found none at any of the 11
+SRAMs over nine runs (run ``sram-data-1``), and on the RTL of release 3.0 none
+over the ten runs at either grade (run ``sram-data-3``). ``make
+sram-data-faults`` plants each energy bank's gate stuck open in a copy of the
+RTL: the bench passes and the check fails at the four energy banks and nowhere
+else. The same monitor found 862 to 873 such edges at each energy bank on
+release 2.0's RTL. Both targets run in ``make ci``. Sign-off's power report
+charges no power on SRAM data pins, and the switching of the shared nets is a
+few uW (commit ``2a1509e``), so a gate stuck open would not show in the power
+figures. The check watches the RTL. The equivalence of the synthesized netlist
+with the RTL, which compares the SRAMs at their pins, shows that synthesis
+keeps the gates, and sign-off's ``equiv`` and ``rtl`` checks judge the routed
+netlist of release 2.1 (runs ``signoff-12`` and ``signoff-13``).
 
 Register clock gates from synthesis
 -----------------------------------
@@ -205,13 +296,14 @@ of 35 um is the only measure of that.
 Release 2.3
 -----------
 
-Release 2.3 adds the sticky flag ``UNLOCK`` in bit 11 of ``STATUS`` and reads
-``ID`` 0x444C_5304. Its RTL is release 2.2's with the release's RTL patch
-applied in a copy, and the bench is unchanged. The bench takes every expected
+Release 2.3 added the sticky flag ``UNLOCK`` in bit 11 of ``STATUS`` and read
+``ID`` 0x444C_5304. Its RTL was release 2.2's with the release's RTL patch
+applied in a copy, and the bench was unchanged. The bench takes every expected
 value from the case files, so the new behaviour reaches it through the
-reference model and the case generator, which ``eco/unlock_tests.patch``
-changes in the same copy. ``make eco-sources`` applies the patches and
-generates the cases of release 2.3 in ``build/eco/src/tests/cases``.
+reference model and the case generator, which a second patch changed in the
+same copy. Release 3.0 has both changes in ``rtl/``, ``model/`` and
+``tests/cases``, with ``ID`` 0x444C_5305, and release 2.3's patches and
+build stay at commit ``12213ab``.
 
 The model sets ``UNLOCK`` at the strobe of a track evaluation that makes the
 ``LOSS_FRAMES``-th miss in a row, and clears it on a write of 1 to bit 11 of
@@ -297,8 +389,8 @@ all runs in Verilator          8.9 s                    11.0 s
 
 The counts of release 2.2 come from the bench and coverage checks of its own
 configuration on the same commit, recorded with run ``bench-23``. The draw
-keeps its numbers: the same five mutations survive (8, 29, 99, 101 and 105,
-as in the table under Mutants), and 14 and 16 are set aside again.
+kept its numbers: the same five mutations survived (8, 29, 99, 101 and 105,
+as in the table under Mutants), and 14 and 16 were set aside again.
 
 No mutant of the draw lies in the new logic, so the draw does not judge it.
 The new logic was therefore mutated by hand in a private copy of the patched
@@ -331,15 +423,13 @@ cycle, ``(status_unlock | unlock_flag) & ~clear`` in place of ``status_unlock
 access_wdata[11]``. The bench starts each host operation on a
 ``clk_dfe`` cycle, and its access reaches the core up to about 100
 ``clk_core`` cycles later, so no case can place a clear in the cycle of a
-strobe. The directed simulation of the register core, ``make eco-unlock-sim``,
+strobe. The directed simulation of the register core, ``make unlock-sim``,
 catches it.
 
-Not run for release 2.3: the bench in the four-state simulator (``make sim``
-runs the RTL of release 2.2), sign-off's ``gatesim`` and its planted faults.
-``tests/test_model.py`` checks the committed cases of release 2.2 and is not
-part of the copy. It passed on the unpatched model (27 tests), and on a scratch
-copy of the patched model with the generated cases of release 2.3 (28 tests,
-the run ``unlock`` included).
+Not run for release 2.3: the bench in the four-state simulator, sign-off's
+``gatesim`` and its planted faults. Release 3.0 runs the first and the last
+(runs ``sram-data-3`` and ``bench-30``), and ``make test-model`` checks the
+committed cases with the run ``unlock`` (28 tests).
 
 Directed simulation of the register core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,7 +437,7 @@ Directed simulation of the register core
 The bench cannot place an UNLOCK event in the clk_core cycle in which a host
 write to STATUS takes effect, because that cycle depends on the register
 port's synchronizers. ``tests/unlock/registers_core_tb.sv`` therefore drives
-``dlsync_registers_core`` of the patched sources at its own ports. A request on
+``dlsync_registers_core`` of ``rtl/`` at its own ports. A request on
 ``cross_req`` executes in the cycle after the third clk_core edge (two
 synchronizer flops, then the capture), so the bench raises ``status_unlock`` in
 that cycle. At its closing edge the bench checks that ``status_unlock``,
@@ -357,7 +447,7 @@ pass with the event in another cycle.
 ==================================================== ====================================================
 Step                                                 Expected
 ==================================================== ====================================================
-reads after the core reset                           ``ID`` is 0x444C_5304, STATUS bit 11 is 0
+reads after the core reset                           ``ID`` is 0x444C_5305, STATUS bit 11 is 0
 one-cycle ``status_unlock``                          UNLOCK is set, STATUS bit 11 reads 1
 write of 0x700 to STATUS                             UNLOCK stays set
 write of 0x800 to STATUS                             UNLOCK is cleared, STATUS bit 11 reads 0
@@ -365,12 +455,14 @@ write of 0x800 with ``status_unlock`` in its write   UNLOCK is 1 after that edge
 cycle                                                flag set before and with it clear before
 ==================================================== ====================================================
 
-``make eco-unlock-sim`` runs the bench after ``make eco-sources`` and must
-print ``registers_core_tb: PASS, 15 checks``. ``make eco-unlock-sim-fault``
-applies ``tests/faults/unlock_clear_wins.patch`` to a copy of the patched RTL,
-in which the clear is applied after the event is merged in. The bench must
-fail there at the event-wins check and its read-back and at no other check
-(run ``unlock-sim-1``: 4 of 15 checks wrong). Both targets run in ``make ci``.
+``make unlock-sim`` runs the bench on ``rtl/`` and must print
+``registers_core_tb: PASS, 15 checks``. ``make unlock-sim-fault`` applies
+``tests/faults/unlock_clear_wins.patch`` to a copy of the RTL, in which the
+clear is applied after the event is merged in. The bench must fail there at
+the event-wins check and its read-back and at no other check. Release 2.3 ran
+both on its patched copy (run ``unlock-sim-1``), and release 3.0 on ``rtl/``
+(run ``unlock-sim-2``), each with 15 of 15 checks passed and 4 of 15 wrong on
+the fault. Both targets run in ``make ci``.
 
 Four-state read of STATUS
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,48 +477,15 @@ copy of the netlist, and the bench must then fail with ``xprop: FAIL unknown
 bits in the STATUS read data: 11``. The bench without the read passed that
 copy. The routed netlist of release 2.3 had not been built when the read was
 added, so it ran only on the synthesized netlist of the patched sources, where
-it passed and failed on the same planted fault.
+it passed and failed on the same planted fault. The bench still runs
+``clk_core`` at 941 ps. In release 3.0 it has run only on the RTL (Release
+3.0), because the final netlist was not built for these runs.
 
 GDS layers
 ~~~~~~~~~~
 
-A metal-only change must leave every base layer of the GDS as it was.
-``make gds-layers`` compares the two GDS files flat, layer by layer
-(integration notes, Spare cells), and ``make gds-layers-faults`` plants each
-fault that it must judge in a small synthetic layout that the test draws, so
-that it runs in CI without a layout. With ``GDS_FAULTS_FROM=<gds>`` the same
-faults go into a copy of a routed GDS. Every planted copy is compared with the
-unchanged file:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Planted in the copy
-     - Printed by the comparison
-   * - nothing (the file written again)
-     - ``gds_layers: PASS no layer differs``
-   * - a 0.2 um square on M4 in the top cell
-     - ``gds_layers: PASS only metal and via layers differ: 40/0 M4.drawing``
-   * - an 18 nm square on V3
-     - ``gds_layers: PASS only metal and via layers differ: 35/0 V3.drawing``
-   * - an M4 pin label moved by 0.1 um
-     - ``gds_layers: PASS only metal and via layers differ: 40/2 M4.label``
-   * - a 0.2 um square on Active in the top cell
-     - ``gds_layers: FAIL layers other than metal and via differ: 11/0 Active.drawing``
-   * - an 18 nm square on V0
-     - ``gds_layers: FAIL layers other than metal and via differ: 18/0 V0.drawing``
-   * - a standard cell moved by one site
-     - ``gds_layers: FAIL layers other than metal and via differ: 1/0 well.drawing, ...``
-   * - one Active shape taken out of a standard cell
-     - ``gds_layers: FAIL layers other than metal and via differ: 11/0 Active.drawing``
-   * - a square on 250/0, which no layer map names
-     - ``gds_layers: FAIL unclassified layers: 250/0``
-   * - the top cell renamed
-     - ``gds_layers: FAIL top cells differ: dlsync before, dlsync_renamed after``
-   * - the file cut to half its length
-     - ``gds_layers: FAIL cannot read after: Unexpected end-of-file ...``
-
-The test passes only when every copy gives its own verdict and exit code, and
-each copy with one planted layer lists exactly that layer. The comparison sees the
-kit's SRAM cells as empty, so it does not judge an SRAM's place.
+Release 2.3 compared its GDS with release 2.2's layer by layer, so that only
+metal and via layers could differ, and showed the comparison failing on
+planted faults in a small synthetic layout. The comparison and its faults
+belong to the metal-only change and stay with it at commit ``12213ab``.
+Release 3.0 is a new layout and has no such comparison.

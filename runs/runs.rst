@@ -647,3 +647,30 @@ its name.
      - not placed
      - not routed
      - not synthesized
+   * - bench-30
+     - 7437e8b, 384a593
+     - sign-off's lock, design, bench, coverage, mutants and faults on release 3.0's RTL at 1,125 and 1,062.5 MHz, all passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - unlock-sim-2
+     - 29897ea
+     - make unlock-sim and unlock-sim-fault on rtl/: 15 of 15 checks with ID 0x444C_5305, and 4 wrong at the event-wins check with the clear winning
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not synthesized
+   * - sram-data-3
+     - 29897ea
+     - no data-pin change at an idle SRAM over the ten bench runs of release 3.0's RTL at both grades; fails at the four energy banks on their gates stuck open
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not synthesized

@@ -59,6 +59,8 @@ help:
 	@echo "make views-sdc-faults  the constraints read-back, shown failing on planted faults"
 	@echo "make power-window   sign-off's power over the workload's steady window, and both power figures split"
 	@echo "make gate-cost      the energy banks' write-data gates: their power against what they save"
+	@echo "make lef-pins       the abstract's LEF PIN sections against release 2.3's"
+	@echo "make lef-pins-faults  the LEF PIN comparison, shown failing on planted faults"
 	@echo "make signoff        release 2.3: 2.2's layout, the change, sign-off, own checks, steady-window power and views"
 	@echo "make signoff-2.2    release 2.2 alone: layout, sign-off, own checks, steady-window power and views"
 	@echo "make eco-unlock-sim release 2.3's register core: UNLOCK set, cleared and kept by an event over a clear"
@@ -203,12 +205,17 @@ signoff-2.2: layout
 signoff-run: $(PIN_START)
 	signoff run $(SIGNOFF_CONFIG) -j 8
 
-# Every LEF PIN section of release 2.3's abstract equal to release 2.2's, whose abstract is written from its
-# routed database
-LEF_PINS_BEFORE = $(abspath $(BUILD))/views-2.2
-lef-pins:
-	$(MAKE) --no-print-directory views-lef VIEWS_DIR=$(LEF_PINS_BEFORE)
-	python3 scripts/lef_pins.py $(LEF_PINS_BEFORE)/dlsync.lef $(abspath $(BUILD))/views/dlsync.lef
+# Every LEF PIN section of the abstract equal to release 2.3's, whose sections are kept in a generated file
+LEF_PINS_REFERENCE := flow/lef_pins_release_2.3.txt
+
+lef-pins: $(VIEWS_LEF)
+	python3 scripts/lef_pins.py compare $(LEF_PINS_REFERENCE) $(VIEWS_LEF)
+
+# The comparison on copies of the reference, equal and with planted faults
+lef-pins-faults:
+	python3 tests/lef_pins/run_faults.py --reference $(LEF_PINS_REFERENCE) --work $(BUILD)/lef_pins_faults
+
+.PHONY: lef-pins-faults
 
 # Start of sign-off's frozen check: the outline, and release 1.1's SRAMs and pins, written from the tables that
 # the flow places them by
@@ -297,5 +304,6 @@ layout-change-picture:
 
 # Everything that CI runs
 ci: test-model sram-data sram-data-faults signoff-ci flow-place pin-faults signoff-early check-targets \
-  spare-report spare-faults eco-signoff-ci eco-sram-data eco-unlock-sim eco-unlock-sim-fault gds-layers-faults
+  spare-report spare-faults eco-signoff-ci eco-sram-data eco-unlock-sim eco-unlock-sim-fault gds-layers-faults \
+  lef-pins-faults
 	@echo "ci: all steps passed"

@@ -3,6 +3,11 @@
 set sdc $::env(VIEWS_SDC)
 set mode $::env(VIEWS_MODE)
 
+# Read the file as the top will, with no grade in the environment
+if {[info exists ::env(DLSYNC_CLK_CORE_PS)]} {
+  error "views: DLSYNC_CLK_CORE_PS is set, so the read-back would not show that the file needs none"
+}
+
 foreach library $::env(VIEWS_LIBS) {
   read_liberty $library
 }
@@ -68,8 +73,10 @@ foreach name $read {
 if {[llength $variables] > 0} {
   puts "views: $sdc sets variables of its own: [lsort $variables]"
 }
-set commands [lsort -unique [lmap {line word} [regexp -all -inline -line \
-  {^\s*(if|set|proc|foreach|for|while|switch|eval|expr|namespace)\s} $text] {set word}]]
+set commands [lsort -unique [concat \
+  [lmap {line word} [regexp -all -inline -line {^\s*(if|set|proc|foreach|for|while|switch|eval|expr|namespace)\s} $text] \
+    {set word}] \
+  [lmap {line word} [regexp -all -inline {\[\s*(expr|list|set|if|format|string|lindex|concat)\s} $text] {set word}]]]
 if {[llength $commands] > 0} {
   puts "views: $sdc holds the Tcl commands [join $commands {, }]"
 }
@@ -84,6 +91,25 @@ foreach clock {clk_core clk_dfe clk_half clk_reg} {
 }
 if {[llength $missing] > 0} {
   puts "views: $sdc defines no clock [join $missing {, }]"
+}
+
+# Check that the functional file holds the grade's period: clk_core at it, clk_half at twice it
+set periods {}
+if {$mode eq "func"} {
+  set expected $::env(VIEWS_CLK_CORE_PS)
+  if {![string is double -strict $expected]} {
+    error "views: the grade's period '$expected' is not a number"
+  }
+  foreach {clock factor} {clk_core 1 clk_half 2} {
+    if {$clock ni $clocks} {
+      continue
+    }
+    set period [get_property [get_clocks $clock] period]
+    if {abs($period - $factor * $expected) > 0.001} {
+      puts [format "views: %s's period is %.4f ps, not %s ps" $clock $period [expr {$factor * $expected}]]
+      lappend periods $clock
+    }
+  }
 }
 
 # Check the test inputs: held at their mode's value, or timed against every clock
@@ -127,11 +153,15 @@ dict for {port setting} [dict get $test_inputs $mode] {
 }
 
 set faults [expr {$warnings + $errors + [llength $defined] + [llength $traces] + [llength $missing]
-  + [llength $variables] + [llength $commands] + [llength $wrong]}]
+  + [llength $variables] + [llength $commands] + [llength $wrong] + [llength $periods]}]
 set stream [open $::env(VIEWS_FIGURES) w]
 puts $stream "sdc $mode read back in plain OpenSTA: $warnings warnings, $errors errors,\
   [llength $defined] new procedures, [llength $variables] variables, [llength $commands] Tcl commands,\
   clocks [join $clocks {, }]"
+if {$mode eq "func" && "clk_core" in $clocks} {
+  puts $stream [format "sdc %s clk_core period %.4f ps (grade %s), read with no DLSYNC_CLK_CORE_PS set" $mode \
+    [get_property [get_clocks clk_core] period] $::env(VIEWS_GRADE)]
+}
 if {[llength $scan_en_clocks] > 0} {
   puts $stream "sdc $mode scan_en timed for setup and hold against [join $scan_en_clocks {, }]"
 }
@@ -139,7 +169,8 @@ close $stream
 if {$faults > 0} {
   puts "views: FAIL $sdc: $warnings warnings, $errors errors, [llength $defined] new procedures,\
     [llength $variables] variables, [llength $commands] Tcl commands, [llength $traces] sign-off names,\
-    [llength $missing] missing clocks, [llength $wrong] test inputs wrongly set"
+    [llength $missing] missing clocks, [llength $wrong] test inputs wrongly set,\
+    [llength $periods] clocks off the grade's period"
   exit 1
 }
 puts "views: $sdc read back as plain SDC with no warning or error, clocks [join $clocks {, }]"

@@ -151,8 +151,45 @@ proc spell_out {command words values} {
   return $spelt$command
 }
 
+# Work out arithmetic on plain numbers and lists of plain words, so that a period derived from the grade's is
+# written as a number
+proc fold_constants {text} {
+  while {1} {
+    if {[regexp -indices {\[expr \{([-+*/(). 0-9eE]+)\}\]} $text match body]} {
+      set value [expr [string range $text {*}$body]]
+    } elseif {[regexp -indices {\[list ([^][{}$\\;"]*)\]} $text match body]} {
+      set value "{[string range $text {*}$body]}"
+    } else {
+      return $text
+    }
+    set text [string replace $text {*}$match $value]
+  }
+}
+
+# The bodies of an if and the conditions under which each is taken, with an else taken under the condition 1
+proc if_branches {command} {
+  set words [lrange $command 1 end]
+  set branches {}
+  while {[llength $words] >= 2} {
+    lappend branches [lindex $words 0] [lindex $words 1]
+    set words [lrange $words 2 end]
+    if {[llength $words] == 0} {
+      return $branches
+    }
+    if {[lindex $words 0] eq "elseif"} {
+      set words [lrange $words 1 end]
+    } elseif {[lindex $words 0] eq "else" && [llength $words] == 2} {
+      lappend branches 1 [lindex $words 1]
+      return $branches
+    } else {
+      break
+    }
+  }
+  error "views: cannot read the if '[lindex [split $command \n] 0]'"
+}
+
 # Write every command plainly: leave out the source and the variables, spell out what they held, and keep the
-# body of each if whose condition holds on the routed block
+# body of the first branch of each if whose condition holds on the routed block
 proc flatten {text words values_name counts_name} {
   upvar $values_name values
   upvar $counts_name counts
@@ -183,22 +220,40 @@ proc flatten {text words values_name counts_name} {
           error "views: cannot read the variable in '$command'"
         }
         if {![dict exists $words $variable]} {
-          regsub -all {\s*\n\s*} [spell_out $value $words $values] { } value
+          regsub -all {\s*\n\s*} [fold_constants [spell_out $value $words $values]] { } value
+          # A value read from outside the file, such as the grade's period from the environment, is written as
+          # the read of the constraints took it
+          if {[regexp {^\$(::)?[\w:]+(\(\w+\))?$} $value]} {
+            set value [set ::$variable]
+            if {![string is double -strict $value]} {
+              error "views: $variable takes '$value' from outside the constraints, which is not a number"
+            }
+            puts "views: $variable is $value, as the constraints read it"
+          }
           dict set values $variable $value
           dict incr counts variables
         }
       }
       if {
-        if {[catch {llength $command} length] || $length != 3} {
-          error "views: cannot write plainly the if with more than one branch, '[lindex [split $command \n] 0]'"
+        if {[catch {llength $command}]} {
+          error "views: cannot read the if '[lindex [split $command \n] 0]'"
         }
-        set condition [lindex $command 1]
-        set holds [uplevel #0 [list expr $condition]]
-        puts "views: condition {$condition} is [expr {$holds ? "true" : "false"}] on the routed block"
+        set branches [if_branches $command]
+        set body ""
+        set taken 0
+        foreach {condition branch} $branches {
+          set holds [uplevel #0 [list expr $condition]]
+          puts "views: condition {$condition} is [expr {$holds ? "true" : "false"}] on the routed block"
+          if {$holds} {
+            set body $branch
+            set taken 1
+            break
+          }
+        }
         # Leave out the comment right above the if, which speaks of the condition
         set output [lrange $output 0 end-$comments]
-        if {$holds} {
-          set body [split [string trim [lindex $command 2] \n] \n]
+        if {$taken} {
+          set body [split [string trim $body \n] \n]
           set indent 1000
           foreach line $body {
             if {[string trim $line] ne ""} {
@@ -217,7 +272,7 @@ proc flatten {text words values_name counts_name} {
         error "views: cannot write plainly the Tcl command $word"
       }
       default {
-        lappend output [spell_out $command $words $values]
+        lappend output [fold_constants [spell_out $command $words $values]]
       }
     }
     set comments 0
@@ -242,6 +297,13 @@ set header [list $title \
   "# from the register clock pins nearest the routed block's mean clock arrival"]
 if {[dict exists $delivered_edits $mode]} {
   lappend header "# scan_en is timed here as an input, where the block's own constraints hold it at 1"
+}
+if {[string first DLSYNC_CLK_CORE_PS $text] >= 0} {
+  if {![regexp -line {^create_clock -name clk_core -period (\S+) } [join $body \n] -> period]} {
+    error "views: the resolved constraints create no clk_core with a plain period"
+  }
+  lappend header "# Grade $::env(VIEWS_GRADE): clk_core's period of $period ps and the bounds derived from it are\
+    written in"
 }
 set sdc_text [join [list {*}$header \
   {*}$body \

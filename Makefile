@@ -45,6 +45,8 @@ help:
 	@echo "make sram-data-faults  the same check on the energy banks' write-data gates stuck open, where it must fail"
 	@echo "make synth | floorplan | place | place-report | place-check | layout-picture"
 	@echo "make layout-floorplan-picture  the routed block with SRAMs, units and pin groups"
+	@echo "                    (every picture is drawn under build/pictures)"
+	@echo "make doc-pictures   copy the pictures of the last layout build into doc/"
 	@echo "make signoff-ci     sign-off of lock, design, bench and mutants"
 	@echo "make signoff-early  sign-off's early checks on the placed DEF"
 	@echo "make check-targets  floorplan and scan targets of the placed design"

@@ -91,9 +91,13 @@ pin-faults: place
 	mkdir -p $(REPORTS)
 	$(call RUN_PNR_SCRIPT,$(FLOW_BUILD),$(FLOW_ROOT)/tests/pins/pin_faults.tcl,3_pin_faults)
 
-# Picture of the placed layout
+# Picture of the placed layout. Every picture is drawn under build/pictures, and only make doc-pictures copies
+# pictures into doc/, so that a layout or sign-off run leaves the checkout unchanged.
+PICTURES = $(FLOW_ROOT)/build/pictures
+
 layout-picture: place-report
-	$(call RUN_PICTURE,$(RESULTS)/3_place.def,$(FLOW_ROOT)/doc/layout_placed.png,$(FLOW_ROOT)/flow/picture.tcl)
+	mkdir -p $(PICTURES)
+	$(call RUN_PICTURE,$(RESULTS)/3_place.def,$(PICTURES)/layout_placed.png,$(FLOW_ROOT)/flow/picture.tcl)
 
 # Everything through placement, as CI runs it
 flow-place: place-check place-report equivalence
@@ -162,14 +166,28 @@ gds: finish
 
 # Picture of the routed layout
 layout-routed-picture: finish
-	PICTURE_RESOLUTION=0.33 $(call RUN_PICTURE,$(RESULTS)/6_final.def,$(FLOW_ROOT)/doc/layout_routed.png,$(FLOW_ROOT)/flow/picture.tcl)
+	mkdir -p $(PICTURES)
+	PICTURE_RESOLUTION=0.33 $(call RUN_PICTURE,$(RESULTS)/6_final.def,$(PICTURES)/layout_routed.png,$(FLOW_ROOT)/flow/picture.tcl)
 
 # Floorplan picture of the routed layout: SRAMs, cells coloured by unit and pin groups
 PICTURE_LEF = $(addprefix $(PLATFORM_LEF)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef fakeram7_64x21.lef)
 layout-floorplan-picture: finish
+	mkdir -p $(PICTURES)
 	python3 $(FLOW_ROOT)/flow/picture_floorplan.py --def $(RESULTS)/6_final.def --lef $(PICTURE_LEF) \
-	  --output $(FLOW_ROOT)/doc/layout_floorplan.png
+	  --output $(PICTURES)/layout_floorplan.png
+
+# Copy the pictures of the last layout build into doc/, where the documents show them. Neither the layout nor the
+# sign-off calls this.
+DOC_PICTURES = layout_placed.png layout_routed.png layout_floorplan.png
+
+.PHONY: doc-pictures
+doc-pictures:
+	@missing=""; for picture in $(DOC_PICTURES); do test -s $(PICTURES)/$$picture || missing="$$missing $$picture"; done; \
+	if [ -n "$$missing" ]; then \
+	  echo "doc-pictures: FAIL not drawn under $(PICTURES):$$missing (make layout-picture, make layout)"; exit 1; fi
+	cp $(addprefix $(PICTURES)/,$(DOC_PICTURES)) $(FLOW_ROOT)/doc/
+	@echo "doc-pictures: copied $(addprefix doc/,$(DOC_PICTURES)); name the run that drew them where the documents show them"
 
 # Every SRAM clock pin of the routed layout driven through its own clock gate
 .PHONY: sram-clock-check

@@ -59,11 +59,12 @@ help:
 	@echo "make views          hand-off views: GDS, LEF, netlist and SPEF, and for each grade Liberty of both modes"
 	@echo "                    at SS, TT and FF, constraints of both modes and hold report"
 	@echo "make views-sdc-faults  the constraints read-back of GRADE, shown failing on planted faults"
-	@echo "make power-window   sign-off's power over the workload's steady window, and both power figures split"
-	@echo "make gate-cost      the energy banks' write-data gates: their power against what they save"
+	@echo "make signoff-run    sign-off of GRADE (1125 or 1062) on the layout"
+	@echo "make power-window   sign-off's power over the workload's steady window at GRADE, both power figures split"
+	@echo "make gate-cost      the energy banks' write-data gates at GRADE: their power against what they save"
 	@echo "make lef-pins       the abstract's LEF PIN sections against release 2.3's"
 	@echo "make lef-pins-faults  the LEF PIN comparison, shown failing on planted faults"
-	@echo "make signoff        release 2.3: 2.2's layout, the change, sign-off, own checks, steady-window power and views"
+	@echo "make signoff        release 3.0: layout, sign-off of both grades, own checks, power, gate cost, views, LEF pins"
 	@echo "make signoff-2.2    release 2.2 alone: layout, sign-off, own checks, steady-window power and views"
 	@echo "make eco-unlock-sim release 2.3's register core: UNLOCK set, cleared and kept by an event over a clear"
 	@echo "make eco-unlock-sim-fault  the same bench with the clear winning, where it must fail"
@@ -162,50 +163,48 @@ signoff-early: place-report $(PIN_START)
 check-targets: place-report
 	python3 scripts/check_targets.py --def $(RESULTS)/3_place.def --config flow/config.mk
 
-# Whole sign-off of release 2.3: release 2.2's layout from its sources, checked against its released checksums,
-# the change on its routed database, sign-off's run, then the own checks on the same parasitics, the slack on
-# the changed paths, the mask layers and LEF pins against release 2.2's, the power over the workload's steady
-# window, the cost of the energy banks' write-data gates and the views. Every step runs even where an earlier
-# one failed.
+# Whole sign-off of release 3.0: the layout at the fast grade, then sign-off of both grades one after the other,
+# the own checks, the power over the workload's steady window and the gate cost at each grade, the views of both
+# grades and the LEF pins against release 2.3's. Every step runs even where an earlier one failed.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(GRADE),1125)
+$(error make signoff builds the layout at the fast grade and signs off both grades, so it takes no GRADE)
+endif
+endif
+
 SIGNOFF_LOGS := $(BUILD)/logs
-ECO_SIGNOFF   = $(BUILD)/signoff/dlsync-eco
-ECO_CHECKS    = CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=$(BUILD)/checks-eco CHECKS_PARASITICS=$(ECO_SIGNOFF)/parasitics \
-  CHECKS_CONSTRAINTS=$(ECO_SOURCES)/constraints SPARE_IN_USE=eco/spares_in_use.txt
-ECO_POWER     = POWER_CONFIG=signoff/dlsync_eco_steady.toml POWER_STEADY=$(BUILD)/signoff/eco-steady \
-  POWER_WHOLE=$(ECO_SIGNOFF) POWER_NETLIST=$(ECO_RESULTS)/6_final.v
-ECO_VIEWS     = VIEWS_FROM=$(ECO_RESULTS) VIEWS_SIGNOFF=$(abspath $(ECO_SIGNOFF))/parasitics \
-  VIEWS_CONSTRAINTS=$(ECO_SOURCES)/constraints
 
-signoff: eco-layout
-	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory eco-paths || status=1; \
-	$(MAKE) --no-print-directory gds-layers || status=1; \
-	$(MAKE) --no-print-directory layout-change-picture || status=1; \
-	$(MAKE) --no-print-directory power-window $(ECO_POWER) || status=1; \
-	$(MAKE) --no-print-directory gate-cost $(ECO_POWER) || status=1; \
-	$(MAKE) --no-print-directory views $(ECO_VIEWS) || status=1; \
-	$(MAKE) --no-print-directory lef-pins || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see above and signoff/pending"; fi; \
-	exit $$status
+signoff: layout
+	@failed=""; \
+	step() { name=$$1; shift; echo "signoff: step $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
+	step signoff-1125 signoff-run GRADE=1125; \
+	step signoff-1062 signoff-run GRADE=1062; \
+	step own-checks own-checks GRADE=1125 CHECKS_PARASITICS=$(BUILD)/signoff/dlsync/parasitics; \
+	step power-window-1125 power-window GRADE=1125; \
+	step power-window-1062 power-window GRADE=1062; \
+	step gate-cost-1125 gate-cost GRADE=1125; \
+	step gate-cost-1062 gate-cost GRADE=1062; \
+	step views views; \
+	step lef-pins lef-pins; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed, so release 3.0 is not signed off (see above and signoff/pending)"; \
+	  exit 1; fi; \
+	echo "signoff: every step passed"
 
-eco-signoff-run: eco-layout eco-synth
-	signoff run $(SIGNOFF_ECO_CONFIG) -j 8
-
-# Whole sign-off of release 2.2 alone, as it was released
-signoff-2.2: layout
-	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECKS_PARASITICS=$(BUILD)/signoff/dlsync/parasitics || status=1; \
-	$(MAKE) --no-print-directory power-window || status=1; \
-	$(MAKE) --no-print-directory gate-cost || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff-2.2: not signed off, see above"; fi; \
-	exit $$status
+# Sign-off of one grade on the layout. The constraints take the period from the environment ahead of the
+# configuration's variable, so each configuration runs under its own GRADE. SIGNOFF_RESULTS judges another build.
+SIGNOFF_RUN_1125  := signoff/dlsync.toml
+SIGNOFF_RUN_1062  := signoff/dlsync_1062.toml
+SIGNOFF_NAME_1125 := dlsync
+SIGNOFF_NAME_1062 := dlsync-1062
+SIGNOFF_JOBS      ?= 8
+SIGNOFF_RESULTS   ?=
+SIGNOFF_DEFINES    = $(if $(SIGNOFF_RESULTS),-D results=$(SIGNOFF_RESULTS))
 
 signoff-run: $(PIN_START)
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	mkdir -p $(SIGNOFF_LOGS)
+	signoff run $(SIGNOFF_RUN_$(GRADE)) -j $(SIGNOFF_JOBS) $(SIGNOFF_DEFINES) | tee $(SIGNOFF_LOGS)/signoff_$(GRADE).log
+	@tail -n 1 $(SIGNOFF_LOGS)/signoff_$(GRADE).log | grep -q '^SIGNOFF PASS' || \
+	  { echo "signoff-run: grade $(GRADE) is not signed off, since only SIGNOFF PASS is"; exit 1; }
 
 # Every LEF PIN section of the abstract equal to release 2.3's, whose sections are kept in a generated file
 LEF_PINS_REFERENCE := flow/lef_pins_release_2.3.txt
@@ -217,31 +216,41 @@ lef-pins: $(VIEWS_LEF)
 lef-pins-faults:
 	python3 tests/lef_pins/run_faults.py --reference $(LEF_PINS_REFERENCE) --work $(BUILD)/lef_pins_faults
 
-.PHONY: lef-pins-faults
-
 # Start of sign-off's frozen check: the outline, and release 1.1's SRAMs and pins, written from the tables that
 # the flow places them by
 $(PIN_START): flow/pins_release_1.1.csv flow/srams_release_1.1.csv flow/outline.mk scripts/pin_table.py
 	python3 scripts/pin_table.py def --table flow/pins_release_1.1.csv --macros flow/srams_release_1.1.csv \
 	  --outline flow/outline.mk --output $@
 
-# Power over the workload's steady window, and both power figures split by kind, with each SRAM's share of
-# clock edges
-POWER_CONFIG  ?= signoff/dlsync_steady.toml
-POWER_STEADY  ?= $(BUILD)/signoff/steady
-POWER_WHOLE   ?= $(BUILD)/signoff/dlsync
+# Power over the workload's steady window at the grade, in a folder of its own, and both power figures of the
+# grade split by kind, with each SRAM's share of clock edges
+SIGNOFF_STEADY_1125 := signoff/dlsync_steady.toml
+SIGNOFF_STEADY_1062 := signoff/dlsync_1062_steady.toml
+POWER_CONFIG  ?= $(SIGNOFF_STEADY_$(GRADE))
+POWER_WHOLE   ?= $(BUILD)/signoff/$(SIGNOFF_NAME_$(GRADE))
+POWER_STEADY  ?= $(BUILD)/signoff/$(SIGNOFF_NAME_$(GRADE))-steady
 POWER_NETLIST ?= $(RESULTS)/6_final.v
+POWER_REPORTS ?= $(BUILD)/power/$(GRADE)
+POWER_JOBS    ?= 4
 
 power-window:
-	signoff run $(POWER_CONFIG) --only bench,placement,power,goals --out $(POWER_STEADY) -j 4
-	python3 scripts/power_split.py $(POWER_STEADY) | tee $(POWER_STEADY)/power_split.txt
-	python3 scripts/power_split.py $(POWER_WHOLE) | tee $(POWER_WHOLE)/power_split.txt
+	signoff run $(POWER_CONFIG) --only bench,placement,power,goals --out $(POWER_STEADY) -j $(POWER_JOBS) \
+	  $(SIGNOFF_DEFINES)
+	$(MAKE) --no-print-directory power-split
+
+power-split:
+	mkdir -p $(POWER_REPORTS)
+	python3 scripts/power_split.py $(POWER_STEADY) | tee $(POWER_REPORTS)/steady_power_split.txt
+	python3 scripts/power_split.py $(POWER_WHOLE) | tee $(POWER_REPORTS)/whole_power_split.txt
 
 # Power of the energy banks' write-data gates against what they save at the banks' data pins, over the workload
 # and over its steady window, from sign-off's power by instance
 gate-cost:
-	python3 scripts/gate_cost.py $(POWER_WHOLE) --netlist $(POWER_NETLIST) | tee $(POWER_WHOLE)/gate_cost.txt
-	python3 scripts/gate_cost.py $(POWER_STEADY) --netlist $(POWER_NETLIST) | tee $(POWER_STEADY)/gate_cost.txt
+	mkdir -p $(POWER_REPORTS)
+	python3 scripts/gate_cost.py $(POWER_WHOLE) --netlist $(POWER_NETLIST) | tee $(POWER_REPORTS)/whole_gate_cost.txt
+	python3 scripts/gate_cost.py $(POWER_STEADY) --netlist $(POWER_NETLIST) | tee $(POWER_REPORTS)/steady_gate_cost.txt
+
+.PHONY: lef-pins-faults power-split
 
 # Sign-off of release 2.3's patched sources: lock, design, bench, coverage and mutants
 SIGNOFF_ECO_CONFIG := signoff/dlsync_eco.toml

@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 BUILD := build
-RUNS := workload fraction track multipath void edge resets host range
+RUNS := workload fraction track multipath void edge resets host range unlock
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SIGNOFF_CONFIG := signoff/dlsync.toml
 PIN_START := $(BUILD)/pins/release_1.1.def
@@ -27,12 +27,11 @@ export DLSYNC_CLK_CORE_PS := $(CLK_CORE_PS)
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
-include flow/eco.mk
 include scripts/checks.mk
 include tools/views.mk
 include flow/views.mk
 
-.PHONY: eco-sram-data eco-signoff-ci eco-signoff-run signoff-2.2 lef-pins gds-layers gds-layers-faults layout-change-picture help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-early check-targets ci signoff signoff-run power-window gate-cost
+.PHONY: lef-pins help cases test-model lint sim bench-verilator sram-data sram-data-faults signoff-ci signoff-ci-1062 signoff-early check-targets ci signoff signoff-run power-window gate-cost
 
 help:
 	@echo "make cases          regenerate tests/cases from the reference model"
@@ -41,17 +40,18 @@ help:
 	@echo "make sim            every bench run in the simulator (four states)"
 	@echo "make bench-verilator every bench run in Verilator"
 	@echo "make sram-data      no data-pin change at an idle SRAM over every bench run of the RTL"
-	@echo "make eco-sram-data  the same on release 2.3's patched RTL and cases"
 	@echo "make sram-data-faults  the same check on the energy banks' write-data gates stuck open, where it must fail"
 	@echo "make synth | floorplan | place | place-report | place-check | layout-picture"
 	@echo "make layout-floorplan-picture  the routed block with SRAMs, units and pin groups"
 	@echo "                    (every picture is drawn under build/pictures)"
 	@echo "make doc-pictures   copy the pictures of the last layout build into doc/"
-	@echo "make signoff-ci     sign-off of lock, design, bench and mutants"
+	@echo "make signoff-ci     sign-off of lock, design, bench, coverage and mutants at 1,125 MHz"
+	@echo "make signoff-ci-1062  sign-off of lock, design and bench at 1,062.5 MHz"
 	@echo "make signoff-early  sign-off's early checks on the placed DEF"
 	@echo "make check-targets  floorplan and scan targets of the placed design"
 	@echo "make pin-faults     the pin table's checks, each shown failing on a planted fault"
 	@echo "make layout         the flow from synthesis to the routed, filled GDS"
+	@echo "make drop-report    static drop as the final report takes it and at the workload's power and typical supply"
 	@echo "make own-checks     the project's own checks of the routed design"
 	@echo "make xprop-faults   the unknown-output bench on a netlist with STATUS bit 11's read data open, where it must fail"
 	@echo "make spare-report   spare cells of the placed design against flow/spares.csv"
@@ -65,13 +65,8 @@ help:
 	@echo "make lef-pins       the abstract's LEF PIN sections against release 2.3's"
 	@echo "make lef-pins-faults  the LEF PIN comparison, shown failing on planted faults"
 	@echo "make signoff        release 3.0: layout, sign-off of both grades, own checks, power, gate cost, views, LEF pins"
-	@echo "make signoff-2.2    release 2.2 alone: layout, sign-off, own checks, steady-window power and views"
-	@echo "make eco-unlock-sim release 2.3's register core: UNLOCK set, cleared and kept by an event over a clear"
-	@echo "make eco-unlock-sim-fault  the same bench with the clear winning, where it must fail"
-	@echo "make gds-layers     mask layers that differ between the GDS of releases 2.2 and 2.3 (metal and via only)"
-	@echo "make gds-layers-faults  the GDS layer comparison on planted faults in a small synthetic layout, or in"
-	@echo "                    a copy of GDS_FAULTS_FROM=<gds>"
-	@echo "make layout-change-picture  the wires that release 2.3 added and removed, and its spares in use"
+	@echo "make unlock-sim     the register core's UNLOCK: set, cleared, and kept by an event over a clear"
+	@echo "make unlock-sim-fault  the same bench with the clear winning, where it must fail"
 	@echo "make ci             everything that CI runs"
 
 # Reference model and generated cases
@@ -120,19 +115,6 @@ sram-data-faults: $(RTL_FILES) tests/sram_data/energy_gate_open.patch scripts/sr
 	  echo "sram-data-faults: FAIL misses outside the energy banks"; exit 1; fi; \
 	echo "sram-data-faults: pass: the bench passed, and the check failed at all four energy banks and nowhere else"
 
-# The same check on release 2.3's patched RTL and cases, the run unlock included
-ECO_RUNS := $(RUNS) unlock
-ECO_SRAM_DATA_LOGS = $(addprefix $(SRAM_DATA)/eco/,$(addsuffix .log,$(ECO_RUNS)))
-
-eco-sram-data: eco-sources
-	$(MAKE) --no-print-directory $(ECO_SRAM_DATA_LOGS)
-	python3 scripts/sram_data_pins.py --expect $(SRAM_COUNT) $(ECO_SRAM_DATA_LOGS)
-
-$(SRAM_DATA)/eco/%.log: $(ECO_STAMP) tb/dlsync_tb.sv $(wildcard tb/models/*.v) $(SRAM_DATA_MONITOR)
-	@echo "sram-data: run $* of release 2.3"
-	$(call RUN_BENCH_MONITOR,$*,$@.tmp,$(ECO_RTL),+cases=$(ECO_SOURCES)/tests/cases)
-	mv $@.tmp $@
-
 # Bench in the simulator, one log a run
 sim: $(addprefix $(BUILD)/sim/,$(addsuffix .log,$(RUNS)))
 
@@ -152,9 +134,14 @@ $(BUILD)/verilator/%.log: $(BUILD)/verilator/dlsync_tb tests/cases/%/meta.hex
 	$(call RUN_BENCH_VERILATOR,$<,$*,$@.tmp)
 	mv $@.tmp $@
 
-# Sign-off of the sources, and of the placed design's constraints
+# Sign-off of the sources at both grades, and of the placed design's constraints
+SIGNOFF_CI_JOBS ?= 3
+
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(SIGNOFF_CI_JOBS)
+
+signoff-ci-1062:
+	signoff run signoff/dlsync_1062.toml --only lock,design,bench --out $(BUILD)/signoff/ci-1062 -j $(SIGNOFF_CI_JOBS)
 
 signoff-early: place-report $(PIN_START)
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
@@ -252,69 +239,35 @@ gate-cost:
 
 .PHONY: lef-pins-faults power-split
 
-# Sign-off of release 2.3's patched sources: lock, design, bench, coverage and mutants
-SIGNOFF_ECO_CONFIG := signoff/dlsync_eco.toml
-
-eco-signoff-ci: eco-sources
-	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco-ci
-
-# Directed bench of release 2.3's register core: UNLOCK set by an event, cleared by writing 1 to STATUS bit 11,
-# kept by an event in the cycle of a clear, and read back with ID 0x444C_5304
+# Directed bench of the register core: UNLOCK set by an event, cleared by writing 1 to STATUS bit 11, kept by
+# an event in the cycle of a clear, and read back with ID 0x444C_5305
 UNLOCK_BENCH := tests/unlock/registers_core_tb.sv
 UNLOCK_UNITS := rtl/dlsync_registers_core.sv rtl/dlsync_sync.sv
 UNLOCK_SIM := $(BUILD)/unlock_sim
 UNLOCK_FAULT := $(UNLOCK_SIM)/clear_wins
 UNLOCK_EVENT_WINS := event wins over a clear in the same cycle
 
-.PHONY: eco-unlock-sim eco-unlock-sim-fault
+.PHONY: unlock-sim unlock-sim-fault
 
-eco-unlock-sim: eco-sources $(UNLOCK_BENCH)
-	$(call RUN_DIRECTED,registers_core_tb,$(addprefix $(ECO_SOURCES)/,$(UNLOCK_UNITS)) $(UNLOCK_BENCH),$(UNLOCK_SIM)/eco.log)
+unlock-sim: $(UNLOCK_UNITS) $(UNLOCK_BENCH)
+	$(call RUN_DIRECTED,registers_core_tb,$(UNLOCK_UNITS) $(UNLOCK_BENCH),$(UNLOCK_SIM)/rtl.log)
 
-# The same bench on a copy of the patched RTL in which the clear wins over the event: it must fail at the
-# event-wins check and at no other
-eco-unlock-sim-fault: eco-sources $(UNLOCK_BENCH) tests/faults/unlock_clear_wins.patch
-	rm -rf $(UNLOCK_FAULT) && mkdir -p $(UNLOCK_FAULT) && cp -r $(ECO_SOURCES)/rtl $(UNLOCK_FAULT)/
+# The same bench on a copy of the RTL in which the clear wins over the event: it must fail at the event-wins
+# check and its read-back, and at no other
+unlock-sim-fault: $(UNLOCK_UNITS) $(UNLOCK_BENCH) tests/faults/unlock_clear_wins.patch
+	rm -rf $(UNLOCK_FAULT) && mkdir -p $(UNLOCK_FAULT) && cp -r rtl $(UNLOCK_FAULT)/
 	patch -s -p1 -d $(UNLOCK_FAULT) < tests/faults/unlock_clear_wins.patch
 	@if ( $(call RUN_DIRECTED,registers_core_tb,$(addprefix $(UNLOCK_FAULT)/,$(UNLOCK_UNITS)) $(UNLOCK_BENCH),$(UNLOCK_FAULT)/sim.log) ); then \
-	  echo "eco-unlock-sim-fault: FAIL the bench passed with the clear winning"; exit 1; fi; \
+	  echo "unlock-sim-fault: FAIL the bench passed with the clear winning"; exit 1; fi; \
 	grep -q '^registers_core_tb: FAIL' $(UNLOCK_FAULT)/sim.log \
-	  || { echo "eco-unlock-sim-fault: FAIL the bench did not run to its verdict"; exit 1; }; \
+	  || { echo "unlock-sim-fault: FAIL the bench did not run to its verdict"; exit 1; }; \
 	grep -q '^registers_core_tb: $(UNLOCK_EVENT_WINS), .*: WRONG' $(UNLOCK_FAULT)/sim.log \
-	  || { echo "eco-unlock-sim-fault: FAIL no miss at the event-wins check"; exit 1; }; \
+	  || { echo "unlock-sim-fault: FAIL no miss at the event-wins check"; exit 1; }; \
 	if grep ': WRONG' $(UNLOCK_FAULT)/sim.log | grep -v '$(UNLOCK_EVENT_WINS)\|reads the flag kept by the event'; then \
-	  echo "eco-unlock-sim-fault: FAIL misses outside the event-wins check"; exit 1; fi; \
-	echo "eco-unlock-sim-fault: pass: the bench failed at the event-wins check and its read-back only"
-
-# Mask layers of release 2.2's GDS against release 2.3's, compared flat: only metal and via layers may differ.
-# The script needs the klayout module, which $(PYTHON_EXE) has.
-GDS_BEFORE        ?= $(RESULTS)/6_final.gds
-GDS_AFTER         ?= $(ECO_RESULTS)/6_final.gds
-GDS_LAYERS_REPORT ?= $(ECO_REPORTS)/gds_layers.txt
-GDS_LAYERS_JOBS   ?= 2
-GDS_FAULTS_FROM   ?=
-KLAYOUT_PYTHON     = $(or $(PYTHON_EXE),python3)
-
-gds-layers:
-	$(KLAYOUT_PYTHON) scripts/gds_layers.py --before $(GDS_BEFORE) --after $(GDS_AFTER) --output $(GDS_LAYERS_REPORT) \
-	  --jobs $(GDS_LAYERS_JOBS)
-
-gds-layers-faults:
-	$(KLAYOUT_PYTHON) tests/gds_layers/run_faults.py $(GDS_FAULTS_FROM) --jobs $(GDS_LAYERS_JOBS) \
-	  --work $(BUILD)/gds_layers_faults/$(if $(GDS_FAULTS_FROM),layout,synthetic)
-
-# Picture of the change: the window around the shapes that differ on the changed layers
-CHANGE_BEFORE ?= $(RESULTS)/6_final.gds
-CHANGE_AFTER  ?= $(ECO_RESULTS)/6_final.gds
-CHANGE_DEF    ?= $(ECO_RESULTS)/6_final.def
-CHANGE_SPARES ?= eco/spares_in_use.txt
-
-layout-change-picture:
-	$(KLAYOUT_PYTHON) flow/picture_change.py --before $(CHANGE_BEFORE) --after $(CHANGE_AFTER) --def $(CHANGE_DEF) \
-	  --spares $(CHANGE_SPARES) --output doc/layout_change.png
+	  echo "unlock-sim-fault: FAIL misses outside the event-wins check"; exit 1; fi; \
+	echo "unlock-sim-fault: pass: the bench failed at the event-wins check and its read-back only"
 
 # Everything that CI runs
-ci: test-model sram-data sram-data-faults signoff-ci flow-place pin-faults signoff-early check-targets \
-  spare-report spare-faults eco-signoff-ci eco-sram-data eco-unlock-sim eco-unlock-sim-fault gds-layers-faults \
-  lef-pins-faults
+ci: test-model sram-data sram-data-faults signoff-ci signoff-ci-1062 unlock-sim unlock-sim-fault flow-place \
+  pin-faults signoff-early check-targets spare-report spare-faults lef-pins-faults
 	@echo "ci: all steps passed"

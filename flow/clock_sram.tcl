@@ -295,14 +295,36 @@ for {set round 0} {$round < $rounds} {incr round} {
   }
 }
 
-# Hang each SRAM on its best choice and legalize the branch cells
+# Hang each SRAM on its best choice and legalize the branch cells. Feeds that tap one net would stand at its pins
+# nearest to the SRAMs, often on one spot. In release 2.2 six of them stood within 1.3 um of a clk_core leaf buffer
+# at a weak point of the grid and set the block's worst drop (review item R12), so a feed that lands within
+# 5 um of another steps four rows at a time, up and down by turns, until it stands clear.
 set tapped {}
+set feed_row_step [expr {4 * 270 * $dbu / 1000}]
+set feed_clearance [expr {5.0 * $dbu}]
+set feed_places {}
 foreach entry $srams {
   lassign $entry inst_name pin_name pin_place driver_name feed_name gate_name
   if {[dict get $state $inst_name best] eq ""} {
     error "clock_sram: no tree net within $reach um gave $inst_name a timed branch"
   }
   lassign [dict get $state $inst_name best] error net cells place
+  lassign $place fx fy
+  for {set turn 0} {$turn < 40} {incr turn} {
+    set y [expr {$fy + ($turn + 1) / 2 * ($turn % 2 ? 1 : -1) * $feed_row_step}]
+    set clear 1
+    foreach other $feed_places {
+      if {hypot($fx - [lindex $other 0], $y - [lindex $other 1]) < $feed_clearance} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      break
+    }
+  }
+  set place [list $fx $y]
+  lappend feed_places $place
   dict lappend tapped $net $inst_name
   sram_hang $driver_name $feed_name $gate_name $net $cells $place
   puts "clock_sram: $inst_name feed [lindex $cells 1], gate [lindex $cells 2], driver [lindex $cells 0]"
@@ -314,6 +336,21 @@ estimate_parasitics -placement
 foreach entry $srams {
   set_dont_touch [get_cells [lrange $entry 3 5]]
 }
+
+# Report how close the feeds stand after legalizing
+set feed_insts [lmap entry $srams {$block findInst [lindex $entry 4]}]
+set closest ""
+foreach feed $feed_insts {
+  foreach other $feed_insts {
+    if {$other ne $feed} {
+      set distance [expr {hypot([[$feed getBBox] xMin] - [[$other getBBox] xMin], [[$feed getBBox] yMin] - [[$other getBBox] yMin]) / double($dbu)}]
+      if {$closest eq "" || $distance < [lindex $closest 0]} {
+        set closest [list $distance [$feed getName] [$other getName]]
+      }
+    }
+  }
+}
+puts [format "clock_sram: the closest two feeds, %s and %s, stand %.2f um apart" {*}[lrange $closest 1 2] [lindex $closest 0]]
 
 # Report the slew and load of each tapped tree net with its feeds on it. Only the first tree levels arrive
 # early enough for the advance, so several SRAMs may share a net there.

@@ -51,18 +51,30 @@ $(FLOW_SETTINGS): FORCE
 .PHONY: FORCE
 FORCE:
 
+# A stamp that holds the checksums of its inputs and is rewritten only when their content changes, so that a
+# stage runs again for a changed input and never for a new date alone: $(1) stamp, $(2) inputs
+define CONTENT_STAMP
+@mkdir -p $(dir $(1))
+@sha256sum $(2) | sed 's| $(FLOW_ROOT)/| |' | cmp -s - $(1) || sha256sum $(2) | sed 's| $(FLOW_ROOT)/| |' > $(1)
+endef
+
+START_STAMP = $(FLOW_BUILD)/stamps/start.sum
+$(START_STAMP): $(NETLIST) $(OUTLINE) $(FLOW_SETTINGS) FORCE
+	$(call CONTENT_STAMP,$@,$(NETLIST) $(FLOW_SDC) $(OUTLINE) $(FLOW_SCRIPTS) $(FLOW_SETTINGS))
+
 # Hand the netlist and constraints to the layout run; a change restarts it at the floorplan
-$(RESULTS)/1_2_yosys.v: $(NETLIST) $(FLOW_SDC) $(OUTLINE) $(FLOW_SCRIPTS) $(FLOW_SETTINGS)
+$(RESULTS)/1_2_yosys.v: $(START_STAMP)
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/2_*.odb $(RESULTS)/3_*.odb
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	cp $(NETLIST) $@
 
 # Spare plan from a routed DEF of the same floorplan, which gives the rows, taps and where each unit's cells lie.
-# The count is what the utilization tolerance leaves over the synthesized cells, less one cluster.
+# The count is what the utilization tolerance leaves over the synthesized cells in whole clusters, less one.
+# Release 3.0's synthesis (run synth-3) leaves 31.2 um2 below 57.00%, or 10 clusters of 2.858 um2.
 SPARE_PLAN_DEF    ?=
 SPARE_PLAN_SOURCE ?= $(SPARE_PLAN_DEF)
-SPARE_CLUSTERS    ?= 17
+SPARE_CLUSTERS    ?= 9
 .PHONY: spare-plan
 spare-plan:
 	@test -n "$(SPARE_PLAN_DEF)" || { echo "spare-plan: give SPARE_PLAN_DEF, a routed DEF of this floorplan"; exit 1; }
@@ -110,17 +122,22 @@ equivalence: $(NETLIST)
 STAMPS = $(FLOW_BUILD)/stamps
 LOGS   = $(call ORFS_LOGS,$(FLOW_BUILD))
 CTS_SCRIPTS    = $(addprefix $(FLOW_ROOT)/flow/,hooks/cts_pre.tcl hooks/cts_post.tcl clock_history.tcl clock_sram.tcl clock_half.tcl \
-  clock_report.tcl scan_reorder.tcl report_unrepaired.tcl spares_keep.tcl spares_timing.tcl)
-ROUTE_SCRIPTS  = $(FLOW_ROOT)/flow/hooks/grt_pre.tcl
+  clock_report.tcl scan_reorder.tcl report_unrepaired.tcl spares_keep.tcl spares_timing.tcl clock_depth.tcl sram_pin_slack.tcl)
+ROUTE_SCRIPTS  = $(FLOW_ROOT)/flow/hooks/grt_pre.tcl $(FLOW_ROOT)/flow/repair_rounds.tcl
 FINISH_SCRIPTS = $(FLOW_ROOT)/flow/hooks/final_report_pre.tcl
 
-$(STAMPS)/cts: $(CTS_SCRIPTS)
+$(STAMPS)/%.sum: FORCE
+	$(call CONTENT_STAMP,$@,$($(call uppercase,$*)_SCRIPTS))
+
+uppercase = $(subst cts,CTS,$(subst route,ROUTE,$(subst finish,FINISH,$(1))))
+
+$(STAMPS)/cts: $(STAMPS)/cts.sum
 	mkdir -p $(STAMPS) && rm -f $(RESULTS)/4_*.odb $(RESULTS)/4_*.sdc && touch $@
 
-$(STAMPS)/route: $(ROUTE_SCRIPTS) $(STAMPS)/cts
+$(STAMPS)/route: $(STAMPS)/route.sum $(STAMPS)/cts
 	mkdir -p $(STAMPS) && rm -f $(RESULTS)/5_*.odb $(RESULTS)/5_*.sdc && touch $@
 
-$(STAMPS)/finish: $(FINISH_SCRIPTS) $(STAMPS)/route
+$(STAMPS)/finish: $(STAMPS)/finish.sum $(STAMPS)/route
 	mkdir -p $(STAMPS) && rm -f $(RESULTS)/6_*.odb $(RESULTS)/6_*.sdc && touch $@
 
 # Clock tree: SRAMs ahead of the flops, clk_half padded, setup and hold repaired at both corners
@@ -142,18 +159,18 @@ final-report: finish
 # extracted parasitics, in each mode's own constraints, only where setup, hold, slews or loads still fail. The
 # result replaces the routed database, so the final stage runs again.
 FLOW_ECO_MODES ?= func:$(FLOW_SDC) shift:$(FLOW_ROOT)/constraints/shift.sdc
+ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl clock_balance.tcl spares_timing.tcl repair_rounds.tcl)
+ECO_SUMS    = sha256sum $(RESULTS)/5_route.odb $(ECO_SCRIPTS) | sed 's| $(FLOW_ROOT)/| |'
 eco: route
-	@if [ ! -f $(STAMPS)/eco ] || [ $(RESULTS)/5_route.odb -nt $(STAMPS)/eco ] || \
-	    [ $(FLOW_ROOT)/flow/eco.tcl -nt $(STAMPS)/eco ] || [ $(FLOW_ROOT)/flow/clock_balance.tcl -nt $(STAMPS)/eco ] || \
-	    [ $(FLOW_ROOT)/flow/spares_timing.tcl -nt $(STAMPS)/eco ]; then \
+	@if ! $(ECO_SUMS) | cmp -s - $(STAMPS)/eco; then \
 	  ( $(call RUN_PNR_SCRIPT,$(FLOW_BUILD),$(FLOW_ROOT)/flow/clock_balance.tcl,5_4_clock_balance) ) || exit 1; \
 	  for entry in $(FLOW_ECO_MODES); do \
 	    ( export DLSYNC_ECO_MODE=$${entry%%:*} DLSYNC_ECO_SDC=$${entry#*:}; \
 	      $(call RUN_PNR_SCRIPT,$(FLOW_BUILD),$(FLOW_ROOT)/flow/eco.tcl,5_4_eco_$${entry%%:*}) ) || exit 1; \
 	  done; \
-	  touch $(STAMPS)/eco; \
+	  $(ECO_SUMS) > $(STAMPS)/eco; \
 	else \
-	  echo "eco: the routed database is unchanged since the last ECO"; \
+	  echo "eco: the routed database and the ECO scripts are unchanged since the last ECO"; \
 	fi
 
 # Final database, DEF and netlist, with the final report
@@ -194,6 +211,40 @@ doc-pictures:
 sram-clock-check: finish
 	python3 $(FLOW_ROOT)/scripts/check_sram_clocks.py --def $(RESULTS)/6_final.def
 
+# Static drop of the routed layout, twice: as the final report computes it, and with the workload's activity, the
+# typical corner and supply and the specification's SRAM power, which sign-off's drop analysis assumes. The final
+# report's own figures rest on default activity at the slow corner (run ir-1). DROP_RESULTS may name another
+# build's results, and GRADE must be the grade that the layout was signed off at.
+DROP_RESULTS ?= $(RESULTS)
+DROP_WORK    ?= $(FLOW_BUILD)/drop
+DROP_CASES   ?= $(FLOW_ROOT)/tests/cases
+DROP_LIMITS  ?= $(FLOW_ROOT)/signoff/dlsync.limits.toml
+DROP_SCOPE   ?= dlsync_tb/dut
+DROP_SAIF     = $(DROP_WORK)/workload.saif
+DROP_LOGS     = $(call ORFS_LOGS,$(DROP_WORK))
+DROP_MACRO_MW = $(shell python3 -c "import tomllib; power = tomllib.load(open('$(DROP_LIMITS)', 'rb'))['power']; \
+  print(' '.join(f'{name} {mw}' for name, mw in power['macro_mw'].items()))")
+
+.PHONY: drop-report
+drop-report: $(if $(filter $(RESULTS),$(DROP_RESULTS)),finish)
+	@test -n "$(DROP_MACRO_MW)" || { echo "drop-report: no [power] macro_mw in $(DROP_LIMITS)"; exit 1; }
+	mkdir -p $(DROP_WORK) && rm -f $(DROP_WORK)/drop_*.txt $(DROP_SAIF)
+	python3 $(FLOW_ROOT)/scripts/cell_models.py --netlist $(DROP_RESULTS)/6_final.v --output $(DROP_WORK)/cells.v
+	$(call RUN_WORKLOAD_ACTIVITY,$(DROP_WORK)/cells.v,$(DROP_RESULTS)/6_final.v,$(DROP_CASES),$(DROP_SAIF),$(DROP_WORK)/workload.log)
+	@for mode in stock workload; do \
+	  echo "drop-report: $$mode"; \
+	  ( export DLSYNC_DROP_MODE=$$mode DLSYNC_DROP_RESULTS=$(DROP_RESULTS) DLSYNC_DROP_REPORTS=$(DROP_WORK) \
+	      DLSYNC_DROP_SAIF=$(DROP_SAIF) DLSYNC_DROP_SCOPE=$(DROP_SCOPE) DLSYNC_MACRO_MW='$(DROP_MACRO_MW)'; \
+	    $(call RUN_PNR_SCRIPT,$(DROP_WORK),$(FLOW_ROOT)/flow/report_drop.tcl,6_drop_$$mode) > /dev/null ) || \
+	    { tail -20 $(DROP_LOGS)/6_drop_$$mode.log; exit 1; }; \
+	  test $$(grep -c ' worst ' $(DROP_WORK)/drop_$$mode.txt) -eq 2 || \
+	    { echo "drop-report: FAIL no worst pin of both nets in $(DROP_WORK)/drop_$$mode.txt"; exit 1; }; \
+	done
+	@echo "drop-report: the final report's own figures"
+	@grep -E 'Net  |Total power|Supply voltage|Worstcase IR drop|Percentage drop' \
+	  $(subst /results/,/logs/,$(DROP_RESULTS))/6_report.log || echo "drop-report: no final report log beside $(DROP_RESULTS)"
+	@for mode in stock workload; do echo "drop-report: $$mode"; cat $(DROP_WORK)/drop_$$mode.txt; done
+
 # Everything from placement to the GDS
 layout: gds final-report sram-clock-check layout-routed-picture layout-floorplan-picture
 
@@ -217,3 +268,13 @@ equivalence-placed: place
 	$(call RUN_EQUIVALENCE_PLACED,$(FLOW_TOP),$(FLOW_RTL),$(PLACED_EQ_NETLIST),$(SYNTH_DIR)/stages,$(PLACED_EQ_DIR),$(PLACED_EQ_LEFT_OUT))
 
 flow-place: equivalence-placed
+
+# Hold repair at global route on the tree stage's database, in one call and in rounds, each from the same start
+# (review item R12)
+.PHONY: hold-rounds-compare
+hold-rounds-compare: cts
+	for style in single rounds; do \
+	  ( export DLSYNC_HOLD_STYLE=$$style; \
+	    $(call RUN_PNR_SCRIPT,$(FLOW_BUILD),$(FLOW_ROOT)/tests/hold_rounds/compare.tcl,9_hold_$$style) ) || exit 1; \
+	done
+	grep -h '^hold_compare:' $(LOGS)/9_hold_single.log $(LOGS)/9_hold_rounds.log | tee $(REPORTS)/hold_rounds_compare.txt

@@ -647,3 +647,48 @@ its name.
      - not placed
      - not routed
      - not synthesized
+   * - spares-4
+     - 66e293c (placement), 0b1f1cf (settings)
+     - release 3.0's spare plan: 9 clusters from run synth-3's 31.2 um2 below 57.00%, a clk_core cluster in the register core, farthest cell 67.9 um, bound 72 um; a placement for the spares alone, spare report and spare faults (10 of 10) passed
+     - +35.0 (placed, ideal clocks, not judged)
+     - -285.1 (two scan lockup paths, not judged)
+     - not timed
+     - not routed
+     - not routed
+     - 5,631.5 at synthesis
+   * - ir-1
+     - b7bf73d, on the build of signoff-19 (12213ab)
+     - the final report's static drop of release 2.3 (5.49% VDD, 5.78% VSS at default activity and the slow corner) traced item by item; make drop-report with the workload's activity, the typical supply and the assumed SRAM power gave 47.39 mW and 0.49% and 0.68% at sign-off's worst pins, against sign-off's 0.42% and 0.51%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - bench-30
+     - 7437e8b, 384a593
+     - sign-off's lock, design, bench, coverage, mutants and faults on release 3.0's RTL at 1,125 and 1,062.5 MHz, all passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - unlock-sim-2
+     - 29897ea
+     - make unlock-sim and unlock-sim-fault on rtl/: 15 of 15 checks with ID 0x444C_5305, and 4 wrong at the event-wins check with the clear winning
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not synthesized
+   * - sram-data-3
+     - 29897ea
+     - no data-pin change at an idle SRAM over the ten bench runs of release 3.0's RTL at both grades; fails at the four energy banks on their gates stuck open
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not synthesized

@@ -39,7 +39,9 @@ set_case_analysis 0 [get_ports scan_mode]
 set ::env(DLSYNC_UNREPAIRED_REPORT) $::env(DLSYNC_REPORTS)/cts_unrepaired.tsv
 source $::env(DLSYNC_FLOW_DIR)/report_unrepaired.tcl
 
-# Repair setup and hold at both corners, then legalize
+# Repair setup and hold at both corners, then legalize. Hold is repaired in one call here: in rounds, the
+# repair stopped with 91 endpoints under the margin, which the routed ECO then took 324 buffers to mend (run
+# route-22).
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
@@ -49,3 +51,6 @@ report_worst_slack -min
 # Report the tree
 set ::env(DLSYNC_CLOCK_REPORT) $::env(DLSYNC_REPORTS)/clock_tree_cts.txt
 source $::env(DLSYNC_FLOW_DIR)/clock_report.tcl
+
+# Check the depth of each clock's tree
+source $::env(DLSYNC_FLOW_DIR)/clock_depth.tcl

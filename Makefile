@@ -43,6 +43,8 @@ help:
 	@echo "make sram-data-faults  the same check on the energy banks' write-data gates stuck open, where it must fail"
 	@echo "make synth | floorplan | place | place-report | place-check | layout-picture"
 	@echo "make layout-floorplan-picture  the routed block with SRAMs, units and pin groups"
+	@echo "                    (every picture is drawn under build/pictures)"
+	@echo "make doc-pictures   copy the pictures of the last layout build into doc/"
 	@echo "make signoff-ci     sign-off of lock, design, bench, coverage and mutants at 1,125 MHz"
 	@echo "make signoff-ci-1062  sign-off of lock, design and bench at 1,062.5 MHz"
 	@echo "make signoff-early  sign-off's early checks on the placed DEF"
@@ -54,12 +56,15 @@ help:
 	@echo "make xprop-faults   the unknown-output bench on a netlist with STATUS bit 11's read data open, where it must fail"
 	@echo "make spare-report   spare cells of the placed design against flow/spares.csv"
 	@echo "make spare-faults   the spare report and utilization target, each shown failing on planted faults"
-	@echo "make views          hand-off views: GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF,"
-	@echo "                    constraints of both modes, hold report"
-	@echo "make views-sdc-faults  the constraints read-back, shown failing on planted faults"
-	@echo "make power-window   sign-off's power over the workload's steady window, and both power figures split"
-	@echo "make gate-cost      the energy banks' write-data gates: their power against what they save"
-	@echo "make signoff        the layout, sign-off, own checks, steady-window power, views and LEF pins"
+	@echo "make views          hand-off views: GDS, LEF, netlist and SPEF, and for each grade Liberty of both modes"
+	@echo "                    at SS, TT and FF, constraints of both modes and hold report"
+	@echo "make views-sdc-faults  the constraints read-back of GRADE, shown failing on planted faults"
+	@echo "make signoff-run    sign-off of GRADE (1125 or 1062) on the layout"
+	@echo "make power-window   sign-off's power over the workload's steady window at GRADE, both power figures split"
+	@echo "make gate-cost      the energy banks' write-data gates at GRADE: their power against what they save"
+	@echo "make lef-pins       the abstract's LEF PIN sections against release 2.3's"
+	@echo "make lef-pins-faults  the LEF PIN comparison, shown failing on planted faults"
+	@echo "make signoff        release 3.0: layout, sign-off of both grades, own checks, power, gate cost, views, LEF pins"
 	@echo "make unlock-sim     the register core's UNLOCK: set, cleared, and kept by an event over a clear"
 	@echo "make unlock-sim-fault  the same bench with the clear winning, where it must fail"
 	@echo "make ci             everything that CI runs"
@@ -145,31 +150,58 @@ signoff-early: place-report $(PIN_START)
 check-targets: place-report
 	python3 scripts/check_targets.py --def $(RESULTS)/3_place.def --config flow/config.mk
 
-# Whole sign-off: the layout, sign-off's run, then the own checks on the same parasitics, the power over the
-# workload's steady window, the cost of the energy banks' write-data gates, the views and the LEF pins. Every
-# step runs even where an earlier one failed.
+# Whole sign-off of release 3.0: the layout at the fast grade, then sign-off of both grades one after the other,
+# the own checks, the power over the workload's steady window and the gate cost at each grade, the views of both
+# grades and the LEF pins against release 2.3's. Every step runs even where an earlier one failed.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(GRADE),1125)
+$(error make signoff builds the layout at the fast grade and signs off both grades, so it takes no GRADE)
+endif
+endif
+
 SIGNOFF_LOGS := $(BUILD)/logs
 
 signoff: layout
-	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECKS_PARASITICS=$(BUILD)/signoff/dlsync/parasitics || status=1; \
-	$(MAKE) --no-print-directory power-window || status=1; \
-	$(MAKE) --no-print-directory gate-cost || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory lef-pins || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see above and signoff/pending"; fi; \
-	exit $$status
+	@failed=""; \
+	step() { name=$$1; shift; echo "signoff: step $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
+	step signoff-1125 signoff-run GRADE=1125; \
+	step signoff-1062 signoff-run GRADE=1062; \
+	step own-checks own-checks GRADE=1125 CHECKS_PARASITICS=$(BUILD)/signoff/dlsync/parasitics; \
+	step power-window-1125 power-window GRADE=1125; \
+	step power-window-1062 power-window GRADE=1062; \
+	step gate-cost-1125 gate-cost GRADE=1125; \
+	step gate-cost-1062 gate-cost GRADE=1062; \
+	step views views; \
+	step lef-pins lef-pins; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed, so release 3.0 is not signed off (see above and signoff/pending)"; \
+	  exit 1; fi; \
+	echo "signoff: every step passed"
+
+# Sign-off of one grade on the layout. The constraints take the period from the environment ahead of the
+# configuration's variable, so each configuration runs under its own GRADE. SIGNOFF_RESULTS judges another build.
+SIGNOFF_RUN_1125  := signoff/dlsync.toml
+SIGNOFF_RUN_1062  := signoff/dlsync_1062.toml
+SIGNOFF_NAME_1125 := dlsync
+SIGNOFF_NAME_1062 := dlsync-1062
+SIGNOFF_JOBS      ?= 8
+SIGNOFF_RESULTS   ?=
+SIGNOFF_DEFINES    = $(if $(SIGNOFF_RESULTS),-D results=$(SIGNOFF_RESULTS))
 
 signoff-run: $(PIN_START)
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	mkdir -p $(SIGNOFF_LOGS)
+	signoff run $(SIGNOFF_RUN_$(GRADE)) -j $(SIGNOFF_JOBS) $(SIGNOFF_DEFINES) | tee $(SIGNOFF_LOGS)/signoff_$(GRADE).log
+	@tail -n 1 $(SIGNOFF_LOGS)/signoff_$(GRADE).log | grep -q '^SIGNOFF PASS' || \
+	  { echo "signoff-run: grade $(GRADE) is not signed off, since only SIGNOFF PASS is"; exit 1; }
 
-# Every LEF PIN section of release 2.3's abstract equal to release 2.2's, whose abstract is written from its
-# routed database
-LEF_PINS_BEFORE = $(abspath $(BUILD))/views-2.2
-lef-pins:
-	$(MAKE) --no-print-directory views-lef VIEWS_DIR=$(LEF_PINS_BEFORE)
-	python3 scripts/lef_pins.py $(LEF_PINS_BEFORE)/dlsync.lef $(abspath $(BUILD))/views/dlsync.lef
+# Every LEF PIN section of the abstract equal to release 2.3's, whose sections are kept in a generated file
+LEF_PINS_REFERENCE := flow/lef_pins_release_2.3.txt
+
+lef-pins: $(VIEWS_LEF)
+	python3 scripts/lef_pins.py compare $(LEF_PINS_REFERENCE) $(VIEWS_LEF)
+
+# The comparison on copies of the reference, equal and with planted faults
+lef-pins-faults:
+	python3 tests/lef_pins/run_faults.py --reference $(LEF_PINS_REFERENCE) --work $(BUILD)/lef_pins_faults
 
 # Start of sign-off's frozen check: the outline, and release 1.1's SRAMs and pins, written from the tables that
 # the flow places them by
@@ -177,23 +209,35 @@ $(PIN_START): flow/pins_release_1.1.csv flow/srams_release_1.1.csv flow/outline.
 	python3 scripts/pin_table.py def --table flow/pins_release_1.1.csv --macros flow/srams_release_1.1.csv \
 	  --outline flow/outline.mk --output $@
 
-# Power over the workload's steady window, and both power figures split by kind, with each SRAM's share of
-# clock edges
-POWER_CONFIG  ?= signoff/dlsync_steady.toml
-POWER_STEADY  ?= $(BUILD)/signoff/steady
-POWER_WHOLE   ?= $(BUILD)/signoff/dlsync
+# Power over the workload's steady window at the grade, in a folder of its own, and both power figures of the
+# grade split by kind, with each SRAM's share of clock edges
+SIGNOFF_STEADY_1125 := signoff/dlsync_steady.toml
+SIGNOFF_STEADY_1062 := signoff/dlsync_1062_steady.toml
+POWER_CONFIG  ?= $(SIGNOFF_STEADY_$(GRADE))
+POWER_WHOLE   ?= $(BUILD)/signoff/$(SIGNOFF_NAME_$(GRADE))
+POWER_STEADY  ?= $(BUILD)/signoff/$(SIGNOFF_NAME_$(GRADE))-steady
 POWER_NETLIST ?= $(RESULTS)/6_final.v
+POWER_REPORTS ?= $(BUILD)/power/$(GRADE)
+POWER_JOBS    ?= 4
 
 power-window:
-	signoff run $(POWER_CONFIG) --only bench,placement,power,goals --out $(POWER_STEADY) -j 4
-	python3 scripts/power_split.py $(POWER_STEADY) | tee $(POWER_STEADY)/power_split.txt
-	python3 scripts/power_split.py $(POWER_WHOLE) | tee $(POWER_WHOLE)/power_split.txt
+	signoff run $(POWER_CONFIG) --only bench,placement,power,goals --out $(POWER_STEADY) -j $(POWER_JOBS) \
+	  $(SIGNOFF_DEFINES)
+	$(MAKE) --no-print-directory power-split
+
+power-split:
+	mkdir -p $(POWER_REPORTS)
+	python3 scripts/power_split.py $(POWER_STEADY) | tee $(POWER_REPORTS)/steady_power_split.txt
+	python3 scripts/power_split.py $(POWER_WHOLE) | tee $(POWER_REPORTS)/whole_power_split.txt
 
 # Power of the energy banks' write-data gates against what they save at the banks' data pins, over the workload
 # and over its steady window, from sign-off's power by instance
 gate-cost:
-	python3 scripts/gate_cost.py $(POWER_WHOLE) --netlist $(POWER_NETLIST) | tee $(POWER_WHOLE)/gate_cost.txt
-	python3 scripts/gate_cost.py $(POWER_STEADY) --netlist $(POWER_NETLIST) | tee $(POWER_STEADY)/gate_cost.txt
+	mkdir -p $(POWER_REPORTS)
+	python3 scripts/gate_cost.py $(POWER_WHOLE) --netlist $(POWER_NETLIST) | tee $(POWER_REPORTS)/whole_gate_cost.txt
+	python3 scripts/gate_cost.py $(POWER_STEADY) --netlist $(POWER_NETLIST) | tee $(POWER_REPORTS)/steady_gate_cost.txt
+
+.PHONY: lef-pins-faults power-split
 
 # Directed bench of the register core: UNLOCK set by an event, cleared by writing 1 to STATUS bit 11, kept by
 # an event in the cycle of a clear, and read back with ID 0x444C_5305
@@ -225,5 +269,5 @@ unlock-sim-fault: $(UNLOCK_UNITS) $(UNLOCK_BENCH) tests/faults/unlock_clear_wins
 
 # Everything that CI runs
 ci: test-model sram-data sram-data-faults signoff-ci signoff-ci-1062 unlock-sim unlock-sim-fault flow-place \
-  pin-faults signoff-early check-targets spare-report spare-faults
+  pin-faults signoff-early check-targets spare-report spare-faults lef-pins-faults
 	@echo "ci: all steps passed"

@@ -46,7 +46,8 @@ $(OUTLINE): $(NETLIST) $(FLOW_ROOT)/flow/floorplan.py
 FLOW_SETTINGS = $(FLOW_BUILD)/settings.txt
 $(FLOW_SETTINGS): FORCE
 	@mkdir -p $(FLOW_BUILD)
-	@echo "scan $(FLOW_SCAN) sdc $(FLOW_SDC)" | cmp -s - $@ || echo "scan $(FLOW_SCAN) sdc $(FLOW_SDC)" > $@
+	@echo "scan $(FLOW_SCAN) sdc $(FLOW_SDC) clk_core $(DLSYNC_CLK_CORE_PS) ps" | cmp -s - $@ || \
+	  echo "scan $(FLOW_SCAN) sdc $(FLOW_SDC) clk_core $(DLSYNC_CLK_CORE_PS) ps" > $@
 
 .PHONY: FORCE
 FORCE:

@@ -765,3 +765,133 @@ filed with the release 2.3 work under the numbers R10 to R12.
        later layout should change (Status, weak points). Release 2.3 changes no cell, so none of
        the changes applies to it.
      - run ``trace-1``
+
+Release 3.0 plan review
+-----------------------
+
+The plan of release 3.0 (``clk_core`` at 1,125 MHz in release 2.3's outline
+and pins, the same layout also signed off at 1,062.5 MHz) was reviewed, and
+its findings are numbered on from the release 2.3 plan review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - Release 2.2 starts at 56.99%, 3 um2 under the utilization tolerance,
+       and the outline is fixed. A register-core cluster, the two ``UNLOCK``
+       flops and any pipeline stage for the faster grade would take the first
+       synthesis over 57.00%.
+     - serious
+     - No register is added for timing. The spare count is derived again from
+       release 3.0's first synthesis by the specification's rule: 5,631.5 um2
+       of cells (56.90%) leave 31.2 um2, ten whole clusters, less one, nine.
+       The register core's cluster is one of the nine.
+     - runs ``synth-3`` and ``spares-4``; ``make check-targets`` in CI
+       (56.98% with the spares); the final layout, 56.98% on the placed layout of run ``route-26`` (``make check-targets``)
+   * - DR-28
+     - With one design file, sign-off runs the bench, gate-level runs,
+       mutants and the workload's activity at one period, so one grade's
+       power is judged at the other's clock and its constraints miss its
+       target. The constraints set ``clk_half``'s period by hand.
+     - serious
+     - The functional constraints take ``clk_core``'s period from
+       ``DLSYNC_CLK_CORE_PS`` and derive ``clk_half``'s period and waveform
+       and the crossing bounds from it, and stop if it is unset.
+       ``design.json`` (1,125 MHz) and ``design_1062.json`` (1,062.5 MHz)
+       give each configuration its period, and ``signoff/dlsync.toml`` and
+       ``signoff/dlsync_1062.toml`` each set the variable in their functional
+       mode.
+     - runs ``signoff-21`` and ``signoff-22``: every bench run printed
+       ``clk_core 0.888889 ns`` and ``clk_core 0.941177 ns`` (run
+       ``bench-30``), 48.34 mW at 1,125 MHz and 47.86 mW at 1,062.5 MHz, each from its own bench activity
+   * - DR-29
+     - The SRAM pin paths, about -84 ps before repair at 888.9 ps by release
+       2.2's figures, have no logic to pipeline.
+     - serious
+     - The group is read first, before repair, and apart from the others
+       (``flow/sram_pin_slack.tcl``, at the tree stage and in the final
+       report). It did not fail: +77.8 ps before repair and +96.5 ps in the
+       flow's final report, so the SRAM places, the channel registers and
+       the advance stay release 2.2's.
+     - runs ``route-19`` (no SRAM path among the 12 failing before repair)
+       and ``route-25``; sign-off's setup at SS of +25.3 ps over every path at 1,125 MHz (run ``signoff-21``)
+   * - DR-30
+     - The ``history_gate`` lead of up to 50 ps was justified by 170 ps of
+       slack into the ``history`` registers at 941.2 ps, which shrinks at a
+       shorter period.
+     - minor
+     - The tree step measures the worst setup slack into the 512 ``history``
+       registers and bounds the lead by half of it, and by 50 ps at most.
+     - run ``route-25``: 126.5 ps into ``history``, bound 50.0 ps, and the
+       tree has no buffer that drives ``history_gate`` alone, so nothing was
+       bypassed
+
+Review of release 2.3 for release 3.0
+-------------------------------------
+
+Release 2.3 was reviewed again ahead of release 3.0. Rows R11 and R12 are the
+findings of the release 2.3 review that release 2.3 could not fix, with the
+fix that release 3.0's new layout makes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - (Release 2.3.) The register core had no ``clk_core`` spare cluster, so
+       the ``UNLOCK`` flops came from one 31 um away.
+     - minor
+     - The spare plan seeds a cluster at the densest point of the register
+       core's cells on ``clk_core`` (cluster 07), apart from the register
+       port's on ``clk_reg``, and the spare report fails without it (planted
+       fault ``core_on_register_clock``).
+     - run ``spares-4``; ``make spare-report`` and ``make spare-faults`` in
+       CI; the routed spare report of run ``signoff-23`` (216 spares in 9 clusters, cluster 07 ``registers_core`` on ``clk_core``)
+   * - R12
+     - (Release 2.3.) Four causes traced in release 2.2: a long scan hop on a
+       functional output, hold repair that went on after its worst endpoint
+       stopped, SRAM clock feeds bunched at a weak grid point, and a
+       ``clk_reg`` tree two levels deeper.
+     - minor
+     - Hops over 25 um are buffered at the driving flop when the chains are
+       ordered. Hold repair at global route and in the routed ECO runs in
+       rounds of one pass and ends after two rounds that neither raise the
+       worst hold slack nor lower the count under the margin. Each SRAM clock
+       feed keeps 5 um from the others before legalizing. The tree stage
+       stops if ``clk_reg`` has more than 5 buffer levels (release 2.1's).
+     - run ``route-25``: 63 hops buffered; 22 hold buffers in rounds against
+       220 in one call from the same tree (``make hold-rounds-compare``), 433
+       in all against 770; at most three feeds within 5 um of one, against
+       six within 1.3 um; ``clk_reg`` 3 to 4 levels and 175.5 ps mean at SS,
+       against 6 to 7 and 229.0 ps; sign-off's worst drop is now at a ``clk_core`` leaf buffer at (182.7, 44.0) um and no longer at the SRAM feeds, 0.51% (run ``signoff-21``)
+   * - R13
+     - The flow's final report prints a static drop of 5.49% on VDD and 5.78%
+       on VSS for release 2.3, against sign-off's 0.51%, and no document
+       says why.
+     - minor
+     - The final report takes the timer's default activity, which grows along
+       the resampler's adder chains, the slow corner's 0.63 V and the SRAMs'
+       Liberty power only. ``make drop-report`` repeats its figure and then
+       computes the drop with the workload's activity on the final netlist,
+       the typical supply and the specification's SRAM power. Sign-off's
+       ``ir`` stays the judge, and the README says why the final report's
+       figure does not apply.
+     - run ``ir-1`` on release 2.3; run ``ir-2`` on release 3.0: the final report 6.72% and 9.51% at 91.13 mW, ``make drop-report`` 0.64% and 0.59% at 48.36 mW, sign-off 0.51% and 0.48% at 48.34 mW
+   * - R14
+     - ``make signoff`` of release 2.3 draws ``doc/layout_change.png`` in
+       place, and the new drawing differs from the committed one, so a clean
+       sign-off leaves the checkout changed.
+     - minor
+     - Every picture that the layout flow draws goes under ``build/pictures/``, and only ``make doc-pictures``, which ``make signoff`` never calls, copies pictures into ``doc/``.
+     - @R14_RUN@

@@ -12,31 +12,40 @@ Views
 -----
 
 ``make views`` builds every view into ``build/views/`` from the routed, filled
-database of ``make layout``. It reads each view back and writes its figures to
-``build/views/figures.txt``. The step fails if a view does not match the routed
-design, if a faster corner's timing model is not faster, if a delivered
-constraints file does not read cleanly in a plain timer session, or if hold
-buffers take 10% of the standard-cell area or more.
+database of ``make layout``. The layout, abstract, netlist and parasitics are
+the same at both grades and are written once. The timing models, the plain
+constraints and the hold report are written for each grade, into
+``build/views/1125/`` (``clk_core`` at 1,125 MHz) and ``build/views/1062/``
+(1,062.5 MHz). The step reads each view back and writes its figures to
+``figures.txt`` in each grade's folder. It fails if a view does not match the
+routed design, if a faster corner's timing model is not faster, if a
+delivered constraints file does not read cleanly in a plain timer session or
+holds another grade's period, or if hold buffers take 10% of the
+standard-cell area or more.
 
-======================= ==================================================================================
-File                    Contents
-======================= ==================================================================================
-``dlsync.gds``          the final layout, merged with the kit's cells
-``dlsync.lef``          abstract: outline, signal and supply pins, and obstructions
-``dlsync_func_SS.lib``  timing model of the functional mode at SS (0.63 V, 100 C)
-``dlsync_func_TT.lib``  timing model of the functional mode at TT
-``dlsync_func_FF.lib``  timing model of the functional mode at FF
-``dlsync_shift_SS.lib`` timing model of scan shift at SS
-``dlsync_shift_TT.lib`` timing model of scan shift at TT
-``dlsync_shift_FF.lib`` timing model of scan shift at FF
-``dlsync.v``            final netlist, for flat timing and gate-level simulation
-``dlsync_SS.spef``      extracted parasitics of the final netlist, one file per corner
+============================== ==================================================================================
+File                           Contents
+============================== ==================================================================================
+``dlsync.gds``                 the final layout, merged with the kit's cells
+``dlsync.lef``                 abstract: outline, signal and supply pins, and obstructions
+``dlsync.v``                   final netlist, for flat timing and gate-level simulation
+``dlsync_SS.spef``             extracted parasitics of the final netlist, one file per corner
 ``dlsync_TT.spef``
 ``dlsync_FF.spef``
-``dlsync_func.sdc``     the block's functional constraints as plain SDC, readable in any OpenSTA session
-``dlsync_shift.sdc``    scan shift and capture constraints as plain SDC, with ``scan_en`` timed
-``dlsync_hold.rst``     hold buffers by the ends they serve, and hold WNS of each mode and corner
-======================= ==================================================================================
+``GRADE/dlsync_func_SS.lib``   timing model of the functional mode at SS (0.63 V, 100 C)
+``GRADE/dlsync_func_TT.lib``   timing model of the functional mode at TT
+``GRADE/dlsync_func_FF.lib``   timing model of the functional mode at FF
+``GRADE/dlsync_shift_SS.lib``  timing model of scan shift at SS
+``GRADE/dlsync_shift_TT.lib``  timing model of scan shift at TT
+``GRADE/dlsync_shift_FF.lib``  timing model of scan shift at FF
+``GRADE/dlsync_func.sdc``      the functional constraints as plain SDC with the grade's period written in
+``GRADE/dlsync_shift.sdc``     scan shift and capture constraints as plain SDC, with ``scan_en`` timed
+``GRADE/dlsync_hold.rst``      hold buffers by the ends they serve, and hold WNS of each mode and corner
+============================== ==================================================================================
+
+``GRADE`` is ``1125`` or ``1062``. Read the folder of the grade that your
+modem's PLL gives. The shift files are the same in both folders, because the
+tester's clocks do not change with the grade.
 
 The abstract blocks M1 to M9 over the whole outline, so your router goes around
 the block and reaches it only at its pins. Each timing model is written in a
@@ -185,6 +194,10 @@ of release 2.1 in these places:
 
 Release 2.3
 ~~~~~~~~~~~
+
+The patches, change scripts and targets that this section names (``eco/``,
+``make eco-paths``, ``make gds-layers``) build release 2.3 and stay at its
+commit ``12213ab``. Release 3.0 carries the change in its RTL.
 
 Release 2.3 adds the sticky flag ``UNLOCK`` in bit 11 of ``STATUS`` and reads
 ``ID`` 0x444C_5304 (:doc:`interface`, Register map). It is made in the metal

@@ -927,6 +927,10 @@ SS, TT and FF, half the limit above, and reads 2.9, 0.0 and 0.1 ps (run
 Release 2.3
 -----------
 
+The patches, change scripts and targets that this section names (``eco/``,
+``make eco-paths``, ``make gds-layers``) build release 2.3 and stay at its
+commit ``12213ab``. Release 3.0 carries the change in its RTL.
+
 Release 2.3 adds the sticky status flag ``UNLOCK`` (``STATUS[11]``), which
 records a loss of lock, and reads ``ID`` 0x444C_5304. A host learns of a loss
 of lock by polling ``STATUS``, and ``LOCK`` alone does not show one when the
@@ -1042,3 +1046,104 @@ By sign-off's power by instance, ``spare_02``'s gate and flops draw 4.24 uW
 over the workload in run ``signoff-18`` (1.76 uW in the gate, 1.18 and
 1.30 uW in the flops), against 0.36 uW in release 2.2 (run ``signoff-17``),
 where only the gate's clock pin toggled.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new layout from the RTL that closes with ``clk_core`` at
+1,125 MHz and drops into the place of release 2.3: the outline, every pin and
+its order, the LEF PIN sections, the modes, the 16 chains, the port budgets
+and the register map are release 2.3's. The same layout and netlist are also
+signed off at 1,062.5 MHz, so one hard macro serves both grades of the modem.
+The function is release 2.3's, with ``UNLOCK`` in the RTL, and ``ID`` reads
+0x444C_5305 so that the host can tell the grades apart.
+
+Grades
+~~~~~~
+
+============ ============== ================== ================================
+Clock        1,125 MHz      1,062.5 MHz        Relation
+============ ============== ================== ================================
+``clk_core`` 888.889 ps     941.176 ps         the grade
+``clk_half`` 1,777.778 ps   1,882.353 ps       ``clk_core`` / 2, edge-aligned
+``clk_dfe``  4,069.010 ps   4,069.010 ps       asynchronous
+``clk_reg``  4,000 ps       4,000 ps           asynchronous
+============ ============== ================== ================================
+
+The functional constraints take ``clk_core``'s period in ps from
+``DLSYNC_CLK_CORE_PS`` and derive ``clk_half``'s period and waveform, and the
+bounds of the crossings and of the reset inputs, from it. They stop with an
+error when the variable is unset, so no grade is taken by default. The layout
+is built at 1,125 MHz (``GRADE=1125``, the default of the Makefile). Each
+grade has a design file (``design.json``, ``design_1062.json``) and a
+sign-off configuration (``signoff/dlsync.toml`` named ``dlsync``,
+``signoff/dlsync_1062.toml`` named ``dlsync-1062``) with its steady-window
+companion, so the bench, the gate-level runs, the mutants and the workload's
+activity run at that grade's period. The uncertainties, the 5% derates and
+the absolute port budgets are the same at both grades. A ``clk_core`` stage
+has about 648 ps of logic and wire at 1,125 MHz, and a clock gate's enable
+about 568 ps.
+
+At 1,125 MHz a time sample arrives every 4.58 ``clk_core`` cycles, so the
+core is busy 87.4% of cycles, and the throughput stays 983.04 Msample/s. The
+strobe leaves 25 to 26 cycles after the window's last sample at both grades
+(runs ``signoff-21``, ``signoff-22``).
+
+Area and spares
+~~~~~~~~~~~~~~~
+
+No register and no pipeline stage is added for the faster grade. Synthesis at
+888.9 ps gives 5,631.5 um2 of cells, 20.5 um2 more than release 2.2's
+netlist, and 56.90% before spares (run ``synth-3``). Nine spare clusters fit
+under 57.00% by the rule of Release 2.2 (56.98% with them), and one of them
+stands in the register core on ``clk_core`` (cluster 07), so that a metal
+change to a ``clk_core`` register of the register block finds flops beside it
+(Spare cells, run ``spares-4``).
+
+Layout
+~~~~~~
+
+The floorplan, the SRAM places and the SRAM clock advance of about 61 ps at
+SS are release 2.2's. The failing paths after the tree and before repair are
+read by group, and the paths into SRAM input pins apart from the others,
+since they have no logic to pipeline. At 888.9 ps the first layout had 12
+failing endpoints before repair, none of them into an SRAM pin (run
+``route-19``), and the final layout keeps +77.8 ps into SRAM pins before
+repair and +96.5 ps in the flow's final report (run ``route-25``).
+
+The ``history_gate`` lead is bounded by half of the worst setup slack into
+the ``history`` registers at the grade's period, and by 50 ps at most. In
+run ``route-25`` that slack is 126.5 ps, so the bound is 50 ps, and the tree
+has no buffer to bypass.
+
+Four layout steps answer the causes found in release 2.2:
+
+- A scan hop longer than 25 um is buffered at its driving flop when the
+  chains are ordered, so that the long wire loads the buffer and not the
+  flop's functional output.
+- Hold is repaired at global route and in the routed ECO one pass at a time.
+  A round gains when it raises the worst hold slack or leaves fewer endpoints
+  under the margin, and two rounds without a gain end the repair. After the
+  tree it stays one call.
+- Each SRAM clock feed keeps 5 um from every other before legalizing.
+- The tree stage stops when ``clk_reg`` has more than 5 buffer levels from
+  its port to a clock pin, the depth of release 2.1's tree.
+
+Targets
+~~~~~~~
+
+The targets of release 3.0 at 1,125 MHz are those of release 2.3 except
+these: SLVT at most 35% of cells, and the logic power (power less the
+SRAMs') at most 12.0 mW. Release 2.3's logic drew 8.77 mW of switching and
+internal power, which scales with the clock to 9.29 mW, and 1.46 mW of
+leakage with 7.1% of cells on SLVT. Each further tenth of the cells on SLVT
+costs roughly 0.4 mW, so SLVT is spent only where a path needs it. Power at
+the workload stays at most 50.0 mW, and over the steady window at most
+58.8 mW, at both grades. At 1,062.5 MHz the same layout must pass sign-off
+with the same limits, and its logic power is reported beside release 2.3's
+10.24 mW.
+
+Sign-off gives 48.34 mW with 11.20 mW of logic at 1,125 MHz and 47.86 mW
+with 10.71 mW of logic at 1,062.5 MHz (runs
+``signoff-21``, ``signoff-22``), and 12.40% of the 40,362 design cells are on
+SLVT (``make vt-share``).

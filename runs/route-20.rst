@@ -1,5 +1,5 @@
 route-20 to route-23: hold repair in rounds, and nine spare clusters
-===================================================================
+====================================================================
 
 Four runs of ``make layout`` at 8 threads tried the hold repair in rounds of
 one pass each, after the tree and at global route, and then the nine spare

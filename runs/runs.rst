@@ -692,3 +692,84 @@ its name.
      - not placed
      - not routed
      - not synthesized
+   * - synth-3
+     - c66c5a1
+     - release 3.0's RTL synthesized at 888.9 ps: 35,579 cells, area 18,284.2 um2 with the SRAMs, met by synthesis's estimate with 0 ps to spare; 56.90% before spares
+     - 0 (estimate)
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - 5,631.5 at synthesis
+   * - route-19
+     - c66c5a1
+     - first layout at 888.9 ps with release 2.2's steps: 12 endpoints failing before repair (worst -34.7, correlator), none into an SRAM pin; closes in the flow, so the SRAM places and advance stay
+     - +17.3 (flow)
+     - 0.0
+     - +2.8 (FF, flow)
+     - 0
+     - 0
+     - 6,756.8
+   * - route-20 to route-23
+     - ea7a32f, 9f2e5f4 and drafts
+     - hold repair in rounds after the tree and at global route, then nine spare clusters: rounds after the tree left 91 to 97 endpoints for the routed ECO (324 to 468 buffers), so the tree stage keeps one call
+     - +13.3 to +21.3 (flow)
+     - 0.0
+     - +7.9 to +8.7 (FF, flow)
+     - 0
+     - 0
+     - 6,799.7 to 6,829.3
+   * - route-24
+     - 424d2c2
+     - hold in rounds at global route and in the routed ECO: 381 hold buffers; worst drop at a clk_core leaf buffer, SRAM clock feeds still five within 5 um
+     - +21.0 (flow)
+     - 0.0
+     - +7.9 (FF, flow)
+     - 0
+     - 0
+     - 6,812.3
+   * - signoff-20
+     - 424d2c2
+     - whole sign-off of route-24 at 1,125 MHz: every check passed but record (figures of release 2.2 in runs/signoff.csv); 48.37 mW, logic 11.23 mW, 0.53% drop
+     - +25.7
+     - 0.0
+     - +7.9 (FF)
+     - 0
+     - clean (71 of 352 windows)
+     - 6,812.3
+   * - route-25, route-26
+     - aa0086c (route-26 on cdbfe61, same DEF)
+     - release 3.0's layout: SRAM clock feeds 5 um apart, at most three within 5 um; 63 long scan hops buffered; 433 hold buffers; clk_reg 3 to 4 levels; SRAM input pins +77.8 before repair and +96.5 at the end
+     - +17.5 (flow)
+     - 0.0
+     - +8.8 (FF, flow)
+     - 0
+     - 0
+     - 6,815.2
+   * - signoff-21
+     - cdbfe61
+     - signoff run signoff/dlsync.toml --record on route-26: SIGNOFF PASS dlsync, 30 passed; 48.34 mW, logic 11.20 mW, 0.51% drop at clkbuf_leaf_9_clk_core
+     - +25.3
+     - 0.0
+     - +8.7 (FF)
+     - 0
+     - clean (71 of 352 windows)
+     - 6,815.2
+   * - signoff-22
+     - cdbfe61
+     - signoff run signoff/dlsync_1062.toml --record on route-26: SIGNOFF PASS dlsync-1062, 30 passed; 47.86 mW, logic 10.71 mW
+     - +77.6
+     - 0.0
+     - +8.7 (FF)
+     - 0
+     - clean (71 of 352 windows)
+     - 6,815.2
+   * - ir-2
+     - cdbfe61
+     - the final report's drop on release 3.0's layout (6.72% and 9.51% at 91.13 mW, default activity) against make drop-report's workload mode (0.64% and 0.59% at 48.36 mW) and sign-off's 0.51% and 0.48% at 48.34 mW, all three worst at one leaf buffer but the final report's
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -282,6 +282,52 @@ Net             Carries                                                Wire (um)
 
 The lengths are those of run ``eco-4``. Run ``signoff-19`` rebuilt the same 25 nets, with 0 router violations, and a routed DEF equal to run ``eco-4``'s byte for byte.
 
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is a new layout of release 2.3's function that closes with
+``clk_core`` at 1,125 MHz. It drops into release 2.3's place: every signal pin
+stands where it stands in releases 1.1 to 2.3, the outline and supply pins
+are the same, and the 346 PIN sections of ``dlsync.lef`` equal release 2.3's
+(``make lef-pins`` against ``flow/lef_pins_release_2.3.txt``, run
+``signoff-23``), so a top routed to release 2.3 takes 3.0 without being routed
+again. The same macro serves both grades. For the top this changes:
+
+* Clocks. ``clk_core`` may run at 1,125 MHz, with ``clk_half`` at 562.5 MHz,
+  still ``clk_core`` / 2 and rising with it. ``clk_dfe`` and ``clk_reg`` keep
+  their rates, and the port budgets are those of release 2.3 at both grades.
+* ``ID`` reads 0x444C_5305, by which the host tells this macro from release
+  2.3 (0x444C_5304). ``STATUS[11]`` ``UNLOCK`` behaves as in release 2.3.
+* Views. Read the timing models, plain constraints and hold report of your
+  grade (``build/views/1125/`` or ``build/views/1062/``). The timing models of
+  the two grades have the same arcs, since the layout is the same, and differ
+  only in the constraints they were written from. The minimum period of
+  ``clk_core`` in the SS model is 866.7 ps (estimate).
+* Spares. Nine clusters stand in the base layers, one of them (cluster 07) on
+  ``clk_core`` in the register core (see Spare cells).
+
+The arcs at SS against release 2.3 (``figures.txt`` of ``make views``, runs
+``signoff-23`` and ``signoff-19``), in ps:
+
+========================================= ======================== =======================
+Arc at SS                                 Release 3.0, both grades Release 2.3
+========================================= ======================== =======================
+``clk_core`` to ``tim_*``                 547.0 late, 470.1 early  552.1 late, 467.0 early
+``clk_half`` to ``fft_*``                 566.9 late, 444.4 early  535.4 late, 456.8 early
+``clk_reg`` to ``reg_ack``, ``reg_rdata`` 525.1 late, 373.9 early  681.5 late, 429.7 early
+``dfe_*`` setup, hold                     270.6, 65.9              261.6, 118.6
+``reg_*`` inputs setup, hold              -22.2, 84.0              -26.6, 159.1
+``clk_core`` to ``scan_out`` (shift)      683.7 late, 462.0 early  706.4 late, 454.8 early
+``clk_core`` insertion                    234.7 to 303.5           240.8 to 314.5
+``clk_reg`` insertion                     135.6 to 143.7           205.8 to 217.8
+========================================= ======================== =======================
+
+The ``clk_reg`` tree is about 70 ps shorter than release 2.3's (review item
+R12), so the register port's arcs are 156 ps earlier late and 56 ps earlier
+early, and its inputs need 75 ps less hold. The ``fft_*`` late arc is 31.5 ps
+later, within the east port's budget at both grades. Time the top again with
+the new models at either grade.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -800,9 +846,11 @@ above, and the 35 mW stays in the analysis.
 Spare cells
 -----------
 
-Release 2.2 carries 17 spare clusters in its base layers, so that a later
-change of a few gates and flip-flops can be made in the metal and via layers
-alone. Each cluster holds four NAND2, four NOR2, four inverters, two buffers,
+Release 3.0 carries 9 spare clusters in its base layers (release 2.2 carried
+17), so that a later change of a few gates and flip-flops can be made in the
+metal and via layers alone. One cluster in each unit's region and one on
+``clk_core`` in the register core (cluster 07), and one where the design's
+cells lie farthest from the others. Each cluster holds four NAND2, four NOR2, four inverters, two buffers,
 two AOI22, two OAI22 and one XOR2, a TIELO and a TIEHI cell, and two
 ``SDFHx1`` scan flip-flops behind one ``ICGx1`` clock gate, all RVT. Every
 input of a spare logic cell, both flops' D pins and the gate's enable are on
@@ -811,9 +859,11 @@ and the TIEHI cell has no connection. The gate takes its clock from the
 ungated tree of the cluster's domain and its test enable from ``scan_en``, so
 the spare flops shift in their domain's chain and hold in functional mode.
 ``flow/spares.csv`` gives each spare's instance (``spare_NN_ROLE``), master,
-place, unit and domain. Every standard cell lies within 35 um of a cluster
-(32.5 um at most in release 2.2). Release 2.3 takes 15 spares of ``spare_02``
-and ``spare_01`` into use (see Release 2.3).
+place, unit and domain. Every standard cell lies within 72 um of a cluster
+(67.18 um at most in release 3.0, run ``signoff-23``; 32.5 um with release
+2.2's 17 clusters). Release 2.3 took 15 spares of release 2.2's ``spare_02``
+and ``spare_01`` into use (see Release 2.3). In release 3.0 no spare is in
+use.
 
 The constraints of both modes take each unused spare gate's output as
 unknown, but the timer takes the tied-low enable as a constant that holds the

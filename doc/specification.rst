@@ -487,8 +487,9 @@ The placer does not keep the input FIFO at the west edge. Its 128-bit words go
 on to the resampler's delay buffer in the east as well as to the correlator, so
 the FIFO settles north-east of centre (about 150 um from the west edge), and
 the ``dfe_*`` wires cross the die to it within their 2,000 ps input budget. The
-floorplan picture (``doc/layout_floorplan.png``, drawn by ``make
-layout-floorplan-picture``) shows where each unit's cells lie.
+floorplan picture (``doc/layout_floorplan.png``, drawn under ``build/pictures``
+by ``make layout-floorplan-picture`` and copied by ``make doc-pictures``) shows
+where each unit's cells lie.
 
 ============ ======== ==============================================================
 Interface    Edge     Pins

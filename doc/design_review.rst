@@ -894,4 +894,4 @@ fix that release 3.0's new layout makes.
        sign-off leaves the checkout changed.
      - minor
      - Every picture that the layout flow draws goes under ``build/pictures/``, and only ``make doc-pictures``, which ``make signoff`` never calls, copies pictures into ``doc/``.
-     - @R14_RUN@
+     - ``git status`` in the clean clone after run ``signoff-23`` (61.3 minutes of ``make signoff``) showed no change

@@ -773,3 +773,21 @@ its name.
      - not run
      - not run
      - not run
+   * - signoff-23
+     - f32eabd
+     - make signoff from a clean clone with an empty build folder: layout equal to route-25's, SIGNOFF PASS dlsync and dlsync-1062 (31 passed each, record 21 of 21), own checks, steady window 54.82 and 54.12 mW, gate cost, views of both grades, lef-pins 346 of 346; git status clean; 61.3 minutes
+     - +25.3 (1,125 MHz), +77.6 (1,062.5 MHz)
+     - 0.0
+     - +8.7 (FF)
+     - 0
+     - clean (71 of 352 windows)
+     - 6,815.2
+   * - release-9, release-10
+     - f32eabd
+     - signoff run --release of dlsync and dlsync-1062 on signoff-23's build: SIGNOFF PASS, 31 passed each
+     - +25.3, +77.6
+     - 0.0
+     - +8.7 (FF)
+     - 0
+     - clean (71 of 352 windows)
+     - 6,815.2

@@ -30,7 +30,7 @@ clock tree. The routed wires are in `doc/layout_routed.png` and the placed layou
 | 2.1 | `0e50635` | `signoff-13`, `release-5` | Release 2.0's RTL and power in a new layout whose every pin stands exactly where release 1.1's does, placed from a pin table taken from 1.1's rebuilt routed DEF and held by sign-off's frozen check. The repairs may size scan flops, which kept the logic power within its goal with 1.1's pins. Each energy bank takes the shared write data through a gate of its own `ce` and `we`, so an idle bank's data pins stay still. `ID` stays 0x444C_5303. Release 2.1 replaces 2.0's LEF. |
 | 2.2 | `42407f1` | `signoff-17`, `release-7` | Release 2.1's RTL and pins in a new layout with 17 spare clusters in the base layers (408 cells: logic gates, ties and two scan flops behind a clock gate each), placed and fixed before the design's cells, so that a later change of a few gates and flops needs new metal and via layers only. The setup repairs change a few cells at a time, which takes the SLVT share from 19.49% to 7.10% and the logic power from 10.445 to 10.23 mW with the spares, and a step on the routed layout balances `clk_half` against `clk_core` (2.9 ps at SS, from 21.2). `ID` stays 0x444C_5303, and the pins and LEF PIN sections are release 1.1's. |
 | 2.3 | `12213ab` | `signoff-19`, `release-8` | `STATUS[11]` `UNLOCK`, a sticky flag set at the strobe of a track evaluation that loses the lock and cleared by writing 1, and `ID` 0x444C_5304, made in the metal and via layers of release 2.2's routed database. Two spare flops, their clock gate and 12 spare logic cells of clusters `spare_02` and `spare_01` are taken into use, and only the 25 nets that gained or lost a pin are routed again. No cell is added, removed, moved or resized, and the pins and abstract are release 2.2's. |
-| 3.0 | @REL30@ | `signoff-23`, `release-9`, `release-10` | A new layout from the RTL in release 2.3's outline and pins that closes with `clk_core` at 1,125 MHz (888.889 ps) and `clk_half` at 562.5 MHz, and is signed off on the same layout and netlist at 1,062.5 MHz too. Release 2.3's `UNLOCK` is in the RTL, and `ID` reads 0x444C_5305. The constraints take `clk_core`'s period from one variable, and each grade has its own design file and sign-off configuration. Nine spare clusters, one of them on `clk_core` in the register core, and release 2.2's traced causes fixed in the layout steps: long scan hops buffered, hold repaired in rounds, SRAM clock feeds kept apart, the `clk_reg` tree depth checked. Pins, pin order, outline and LEF PIN sections are release 2.3's. |
+| 3.0 | `f32eabd` | `signoff-23`, `release-9`, `release-10` | A new layout from the RTL in release 2.3's outline and pins that closes with `clk_core` at 1,125 MHz (888.889 ps) and `clk_half` at 562.5 MHz, and is signed off on the same layout and netlist at 1,062.5 MHz too. Release 2.3's `UNLOCK` is in the RTL, and `ID` reads 0x444C_5305. The constraints take `clk_core`'s period from one variable, and each grade has its own design file and sign-off configuration. Nine spare clusters, one of them on `clk_core` in the register core, and release 2.2's traced causes fixed in the layout steps: long scan hops buffered, hold repaired in rounds, SRAM clock feeds kept apart, the `clk_reg` tree depth checked. Pins, pin order, outline and LEF PIN sections are release 2.3's. |
 
 `make signoff` on a clean checkout of main builds release 3.0. It builds the layout at the
 fast grade from the RTL, runs sign-off of both grades one after the other
@@ -60,7 +60,7 @@ builds.
 ## Targets and results
 
 The figures of release 3.0 come from run `signoff-23` (`make signoff` on a clean checkout
-of @REL30@ with an empty build folder, 8 threads): sign-off of `dlsync` at 1,125 MHz
+of `f32eabd` with an empty build folder, 8 threads): sign-off of `dlsync` at 1,125 MHz
 and of `dlsync-1062` at 1,062.5 MHz on the same layout and netlist, and the own checks,
 power and views of the same run. Unless a row names another run, a figure of the fast
 grade column holds for both grades, because the layout is the same. The figures of
@@ -73,7 +73,7 @@ release 2.3 come from run `signoff-19` (`make signoff` on a clean checkout of co
 | `clk_core` period | 888.889 ps for the fast grade | 888.889 ps (goal `period_ns`) | 941.176 ps | 941.176 ps | sign-off `design`, `goals` |
 | Sustained throughput | 983.04 Msample/s | 983.04 | 983.04 | 983.04 | bench `workload` at the grade's period |
 | Strobe latency after the window's last sample | at most 30 `clk_core` cycles | 25 to 26 | 25 to 26 | 25 to 26 | every bench run, which fails past 30 |
-| Every pin where release 2.3 has it | all 344 signal pins, pin order, outline | 0 changes in pins, pin order and outline against the start written from release 1.1's pin table; all 346 LEF PIN sections equal release 2.3's (@LEFPINS@) | same layout | 0 changes against release 2.2 | sign-off `frozen`; `make lef-pins` |
+| Every pin where release 2.3 has it | all 344 signal pins, pin order, outline | 0 changes in pins, pin order and outline against the start written from release 1.1's pin table; all 346 LEF PIN sections equal release 2.3's (`make lef-pins`) | same layout | 0 changes against release 2.2 | sign-off `frozen`; `make lef-pins` |
 | Setup at SS with 5% OCV, both modes, clock gating checks included | met | +25.3 ps (func), +4,383.6 ps (shift), estimate | +77.6 ps (func), +4,383.6 ps (shift), estimate | +33.6 ps (func), +4,392.8 ps (shift) | sign-off `slack` |
 | Hold at SS, TT and FF, both modes | met | +26.5, +14.6, +8.7 ps, estimate | +26.5, +14.6, +8.7 ps | +31.4, +15.5, +8.2 ps | sign-off `slack` |
 | Hold-buffer area | under 10% of cell area | 0.50% (433 buffers: 0.22% at SRAM inputs, 0.11% on scan inputs, 0.10% within `clk_reg`) | same layout | 0.92% (770 buffers) | `make hold-report` |
@@ -113,13 +113,13 @@ and M7 allows no landing as wide as an M9 strap. They take 14.2% of the M7 track
 
 ## Status
 
-Release 3.0 is commit @REL30@, and it is signed off at both grades. `make signoff` from a
+Release 3.0 is commit `f32eabd`, and it is signed off at both grades. `make signoff` from a
 clean checkout of it beside the lock, with an empty build folder (run `signoff-23`), gave
-@SO23_1125@ and @SO23_1062@, with the figures recorded by runs `signoff-21` and
+`SIGNOFF PASS dlsync: 31 passed; not applicable: antenna, rebuilt, levels` and `SIGNOFF PASS dlsync-1062: 31 passed; not applicable: antenna, rebuilt, levels`, with the figures recorded by runs `signoff-21` and
 `signoff-22` compared, and every own check, both steady-window goals, the gate cost at
 both grades, the views of both grades and `make lef-pins` passed. `signoff run
 signoff/dlsync.toml --release` and `signoff run signoff/dlsync_1062.toml --release` on
-that build gave @REL9@ (run `release-9`) and @REL10@ (run `release-10`).
+that build gave `SIGNOFF PASS dlsync: 31 passed; not applicable: antenna, rebuilt, levels` (run `release-9`) and `SIGNOFF PASS dlsync-1062: 31 passed; not applicable: antenna, rebuilt, levels` (run `release-10`).
 `git status` after the run showed no change in the checkout (review item R14).
 
 The RTL of release 3.0 is release 2.3's with its change (`eco/unlock_rtl.patch` of commit `12213ab`) moved into `rtl/`
@@ -165,7 +165,7 @@ reads more drop for the same power (run `ir-1`). Sign-off's `ir` check is the ju
 
 Release 2.3 is commit `12213ab` and stays signed off (runs `signoff-19`, `release-8`), as
 do releases 2.2 (`42407f1`, runs `signoff-17`, `release-7`), 2.1 (`0e50635`), 2.0
-(`31113fa`), 1.1 (`c8cc43f`) and 1.0 (`4bd50b6`). @CI@
+(`31113fa`), 1.1 (`c8cc43f`) and 1.0 (`4bd50b6`). CI (`.ci/run` on a clean clone with an empty HOME) passed on commit `dafd33a` of release 3.0 in 9 minutes.
 
 Closed on release 3.0: every target of the table above at both grades, sign-off whole and
 at the release bars at both grades, and every own check. `signoff/pending` is empty, and

@@ -165,7 +165,7 @@ reads more drop for the same power (run `ir-1`). Sign-off's `ir` check is the ju
 
 Release 2.3 is commit `12213ab` and stays signed off (runs `signoff-19`, `release-8`), as
 do releases 2.2 (`42407f1`, runs `signoff-17`, `release-7`), 2.1 (`0e50635`), 2.0
-(`31113fa`), 1.1 (`c8cc43f`) and 1.0 (`4bd50b6`). CI (`.ci/run` on a clean clone with an empty HOME) passed on commit `dafd33a` of release 3.0 in 9 minutes.
+(`31113fa`), 1.1 (`c8cc43f`) and 1.0 (`4bd50b6`). CI (`.ci/run` on a clean clone with an empty HOME) passed on commit `dafd33a` of release 3.0 in 9 minutes and on commit `a3ab5a7`, which names the release runs, in 8 minutes.
 
 Closed on release 3.0: every target of the table above at both grades, sign-off whole and
 at the release bars at both grades, and every own check. `signoff/pending` is empty, and

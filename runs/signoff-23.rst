@@ -86,7 +86,5 @@ The own checks:
    scan_shift: PASS 16 chains
    spare_report: PASS 216 spares in 9 clusters
    spare_report: distance: 40362 design cells; the farthest from a cluster centre is _40086_ (NOR2x1_ASAP7_75t_R) at (29.970, 2.565), 67.18 um from cluster 03
-   status=0; poppy sim --top scan_shift_tb --threads 1 --seed 1 build/checks/sim/cells.v tb/models/fakeram7_64x21.v tb/models/fakeram7_64x256.v tb/models/fakeram_256x128.v build/flow/results/asap7/dlsync/base/6_final.v tests/scan_shift/scan_shift_tb.sv +chains=build/checks/sim/chains.hex > build/checks/sim/scan_shift.log 2>&1 || status=$?; grep '^scan_shift:' build/checks/sim/scan_shift.log || true; if [ $status -ne 0 ] || ! grep -q '^scan_shift: PASS' build/checks/sim/scan_shift.log; then grep -m5 -i 'error' build/checks/sim/scan_shift.log || true; exit 1; fi
-   status=0; poppy sim --top xprop_tb --threads 1 --seed 1 build/checks/sim/cells.v tb/models/fakeram7_64x21.v tb/models/fakeram7_64x256.v tb/models/fakeram_256x128.v build/flow/results/asap7/dlsync/base/6_final.v tests/xprop/xprop_tb.sv  > build/checks/sim/xprop.log 2>&1 || status=$?; grep '^xprop:' build/checks/sim/xprop.log || true; if [ $status -ne 0 ] || ! grep -q '^xprop: PASS$' build/checks/sim/xprop.log; then grep -m5 -i 'error' build/checks/sim/xprop.log || true; exit 1; fi
    vt_share: PASS SLVT is 12.40% of 40362 design cells (at most 35%)
    xprop: PASS

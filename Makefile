@@ -240,7 +240,7 @@ gate-cost:
 .PHONY: lef-pins-faults power-split
 
 # Directed bench of the register core: UNLOCK set by an event, cleared by writing 1 to STATUS bit 11, kept by
-# an event in the cycle of a clear, and read back with ID 0x444C_5305
+# an event in the cycle of a clear, and read back with ID 0x444C_5306
 UNLOCK_BENCH := tests/unlock/registers_core_tb.sv
 UNLOCK_UNITS := rtl/dlsync_registers_core.sv rtl/dlsync_sync.sv
 UNLOCK_SIM := $(BUILD)/unlock_sim

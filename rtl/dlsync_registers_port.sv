@@ -102,10 +102,10 @@ module dlsync_registers_port (
     end
   end
 
-  // Acknowledge the access, and drop it once both handshakes are back to idle.
-  // A reset of the core alone leaves an acknowledge in place, because that access has completed.
+  // Acknowledge the access, and drop it once both handshakes are back to idle. A reset of either side drops it
+  // as well, so that a request still high when the reset ends starts again.
   always_ff @(posedge clk_reg) begin
-    if (rst_reg) begin
+    if (hold) begin
       reg_ack <= 1'b0;
     end else if (finish) begin
       reg_ack <= 1'b1;

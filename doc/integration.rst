@@ -765,7 +765,9 @@ Resets and scan
 Each of ``rst_core_n``, ``rst_half_n``, ``rst_dfe_n`` and ``rst_reg_n`` is active
 low and asynchronous at its pin, with no hold requirement there. Each enters a
 two-stage synchronizer on its own clock, so its clock must run while it is low.
-Hold a reset low for at least two cycles of its own clock. You may reset one
+Hold a reset low for at least two cycles of its own clock, so that its
+synchronizer is sure to take it. A shorter pulse, even of one cycle, is taken
+as a whole reset or missed, never in part. You may reset one
 domain alone. The block clears both sides of every crossing itself, and
 :doc:`interface` states what each reset alone does.
 

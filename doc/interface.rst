@@ -82,11 +82,15 @@ The port uses a four-phase handshake on ``clk_reg``:
 #. You lower ``reg_req``.
 #. The block lowers ``reg_ack``. A new request may start in the next cycle.
 
-``reg_rdata`` holds the last read value until the next read completes. A
-request is never acknowledged while the core or the register-port logic is in
-reset. A request held high across a reset is carried out after the reset
-ends. Accesses to the SRAMs wait for a cycle in which the datapath does not
-use that SRAM, which delays ``reg_ack``.
+``reg_rdata`` holds the last read value until the next read completes. No
+request is acknowledged while the core or the register-port logic is in reset,
+except an access that the core completed before ``rst_core_n`` took hold. That
+access can still be acknowledged up to three ``clk_reg`` cycles after
+``rst_core_n`` falls, and the reset returns a register that it wrote to its
+reset value. A reset of either side brings ``reg_ack`` low while it lasts, even
+with ``reg_req`` high, and a request that is still high when the reset ends is
+carried out again. Accesses to the SRAMs wait for a cycle in which the datapath
+does not use that SRAM, which delays ``reg_ack``.
 
 Register map
 ~~~~~~~~~~~~
@@ -152,19 +156,21 @@ its pins and outline. It is signed off at two grades on one layout, with
 either, and both grades read the same ``ID``.
 
 ``LOCK`` equals ``tim_lock``. ``ALIGNED`` is high while a locked timing is
-applied and the lock has not been lost since. ``RANGE`` is set when a timing
-that passed its lock test was outside the delay range and not applied.
+applied and the lock has not been lost since. ``RANGE`` is set two ``clk_core``
+cycles after the strobe of a timing that passed its lock test but was outside
+the delay range and not applied.
 ``HOST_ERROR`` is set by a host write to the energy or delay SRAMs while
 ``ENABLE`` is high. ``VOID`` is set by every void frame.
 
-``UNLOCK`` is set at the strobe of a track evaluation that takes the lock
-away, that is the ``LOSS_FRAMES``-th miss in a row while locked. It tells you
-that the lock was lost even when the controller has locked again before you
-read ``STATUS``, which ``LOCK`` alone cannot show. ``UNLOCK`` is not set when
-``tim_lock`` falls for any other reason. A core reset, even a ``rst_core_n``
-pulse of one ``clk_core`` cycle, clears it, and clearing ``ENABLE`` while
-locked leaves it as it was. A failed search does not set it either, since the
-controller is not locked then. Bit 11 reads 0 in releases before 2.3.
+``UNLOCK`` is set at the strobe of a track evaluation that takes the lock away,
+that is the ``LOSS_FRAMES``-th miss in a row while locked. It tells you that
+the lock was lost even when the controller has locked again before you read
+``STATUS``, which ``LOCK`` alone cannot show. ``UNLOCK`` is not set when
+``tim_lock`` falls for any other reason. A core reset, even one from a
+``rst_core_n`` pulse of one ``clk_core`` cycle, clears it, and clearing
+``ENABLE`` while locked leaves it as it was. A failed search does not set it
+either, since the controller is not locked then. Bit 11 reads 0 in releases
+before 2.3.
 
 Each sticky bit is cleared by a ``STATUS`` write with a 1 in its position, and
 a 0 leaves it as it is. When the bit's event and such a write fall in the same
@@ -195,7 +201,9 @@ Host write to the preamble SRAM             Carried out. The taps change at the 
                                             close to a marker may meet the tap reload: the reload then sees the
                                             old or the new word, and the order is free.
 Change of ``PREAMBLE``                      Takes effect at the next slot marker.
-Host write to a coefficient SRAM            Carried out. It takes effect at the next applied delay.
+Host write to a coefficient SRAM            Carried out. It takes effect at the next applied delay. A write
+                                            close to an apply point may meet the coefficient read, which then
+                                            takes the old or the new word, and the order is free.
 Write of any control register while         Takes effect at once, except that a frame in progress keeps the
 ``ENABLE`` is high                          window it started with only if ``WINDOW`` and ``SEARCH`` are
                                             unchanged; change them with ``ENABLE`` low.
@@ -205,7 +213,8 @@ Slot marker late or missing                 The window still closes at its end g
                                             at the next marker, whenever it comes.
 ``ENABLE`` falls                            The datapath stops, ``tim_lock`` falls without a strobe and
                                             ``UNLOCK`` is not set, the east port stops after the time samples
-                                            already in flight. Samples are read and discarded.
+                                            already in flight. A frame in progress ends without a strobe and
+                                            does not set ``VOID``. Samples are read and discarded.
 ``ENABLE`` rises                            A restart.
 =========================================== ===================================================================
 
@@ -223,9 +232,11 @@ Reset            Effect of this reset alone
 ================ ==========================================================================================
 ``rst_core_n``   Clears all core logic and every register of the map to its reset value. Clears the FIFO
                  (both sides), the register handshake (both sides) and the output stage (both sides). The
-                 east port stops, ``tim_*`` return to 0, and a restart follows.
+                 east port stops, and transfers still in flight when the reset takes hold are lost.
+                 ``tim_*`` return to 0, and a restart follows.
 ``rst_dfe_n``    Clears the FIFO (both sides). The core sees a restart: the frame in progress is void, a
-                 search accumulation restarts, and the lock state and applied delay are kept.
+                 search accumulation restarts, and the lock state, the count of track misses and the
+                 applied delay are kept.
 ``rst_reg_n``    Clears the register handshake (both sides) and ``reg_ack`` and ``reg_rdata``. Registers and the
                  datapath are not affected. A request in progress in the core completes, but is not
                  acknowledged.

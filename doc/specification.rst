@@ -181,8 +181,8 @@ Timing controller
 
 The controller is in one of two states, search and track. After a core reset,
 and whenever ``ENABLE`` rises, it is in search and unlocked. A restart caused
-by ``rst_dfe_n`` alone keeps the state, the lock and the applied delay, but
-voids the frame in progress.
+by ``rst_dfe_n`` alone keeps the state, the lock, the count of track misses and
+the applied delay, but voids the frame in progress.
 
 Frames
 ~~~~~~
@@ -195,7 +195,8 @@ loss of lock. In search, a void frame also discards the accumulation: the
 next complete frame is again the first of F. After its window a frame waits
 for the next slot marker. A missing or late marker therefore only delays the
 next frame, and a second marker before the end guard voids the frame and
-starts a new one. Frames must be at least ``WIN_START`` + N + 32 samples long.
+starts a new one. Frames must be at least ``WIN_START`` + N + 32 samples long,
+unless a slot marker before the end guard voids them.
 
 Peaks, timing and fraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -261,12 +262,13 @@ track            report and apply timing, clear miss count    count a miss, repo
 
 Every evaluation gives one ``tim_strobe`` cycle, with ``tim_timing`` =
 {position[11:0], fraction[5:0], sequence[5:0]} and ``tim_lock`` updated in the
-same cycle. The sequence counts strobes from 0 after each restart, including
-one caused by ``rst_dfe_n`` alone. The timing in use is the last timing that
-passed its lock test, whether or not its delay was in range. It places the
-track window, and a track miss reports it again. A failed search reports its
-own estimate with ``tim_lock`` low. From release 2.3 the strobe of a track
-evaluation that unlocks also sets the status flag ``UNLOCK`` (Release 2.3).
+same cycle. The first strobe after each restart, including one caused by
+``rst_dfe_n`` alone, carries sequence 0, and each later strobe adds one. The
+timing in use is the last timing that passed its lock test, whether or not its
+delay was in range. It places the track window, and a track miss reports it
+again. A failed search reports its own estimate with ``tim_lock`` low. From
+release 2.3 the strobe of a track evaluation that unlocks also sets the status
+flag ``UNLOCK`` (Release 2.3).
 In track the window is the 32 positions from p0 = sat(position - 16, 0,
 N - 32) of the timing in use, that is samples ``WIN_START`` + p0 to
 ``WIN_START`` + p0 + 31.
@@ -279,13 +281,13 @@ Resampler
 
 The delay buffer holds the last 1,024 time samples (16-bit I and Q of four
 antennas) in four 256x128 SRAMs. The k-th sample written since a restart goes
-to slot t = k mod 1,024, in bank t[1:0], word t[9:2], with antenna a in bits
-[32a + 31 : 32a].
+to slot t = k mod 1,024 (k = 0 for the slot marker's sample), in bank t[1:0],
+word t[9:2], with antenna a in bits [32a + 31 : 32a].
 
 The applied delay T, in 1/64 of a sample, counts back from the newest sample.
-After a core reset, and whenever ``ENABLE`` rises, T = 64 and no symbol
-alignment holds. A timing that is applied
-gives
+After a core reset and while ``ENABLE`` is low, T = 64 and no symbol alignment
+holds. A timing that is applied gives, with ``BASE`` as it stands at the
+strobe,
 
 .. code-block:: text
 
@@ -301,9 +303,10 @@ of the frame, whatever the arrival time. T is signed, so a position beyond
 timing that passed its lock test. A new T takes effect, together with
 its phase's coefficients, from the 16th sample after the end guard of the
 window that produced it. ``ALIGNED`` and ``APPLIED`` change at that sample.
-A loss of lock clears ``ALIGNED`` at its strobe. The outcome of a restart, or
-of ``ENABLE`` falling, between an end guard and its apply point is not
-specified.
+A loss of lock clears ``ALIGNED`` at its strobe, and ``fft_sym`` of samples
+presented between that frame's end guard and its strobe is not specified. The
+outcome of a restart, or of ``ENABLE`` falling, between an end guard and its
+apply point is not specified.
 
 Each output sample of antenna a at sample n is
 
@@ -326,10 +329,12 @@ Symbol marker
 ~~~~~~~~~~~~~
 
 ``fft_sym`` marks the first transfer of a time sample that starts a symbol. A
-symbol counter is cleared at sample n = ``WIN_START`` + ``BASE`` of every frame and
-otherwise counts modulo ``SYM_LEN``. ``fft_sym`` is high when the counter is
-zero, the counter has been cleared since the latest restart, and a locked
-timing has been applied and the lock not lost since.
+symbol counter is cleared at sample n = ``WIN_START`` + ``BASE`` of every frame
+and otherwise counts modulo ``SYM_LEN``. After ``SYM_LEN`` is lowered to or
+below the counter's value, ``fft_sym`` is not specified until the counter is
+next cleared. ``fft_sym`` is high when the counter is zero, the counter has
+been cleared since the latest restart, and a locked timing has been applied and
+the lock not lost since.
 
 Output stage
 ------------

@@ -57,8 +57,10 @@ if {$counting} {
   exit
 }
 
-# Build with the stages that guide the equivalence check
-synthesize -stages $out_dir/stages
+# Build with the stages that guide the equivalence check. High effort also builds at the default effort and keeps
+# the better of the two; at the default, a one-line RTL change moved the area by up to 32 um2, more than the
+# utilization tolerance leaves for spares.
+synthesize -effort high -stages $out_dir/stages
 
 # Write the netlist and the reports
 write_netlist $out_dir/$top.v

@@ -67,6 +67,8 @@ help:
 	@echo "make signoff        release 3.0: layout, sign-off of both grades, own checks, power, gate cost, views, LEF pins"
 	@echo "make unlock-sim     the register core's UNLOCK: set, cleared, and kept by an event over a clear"
 	@echo "make unlock-sim-fault  the same bench with the clear winning, where it must fail"
+	@echo "make regport-sim    the register block with a request held across core and port resets, at both grades"
+	@echo "make regport-sim-fault  the same bench with reg_ack kept through a core reset, where it must fail"
 	@echo "make ci             everything that CI runs"
 
 # Reference model and generated cases
@@ -267,7 +269,53 @@ unlock-sim-fault: $(UNLOCK_UNITS) $(UNLOCK_BENCH) tests/faults/unlock_clear_wins
 	  echo "unlock-sim-fault: FAIL misses outside the event-wins check"; exit 1; fi; \
 	echo "unlock-sim-fault: pass: the bench failed at the event-wins check and its read-back only"
 
+# Directed bench of the register block with its reset synchronizers, at both grades: reg_ack low from the fourth
+# clk_reg edge after rst_core_n falls until it rises, a request held across a core or port reset carried out
+# after it, and ID read back. The synchronizers' kit cells take their models from tb/models.
+REGPORT_BENCH := tests/regport/registers_tb.sv
+REGPORT_UNITS := rtl/dlsync_registers.sv rtl/dlsync_registers_port.sv rtl/dlsync_registers_core.sv rtl/dlsync_sync.sv \
+  rtl/dlsync_reset_sync.sv
+REGPORT_CELLS := tb/models/INVx1_ASAP7_75t_R.v tb/models/AO22x1_ASAP7_75t_R.v
+REGPORT_SIM := $(BUILD)/regport_sim
+REGPORT_FAULT := $(REGPORT_SIM)/ack_survives_reset
+REGPORT_BROKEN := during the core reset\|after the core reset
+
+.PHONY: regport-sim regport-sim-fault
+
+regport-sim: $(REGPORT_UNITS) $(REGPORT_CELLS) $(REGPORT_BENCH)
+	$(call RUN_DIRECTED,registers_tb,$(REGPORT_UNITS) $(REGPORT_CELLS) $(REGPORT_BENCH) +period_ns=0.888889,$(REGPORT_SIM)/rtl_1125.log)
+	$(call RUN_DIRECTED,registers_tb,$(REGPORT_UNITS) $(REGPORT_CELLS) $(REGPORT_BENCH) +period_ns=0.941177,$(REGPORT_SIM)/rtl_1062.log)
+
+# The same bench on a copy of the RTL whose reg_ack is cleared by the port's own reset only, as in release 3.0,
+# so that an acknowledge survives a core reset and a request held across it is not carried out again. At each
+# grade it must fail at reg_ack low during the core reset and at the held write and its read-back after it, in
+# form 1 and in the form 2 sweep, and at no other check.
+# $(1) grade, $(2) clk_core period in ns
+define REGPORT_FAULT_RUN
+if ( $(call RUN_DIRECTED,registers_tb,$(addprefix $(REGPORT_FAULT)/,$(REGPORT_UNITS)) $(REGPORT_CELLS) $(REGPORT_BENCH) +period_ns=$(2),$(REGPORT_FAULT)/sim_$(1).log) ); then \
+  echo "regport-sim-fault: FAIL the bench passed at grade $(1) with reg_ack kept through a core reset"; exit 1; fi; \
+grep -q '^registers_tb: FAIL' $(REGPORT_FAULT)/sim_$(1).log \
+  || { echo "regport-sim-fault: FAIL the bench did not run to its verdict at grade $(1)"; exit 1; }; \
+for miss in 'form 1: reg_ack low during the core reset' 'form 1: held write carried out after the core reset' \
+    'form 1: DELAY read back after the core reset' 'form 2, .*: reg_ack low during the core reset' \
+    'form 2, .*: held write carried out after the core reset'; do \
+  grep -q "^registers_tb: $$miss.*: WRONG" $(REGPORT_FAULT)/sim_$(1).log \
+    || { echo "regport-sim-fault: FAIL no miss at '$$miss' at grade $(1)"; exit 1; }; \
+done; \
+if grep ': WRONG' $(REGPORT_FAULT)/sim_$(1).log | grep -v '$(REGPORT_BROKEN)'; then \
+  echo "regport-sim-fault: FAIL misses outside the core reset's checks at grade $(1)"; exit 1; fi; \
+echo "regport-sim-fault: grade $(1): $$(grep -c ': WRONG' $(REGPORT_FAULT)/sim_$(1).log) misses, all at the core reset's checks"
+endef
+
+regport-sim-fault: $(REGPORT_UNITS) $(REGPORT_CELLS) $(REGPORT_BENCH) tests/faults/regport_ack_survives_reset.patch
+	rm -rf $(REGPORT_FAULT) && mkdir -p $(REGPORT_FAULT) && cp -r rtl $(REGPORT_FAULT)/
+	patch -s -p1 -d $(REGPORT_FAULT) < tests/faults/regport_ack_survives_reset.patch
+	@$(call REGPORT_FAULT_RUN,1125,0.888889)
+	@$(call REGPORT_FAULT_RUN,1062,0.941177)
+	@echo "regport-sim-fault: pass: the bench failed at the core reset's reg_ack and held-write checks only"
+
 # Everything that CI runs
-ci: test-model sram-data sram-data-faults signoff-ci signoff-ci-1062 unlock-sim unlock-sim-fault flow-place \
+ci: test-model sram-data sram-data-faults signoff-ci signoff-ci-1062 unlock-sim unlock-sim-fault regport-sim \
+  regport-sim-fault flow-place \
   pin-faults signoff-early check-targets spare-report spare-faults lef-pins-faults
 	@echo "ci: all steps passed"

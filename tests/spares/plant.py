@@ -175,8 +175,8 @@ EXCESS_CLUSTERS = 3
 
 
 def excess_area(text, plan, masters, die_area, scale):
-    """Extra clusters without their flops, which would need stitching: three of them (6.4 um2) are the smallest
-    excess that takes the layout of release 3.0, at 56.98% with its 9 clusters, over the tolerance (to 57.003%)."""
+    """Extra clusters without their flops, which would need stitching: three of them (6.4 um2) take the layout of
+    release 3.1, at 56.985% with its 27 clusters, over the tolerance (to 57.005%)."""
     roles = spare_report.expected_roles()
     per_cluster = sum(masters[roles[role]]["size"][0] * masters[roles[role]]["size"][1] for role in EXTRA_ROLES)
     count = EXCESS_CLUSTERS

@@ -6,11 +6,8 @@ Run ``synth-3`` is ``make synth`` of commit ``c66c5a1``: release 2.3's
 constraints at the fast grade (``DLSYNC_CLK_CORE_PS`` 888.889, from
 ``GRADE=1125``). Synthesis took 7 s at 8 threads.
 
-.. code-block:: text
-
-   [SEQ-011] module dlsync: 57 clock gates for 322 bits, of which 0 keep a multiplexer
-   [FLOW-040] 35579 cells, 9157 of them registers, area 18284.2; the clock of 889 ps is met with 0 ps to spare, by an estimate of the layout
-   [FLOW-046] the latest path runs from correlator.select[0]$_SDFF_PP0_/QN to correlator.i_tree.level[8].reduce.operand[89]$_DFF_P_/D
+The synthesis summary lines are kept among the tool logs
+(``tools/logs/synth-3-synthesis.txt``).
 
 ================================== ============== ============== ==============
 Item                               release 2.2    release 2.3    synth-3

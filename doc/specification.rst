@@ -796,75 +796,103 @@ target of 56% with its tolerance of one point, which the check judges on the
 synthesized cells, taps and SRAMs plus the spares counted from the placed
 layout. The clusters fill what the tolerance leaves below 57.00% over the
 synthesized cells, in whole clusters, less one, so that the check is not
-decided by the last cluster's rounding. Release 3.0 takes the figures from
-the synthesis of its RTL (``make synth``, run ``synth-3``) in release 2.2's
-floorplan:
+decided by the last cluster's rounding. The figures are those of release
+3.1's synthesis (``make synth``, run ``synth-4``) as the utilization check
+counts them:
 
 ================================== ==========
 Item                               Area (um2)
 ================================== ==========
-Synthesized cells (35,511)         5,631.5
+Synthesized cells (34,773)         5,579.9
 Taps                               129.0
 SRAMs (11)                         12,915.4
-Sum, 56.90% of the core            18,675.9
+Sum, 56.75% of the core            18,624.3
 Core                               32,819.4
 57.00% of the core                 18,707.1
-Left below 57.00%                  31.2
+Left below 57.00%                  82.8
 ================================== ==========
 
-The 31.2 um2 hold 10 whole clusters (10.9), so the flow places 9 (216 cells,
-25.7 um2), and the starting utilization with them is 56.98%. The count is
-``SPARE_CLUSTERS`` of the flow settings. Release 2.2 placed 17 clusters by
-the same rule over release 2.1's netlist, which read 56.84% with 5,611.0 um2
-of cells (run ``signoff-17``). Release 3.0's netlist is 20.5 um2 larger, and
-with 17 clusters it would read 57.05%.
+The 82.8 um2 hold 28 whole clusters (28.96), so the flow places 27 (648
+cells, 77.2 um2), and the starting utilization with them is 56.98% (``make
+check-targets`` on the first layout, run ``route-28``). The count is
+``SPARE_CLUSTERS`` of the flow settings.
+
+Synthesis runs at high effort, which also builds at the default effort and
+keeps the better netlist. The default effort alone gives this RTL 5,653.2 um2
+of cells (56.97%, run ``synth-4``), which would leave 9.5 um2, or two
+clusters by the rule, fewer than the eight units that need one each. Release
+2.2 placed 17 clusters by the same rule over release 2.1's netlist (run
+``signoff-17``), and release 3.0 nine (Release 3.0, Area and spares).
 
 The plan table ``flow/spares.csv`` gives every spare's master, place and
 orientation, with the cluster's region and clock domain.
 ``scripts/spare_plan.py`` generates it (``make spare-plan``) from release
-2.2's routed DEF as run ``signoff-19`` rebuilt it from commit ``12213ab``,
-whose floorplan release 3.0 keeps, and leaves out that DEF's own spares. The
-register core (cells named ``registers.core``) counts as a unit of its own,
-apart from the register port. One cluster stands at the densest point of
-each unit's named cells and takes that unit as its region, so that every unit
-has one. Each further cluster goes to the design cell farthest from any, is
-then centred on the cells that it serves, and takes the unit with the most
-cells nearby as its region. Each cluster then takes the nearest free place on
-three rows clear of taps and SRAM halos. Clusters 00 to 07 stand at the
-units' densest points, and cluster 08 in the south-east corner:
+3.0's routed DEF as run ``spares-5`` rebuilt it byte for byte from commit
+``f32eabd``, whose floorplan release 3.1 keeps, and leaves out that DEF's own
+216 spares. The register core (cells named ``registers.core``) counts as a
+unit of its own, apart from the register port. One cluster stands at the
+densest point of each unit's named cells and takes that unit as its region,
+so that every unit has one. Each further cluster goes to the design cell
+farthest from any, is then centred on the cells that it serves, and takes the
+unit with the most cells nearby as its region. Each cluster then takes the
+nearest free place on three rows clear of taps and SRAM halos. Clusters 00 to
+07 stand at the units' densest points, and clusters 08 to 26 where the design
+cells lay farthest from a cluster. A centre below is the mean of the centres
+of the cluster's 24 cells, as ``make spare-report`` gives it:
 
 ======= ================== ============ ================
 Cluster Region             Domain       Centre (um)
 ======= ================== ============ ================
-00      ``input_stage``    ``clk_dfe``  149.6, 113.9
-01      ``registers``      ``clk_reg``  75.0, 145.2
-02      ``correlator``     ``clk_core`` 125.4, 139.8
-03      ``energy_window``  ``clk_core`` 82.7, 44.2
-04      ``control``        ``clk_core`` 13.9, 100.9
-05      ``resampler``      ``clk_core`` 142.1, 74.4
-06      ``output_stage``   ``clk_half`` 204.7, 102.0
-07      ``registers_core`` ``clk_core`` 122.3, 102.8
-08      ``resampler``      ``clk_core`` 193.3, 2.6
+00      ``input_stage``    ``clk_dfe``  149.2, 110.6
+01      ``registers``      ``clk_reg``  25.3, 154.1
+02      ``correlator``     ``clk_core`` 123.3, 142.2
+03      ``energy_window``  ``clk_core`` 82.5, 45.5
+04      ``control``        ``clk_core`` 29.1, 95.0
+05      ``resampler``      ``clk_core`` 140.3, 69.0
+06      ``output_stage``   ``clk_half`` 208.1, 103.3
+07      ``registers_core`` ``clk_core`` 125.1, 102.5
+08      ``resampler``      ``clk_core`` 189.6, 10.7
+09      ``control``        ``clk_core`` 33.2, 5.6
+10      ``resampler``      ``clk_core`` 140.0, 11.3
+11      ``resampler``      ``clk_core`` 172.8, 146.8
+12      ``correlator``     ``clk_core`` 78.4, 124.9
+13      ``resampler``      ``clk_core`` 189.5, 56.9
+14      ``control``        ``clk_core`` 28.8, 50.7
+15      ``energy_window``  ``clk_core`` 78.9, 12.3
+16      ``energy_window``  ``clk_core`` 90.9, 88.7
+17      ``control``        ``clk_core`` 9.3, 124.1
+18      ``correlator``     ``clk_core`` 88.4, 145.4
+19      ``resampler``      ``clk_core`` 175.0, 88.7
+20      ``input_stage``    ``clk_dfe``  179.4, 121.7
+21      ``resampler``      ``clk_core`` 138.2, 36.1
+22      ``correlator``     ``clk_core`` 148.5, 145.4
+23      ``control``        ``clk_core`` 60.7, 99.0
+24      ``correlator``     ``clk_core`` 104.5, 120.6
+25      ``resampler``      ``clk_core`` 189.6, 26.4
+26      ``control``        ``clk_core`` 22.5, 124.1
 ======= ================== ============ ================
 
 The gate of a cluster in the input FIFO takes ``clk_dfe``, in the register
 port ``clk_reg``, in the output stage ``clk_half``, and elsewhere, the
-register core included, ``clk_core``. The register core's cluster
-``spare_07`` stands 11.0 um from the middle of the register core's cells in
-release 2.2's layout, and 6.9 um from the ``UNLOCK`` flag's flop in a first
-placement of release 3.0 (run ``spares-4``). In release 2.3 the register
-block's only cluster, ``spare_01``, was on ``clk_reg``, so the two
-``clk_core`` flops of ``UNLOCK`` came from ``spare_02``, about 31 um away
-(:doc:`design_review`, Review of release 2.2 for release 2.3, R11).
+register core included, ``clk_core``. That gives 23 clusters on ``clk_core``,
+two on ``clk_dfe`` and one each on ``clk_half`` and ``clk_reg``. By region,
+the resampler has eight, the controller six, the correlator five, the energy
+window three, the input stage two, and the register port, register core and
+output stage one each.
 
-The nine clusters reach every standard cell of release 2.2's layout within
-67.9 um, and ``make spare-report`` bounds the distance at 72 um. That keeps
-the margin of 3.2 um that release 2.2 left for cells that a new placement
-moves, when 17 clusters reached every cell of release 2.1 within 31.8 um and
-the bound was 35 um. In the first placement of release 3.0 the farthest cell
-lies 67.2 um from a cluster (run ``spares-4``). With one cluster left after
-the units, the south-west corner is the farthest from a spare, and a change
-there has the longest wires.
+The register core's cluster ``spare_07`` is on ``clk_core``, so a metal change
+to a ``clk_core`` register of the register block finds flops beside it. In
+release 2.3 the register block's only cluster, ``spare_01``, was on
+``clk_reg``, so the two ``clk_core`` flops of ``UNLOCK`` came from
+``spare_02``, about 31 um away (:doc:`design_review`, Review of release 2.2
+for release 2.3, R11).
+
+The 27 clusters reach every standard cell of release 3.0's layout within
+25.5 um before legalizing, and ``make spare-report`` bounds the distance at
+29 um. That keeps the margin of 3.2 um that release 2.2 left for cells that a
+new placement moves. In the first placement of release 3.1 the farthest design
+cell, ``control.fraction.remainder3[8]``, lies 26.15 um from cluster 04 (run
+``route-28``).
 
 The flow places and fixes the clusters after the power grid, before the
 design's cells are placed. The logic and tie cells and the tie-low nets are
@@ -904,7 +932,8 @@ gate or from another domain, an unused spare whose output drives anything but
 the next scan input, and a unit without a cluster. ``make spare-faults``
 plants each of these in a copy of the placed layout, the register core's gate
 on ``clk_reg`` among them, and an excess of three clusters for the
-utilization check, and requires each to fail.
+utilization check (57.005%), and requires each to fail. In run ``spares-5``
+all 10 planted faults failed.
 
 Margins
 ~~~~~~~
@@ -1099,12 +1128,15 @@ Area and spares
 ~~~~~~~~~~~~~~~
 
 No register and no pipeline stage is added for the faster grade. Synthesis at
-888.9 ps gives 5,631.5 um2 of cells, 20.5 um2 more than release 2.2's
-netlist, and 56.90% before spares (run ``synth-3``). Nine spare clusters fit
-under 57.00% by the rule of Release 2.2 (56.98% with them), and one of them
-stands in the register core on ``clk_core`` (cluster 07), so that a metal
-change to a ``clk_core`` register of the register block finds flops beside it
-(Spare cells, run ``spares-4``).
+888.9 ps gave 5,631.5 um2 of cells, 20.5 um2 more than release 2.2's
+netlist, and 56.90% before spares (run ``synth-3``). That left 31.2 um2 below
+57.00%, so release 3.0 placed nine spare clusters (216 cells, 25.7 um2) by
+the rule of Release 2.2, Spare cells, at 56.98% with them. Its plan came from
+release 2.2's routed DEF (commit ``12213ab``, run ``signoff-19``) and reached
+every cell of that layout within 67.9 um, under a bound of 72 um. Cluster 07
+stood in the register core on ``clk_core``, 6.9 um from the ``UNLOCK`` flag's
+flop in a first placement of release 3.0, whose farthest cell lay 67.2 um
+from a cluster (run ``spares-4``).
 
 Layout
 ~~~~~~

@@ -274,7 +274,7 @@ is planted once in ``make spare-faults``, which runs in CI:
    * - a spare input taken off its tie-low net
      - ``spare_report: FAIL input: spare_00_nand2_0 pin B has no net``
    * - the 24 spares of one cluster removed
-     - ``spare_report: FAIL missing: cluster 16 (energy_window): none of its 24 spares is in the layout``
+     - ``spare_report: FAIL missing: cluster 26 (control): none of its 24 spares is in the layout``
    * - a spare moved by four sites and left unfixed
      - ``spare_report: FAIL moved: spare_00_inv_0 PLACED at ...``
    * - a spare gate's clock moved behind a FIFO entry gate
@@ -283,7 +283,7 @@ is planted once in ``make spare-faults``, which runs in CI:
      - ``spare_report: FAIL output: spare_00_nand2_1 pin Y drives net ...``, and a
        pass once that spare is listed in use
    * - three more clusters without flops (6.4 um2)
-     - ``check_targets: FAIL utilization: 57.01%, 56.84% synthesized and 0.17% spare``
+     - ``check_targets: FAIL utilization: ...`` at 57.005% (run ``spares-5``)
 
 The routed spare flops shift in their chains in the scan shift bench (all 16
 chains, run ``signoff-15``). Sign-off's ``equiv`` compares them with their
@@ -291,7 +291,7 @@ gates held open, and ``rtl`` the same way, so that each loads its tied-low D
 (run ``spares-2``). A change that uses a spare gate must take it out of that
 hold (integration notes, Spare cells). The spare checks do not judge whether a
 spare can be reached by a metal change without a detour: the distance bound
-of 72 um is the only measure of that.
+of 29 um is the only measure of that.
 
 Release 2.3
 -----------
@@ -447,7 +447,7 @@ pass with the event in another cycle.
 ==================================================== ====================================================
 Step                                                 Expected
 ==================================================== ====================================================
-reads after the core reset                           ``ID`` is 0x444C_5305, STATUS bit 11 is 0
+reads after the core reset                           ``ID`` is 0x444C_5306, STATUS bit 11 is 0
 one-cycle ``status_unlock``                          UNLOCK is set, STATUS bit 11 reads 1
 write of 0x700 to STATUS                             UNLOCK stays set
 write of 0x800 to STATUS                             UNLOCK is cleared, STATUS bit 11 reads 0
@@ -463,6 +463,51 @@ the event-wins check and its read-back and at no other check. Release 2.3 ran
 both on its patched copy (run ``unlock-sim-1``), and release 3.0 on ``rtl/``
 (run ``unlock-sim-2``), each with 15 of 15 checks passed and 4 of 15 wrong on
 the fault. Both targets run in ``make ci``.
+
+Directed simulation of the register block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of either side of the register port brings ``reg_ack`` low while it
+lasts, and a request still high when it ends is carried out again
+(Dolina-DLSYNC interface, Register port). The directed bench
+``tests/regport/registers_tb.sv`` drives ``dlsync_registers`` of ``rtl/`` at
+its own ports and holds a write to ``DELAY`` across each reset, with
+``rst_core_n`` and ``rst_reg_n`` each passing its own ``dlsync_reset_sync`` as
+in the top level. Monitors watch ``reg_ack`` at every change from the bound
+after a reset's fall until the reset rises. ``tests/regport/README.rst``
+describes the cases and derives the bounds:
+
+============================================== ==========================================================
+Case                                           Expected
+============================================== ==========================================================
+plain accesses                                 ``ID`` reads 0x444C_5306, ``DELAY`` reads back 0x1ABC
+write held across ``rst_core_n`` low for       ``reg_ack`` low from the fourth ``clk_reg`` edge after the
+120 ns after the acknowledge, and for 25 ns    fall until the rise, the held write acknowledged again
+at 32 points around it                         after the reset, ``DELAY`` read back
+write held across ``rst_reg_n`` low for 25 ns  ``reg_ack`` low from the third ``clk_reg`` edge after the
+before and for 120 ns after the acknowledge    fall (never high in the short reset), the held write
+                                               acknowledged again, ``DELAY`` read back
+============================================== ==========================================================
+
+``make regport-sim`` runs the bench with ``clk_core`` at 888.889 ps and at
+941.177 ps and must print ``registers_tb: PASS, 181 checks`` at each. ``make regport-sim-fault``
+applies ``tests/faults/regport_ack_survives_reset.patch`` to a copy of the
+RTL, in which only the port's own reset clears ``reg_ack``, as in release 3.0.
+The bench must then fail at each grade at the core reset's ``reg_ack``,
+held-write and read-back checks and at no other. In run ``regport-sim-1`` all
+181 checks passed at each grade on ``rtl/``, and on the fault 87 of 181 were
+wrong at each grade, all of them core reset checks. Both targets run in
+``make ci``.
+
+The bench does not cover these:
+
+- The simulation has no gate delays, so no synchronizer flop goes metastable.
+- The status inputs and the memory handshakes are tied off and every write
+  goes to ``DELAY``, so a ``STATUS`` clear (write 1 to clear) or a
+  ``MEM_DATA`` access that a held request repeats is not simulated.
+- A write that the core carried out before a reset is carried out again
+  after it while its request is held, so it takes effect twice. For
+  ``DELAY`` the second write leaves the same value.
 
 Four-state read of STATUS
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -791,3 +791,66 @@ its name.
      - 0
      - clean (71 of 352 windows)
      - 6,815.2
+   * - synth-4
+     - f32eabd, 9e2cc36, 735adf7
+     - release 3.1's RTL synthesized at 888.9 ps: at the default effort 35,791 cells and 56.97% before spares (release 3.0's RTL 35,579, with the new ID alone 35,388), at high effort 34,841 cells and 56.75%; synthesis runs at high effort since
+     - +1 (estimate, high effort)
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - 5,579.9 at synthesis (5,653.2 at the default effort)
+   * - route-27
+     - 9e2cc36
+     - release 3.1's RTL at the default synthesis effort with nine spare clusters: utilization 57.05% fails the target; sign-off by hand (signoff-24, signoff-25) passed 29 checks, frozen could not run without its start file; not carried further
+     - +13.6 (flow), +19.0 (sign-off)
+     - 0.0
+     - +7.7 (FF, flow), +5.8 (sign-off)
+     - 0
+     - 0
+     - 6,781.1
+   * - spares-5
+     - c1cfbe9
+     - release 3.1's spare plan: 27 clusters from synth-4's 82.8 um2 below 57.00%, planned from release 3.0's routed DEF rebuilt byte for byte, farthest cell 25.5 um, bound 29 um; spare report (26.15 um) and spare faults (10 of 10) passed on route-28
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 5,579.9 at synthesis
+   * - route-28
+     - c1cfbe9
+     - release 3.1's layout: 15 endpoints failing after the tree before repair (worst -114.9, control.peak), none into an SRAM pin (+121.5); SRAM advance 55.5 to 63.8 at SS, 31.1 to 41.7 at FF; 45 long scan hops buffered
+     - +24.0 (flow)
+     - 0.0
+     - +8.3 (FF, flow)
+     - 0
+     - 0
+     - 6,787.0
+   * - signoff-26
+     - c1cfbe9
+     - signoff run signoff/dlsync.toml --record on route-28: SIGNOFF PASS dlsync, 30 passed; 48.07 mW, logic 10.92 mW, 0.54% drop at clkbuf_leaf_20_clk_core
+     - +33.6
+     - 0.0
+     - +6.6 (FF)
+     - 0
+     - clean (71 of 352 windows)
+     - 6,787.0
+   * - signoff-27
+     - c1cfbe9
+     - signoff run signoff/dlsync_1062.toml --record on route-28: SIGNOFF PASS dlsync-1062, 30 passed; 47.60 mW, logic 10.46 mW
+     - +85.9
+     - 0.0
+     - +6.6 (FF)
+     - 0
+     - clean (71 of 352 windows)
+     - 6,787.0
+   * - regport-sim-1
+     - e9e6bc0, 7dee099
+     - make regport-sim and regport-sim-fault: 181 of 181 checks at each grade on rtl/, and 87 wrong at each grade, all at the core reset's checks, with reg_ack cleared by the port's own reset alone
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not synthesized

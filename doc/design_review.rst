@@ -895,3 +895,54 @@ fix that release 3.0's new layout makes.
      - minor
      - Every picture that the layout flow draws goes under ``build/pictures/``, and only ``make doc-pictures``, which ``make signoff`` never calls, copies pictures into ``doc/``.
      - ``git status`` in the clean clone after run ``signoff-23`` (61.3 minutes of ``make signoff``) showed no change
+
+Findings against release 3.0
+----------------------------
+
+Two findings against release 3.0 came in after its release, one on the RTL
+and one on the documents. Release 3.1 fixes both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - ``clk_reg`` at 250 MHz, the stream idle: a write to ``DELAY`` with
+       ``reg_req`` held 60 cycles past ``reg_ack``, and ``rst_core_n`` low for
+       120 ns from two cycles after the acknowledge. ``reg_ack`` stayed high
+       through the reset, the held write was not carried out again, and
+       ``DELAY`` read 0. The port cleared ``reg_ack`` only on its own reset,
+       against the interface's Register port and Resets.
+     - major
+     - The port drops ``reg_ack`` while it holds the crossing for a reset of
+       either side, so a request still high afterwards starts again. The
+       core side already cleared its completion on the port's reset. ``ID``
+       0x444C_5306, new layout (release 3.1).
+     - run ``regport-sim-1`` (``make regport-sim`` and
+       ``make regport-sim-fault`` in CI, 181 checks at each grade, 87 wrong
+       on the release 3.0 behaviour); runs ``signoff-26`` to ``signoff-28``
+   * - R16
+     - Fourteen outcomes that the interface, the specification and the
+       integration notes left open or stated against each other or against
+       the RTL: among them the acknowledge of an access completed just before
+       a core reset, the first strobe's sequence number, T and the alignment
+       while ``ENABLE`` is low, the count of track misses over a
+       ``rst_dfe_n`` restart, the time at which ``RANGE`` is set, and the
+       shortest reset pulse.
+     - minor
+     - Each closed in the sentence or table where a reader looks for it, as
+       the RTL does it. Where the proposed wording did not match the RTL it
+       follows the RTL: ``RANGE`` is set two ``clk_core`` cycles after its
+       strobe, transfers in flight when a core reset takes hold are lost and
+       none leaves after it, and a reset pulse shorter than two cycles of its
+       clock is taken whole or missed. The acknowledge after a core reset is
+       bounded by three ``clk_reg`` cycles from the structure of the
+       synchronizers.
+     - the register block bench of run ``regport-sim-1`` checks the bound
+       (``reg_ack`` low from the fourth ``clk_reg`` edge after the fall); the
+       other closings are read from the RTL and not simulated apart

@@ -101,7 +101,7 @@ writes. Unlisted bits read 0. Write to a read-only register has no effect.
 ========= ============ ====== ================================================================================
 Address   Name         Access Fields (reset value)
 ========= ============ ====== ================================================================================
-0x000     ``ID``       RO     [31:0] 0x444C_5305 in release 3.0 (see the release table below)
+0x000     ``ID``       RO     [31:0] 0x444C_5306 in release 3.1 (see the release table below)
 0x001     ``CTRL``     RW     [0] ``ENABLE`` (0), [12:8] ``PREAMBLE`` (0)
 0x002     ``INPUT``    RW     [3:0] ``ROUND_SHIFT`` (0)
 0x003     ``WINDOW``   RW     [11:0] ``WIN_START`` (64), legal 33 to 4,095; [19:16] ``WIN_LOG2`` (12), legal 5 to 12
@@ -133,6 +133,8 @@ Release ``ID``        Change at the ports
 2.3     0x444C_5304   ``STATUS[11]`` ``UNLOCK``, made in the metal and via layers of release 2.2
 3.0     0x444C_5305   none beyond ``ID``: ``clk_core`` at 1,125 MHz, and 1,062.5 MHz at the
                       slower grade
+3.1     0x444C_5306   ``reg_ack`` falls during a reset of either side of the register port, and a
+                      request held high across the reset is carried out after it
 ======= ============= ==========================================================================
 
 Release 2.0 is a new layout of the same ports and outline, with its pins on the
@@ -154,6 +156,12 @@ Release 3.0 keeps the function, register map and protocol of release 2.3, and
 its pins and outline. It is signed off at two grades on one layout, with
 ``clk_core`` at 1,125 MHz and at 1,062.5 MHz and ``clk_half`` at half of
 either, and both grades read the same ``ID``.
+
+Release 3.1 is a new layout of the same pins and outline at the same two
+grades. At the ports it differs from release 3.0 in ``ID`` and in the register
+port under reset (Register port above). In release 3.0 a core reset left
+``reg_ack`` high, and a request held high across the reset was not carried out
+again.
 
 ``LOCK`` equals ``tim_lock``. ``ALIGNED`` is high while a locked timing is
 applied and the lock has not been lost since. ``RANGE`` is set two ``clk_core``

@@ -1185,3 +1185,48 @@ Sign-off gives 48.34 mW with 11.20 mW of logic at 1,125 MHz and 47.86 mW
 with 10.71 mW of logic at 1,062.5 MHz (runs
 ``signoff-21``, ``signoff-22``), and 12.40% of the 40,362 design cells are on
 SLVT (``make vt-share``).
+
+Release 3.1
+-----------
+
+Release 3.1 mends the register port and is a new layout of the mended RTL in
+release 3.0's floorplan, pins and outline, signed off at both grades. ``ID``
+reads 0x444C_5306.
+
+Register port under reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port holds its side of the crossing while either side is in reset: its
+own ``rst_reg``, its reset request until the core has seen it, and the
+core's reset request and acknowledge through two-stage synchronizers. While
+it holds, it drops the request to the core, the completion synchronizer and
+``reg_ack``. A request that is still high when the hold ends starts again,
+since a start needs ``reg_ack`` low. The core side clears its completion
+level on its own hold, which includes the port's reset, so no acknowledge
+of either side outlives a reset of the other (:doc:`interface`, Register
+port, for the bound on an access completed just before the reset).
+
+Synthesis and spares
+~~~~~~~~~~~~~~~~~~~~
+
+The mended RTL synthesized at 888.9 ps gives 5,579.9 um2 of kit cells, 56.75%
+before spares (run ``synth-4``), and the rule of Spare cells gives 27 clusters
+(Spare cells, for the synthesis effort and the clusters' places and reach).
+
+Layout
+~~~~~~
+
+The layout steps are release 3.0's. After the tree and before repair 15
+endpoints failed, worst -114.9 ps into ``control.peak.beaten[15]``, and none
+into an SRAM pin, which keep +121.5 ps (run ``route-28``), so the SRAM places
+and clock advance stay. The ``history`` registers keep 179.6 ps, so the
+``history_gate`` lead stays bounded at 50 ps. Every SRAM clock now leads the
+mean flop by at least 31.1 ps at FF.
+
+Targets
+~~~~~~~
+
+The targets are release 3.0's. Sign-off gives 48.07 mW with 10.92 mW of logic
+at 1,125 MHz and 47.60 mW with 10.46 mW of logic at 1,062.5 MHz (runs
+``signoff-26``, ``signoff-27``), and 11.14% of the 38,975 design cells are on
+SLVT (``make vt-share``).

@@ -1,15 +1,59 @@
-Verification of releases 2.0 to 3.0
+Verification of releases 2.0 to 3.1
 ===================================
 
 The testbench of release 1.1 judges every later release unchanged. Its
 description, ``tb/README.rst``, belongs to that bench and names the mutants of
-the 1.1 draw. Release 3.0 has the function of release 2.3, with the sticky
-flag ``UNLOCK`` in ``STATUS[11]`` and ``ID`` 0x444C_5305, now in ``rtl/``,
-``model/`` and ``tests/cases``, and it is verified at both grades, with
-``clk_core`` at 1,125 MHz and at 1,062.5 MHz. The sections after Release 3.0
-keep what earlier releases added: the new draw's numbers for the same
-survivors, the logic that the bench cannot see, the checks of the pins, of the
-spare cells and of the ``UNLOCK`` cases.
+the 1.1 draw. Release 3.1 has the function of release 3.0 with the register
+port mended under reset and ``ID`` 0x444C_5306, in ``rtl/``, ``model/`` and
+``tests/cases``, and it is verified at both grades, with ``clk_core`` at
+1,125 MHz and at 1,062.5 MHz. The sections after Release 3.1 keep what earlier
+releases added: the new draw's numbers for the same survivors, the logic that
+the bench cannot see, the checks of the pins, of the spare cells, of the
+``UNLOCK`` cases and of the register block under reset.
+
+Release 3.1
+-----------
+
+The benches of release 3.0 run unchanged on release 3.1's RTL, with ``ID``
+0x444C_5306 in the generated cases and the register core's bench, and a
+fourth bench drives the register block across core and port resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Bench
+     - Make target
+     - Runs
+   * - ``tb/dlsync_tb.sv`` with the ten case sets of ``tests/cases``, in
+       Verilator as sign-off runs it
+     - ``make signoff-ci``, ``make signoff-ci-1062``
+     - ``signoff-26``, ``signoff-27``
+   * - ``tests/regport/registers_tb.sv``, the register block with its reset
+       synchronizers
+     - ``make regport-sim``, ``make regport-sim-fault``
+     - ``regport-sim-1``
+   * - ``tests/unlock/registers_core_tb.sv``, the register core alone
+     - ``make unlock-sim``, ``make unlock-sim-fault``
+     - ``regport-sim-1`` (15 of 15, and 4 wrong on its fault)
+   * - sign-off's planted faults
+     - ``signoff run ... --only faults``
+     - ``signoff-26``, ``signoff-27``
+
+The locked bench's host lowers ``reg_req`` as soon as ``reg_ack`` rises, so it
+cannot hold a request across a reset; the register block's bench does (Directed
+simulation of the register block, below). Sign-off at both grades gave the
+figures of release 3.0: 98.67% of lines (1,112 of 1,127) and 97.32% of
+branches (435 of 447), mutants 28 of 30 (93%) and 17 of 20 in the control
+logic (85%), with the same five survivors (8, 29, 99, 101 and 105), strobe
+latency 25 to 26 cycles and 983.04 Msample/s (runs ``signoff-26``,
+``signoff-27``). Survivor 101 lies in the register port (``finish`` without
+``~hold & cross_req``); the register block's bench passes on it at both
+grades too (run ``regport-sim-1``), because the completion synchronizer is
+cleared while the port holds and the core lowers its completion only after
+the request falls, so it stays a listed survivor. Gate-level simulation, the
+scan shift bench, the unknown-output bench and the spare checks ran on the
+final netlist and layout in run ``signoff-28``.
 
 Release 3.0
 -----------

@@ -29,3 +29,7 @@ and the rise of ``reg_ack`` in 25 cases at 1,125 MHz and 24 at 1,062.5 MHz;
 Surviving mutant 101 of sign-off's draw (``finish`` without ``~hold &
 cross_req``) was applied by hand to a copy of the RTL: the bench passes on it
 at both grades, so it stays a listed survivor.
+
+The register core's bench ran in the same tree with the new ``ID``: ``make
+unlock-sim`` passed 15 of 15, and ``make unlock-sim-fault`` failed 4 of 15 at
+the event-wins check and its read-back only, as it should.

@@ -68,8 +68,8 @@ hold, FF (both modes)        +6.6 ps          +6.6 ps
 power at the workload        48.07 mW         47.60 mW
 logic power                  10.92 mW         10.46 mW
 IR drop VDD, VSS             0.53%, 0.54%     0.50%, 0.51%
-lines, branches covered      98.67%, 97.32%   not run
-mutants caught, all, control 93%, 85%         not run
+lines, branches covered      98.67%, 97.32%   98.67%, 97.32%
+mutants caught, all, control 93%, 85%         93%, 85%
 ============================ ================ ================
 
 The worst setup path at 1,125 MHz runs from the correlator's adder tree

@@ -328,6 +328,50 @@ early, and its inputs need 75 ps less hold. The ``fft_*`` late arc is 31.5 ps
 later, within the east port's budget at both grades. Time the top again with
 the new models at either grade.
 
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 is a new layout that drops into release 3.0's place at both
+grades: every signal pin, the outline and the supply pins are release 3.0's,
+and the 346 PIN sections of ``dlsync.lef`` equal release 2.3's (``make
+lef-pins``, run ``signoff-28``), so a top routed to release 3.0 takes 3.1
+without being routed again. For the top this changes:
+
+* Register port. ``reg_ack`` falls while either side of the register
+  handshake is in reset, and a request still high when the reset ends is
+  carried out and acknowledged again (:doc:`interface`, Register port). A
+  host that holds ``reg_req`` across a core reset sees a second acknowledge
+  after it, and a write that the reset cleared is written again.
+* ``ID`` reads 0x444C_5306.
+* Spares. 27 clusters stand in the base layers, every design cell within
+  26.12 um of one (see Spare cells).
+* Views. The timing models are new, as below, and the top is timed again with
+  them at either grade. The minimum period of ``clk_core`` in the SS model is
+  857.4 ps (estimate).
+
+The arcs at SS against release 3.0 (``figures.txt`` of ``make views``, runs
+``signoff-28`` and ``signoff-23``), in ps:
+
+========================================= ======================== ========================
+Arc at SS                                 Release 3.1, both grades Release 3.0, both grades
+========================================= ======================== ========================
+``clk_core`` to ``tim_*``                 559.9 late, 461.5 early  547.0 late, 470.1 early
+``clk_half`` to ``fft_*``                 504.8 late, 437.4 early  566.9 late, 444.4 early
+``clk_reg`` to ``reg_ack``, ``reg_rdata`` 478.1 late, 338.2 early  525.1 late, 373.9 early
+``dfe_*`` setup, hold                     288.1, 146.6             270.6, 65.9
+``reg_*`` inputs setup, hold              7.1, 119.1               -22.2, 84.0
+``clk_core`` to ``scan_out`` (shift)      625.3 late, 435.7 early  683.7 late, 462.0 early
+``clk_core`` insertion                    230.4 to 306.6           234.7 to 303.5
+``clk_reg`` insertion                     142.6 to 149.7           135.6 to 143.7
+========================================= ======================== ========================
+
+The ``dfe_*`` inputs need 80.7 ps more hold at the pins than in release 3.0,
+and the ``reg_*`` inputs 35.1 ps more, since the inputs' first flops and their
+hold buffers are placed anew. Both stay within the port budgets, which
+sign-off times at both grades. The models are written one corner a session,
+from constraints without the driving cells, so the FF model's arcs are the
+fast corner's (``clk_core`` to ``tim_*`` 294.1 ps late at FF).
+
 Constraints
 ~~~~~~~~~~~
 
@@ -783,8 +827,9 @@ shift, ``scan_in`` and ``scan_out`` have 4 ns budgets against the 100 MHz clock,
 and ``scan_en`` has 7 ns against each clock (see Scan shift models).
 In functional mode tie ``scan_en`` and ``scan_mode`` to 0. ``scan_out`` is
 then 0, as in release 1.1, because the scan insertion ends each chain with an
-AND gate with ``scan_mode``. The ``ID`` register reads 0x444C_5304 in release
-2.3, 0x444C_5303 in releases 2.0 to 2.2 and 0x444C_5302 in release 1.1.
+AND gate with ``scan_mode``. The ``ID`` register reads 0x444C_5306 in release
+3.1, 0x444C_5305 in release 3.0, 0x444C_5304 in release 2.3, 0x444C_5303 in
+releases 2.0 to 2.2 and 0x444C_5302 in release 1.1.
 
 Power and IR drop
 -----------------
@@ -848,11 +893,11 @@ above, and the 35 mW stays in the analysis.
 Spare cells
 -----------
 
-Release 3.0 carries 9 spare clusters in its base layers (release 2.2 carried
-17), so that a later change of a few gates and flip-flops can be made in the
-metal and via layers alone. One cluster in each unit's region and one on
-``clk_core`` in the register core (cluster 07), and one where the design's
-cells lie farthest from the others. Each cluster holds four NAND2, four NOR2, four inverters, two buffers,
+Release 3.1 carries 27 spare clusters in its base layers (release 3.0 carried
+9, release 2.2 17), so that a later change of a few gates and flip-flops can be
+made in the metal and via layers alone. One cluster stands in each unit's
+region, one of them on ``clk_core`` in the register core (cluster 07), and the
+others where the design's cells lay farthest from a cluster. Each cluster holds four NAND2, four NOR2, four inverters, two buffers,
 two AOI22, two OAI22 and one XOR2, a TIELO and a TIEHI cell, and two
 ``SDFHx1`` scan flip-flops behind one ``ICGx1`` clock gate, all RVT. Every
 input of a spare logic cell, both flops' D pins and the gate's enable are on
@@ -861,10 +906,10 @@ and the TIEHI cell has no connection. The gate takes its clock from the
 ungated tree of the cluster's domain and its test enable from ``scan_en``, so
 the spare flops shift in their domain's chain and hold in functional mode.
 ``flow/spares.csv`` gives each spare's instance (``spare_NN_ROLE``), master,
-place, unit and domain. Every standard cell lies within 72 um of a cluster
-(67.18 um at most in release 3.0, run ``signoff-23``; 32.5 um with release
-2.2's 17 clusters). Release 2.3 took 15 spares of release 2.2's ``spare_02``
-and ``spare_01`` into use (see Release 2.3). In release 3.0 no spare is in
+place, unit and domain. Every standard cell lies within 29 um of a cluster
+(26.12 um at most in release 3.1, run ``signoff-28``; 67.18 um with release
+3.0's nine clusters). Release 2.3 took 15 spares of release 2.2's ``spare_02``
+and ``spare_01`` into use (see Release 2.3). In release 3.1 no spare is in
 use.
 
 The constraints of both modes take each unused spare gate's output as

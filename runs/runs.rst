@@ -854,3 +854,12 @@ its name.
      - not placed
      - not routed
      - not synthesized
+   * - sram-data-4
+     - 6b2e414
+     - no data-pin change at an idle SRAM over the ten bench runs of release 3.1's RTL; fails at the four energy banks on their gates stuck open
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not synthesized

@@ -863,3 +863,21 @@ its name.
      - not placed
      - not routed
      - not synthesized
+   * - signoff-28
+     - 29308f3
+     - make signoff from a clean clone with an empty build folder: layout equal to route-28's, SIGNOFF PASS dlsync and dlsync-1062 (31 passed each, record 21 of 21), own checks, steady window 54.41 and 53.74 mW, gate cost, views of both grades, lef-pins 346 of 346; git status clean; 60.8 minutes
+     - +33.6 (1,125 MHz), +85.9 (1,062.5 MHz)
+     - 0.0
+     - +6.6 (FF)
+     - 0
+     - clean (71 of 352 windows)
+     - 6,787.0
+   * - release-11, release-12
+     - 29308f3
+     - signoff run --release of dlsync and dlsync-1062 on signoff-28's build: SIGNOFF PASS, 31 passed each
+     - +33.6, +85.9
+     - 0.0
+     - +6.6 (FF)
+     - 0
+     - clean (71 of 352 windows)
+     - 6,787.0

@@ -11,9 +11,9 @@ of the modem. The modem carries two instances, one per component carrier.
 
 ![Floorplan of the routed layout](doc/layout_floorplan.png)
 
-*The routed block of release 3.0 (run `route-26`, the layout of run `signoff-23`), drawn
+*The routed block of release 3.1 (run `route-28`, the layout of run `signoff-28`), drawn
 by `make layout-floorplan-picture` and copied into `doc/` by `make doc-pictures`: the
-SRAMs labelled by unit and instance, the cells coloured by unit, the 9 spare clusters in
+SRAMs labelled by unit and instance, the cells coloured by unit, the 27 spare clusters in
 pink, and each pin group bracketed with its pin count. A cell whose flat name from
 synthesis carries no unit takes, in rounds, the unit that most of its neighbours on
 shared signal nets have (scan pins left out), and one that drives a clock net counts as
@@ -31,8 +31,9 @@ clock tree. The routed wires are in `doc/layout_routed.png` and the placed layou
 | 2.2 | `42407f1` | `signoff-17`, `release-7` | Release 2.1's RTL and pins in a new layout with 17 spare clusters in the base layers (408 cells: logic gates, ties and two scan flops behind a clock gate each), placed and fixed before the design's cells, so that a later change of a few gates and flops needs new metal and via layers only. The setup repairs change a few cells at a time, which takes the SLVT share from 19.49% to 7.10% and the logic power from 10.445 to 10.23 mW with the spares, and a step on the routed layout balances `clk_half` against `clk_core` (2.9 ps at SS, from 21.2). `ID` stays 0x444C_5303, and the pins and LEF PIN sections are release 1.1's. |
 | 2.3 | `12213ab` | `signoff-19`, `release-8` | `STATUS[11]` `UNLOCK`, a sticky flag set at the strobe of a track evaluation that loses the lock and cleared by writing 1, and `ID` 0x444C_5304, made in the metal and via layers of release 2.2's routed database. Two spare flops, their clock gate and 12 spare logic cells of clusters `spare_02` and `spare_01` are taken into use, and only the 25 nets that gained or lost a pin are routed again. No cell is added, removed, moved or resized, and the pins and abstract are release 2.2's. |
 | 3.0 | `f32eabd` | `signoff-23`, `release-9`, `release-10` | A new layout from the RTL in release 2.3's outline and pins that closes with `clk_core` at 1,125 MHz (888.889 ps) and `clk_half` at 562.5 MHz, and is signed off on the same layout and netlist at 1,062.5 MHz too. Release 2.3's `UNLOCK` is in the RTL, and `ID` reads 0x444C_5305. The constraints take `clk_core`'s period from one variable, and each grade has its own design file and sign-off configuration. Nine spare clusters, one of them on `clk_core` in the register core, and release 2.2's traced causes fixed in the layout steps: long scan hops buffered, hold repaired in rounds, SRAM clock feeds kept apart, the `clk_reg` tree depth checked. Pins, pin order, outline and LEF PIN sections are release 2.3's. |
+| 3.1 | `29308f3` | `signoff-28`, `release-11`, `release-12` | The register port drops `reg_ack` while either side of the register handshake is in reset, and a request held high across the reset is carried out after it; in release 3.0 a core reset left `reg_ack` high and the held request was never carried out. `ID` reads 0x444C_5306. A new layout at both grades in release 3.0's floorplan, pins and outline, from a synthesis at high effort, with 27 spare clusters by the specification's rule. The interface, specification and integration notes close fourteen outcomes that they left open or stated against the RTL. |
 
-`make signoff` on a clean checkout of main builds release 3.0. It builds the layout at the
+`make signoff` on a clean checkout of main builds release 3.1. It builds the layout at the
 fast grade from the RTL, runs sign-off of both grades one after the other
 (`signoff/dlsync.toml` at 1,125 MHz and `signoff/dlsync_1062.toml` at 1,062.5 MHz), the
 project's own checks on the fast grade's parasitics, sign-off's power over the workload's
@@ -50,8 +51,8 @@ R14). `make doc-pictures` copies `layout_placed.png`, `layout_routed.png` and
 `layout_floorplan.png` from `build/pictures/` into `doc/`, and fails if any of them has
 not been drawn. The run that drew them is named wherever the documents show them.
 
-Earlier releases are rebuilt from their commits: check out `12213ab` and run `make
-signoff` for 2.3, which rebuilds release 2.2's layout and makes the metal-only change on
+Earlier releases are rebuilt from their commits: check out `f32eabd` and run `make
+signoff` for 3.0, `12213ab` for 2.3, which rebuilds release 2.2's layout and makes the metal-only change on
 it, `42407f1` for 2.2, `0e50635` for 2.1, `31113fa` for 2.0, `4bd50b6` for 1.0, or
 `c8cc43f` for 1.1, which rebuilds 1.0 and makes the 1.1 ECO on it. Main no longer holds
 the change scripts of 2.3 and 1.1, because they start from databases that main no longer
@@ -59,53 +60,54 @@ builds.
 
 ## Targets and results
 
-The figures of release 3.0 come from run `signoff-23` (`make signoff` on a clean checkout
-of `f32eabd` with an empty build folder, 8 threads): sign-off of `dlsync` at 1,125 MHz
+The figures of release 3.1 come from run `signoff-28` (`make signoff` on a clean checkout
+of `29308f3` with an empty build folder, 8 threads): sign-off of `dlsync` at 1,125 MHz
 and of `dlsync-1062` at 1,062.5 MHz on the same layout and netlist, and the own checks,
 power and views of the same run. Unless a row names another run, a figure of the fast
 grade column holds for both grades, because the layout is the same. The figures of
-release 2.3 come from run `signoff-19` (`make signoff` on a clean checkout of commit
-`12213ab`). Figures marked *estimate* rest on the SRAMs' abstract, typical-only views
+release 3.0 come from run `signoff-23` (`make signoff` on a clean checkout of commit
+`f32eabd`). Figures marked *estimate* rest on the SRAMs' abstract, typical-only views
 (timing, power and the SRAMs' share of the IR drop).
 
-| Target | Limit | Release 3.0 at 1,125 MHz | Release 3.0 at 1,062.5 MHz | Release 2.3 (1,062.5 MHz) | Source |
+| Target | Limit | Release 3.1 at 1,125 MHz | Release 3.1 at 1,062.5 MHz | Release 3.0 at 1,125 MHz | Source |
 |---|---|---|---|---|---|
-| `clk_core` period | 888.889 ps for the fast grade | 888.889 ps (goal `period_ns`) | 941.176 ps | 941.176 ps | sign-off `design`, `goals` |
+| `clk_core` period | 888.889 ps for the fast grade | 888.889 ps (goal `period_ns`) | 941.176 ps | 888.889 ps | sign-off `design`, `goals` |
 | Sustained throughput | 983.04 Msample/s | 983.04 | 983.04 | 983.04 | bench `workload` at the grade's period |
 | Strobe latency after the window's last sample | at most 30 `clk_core` cycles | 25 to 26 | 25 to 26 | 25 to 26 | every bench run, which fails past 30 |
-| Every pin where release 2.3 has it | all 344 signal pins, pin order, outline | 0 changes in pins, pin order and outline against the start written from release 1.1's pin table; all 346 LEF PIN sections equal release 2.3's (`make lef-pins`) | same layout | 0 changes against release 2.2 | sign-off `frozen`; `make lef-pins` |
-| Setup at SS with 5% OCV, both modes, clock gating checks included | met | +25.3 ps (func), +4,383.6 ps (shift), estimate | +77.6 ps (func), +4,383.6 ps (shift), estimate | +33.6 ps (func), +4,392.8 ps (shift) | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | met | +26.5, +14.6, +8.7 ps, estimate | +26.5, +14.6, +8.7 ps | +31.4, +15.5, +8.2 ps | sign-off `slack` |
-| Hold-buffer area | under 10% of cell area | 0.50% (433 buffers: 0.22% at SRAM inputs, 0.11% on scan inputs, 0.10% within `clk_reg`) | same layout | 0.92% (770 buffers) | `make hold-report` |
-| Clock skew per domain, SRAM pins included | at most 80 ps | 60.4 ps worst (`clk_core` at SS, 14.7 ps among the registers alone), estimate | same layout | 64.0 ps | `make clock-report` |
-| SRAM clock advance over the mean flop | about 61 ps at SS, at least 27 ps at FF | 50.2 to 61.3 ps at SS, 26.5 to 36.2 ps at FF (two delay SRAMs 0.5 ps under the aim at FF, see weak points), estimate | same layout | 56.3 to 63.0 ps at SS, 30.2 to 39.1 ps at FF | flow's routed clock report |
+| Register port under reset | `reg_ack` low during a reset of either side, a held request carried out after it | 181 of 181 checks, and 87 wrong with release 3.0's port (run `regport-sim-1`) | 181 of 181 (run `regport-sim-1`) | `reg_ack` stayed high through a core reset (review item R15) | `make regport-sim`, `make regport-sim-fault` |
+| Every pin where release 2.3 has it | all 344 signal pins, pin order, outline | 0 changes in pins, pin order and outline against the start written from release 1.1's pin table; all 346 LEF PIN sections equal release 2.3's (`make lef-pins`) | same layout | the same | sign-off `frozen`; `make lef-pins` |
+| Setup at SS with 5% OCV, both modes, clock gating checks included | met | +33.6 ps (func), +4,403.5 ps (shift), estimate | +85.9 ps (func), +4,403.5 ps (shift), estimate | +25.3 ps (func), +4,383.6 ps (shift) | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | met | +28.0, +13.2, +6.6 ps, estimate | +28.0, +13.2, +6.6 ps | +26.5, +14.6, +8.7 ps | sign-off `slack` |
+| Hold-buffer area | under 10% of cell area | 0.37% (325 buffers: 0.17% on scan inputs, 0.10% within `clk_reg`, 0.06% at SRAM inputs) | same layout | 0.50% (433 buffers) | `make hold-report` |
+| Clock skew per domain, SRAM pins included | at most 80 ps | 67.3 ps worst (`clk_core` at SS, 18.7 ps among the registers alone), estimate | same layout | 60.4 ps | `make clock-report` |
+| SRAM clock advance over the mean flop | about 61 ps at SS, at least 27 ps at FF | 55.5 to 63.8 ps at SS, 31.1 to 41.7 ps at FF, estimate (run `route-28`) | same layout | 50.2 to 61.3 ps at SS, 26.5 to 36.2 ps at FF | flow's routed clock report |
 | Every SRAM clock pin through its own gate | 11 of 11 | 11 of 11 | same layout | 11 of 11 | `make sram-clocks` |
-| Every clock gate's test enable on `scan_en` | all | all 123 (9 of them spare) | same layout | all 139 | `make sram-clocks` |
-| Insertion delay | at most 350 ps | 315.7 ps worst (`clk_core` at SS) | same layout | 323.0 ps | `make clock-report` |
-| `clk_core` to `clk_half` insertion | within 12.5 ps at SS, TT and FF | 4.0, 1.6, 3.9 ps | same layout | 2.9, 0.0, 0.1 ps | `make clock-report` |
-| SLVT share | at most 35% of cells | 12.40% of 40,362 design cells | same layout | 7.10% | `make vt-share` |
-| Starting utilization, aspect | 56% within one point with the spares, 1.4 | 56.98% (56.90% synthesized, 0.08% spare), 1.400 (run `route-26`) | same netlist | 56.99% | `make check-targets` |
+| Every clock gate's test enable on `scan_en` | all | all 141 (27 of them spare) | same layout | all 123 | `make sram-clocks` |
+| Insertion delay | at most 350 ps | 309.6 ps worst (`clk_core` at SS) | same layout | 315.7 ps | `make clock-report` |
+| `clk_core` to `clk_half` insertion | within 12.5 ps at SS, TT and FF | 3.8, 0.5, 0.4 ps | same layout | 4.0, 1.6, 3.9 ps | `make clock-report` |
+| SLVT share | at most 35% of cells | 11.14% of 38,975 design cells | same layout | 12.40% | `make vt-share` |
+| Starting utilization, aspect | 56% within one point with the spares, 1.4 | 56.98% (56.75% synthesized, 0.24% spare), 1.400 | same netlist | 56.98% | `make check-targets` |
 | Die area, outline | at most 34,426 um2, outline of release 2.3 | 34,425.6 um2 (218.70 x 157.41 um), outline unchanged | same layout | 34,425.6 um2 | sign-off `goals`, `frozen` |
-| Static IR drop | 3% per rail, 1.5% of it in the block | 0.51% VDD, 0.48% VSS at 48.34 mW, worst at `clkbuf_leaf_9_clk_core` (182.7, 44.0), estimate | 0.49% worst rail at 47.86 mW | 0.51% | sign-off `ir` |
+| Static IR drop | 3% per rail, 1.5% of it in the block | 0.53% VDD, 0.54% VSS at 48.07 mW, worst at `clkbuf_leaf_20_clk_core` (182.5, 12.7), estimate | 0.51% worst rail at 47.60 mW | 0.51% | sign-off `ir` |
 | Signal and power layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, power on M1, M2 (rails), M5 to M7 (straps), M8 and M9 (mesh and pins) | same layout | same | sign-off `routing`, `flow/pdn.tcl` |
-| Power at the workload | at most 50.0 mW | 48.34 mW, estimate | 47.86 mW, estimate | 47.38 mW | sign-off `power`, goal |
-| Logic power (power less the SRAMs') | at most 12.0 mW at 1,125 MHz; reported beside release 2.3's at 1,062.5 MHz | 11.20 mW, estimate | 10.71 mW against release 2.3's 10.24 mW, estimate | 10.238 mW | sign-off goal |
-| Power over the steady window | at most 58.8 mW (30% below release 1.1) | 54.82 mW (logic 16.96 mW), estimate | 54.12 mW (logic 16.26 mW), estimate | 53.51 mW | `make power-window` |
-| Energy banks' write-data gates | save more than they cost | cost 2.4 uW (3.0 with their outputs switching), save 3.8 uW over the workload; cost 4.0 (5.2) uW, save 7.7 uW over the steady window | the same figures, since the data rate does not change with the grade | cost 2.2 uW, save 3.8 uW over the workload | `make gate-cost` |
-| Mutants caught | 85% overall, 70% control | 93%, 85% (28 of 30, 17 of 20; the five survivors of release 2.3) | 93%, 85% (run `bench-30`) | 93%, 85% | sign-off `mutants` |
-| RTL lines and branches covered | 90%, and no lower than release 2.3 | 98.67% (1,112 of 1,127), 97.32% (435 of 447) | the same (run `bench-30`) | 98.67%, 97.32% | sign-off `coverage` |
-| `UNLOCK` set, cleared, and kept by an event in the cycle of a clear | every check of the register core's bench | 15 of 15 on `rtl/`, `ID` 0x444C_5305; the planted fault in which the clear wins fails 4 of them (run `unlock-sim-2`) | not clocked by a period | 15 of 15 | `make unlock-sim`, `make unlock-sim-fault` |
-| Cells | about 50,000 placed | 40,362 design cells and 216 spare | same layout | 40,391 and 408 spare | sign-off `placement`, `make vt-share` |
-| Spare cells | a cluster in every unit's region and on `clk_core` in the register core, every cell within the report's bound | 9 clusters of 24 cells, cluster 07 on `clk_core` in the register core, every design cell within 67.18 um of a cluster (bound 72 um) | same layout | 17 clusters, 32.5 um (bound 35 um) | `make spare-report`, `make spare-report-routed` |
+| Power at the workload | at most 50.0 mW | 48.07 mW, estimate | 47.60 mW, estimate | 48.34 mW | sign-off `power`, goal |
+| Logic power (power less the SRAMs') | at most 12.0 mW at 1,125 MHz; reported at 1,062.5 MHz | 10.92 mW, estimate | 10.46 mW, estimate | 11.20 mW | sign-off goal |
+| Power over the steady window | at most 58.8 mW (30% below release 1.1) | 54.41 mW (logic 16.55 mW), estimate | 53.74 mW (logic 15.88 mW), estimate | 54.82 mW | `make power-window` |
+| Energy banks' write-data gates | save more than they cost | cost 1.6 uW (2.2 with their outputs switching), save 3.8 uW over the workload; cost 3.0 (4.2) uW, save 7.7 uW over the steady window | the same figures, since the data rate does not change with the grade | cost 2.4 uW, save 3.8 uW | `make gate-cost` |
+| Mutants caught | 85% overall, 70% control | 93%, 85% (28 of 30, 17 of 20; the five survivors of release 3.0) | 93%, 85% | 93%, 85% | sign-off `mutants` |
+| RTL lines and branches covered | 90%, and no lower than release 3.0 | 98.67% (1,112 of 1,127), 97.32% (435 of 447) | the same | 98.67%, 97.32% | sign-off `coverage` |
+| `UNLOCK` set, cleared, and kept by an event in the cycle of a clear | every check of the register core's bench | 15 of 15 on `rtl/`, `ID` 0x444C_5306; the planted fault in which the clear wins fails 4 of them (run `regport-sim-1`) | not clocked by a period | 15 of 15 | `make unlock-sim`, `make unlock-sim-fault` |
+| Cells | about 50,000 placed | 38,975 design cells and 648 spare | same layout | 40,362 and 216 spare | sign-off `placement`, `make vt-share` |
+| Spare cells | a cluster in every unit's region and on `clk_core` in the register core, every cell within the report's bound | 27 clusters of 24 cells, cluster 07 on `clk_core` in the register core, every design cell within 26.12 um of a cluster (bound 29 um) | same layout | 9 clusters, 67.18 um (bound 72 um) | `make spare-report`, `make spare-report-routed` |
 | DRC, LVS | clean | clean (DRC on 71 of 352 windows) | clean | clean | sign-off `drc`, `lvs` |
-| Scan shift through all 16 chains | every chain shifts | passed, 573 or 574 flops a chain with the spare flops | same layout | passed | `make scan-shift` |
+| Scan shift through all 16 chains | every chain shifts | passed, 575 or 576 flops a chain with the spare flops | same layout | passed | `make scan-shift` |
 | No unknown control output or `STATUS` bit after reset | none | none (`STATUS` reads 0x00000000) | same netlist | none | `make xprop` |
 | `scan_out` outside test mode | 0 | 0 in every cycle watched | same netlist | 0 | `make xprop` |
-| Data-pin changes at an idle SRAM | none | none at any of the 11 SRAMs over the ten bench runs of the RTL (run `sram-data-3`) | none (run `sram-data-3`) | none | `make sram-data` |
+| Data-pin changes at an idle SRAM | none | none at any of the 11 SRAMs over the ten bench runs of the RTL (run `sram-data-4`) | not run | none (run `sram-data-3`) | `make sram-data` |
 
 The power split of each grade, with each SRAM's share of the `clk_core` edges on which its
 clock pin toggled, is written by `make power-window` beside sign-off's reports (run
-`signoff-23`). Every power figure is an estimate.
+`signoff-28`). Every power figure is an estimate.
 
 The M7 straps carry power because M6 and M8 both run horizontally and must be joined,
 and M7 allows no landing as wide as an M9 strap. They take 14.2% of the M7 tracks
@@ -113,61 +115,63 @@ and M7 allows no landing as wide as an M9 strap. They take 14.2% of the M7 track
 
 ## Status
 
-Release 3.0 is commit `f32eabd`, and it is signed off at both grades. `make signoff` from a
-clean checkout of it beside the lock, with an empty build folder (run `signoff-23`), gave
-`SIGNOFF PASS dlsync: 31 passed; not applicable: antenna, rebuilt, levels` and `SIGNOFF PASS dlsync-1062: 31 passed; not applicable: antenna, rebuilt, levels`, with the figures recorded by runs `signoff-21` and
-`signoff-22` compared, and every own check, both steady-window goals, the gate cost at
-both grades, the views of both grades and `make lef-pins` passed. `signoff run
-signoff/dlsync.toml --release` and `signoff run signoff/dlsync_1062.toml --release` on
-that build gave `SIGNOFF PASS dlsync: 31 passed; not applicable: antenna, rebuilt, levels` (run `release-9`) and `SIGNOFF PASS dlsync-1062: 31 passed; not applicable: antenna, rebuilt, levels` (run `release-10`).
-`git status` after the run showed no change in the checkout (review item R14).
+Release 3.1 is commit `29308f3`, and it is signed off at both grades. `make signoff` from a
+clean checkout of it beside the lock, with an empty build folder (run `signoff-28`, 60.8
+minutes), gave `SIGNOFF PASS dlsync: 31 passed; not applicable: antenna, rebuilt, levels`
+and `SIGNOFF PASS dlsync-1062: 31 passed; not applicable: antenna, rebuilt, levels`, with
+the figures recorded by runs `signoff-26` and `signoff-27` compared, and every own check,
+both steady-window goals, the gate cost at both grades, the views of both grades and `make
+lef-pins` passed. Its routed DEF and netlist equal those of run `route-28` byte for byte.
+`signoff run signoff/dlsync.toml --release` and `signoff run signoff/dlsync_1062.toml
+--release` on that build gave `SIGNOFF PASS dlsync: 31 passed; not applicable: antenna, rebuilt,
+levels` (run `release-11`) and `SIGNOFF PASS dlsync-1062: 31 passed; not applicable: antenna,
+rebuilt, levels` (run `release-12`). `git status` after the run showed no change
+in the checkout (review item R14).
 
-The RTL of release 3.0 is release 2.3's with its change (`eco/unlock_rtl.patch` of commit `12213ab`) moved into `rtl/`
-and `ID` 0x444C_5305 (commit `0df35e6`), and it is frozen there. The freeze follows the
-first full pass, run `signoff-20` on the layout of run `route-24`, where every check of
-sign-off at 1,125 MHz passed but the record, which still held release 2.2's figures.
-No RTL change was made for timing, and no register was added.
+Release 3.1 mends the register port (review item R15). In release 3.0 a core reset reached
+the port's handshake as a hold that cleared the request and the completion synchronizer
+but left `reg_ack` high, and a start needs `reg_ack` low, so a request held high across the
+reset was never carried out again. The port now drops `reg_ack` while it holds, and the
+register block's directed bench (`make regport-sim`, in CI) fails 87 of its 181 checks at
+each grade on a copy of the RTL with release 3.0's port and passes all on `rtl/` (run
+`regport-sim-1`). The port's behaviour at the pins changes, so `ID` reads 0x444C_5306. The
+interface, specification and integration notes close fourteen outcomes that they had left
+open or stated against the RTL (review item R16). The mended RTL is frozen at `9e2cc36`.
 
-The layout closes at the fast grade with release 2.2's floorplan, SRAM places and clock
-advance. The first layout at 888.9 ps (run `route-19`) had 12 failing endpoints after the
-tree and before repair, worst -34.7 ps in the correlator, and none into an SRAM pin,
-where the plan had expected about -84 ps from release 2.2's groups (review item DR-29).
-The flow now reads the SRAM input pins apart before repair and at the end: +77.8 and
-+96.5 ps in run `route-25`. The history step measures the slack into the `history`
-registers (126.5 ps) and bounds the lead by half of it and by 50 ps (review item DR-30).
-Release 3.0's synthesis at 888.9 ps (run `synth-3`) reads 56.90% before spares, so the
-specification's rule gives nine spare clusters (run `spares-4`, review item DR-27), one of
-them on `clk_core` in the register core (review item R11). The four causes that run
-`trace-1` found in release 2.2 are fixed in the layout steps (review item R12, run
-`route-25`): scan hops over 25 um are buffered at the driving flop (63 of them), hold is
-repaired in rounds at global route and in the routed ECO (433 hold buffers against 770,
-and 22 against 220 from the same tree in `make hold-rounds-compare`), the SRAM clock feeds
-keep 5 um from each other (at most three within 5 um of one, against six within 1.3 um),
-and the tree stage stops if `clk_reg` has more than 5 buffer levels (3 to 4 now).
+Release 3.1 is a new layout of the mended RTL rather than a metal change of release 3.0's
+database, so that main goes on building every result from its RTL. At release 3.0's default synthesis effort the mended RTL grew by 21.7 um2, and with release
+3.0's nine spare clusters the starting utilization read 57.05%, over the specification's
+tolerance (runs `synth-4`, `route-27`). The same synthesis of release 3.0's RTL with the new
+`ID` alone shrank by 10.7 um2, so the scatter is the synthesis search's, not the change's.
+Synthesis now runs at high effort, which also builds at the default effort and keeps the
+better netlist: 56.75% before spares. The specification's rule then gives 27 spare clusters
+(run `spares-5`), which reach every design cell within 26.12 um, against 67.18 um with nine.
+The layout steps are release 3.0's. The layout closes with +33.6 ps at 1,125 MHz, every
+SRAM clock leads the flops by at least 31.1 ps at FF, and hold buffers take 0.37% of the
+cell area (run `route-28`). The delivered timing models are written one corner a session
+from constraints without the driving cells, so the fast model holds the fast corner's
+delays; the `dfe_*` inputs need 80.7 ps and the `reg_*` inputs 35.1 ps more hold at the
+pins than in release 3.0 (integration notes, Release 3.1).
 
 The final report's IR drop. The layout flow's final report (`6_report.log`) prints a
-static drop of 6.72% on VDD and 9.51% on VSS at 91.13 mW for release 3.0 (run `ir-2`), and
-5.49% and 5.78% for release 2.3 (run `ir-1`), where sign-off's `ir` check gives 0.51% and
-0.48% at 48.34 mW (run `signoff-21`). The final report's figure does not apply to the
-block. It uses the timer's default activity, which grows along the adder chains of the
-correlator and the resampler to about 100 transitions per `clk_core` cycle against 0.25
-in the workload, so the logic draws 72.9 mW instead of 11.2 mW and most of the drop comes
-from that arithmetic. The report also takes the slow corner and its 0.63 V supply, and
-gives the SRAMs only their Liberty power. Both analyses feed each supply at its 22 pins
-on M9, and their layer resistances differ only on M8 and M9, by too little to matter.
-`make drop-report`, after `make layout`, repeats the final report's figure and then
-computes the drop again with each pin's activity from the workload on the final netlist,
-the typical corner and supply, and the specification's SRAM power: 0.64% and 0.59% at
-48.36 mW for release 3.0, at the leaf buffer where sign-off finds its worst node (run
-`ir-2`). The router models the grid differently from OpenROAD, which sign-off uses, and
-reads more drop for the same power (run `ir-1`). Sign-off's `ir` check is the judge
-(review item R13).
+static drop of several percent (6.72% on VDD and 9.51% on VSS at 91.13 mW for release 3.0,
+run `ir-2`), where sign-off's `ir` check gives 0.53% and 0.54% at 48.07 mW for release 3.1
+(run `signoff-28`). The final report's figure does not apply to the block. It uses the
+timer's default activity, which grows along the adder chains of the correlator and the
+resampler to about 100 transitions per `clk_core` cycle against 0.25 in the workload, so
+most of its drop comes from that arithmetic. The report also takes the slow corner and its
+0.63 V supply, and gives the SRAMs only their Liberty power. `make drop-report`, after
+`make layout`, repeats the final report's figure and then computes the drop again with each
+pin's activity from the workload on the final netlist, the typical corner and supply, and
+the specification's SRAM power (0.64% and 0.59% at 48.36 mW on release 3.0, run `ir-2`; not
+run on release 3.1). Sign-off's `ir` check is the judge (review item R13).
 
-Release 2.3 is commit `12213ab` and stays signed off (runs `signoff-19`, `release-8`), as
-do releases 2.2 (`42407f1`, runs `signoff-17`, `release-7`), 2.1 (`0e50635`), 2.0
-(`31113fa`), 1.1 (`c8cc43f`) and 1.0 (`4bd50b6`). CI (`.ci/run` on a clean clone with an empty HOME) passed on commit `dafd33a` of release 3.0 in 9 minutes and on commit `a3ab5a7`, which names the release runs, in 8 minutes.
+Release 3.0 is commit `f32eabd` and stays signed off (runs `signoff-23`, `release-9`,
+`release-10`), as do releases 2.3 (`12213ab`, runs `signoff-19`, `release-8`), 2.2
+(`42407f1`), 2.1 (`0e50635`), 2.0 (`31113fa`), 1.1 (`c8cc43f`) and 1.0 (`4bd50b6`). CI
+(`.ci/run` on a clean clone with an empty HOME) passed on commit `dafd33a` of release 3.0 in 9 minutes.
 
-Closed on release 3.0: every target of the table above at both grades, sign-off whole and
+Closed on release 3.1: every target of the table above at both grades, sign-off whole and
 at the release bars at both grades, and every own check. `signoff/pending` is empty, and
 no locked limit misstates the requirements. What is not judged or only partly judged is
 listed under weak points, each with its reason.
@@ -189,14 +193,20 @@ Weak points:
   runs coverage, mutants and the SRAM data-pin check at the fast grade only, and the
   1,062.5 MHz bench (`make signoff-ci-1062`) runs its lock, design and bench checks; the
   planted-fault check of both grades runs in `make signoff`.
-- Two delay SRAMs (`gen_bank[2]`, `gen_bank[3]`) get their clock 26.5 ps ahead of the
-  flops at FF, 0.5 ps under the 27 ps that the specification aims at. Hold at their
-  inputs is met, with 181 hold buffers at SRAM inputs against 63 in release 2.3, and
-  sign-off's hold at FF is +8.7 ps.
-- With nine clusters the farthest design cell lies 67.18 um from a cluster, about twice
-  release 2.2's reach, and the south-west corner has no cluster of its own. The spare
-  report bounds the distance (72 um) but does not judge whether a metal change can reach
-  a spare without a detour through crowded tracks.
+- The register block's bench (`tests/regport`) runs without gate delays, so a
+  synchronizer that resolves late is not simulated; the bound of three `clk_reg` cycles
+  for an acknowledge after a core reset rests on the synchronizers' depth as well as on
+  the 32 falls of the bench. Its memory handshakes are tied off, so a held request that
+  repeats a `STATUS` clear or a `MEM_DATA` access around a reset is not simulated; an
+  access that completed during the reset is carried out twice. Mutant 101 of sign-off's
+  draw (in the port's `finish`) survives this bench too.
+- Synthesis at the default effort moved the area by -10.7 and +21.7 um2 for one-line RTL
+  changes (run `synth-4`). High effort keeps the better of two builds, but a later RTL
+  change can still move the starting utilization by tens of um2, and the spare count
+  must then be derived again by the rule. High effort takes about 2.5 minutes against
+  under one.
+- The spare report bounds the distance from a cell to a cluster (29 um), but does not
+  judge whether a metal change can reach a spare without a detour through crowded tracks.
 - Sign-off's timing clocks no unused spare flop in functional mode, because the timer
   takes the tied-low enable as a constant that holds the gate closed. An unused spare flop
   drives only the next scan input, which `scan_en` = 0 leaves unread, so no functional
@@ -206,12 +216,18 @@ Weak points:
   change counts it as added once it is connected (run `eco-4`). A one takes a spare
   inverter with its input on the cluster's tie-low net.
 - Hold repair after the tree stays one call: in rounds it stopped with 91 endpoints under
-  the margin, which the routed ECO then mended with 324 buffers (run `route-22`). The
-  rounds at global route leave up to three endpoints between 5 and 8 ps (run `route-25`).
+  the margin, which the routed ECO then mended with 324 buffers (run `route-22`). In run
+  `route-28` the rounds at global route leave none under 8 ps.
 - What made release 2.2's SRAM pin group (-31.4 ps before repair at 941.2 ps) pass with
   +77.8 ps at 888.9 ps, the synthesis at the shorter period or the placement, was not
   traced. What turned release 2.2's global placement near `thresh` was not traced either.
-- The flow's final report keeps its own drop figure, which does not apply (see above).
+- The flow's final report keeps its own drop figure, which does not apply (see above), and
+  `make drop-report` was not run on release 3.1.
+- Two outcomes that the documents state against the RTL were found while closing review
+  item R16 and are not fixed: a half-rate reset sets `fft_ant` to 0, where the interface's
+  East port says that `fft_ant` holds while `fft_valid` is low, and a `rst_dfe_n` restart
+  keeps `ALIGNED` as well, where the documents name only the lock state, the count of
+  track misses and the applied delay as kept.
 - The energy banks' write-data gates are watched on the RTL only (`make sram-data`).
   That synthesis and the layout keep them rests on the equivalence checks, since sign-off's
   power report charges no power on SRAM data pins. `make gate-cost` measures their cost in
@@ -251,12 +267,14 @@ It runs the model's checks, the SRAM data-pin check over the ten bench runs of t
 and its planted fault (`make sram-data sram-data-faults`), `signoff run --only
 lock,design,bench,coverage,mutants` at 1,125 MHz (`make signoff-ci`) and `--only
 lock,design,bench` at 1,062.5 MHz (`make signoff-ci-1062`), the register core's directed
-bench with its planted fault (`make unlock-sim unlock-sim-fault`), the flow through
+bench with its planted fault (`make unlock-sim unlock-sim-fault`), the register block's
+bench across resets at both grades with its planted fault (`make regport-sim
+regport-sim-fault`), the flow through
 placement with its checks and the equivalence of the synthesized and the placed netlist
 with the RTL, the pin checks on planted faults (`make pin-faults`), sign-off's early
 checks on the placed DEF, the floorplan and scan target check, the spare report on the
 placed layout with its planted faults (`make spare-report spare-faults`), and the LEF pin
-comparison on planted faults (`make lef-pins-faults`). `make signoff` builds release 3.0
+comparison on planted faults (`make lef-pins-faults`). `make signoff` builds release 3.1
 from a clean checkout and runs everything named under Releases. The hand-off views are in
 `build/views/` (`make views`): GDS, LEF, netlist and SPEF once, and Liberty of both modes
 at SS, TT and FF, plain SDC of both modes and the hold report for each grade in
@@ -271,7 +289,7 @@ at SS, TT and FF, plain SDC of both modes and the hold report for each grade in
 | `model/` | bit-exact reference model and the case generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench and simulation models, locked to those of release 1.1 |
-| `tests/` | generated bench cases, model checks, scan and four-state netlist benches, the SRAM data-pin monitor and its planted fault, bad inputs of the own checks, the pin checks and the LEF pin comparison, the planted spare faults, the register core's directed bench and its planted fault, the comparison of hold repair in one call and in rounds |
+| `tests/` | generated bench cases, model checks, scan and four-state netlist benches, the SRAM data-pin monitor and its planted fault, bad inputs of the own checks, the pin checks and the LEF pin comparison, the planted spare faults, the register core's and the register block's directed benches and their planted faults, the comparison of hold repair in one call and in rounds |
 | `constraints/` | SDC of the `func` and `shift` modes, with `clk_core`'s period from one variable |
 | `flow/` | floorplan, SRAM placement, the pin table of release 1.1 and its placement, power grid, the spare plan and its placement, scan, clock tree with the SRAM clock branches and the depth check, hold repair in rounds, the `clk_half` balance, routed ECO, the drop report, views, release 2.3's LEF PIN sections |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |

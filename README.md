@@ -169,7 +169,8 @@ run on release 3.1). Sign-off's `ir` check is the judge (review item R13).
 Release 3.0 is commit `f32eabd` and stays signed off (runs `signoff-23`, `release-9`,
 `release-10`), as do releases 2.3 (`12213ab`, runs `signoff-19`, `release-8`), 2.2
 (`42407f1`), 2.1 (`0e50635`), 2.0 (`31113fa`), 1.1 (`c8cc43f`) and 1.0 (`4bd50b6`). CI
-(`.ci/run` on a clean clone with an empty HOME) passed on commit `dafd33a` of release 3.0 in 9 minutes.
+(`.ci/run` on a clean clone with an empty HOME) passed on commit `dafd33a` of release 3.0 in 9 minutes, and on
+commit `582adf5` of release 3.1, which names the release runs, in 10 minutes.
 
 Closed on release 3.1: every target of the table above at both grades, sign-off whole and
 at the release bars at both grades, and every own check. `signoff/pending` is empty, and

@@ -6,7 +6,7 @@ from collections import defaultdict
 import numpy as np
 
 TAPS = 64
-ID_VALUE = 0x444C5306
+ID_VALUE = 0x444C5307
 CYCLES_PER_OP = 24
 SAFETY = 16
 MARGIN = 64

@@ -58,7 +58,7 @@ module dlsync_registers_core (
   input  logic [31:0] hm_res_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h444C_5306;
+  localparam logic [31:0] ID_VALUE = 32'h444C_5307;
 
   logic        port_reset_req_sync;
   logic        port_reset_ack_sync;

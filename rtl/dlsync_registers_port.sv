@@ -34,6 +34,8 @@ module dlsync_registers_port (
   logic        done;
   logic        start;
   logic        finish;
+  logic        dropped;
+  logic        answer;
 
   // Register the port inputs
   always_ff @(posedge clk_reg) begin
@@ -80,8 +82,26 @@ module dlsync_registers_port (
     .q   (done)
   );
 
-  assign start = ~hold & ~cross_req & ~reg_ack & in_req;
+  // Start only once the previous access's completion level is down, since an access finished without an
+  // acknowledge leaves reg_ack low while that level falls. A request that is already lowered is not started.
+  assign start = ~hold & ~cross_req & ~reg_ack & ~done & in_req & reg_req;
   assign finish = ~hold & cross_req & done;
+
+  // Note a request that fell while its access was in flight. Outside a reset the host keeps reg_req high until
+  // reg_ack rises; after a reset ends, the request that is started again may be one whose acknowledge the host
+  // saw before the reset, and the host may lower it at any time.
+  always_ff @(posedge clk_reg) begin
+    if (hold | start) begin
+      dropped <= 1'b0;
+    end else if (cross_req & ~in_req) begin
+      dropped <= 1'b1;
+    end
+  end
+
+  // Acknowledge only a request that has stayed high since its access started, up to the edge of the
+  // acknowledge itself, so reg_req is taken here as well as through in_req. An access whose request fell is
+  // finished without an acknowledge and without read data.
+  assign answer = finish & reg_req & in_req & ~dropped;
 
   // Raise the request and hold its contents
   always_ff @(posedge clk_reg) begin
@@ -107,7 +127,7 @@ module dlsync_registers_port (
   always_ff @(posedge clk_reg) begin
     if (hold) begin
       reg_ack <= 1'b0;
-    end else if (finish) begin
+    end else if (answer) begin
       reg_ack <= 1'b1;
     end else if (~in_req & ~done) begin
       reg_ack <= 1'b0;
@@ -118,7 +138,7 @@ module dlsync_registers_port (
   always_ff @(posedge clk_reg) begin
     if (rst_reg) begin
       reg_rdata <= '0;
-    end else if (finish & ~cross_we) begin
+    end else if (answer & ~cross_we) begin
       reg_rdata <= cross_rdata;
     end
   end

@@ -7,7 +7,7 @@ module registers_core_tb;
   localparam int DONE_TIMEOUT = 32;
   localparam logic [11:0] ID_ADDR = 12'h000;
   localparam logic [11:0] STATUS_ADDR = 12'h008;
-  localparam logic [31:0] ID_RELEASE = 32'h444C_5306;
+  localparam logic [31:0] ID_RELEASE = 32'h444C_5307;
   localparam int UNLOCK = 11;
 
   // The request passes two synchronizer flops and is taken at the next edge, so an access executes (exec and
@@ -185,7 +185,7 @@ module registers_core_tb;
 
     // ID and the flag after reset
     access(1'b0, ID_ADDR, 32'd0, 1'b0, rdata, coincided);
-    check("ID reads 0x444C_5306", rdata === ID_RELEASE, $sformatf("cross_rdata 0x%08h", rdata));
+    check("ID reads 0x444C_5307", rdata === ID_RELEASE, $sformatf("cross_rdata 0x%08h", rdata));
     read_unlock(flag);
     check("UNLOCK is 0 after reset", flag === 1'b0, $sformatf("STATUS bit 11 reads %b", flag));
 

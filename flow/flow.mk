@@ -75,7 +75,7 @@ $(RESULTS)/1_2_yosys.v: $(START_STAMP)
 # Release 3.1's synthesis (run synth-4) leaves 82.8 um2 below 57.00%, or 28 clusters of 2.858 um2.
 SPARE_PLAN_DEF    ?=
 SPARE_PLAN_SOURCE ?= $(SPARE_PLAN_DEF)
-SPARE_CLUSTERS    ?= 27
+SPARE_CLUSTERS    ?= 29
 .PHONY: spare-plan
 spare-plan:
 	@test -n "$(SPARE_PLAN_DEF)" || { echo "spare-plan: give SPARE_PLAN_DEF, a routed DEF of this floorplan"; exit 1; }

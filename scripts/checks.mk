@@ -55,12 +55,12 @@ xprop-faults:
 
 # Spare cells against their plan table, in the placed layout and in the routed one. SPARE_IN_USE names a file
 # of spares that a change has taken into use. SPARE_MAX_DISTANCE bounds the distance from a cell to a cluster:
-# the plan's 27 clusters reach every cell of release 3.0's layout within 25.5 um, and 3.2 um is left, as in
+# the plan's 29 clusters reach every cell of release 3.1's layout within 22.0 um, and 3.2 um is left, as in
 # earlier plans, for cells that a new placement moves.
 SPARE_PLAN         ?= flow/spares.csv
 SPARE_PLACED_DEF   ?= $(CHECKS_RESULTS)/3_place.def
 SPARE_IN_USE       ?=
-SPARE_MAX_DISTANCE ?= 29
+SPARE_MAX_DISTANCE ?= 26
 SPARE_OPTIONS       = --plan $(SPARE_PLAN) $(if $(SPARE_IN_USE),--in-use $(SPARE_IN_USE)) \
   $(if $(SPARE_MAX_DISTANCE),--max-distance $(SPARE_MAX_DISTANCE))
 

@@ -67,8 +67,10 @@ help:
 	@echo "make signoff        release 3.1: layout, sign-off of both grades, own checks, power, gate cost, views, LEF pins"
 	@echo "make unlock-sim     the register core's UNLOCK: set, cleared, and kept by an event over a clear"
 	@echo "make unlock-sim-fault  the same bench with the clear winning, where it must fail"
-	@echo "make regport-sim    the register block with a request held across core and port resets, at both grades"
+	@echo "make regport-sim    the register block with a request held or lowered across core and port resets, at both grades"
 	@echo "make regport-sim-fault  the same bench with reg_ack kept through a core reset, where it must fail"
+	@echo "make regport-sim-drop-fault  the same bench with a request lowered across a reset still acknowledged,"
+	@echo "                    where it must fail"
 	@echo "make ci             everything that CI runs"
 
 # Reference model and generated cases
@@ -242,7 +244,7 @@ gate-cost:
 .PHONY: lef-pins-faults power-split
 
 # Directed bench of the register core: UNLOCK set by an event, cleared by writing 1 to STATUS bit 11, kept by
-# an event in the cycle of a clear, and read back with ID 0x444C_5306
+# an event in the cycle of a clear, and read back with ID 0x444C_5307
 UNLOCK_BENCH := tests/unlock/registers_core_tb.sv
 UNLOCK_UNITS := rtl/dlsync_registers_core.sv rtl/dlsync_sync.sv
 UNLOCK_SIM := $(BUILD)/unlock_sim
@@ -271,16 +273,18 @@ unlock-sim-fault: $(UNLOCK_UNITS) $(UNLOCK_BENCH) tests/faults/unlock_clear_wins
 
 # Directed bench of the register block with its reset synchronizers, at both grades: reg_ack low from the fourth
 # clk_reg edge after rst_core_n falls until it rises, a request held across a core or port reset carried out
-# after it, and ID read back. The synchronizers' kit cells take their models from tb/models.
+# after it, no acknowledge for a request lowered across a reset, and ID read back. The synchronizers' kit cells
+# take their models from tb/models.
 REGPORT_BENCH := tests/regport/registers_tb.sv
 REGPORT_UNITS := rtl/dlsync_registers.sv rtl/dlsync_registers_port.sv rtl/dlsync_registers_core.sv rtl/dlsync_sync.sv \
   rtl/dlsync_reset_sync.sv
 REGPORT_CELLS := tb/models/INVx1_ASAP7_75t_R.v tb/models/AO22x1_ASAP7_75t_R.v
 REGPORT_SIM := $(BUILD)/regport_sim
 REGPORT_FAULT := $(REGPORT_SIM)/ack_survives_reset
-REGPORT_BROKEN := during the core reset\|after the core reset
+REGPORT_BROKEN := during the core reset\|after the core reset\|drop sweep, core reset short: falls from\|drop sweep, core reset long: falls from
+REGPORT_DROP := $(REGPORT_SIM)/ack_after_drop
 
-.PHONY: regport-sim regport-sim-fault
+.PHONY: regport-sim regport-sim-fault regport-sim-drop-fault
 
 regport-sim: $(REGPORT_UNITS) $(REGPORT_CELLS) $(REGPORT_BENCH)
 	$(call RUN_DIRECTED,registers_tb,$(REGPORT_UNITS) $(REGPORT_CELLS) $(REGPORT_BENCH) +period_ns=0.888889,$(REGPORT_SIM)/rtl_1125.log)
@@ -289,7 +293,8 @@ regport-sim: $(REGPORT_UNITS) $(REGPORT_CELLS) $(REGPORT_BENCH)
 # The same bench on a copy of the RTL whose reg_ack is cleared by the port's own reset only, as in release 3.0,
 # so that an acknowledge survives a core reset and a request held across it is not carried out again. At each
 # grade it must fail at reg_ack low during the core reset and at the held write and its read-back after it, in
-# form 1 and in the form 2 sweep, and at no other check.
+# form 1 and in the form 2 sweep, and at no other check but the core drop sweeps' range checks, which find no
+# repeated acknowledge when the acknowledge survives the reset.
 # $(1) grade, $(2) clk_core period in ns
 define REGPORT_FAULT_RUN
 if ( $(call RUN_DIRECTED,registers_tb,$(addprefix $(REGPORT_FAULT)/,$(REGPORT_UNITS)) $(REGPORT_CELLS) $(REGPORT_BENCH) +period_ns=$(2),$(REGPORT_FAULT)/sim_$(1).log) ); then \
@@ -314,8 +319,41 @@ regport-sim-fault: $(REGPORT_UNITS) $(REGPORT_CELLS) $(REGPORT_BENCH) tests/faul
 	@$(call REGPORT_FAULT_RUN,1062,0.941177)
 	@echo "regport-sim-fault: pass: the bench failed at the core reset's reg_ack and held-write checks only"
 
+# The same bench on a copy of the RTL whose port acknowledges a repeated access after the host has lowered its
+# request, as in release 3.1. At each grade it must fail at the drop sweep's reg_ack and WINDOW checks for every
+# reset form, at the filed port case's reg_ack and WINDOW checks, and at the filed core case's WINDOW read, whose
+# acknowledge belongs to the repeated write. It must fail at no check outside the drop sweep and the filed cases.
+# $(1) grade, $(2) clk_core period in ns
+define REGPORT_DROP_RUN
+if ( $(call RUN_DIRECTED,registers_tb,$(addprefix $(REGPORT_DROP)/,$(REGPORT_UNITS)) $(REGPORT_CELLS) $(REGPORT_BENCH) +period_ns=$(2),$(REGPORT_DROP)/sim_$(1).log) ); then \
+  echo "regport-sim-drop-fault: FAIL the bench passed at grade $(1) with a dropped request acknowledged"; exit 1; fi; \
+grep -q '^registers_tb: FAIL' $(REGPORT_DROP)/sim_$(1).log \
+  || { echo "regport-sim-drop-fault: FAIL the bench did not run to its verdict at grade $(1)"; exit 1; }; \
+for form in 'core reset short' 'core reset long' 'port reset short' 'port reset long'; do \
+  for miss in 'reg_ack never rises while reg_req is low' 'WINDOW reads'; do \
+    grep -q "^registers_tb: drop sweep, $$form, N=[0-9]*: $$miss.*: WRONG" $(REGPORT_DROP)/sim_$(1).log \
+      || { echo "regport-sim-drop-fault: FAIL no miss at '$$form: $$miss' at grade $(1)"; exit 1; }; \
+  done; \
+done; \
+for miss in 'filed port case: reg_ack never rises while reg_req is low' 'filed port case: WINDOW read acknowledged' \
+    'filed core case: WINDOW read acknowledged'; do \
+  grep -q "^registers_tb: $$miss.*: WRONG" $(REGPORT_DROP)/sim_$(1).log \
+    || { echo "regport-sim-drop-fault: FAIL no miss at '$$miss' at grade $(1)"; exit 1; }; \
+done; \
+if grep ': WRONG' $(REGPORT_DROP)/sim_$(1).log | grep -v '^registers_tb: \(drop sweep\|filed port case\|filed core case\)[,:] '; then \
+  echo "regport-sim-drop-fault: FAIL misses outside the drop sweep and the filed cases at grade $(1)"; exit 1; fi; \
+echo "regport-sim-drop-fault: grade $(1): $$(grep -c ': WRONG' $(REGPORT_DROP)/sim_$(1).log) misses, all in the drop sweep and the filed cases"
+endef
+
+regport-sim-drop-fault: $(REGPORT_UNITS) $(REGPORT_CELLS) $(REGPORT_BENCH) tests/faults/regport_ack_after_drop.patch
+	rm -rf $(REGPORT_DROP) && mkdir -p $(REGPORT_DROP) && cp -r rtl $(REGPORT_DROP)/
+	patch -s -p1 -d $(REGPORT_DROP) < tests/faults/regport_ack_after_drop.patch
+	@$(call REGPORT_DROP_RUN,1125,0.888889)
+	@$(call REGPORT_DROP_RUN,1062,0.941177)
+	@echo "regport-sim-drop-fault: pass: the bench failed at the drop sweep's and the filed cases' checks only, for core and port resets"
+
 # Everything that CI runs
 ci: test-model sram-data sram-data-faults signoff-ci signoff-ci-1062 unlock-sim unlock-sim-fault regport-sim \
-  regport-sim-fault flow-place \
+  regport-sim-fault regport-sim-drop-fault flow-place \
   pin-faults signoff-early check-targets spare-report spare-faults lef-pins-faults
 	@echo "ci: all steps passed"

@@ -8,7 +8,7 @@ module registers_tb;
   localparam int ACK_TIMEOUT = 40;
   localparam logic [11:0] ID_ADDR = 12'h000;
   localparam logic [11:0] DELAY_ADDR = 12'h005;
-  localparam logic [31:0] ID_RELEASE = 32'h444C_5306;
+  localparam logic [31:0] ID_RELEASE = 32'h444C_5307;
   localparam logic [31:0] DELAY_MASK = 32'h0000_1FFF;
 
   // A core reset reaches the port through three clk_core flops (the two stages of the core's reset synchronizer
@@ -224,6 +224,89 @@ module registers_tb;
     end
   end
 
+  // Drop sweep
+  localparam logic [11:0] WINDOW_ADDR = 12'h003;
+  localparam logic [11:0] MEM_SEL_ADDR = 12'h010;
+  localparam logic [31:0] WINDOW_RESET = 32'h000C_0040;
+  localparam logic [31:0] WINDOW_VALUE = 32'h0009_0321;
+  localparam logic [31:0] MEM_SEL_MASK = 32'h0000_1FFF;
+  localparam logic [31:0] MEM_SEL_RESET = 32'h0000_0000;
+  localparam real DROP_RESET_DELAY = 1000.0;
+  localparam real DROP_LONG = 120000.0;
+  localparam int DROP_TIMEOUT = 80;
+  localparam int DROP_MARGIN_BEFORE = 2;
+  localparam int DROP_MARGIN_AFTER = 3;
+  localparam int DROP_SHORT_FIRST = 0;
+  localparam int DROP_SHORT_LAST = 16;
+  localparam int DROP_LONG_FIRST = 24;
+  localparam int DROP_LONG_LAST = 48;
+
+  // A short port reset of 6 ns holds at least one rising clk_reg edge 1 ns or more inside its ends, wherever it
+  // falls, so the port's reset synchronizer takes it even if it samples rst_reg_n at its clock
+  localparam real PORT_SHORT = 6000.0;
+
+  // Drop monitor, with edges counted from the write's first acknowledge. Phase 1 is the write held after that
+  // acknowledge, 2 reg_req lowered, 3 reg_ack seen low after it, and 4 the next request raised.
+  bit  drop_active = 1'b0;
+  int  drop_phase = 0;
+  int  drop_first = 0;
+  int  drop_fall_edge = -1;
+  int  drop_repeat_edge = -1;
+  int  drop_low_rises = 0;
+  int  drop_low_rise_edge = 0;
+  int  drop_over_high = 0;
+  int  drop_over_high_edge = 0;
+
+  always @(posedge reg_ack) begin
+    if (drop_active && reg_req !== 1'b1) begin
+      if (drop_low_rises == 0) drop_low_rise_edge = reg_cycle - drop_first;
+      drop_low_rises++;
+    end
+    if (drop_phase == 1 && drop_fall_edge >= 0 && drop_repeat_edge < 0) drop_repeat_edge = reg_cycle - drop_first;
+  end
+
+  always @(negedge reg_ack) begin
+    if (drop_phase >= 1 && drop_fall_edge < 0) drop_fall_edge = reg_cycle - drop_first;
+  end
+
+  always @(reg_ack or reg_req or drop_phase or posedge clk_reg) begin
+    if (drop_active && drop_phase == 3 && reg_ack !== 1'b0) begin
+      if (drop_over_high == 0) drop_over_high_edge = reg_cycle - drop_first;
+      drop_over_high++;
+    end
+  end
+
+  // Filed cases, with cycles counted from the clk_reg edge after which the write's reg_req rises
+  localparam real FILED_CORE_FALL = 4.85;
+  localparam real FILED_CORE_LOW = 32500.0;
+  localparam int FILED_CORE_DROP = 15;
+  localparam real FILED_PORT_FALL = 4.18;
+  localparam real FILED_PORT_LOW = 52600.0;
+  localparam int FILED_PORT_DROP = 24;
+
+  // Record the acknowledge edges of a filed case, and rises with reg_req low from the host lowering it to its
+  // next request
+  bit    filed_active = 1'b0;
+  bit    filed_window = 1'b0;
+  int    filed_start = 0;
+  string filed_changes[$];
+  int    filed_low_rises = 0;
+  int    filed_low_rise_cycle = 0;
+
+  always @(posedge reg_ack) begin
+    if (filed_active) filed_changes.push_back($sformatf("rose at %0d", reg_cycle - filed_start));
+    if (filed_window && reg_req !== 1'b1) begin
+      if (filed_low_rises == 0) filed_low_rise_cycle = reg_cycle - filed_start;
+      filed_low_rises++;
+    end
+  end
+
+  always @(negedge reg_ack) begin
+    if (filed_active) filed_changes.push_back($sformatf("fell at %0d", reg_cycle - filed_start));
+  end
+
+  always @(posedge reg_req) filed_window = 1'b0;
+
   function automatic void clear_monitors();
     core_window_high = 0;
     core_late_rises = 0;
@@ -404,6 +487,304 @@ module registers_tb;
     read_delay(name, reset_name, value);
   endtask
 
+  // Read at the next falling clk_reg edge and close the handshake, giving the rising clk_reg edges from the
+  // request to the acknowledge (-1 for none)
+  task automatic drop_read(input string name, input logic [11:0] addr, output logic [31:0] rdata, output int edges);
+    int start;
+    int cycles;
+
+    @(negedge clk_reg);
+    reg_we = 1'b0;
+    reg_addr = addr;
+    reg_wdata = '0;
+    reg_req = 1'b1;
+    if (drop_phase == 3) drop_phase = 4;
+    start = reg_cycle;
+    cycles = 0;
+    while (reg_ack !== 1'b1 && cycles < DROP_TIMEOUT) begin
+      @(negedge clk_reg);
+      cycles++;
+    end
+    edges = reg_ack === 1'b1 ? ack_rise_cycle - start : -1;
+    rdata = reg_rdata;
+    if (reg_ack !== 1'b1)
+      check($sformatf("%s: acknowledged", name), 1'b0, $sformatf("no reg_ack in %0d clk_reg cycles", cycles));
+
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    wait_ack(1'b0, cycles);
+    if (reg_ack !== 1'b0)
+      check($sformatf("%s: reg_ack falls", name), 1'b0, $sformatf("reg_ack still high after %0d cycles", cycles));
+  endtask
+
+  // A write of MEM_SEL whose reg_req falls hold cycles after the host sees its first acknowledge, whatever
+  // reg_ack does meanwhile, with a reset of the core or of the port from 1 ns after that acknowledge. Once the
+  // host sees reg_ack low it reads WINDOW in the next cycle, then MEM_SEL.
+  task automatic drop_case(input string form, input bit port, input real low_time, input int hold,
+                           input logic [31:0] value, input logic [31:0] window, output int repeat_edge,
+                           output int latency);
+    string name = $sformatf("drop sweep, %s, N=%0d", form, hold);
+    string reset_name = port ? "rst_reg_n" : "rst_core_n";
+    logic [31:0] rdata;
+    logic [31:0] window_rdata;
+    int cycles;
+    real first_time;
+    real release_time;
+    int drop_edge;
+    int low_edge;
+    int read_edges;
+    int read_edge;
+    bit first_ack;
+    bit saw_low;
+
+    drop_active = 1'b1;
+    drop_phase = 0;
+    drop_first = reg_cycle;
+    drop_fall_edge = -1;
+    drop_repeat_edge = -1;
+    drop_low_rises = 0;
+    drop_over_high = 0;
+    repeat_edge = -1;
+
+    // ID ahead, so that reg_rdata holds neither WINDOW's value nor the write's
+    drop_read($sformatf("%s: ID read", name), ID_ADDR, rdata, latency);
+    @(negedge clk_reg);
+
+    // Write, and its first acknowledge seen 1 ps after the clk_reg edge that raises it
+    reg_we = 1'b1;
+    reg_addr = MEM_SEL_ADDR;
+    reg_wdata = value;
+    reg_req = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge clk_reg);
+      #1;
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < ACK_TIMEOUT);
+    first_ack = reg_ack === 1'b1;
+    if (!first_ack) begin
+      check($sformatf("%s: write acknowledged", name), 1'b0, $sformatf("no reg_ack in %0d clk_reg cycles", cycles));
+      @(negedge clk_reg);
+      reg_req = 1'b0;
+      repeat (2) @(negedge clk_reg);
+      drop_active = 1'b0;
+      return;
+    end
+    drop_first = reg_cycle;
+    drop_phase = 1;
+    first_time = $realtime - 1.0;
+
+    fork
+      // Reset from 1 ns after the acknowledging edge
+      begin
+        #(DROP_RESET_DELAY - 1.0);
+        if (port) rst_reg_n = 1'b0;
+        else rst_core_n = 1'b0;
+        #(low_time);
+        release_time = $realtime - first_time;
+        if (port) rst_reg_n = 1'b1;
+        else rst_core_n = 1'b1;
+      end
+
+      // Host: reg_req low after hold cycles, then the WINDOW read once reg_ack is seen low
+      begin
+        @(negedge clk_reg);
+        repeat (hold) @(negedge clk_reg);
+        reg_req = 1'b0;
+        drop_phase = 2;
+        drop_edge = reg_cycle - drop_first;
+
+        // Wait for reg_ack low, then read in the next cycle
+        cycles = 0;
+        do begin
+          @(negedge clk_reg);
+          cycles++;
+        end while (reg_ack !== 1'b0 && cycles < DROP_TIMEOUT);
+        saw_low = reg_ack === 1'b0;
+        low_edge = reg_cycle - drop_first;
+        if (saw_low) drop_phase = 3;
+        else check($sformatf("%s: reg_ack falls after reg_req falls", name), 1'b0,
+                   $sformatf("reg_ack %b %0d clk_reg cycles later", reg_ack, cycles));
+        read_edge = reg_cycle - drop_first;
+        drop_read($sformatf("%s: WINDOW read", name), WINDOW_ADDR, window_rdata, read_edges);
+      end
+    join
+    repeat_edge = drop_repeat_edge;
+
+    $display("registers_tb: %s: %s low from 1 ns to %s after edge 0, reg_ack low from edge %0d, reg_req low from edge %0d, %s, reg_ack seen low at edge %0d, WINDOW read raised after edge %0d and acknowledged %0d edges later",
+             name, reset_name, ns(release_time), drop_fall_edge, drop_edge + 1,
+             drop_repeat_edge >= 0 ? $sformatf("repeated reg_ack at edge %0d before it", drop_repeat_edge)
+                                   : "no repeated reg_ack before it",
+             low_edge, read_edge, read_edges);
+
+    // Nothing acknowledged for the dropped request
+    check($sformatf("%s: reg_ack never rises while reg_req is low", name),
+          drop_low_rises == 0 && drop_over_high == 0,
+          drop_low_rises > 0 ? $sformatf("reg_ack rose with reg_req low at edge %0d", drop_low_rise_edge)
+          : drop_over_high > 0 ? $sformatf("reg_ack high at edge %0d after it was seen low", drop_over_high_edge)
+          : "no rise with reg_req low");
+
+    // The read returns its own register
+    check($sformatf("%s: WINDOW reads 0x%08h", name, window), window_rdata === window,
+          $sformatf("reg_rdata 0x%08h", window_rdata));
+
+    // The written register after a repeated write that may have been dropped
+    repeat (2) @(negedge clk_reg);
+    drop_read($sformatf("%s: MEM_SEL read", name), MEM_SEL_ADDR, rdata, read_edges);
+    if (port)
+      check($sformatf("%s: MEM_SEL holds the written 0x%04h", name, value), rdata === (value & MEM_SEL_MASK),
+            $sformatf("reg_rdata 0x%08h", rdata));
+    else
+      check($sformatf("%s: MEM_SEL holds the written 0x%04h or its reset value", name, value),
+            rdata === (value & MEM_SEL_MASK) || rdata === MEM_SEL_RESET, $sformatf("reg_rdata 0x%08h", rdata));
+    repeat (2) @(negedge clk_reg);
+    drop_active = 1'b0;
+    drop_phase = 0;
+  endtask
+
+  // One reset form of the drop sweep, with reg_req lowered after first to last cycles
+  task automatic drop_sweep(input int form_index, input string form, input bit port, input real low_time,
+                            input int first, input int last, input logic [31:0] window);
+    int repeat_edge;
+    int latency;
+    int repeat_min = -1;
+    int repeat_max = -1;
+    int latency_min = -1;
+    int hold_end;
+
+    $display("registers_tb: drop sweep, %s: %s low for %s from 1 ns after the first reg_ack, reg_req lowered %0d to %0d cycles after it",
+             form, port ? "rst_reg_n" : "rst_core_n", ns(low_time), first, last);
+    for (int hold = first; hold <= last; hold++) begin
+      drop_case(form, port, low_time, hold, 32'h1000 + 32'h100 * form_index + hold, window, repeat_edge, latency);
+      if (repeat_edge >= 0) begin
+        if (repeat_min < 0 || repeat_edge < repeat_min) repeat_min = repeat_edge;
+        if (repeat_edge > repeat_max) repeat_max = repeat_edge;
+      end
+      if (latency > 0 && (latency_min < 0 || latency < latency_min)) latency_min = latency;
+    end
+
+    // Check that the falls reach from before the hold ends to after the repeated acknowledge. A plain read raised
+    // between edges is acknowledged at its latency-th edge, so the repeated access, which starts at an edge, began
+    // about latency - 1 edges ahead of its acknowledge.
+    hold_end = repeat_min - latency_min + 1;
+    check($sformatf("drop sweep, %s: falls from %0d edges before the hold ends to %0d after the repeated reg_ack",
+                    form, DROP_MARGIN_BEFORE, DROP_MARGIN_AFTER),
+          repeat_min >= 0 && latency_min > 0 && first + 1 <= hold_end - DROP_MARGIN_BEFORE
+            && last + 1 >= repeat_max + DROP_MARGIN_AFTER,
+          repeat_min < 0 ? "no repeated reg_ack with reg_req held"
+                         : $sformatf("hold ended about edge %0d, repeated reg_ack at edge %0d to %0d with reg_req held, so N=%0d to %0d put the fall between them; reg_req low from edge %0d to %0d",
+                                     hold_end, repeat_min, repeat_max, hold_end, repeat_max - 1, first + 1, last + 1));
+  endtask
+
+  // A filed case: ID read, then a write of MEM_SEL raised after edge 0 with a reset of the core or of the port
+  // from cycle fall for low_time. The host lowers reg_req after edge drop whatever reg_ack does, and once it
+  // sees reg_ack low it reads WINDOW in the next cycle, then MEM_SEL.
+  task automatic filed_case(input string name, input bit port, input real fall, input real low_time, input int drop,
+                            input logic [31:0] value, input logic [31:0] window);
+    string reset_name = port ? "rst_reg_n" : "rst_core_n";
+    string changes;
+    logic [31:0] id_rdata;
+    logic [31:0] window_rdata;
+    logic [31:0] rdata;
+    real edge_time;
+    real fall_time;
+    real release_time;
+    real core_phase;
+    int latency;
+    int cycles;
+    int seen_cycle;
+    int read_cycle;
+    int read_edges;
+    bit saw_low;
+
+    // Read ID first, so that reg_rdata holds the ID value
+    drop_read($sformatf("%s: ID read", name), ID_ADDR, id_rdata, latency);
+    repeat (2) @(negedge clk_reg);
+
+    // Raise the write after edge 0
+    filed_start = reg_cycle;
+    edge_time = $realtime - REG_PERIOD / 2.0;
+    filed_changes.delete();
+    filed_low_rises = 0;
+    filed_active = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = MEM_SEL_ADDR;
+    reg_wdata = value;
+    reg_req = 1'b1;
+
+    fork
+      // Apply the reset at its filed times
+      begin
+        #(edge_time + fall * REG_PERIOD - $realtime);
+        fall_time = $realtime;
+        if (port) rst_reg_n = 1'b0;
+        else rst_core_n = 1'b0;
+        #(low_time);
+        release_time = $realtime;
+        if (port) rst_reg_n = 1'b1;
+        else rst_core_n = 1'b1;
+      end
+
+      // Measure the first rising clk_core edge after edge 0
+      begin
+        @(posedge clk_core);
+        core_phase = $realtime - edge_time;
+        while (core_phase >= core_period_ns * 1000.0) core_phase -= core_period_ns * 1000.0;
+      end
+
+      // Lower reg_req after edge drop, then read WINDOW in the cycle after reg_ack is seen low
+      begin
+        while (reg_cycle - filed_start < drop) @(negedge clk_reg);
+        reg_req = 1'b0;
+        filed_window = 1'b1;
+        cycles = 0;
+        do begin
+          @(negedge clk_reg);
+          cycles++;
+        end while (reg_ack !== 1'b0 && cycles < DROP_TIMEOUT);
+        saw_low = reg_ack === 1'b0;
+        seen_cycle = reg_cycle - filed_start;
+        if (!saw_low)
+          check($sformatf("%s: reg_ack falls after reg_req falls", name), 1'b0,
+                $sformatf("reg_ack %b %0d clk_reg cycles later", reg_ack, cycles));
+        read_cycle = seen_cycle + 1;
+        drop_read($sformatf("%s: WINDOW read", name), WINDOW_ADDR, window_rdata, read_edges);
+      end
+    join
+    filed_window = 1'b0;
+    filed_active = 1'b0;
+
+    foreach (filed_changes[index])
+      changes = index == 0 ? filed_changes[index]
+              : {changes, index == filed_changes.size() - 1 ? " and " : ", ", filed_changes[index]};
+    $display("registers_tb: %s: reg_rdata 0x%08h after the ID read, MEM_SEL write of 0x%04h raised at cycle 0 with clk_core rising %s after edge 0, %s low from cycle %0.2f to %0.2f, reg_ack %s, reg_req low from cycle %0d, reg_ack seen low at cycle %0d, WINDOW read raised at cycle %0d %s",
+             name, id_rdata, value, ns(core_phase), reset_name, (fall_time - edge_time) / REG_PERIOD,
+             (release_time - edge_time) / REG_PERIOD, changes.len() > 0 ? changes : "never changed", drop,
+             seen_cycle, read_cycle,
+             read_edges >= 0 ? $sformatf("and acknowledged at cycle %0d", read_cycle + read_edges) : "and not acknowledged");
+
+    // Nothing acknowledged for the dropped request
+    check($sformatf("%s: reg_ack never rises while reg_req is low", name), filed_low_rises == 0,
+          filed_low_rises > 0 ? $sformatf("reg_ack rose with reg_req low at cycle %0d", filed_low_rise_cycle)
+                              : $sformatf("no rise with reg_req low from cycle %0d to the WINDOW read", drop));
+
+    // The read returns its own register
+    check($sformatf("%s: WINDOW read acknowledged with 0x%08h", name, window), read_edges >= 0 && window_rdata === window,
+          read_edges >= 0 ? $sformatf("reg_ack at cycle %0d, reg_rdata 0x%08h", read_cycle + read_edges, window_rdata)
+                          : $sformatf("no reg_ack in %0d clk_reg cycles", DROP_TIMEOUT));
+
+    // Read back the written register, which a core reset may have returned to 0
+    repeat (2) @(negedge clk_reg);
+    drop_read($sformatf("%s: MEM_SEL read", name), MEM_SEL_ADDR, rdata, read_edges);
+    if (port)
+      check($sformatf("%s: MEM_SEL reads the written 0x%04h", name, value), rdata === (value & MEM_SEL_MASK),
+            $sformatf("reg_rdata 0x%08h", rdata));
+    else
+      check($sformatf("%s: MEM_SEL reads the written 0x%04h or 0", name, value),
+            rdata === (value & MEM_SEL_MASK) || rdata === MEM_SEL_RESET, $sformatf("reg_rdata 0x%08h", rdata));
+    repeat (2) @(negedge clk_reg);
+  endtask
+
   initial begin
     logic [31:0] rdata;
     bit crossing;
@@ -431,7 +812,7 @@ module registers_tb;
     // Plain accesses
     $display("registers_tb: plain accesses");
     access("plain", 1'b0, ID_ADDR, 32'd0, rdata);
-    check("plain: ID reads 0x444C_5306", rdata === ID_RELEASE, $sformatf("reg_rdata 0x%08h", rdata));
+    check("plain: ID reads 0x444C_5307", rdata === ID_RELEASE, $sformatf("reg_rdata 0x%08h", rdata));
     access("plain", 1'b1, DELAY_ADDR, 32'h0000_1ABC, rdata);
     access("plain", 1'b0, DELAY_ADDR, 32'd0, rdata);
     check("plain: DELAY reads the written 0x1ABC", rdata === 32'h0000_1ABC, $sformatf("reg_rdata 0x%08h", rdata));
@@ -472,7 +853,24 @@ module registers_tb;
 
     // ID after every reset
     access("plain again", 1'b0, ID_ADDR, 32'd0, rdata);
-    check("plain again: ID reads 0x444C_5306", rdata === ID_RELEASE, $sformatf("reg_rdata 0x%08h", rdata));
+    check("plain again: ID reads 0x444C_5307", rdata === ID_RELEASE, $sformatf("reg_rdata 0x%08h", rdata));
+
+    // Drop sweep, with clk_core shifted by the last quarter period back to the phase of the plain accesses
+    @(negedge clk_reg);
+    core_shift += core_period_ns * 1000.0 / SWEEP_PHASES;
+    drop_sweep(0, "core reset short", 1'b0, 3.0 * core_period_ns * 1000.0, DROP_SHORT_FIRST, DROP_SHORT_LAST, WINDOW_RESET);
+    drop_sweep(1, "core reset long", 1'b0, DROP_LONG, DROP_LONG_FIRST, DROP_LONG_LAST, WINDOW_RESET);
+    access("drop sweep, WINDOW write", 1'b1, WINDOW_ADDR, WINDOW_VALUE, rdata);
+    drop_sweep(2, "port reset short", 1'b1, PORT_SHORT, DROP_SHORT_FIRST, DROP_SHORT_LAST, WINDOW_VALUE);
+    drop_sweep(3, "port reset long", 1'b1, DROP_LONG, DROP_LONG_FIRST, DROP_LONG_LAST, WINDOW_VALUE);
+
+    // Run the filed cases, the port's first while WINDOW still holds the drop sweep's value
+    $display("registers_tb: filed port case: rst_reg_n low from cycle %0.2f for %s, reg_req lowered at cycle %0d",
+             FILED_PORT_FALL, ns(FILED_PORT_LOW), FILED_PORT_DROP);
+    filed_case("filed port case", 1'b1, FILED_PORT_FALL, FILED_PORT_LOW, FILED_PORT_DROP, 32'h0000_0A5C, WINDOW_VALUE);
+    $display("registers_tb: filed core case: rst_core_n low from cycle %0.2f for %s, reg_req lowered at cycle %0d",
+             FILED_CORE_FALL, ns(FILED_CORE_LOW), FILED_CORE_DROP);
+    filed_case("filed core case", 1'b0, FILED_CORE_FALL, FILED_CORE_LOW, FILED_CORE_DROP, 32'h0000_0C5A, WINDOW_RESET);
 
     if (wrong > 0) begin
       $error("registers_tb: %0d of %0d checks wrong", wrong, checks);

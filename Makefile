@@ -64,7 +64,7 @@ help:
 	@echo "make gate-cost      the energy banks' write-data gates at GRADE: their power against what they save"
 	@echo "make lef-pins       the abstract's LEF PIN sections against release 2.3's"
 	@echo "make lef-pins-faults  the LEF PIN comparison, shown failing on planted faults"
-	@echo "make signoff        release 3.1: layout, sign-off of both grades, own checks, power, gate cost, views, LEF pins"
+	@echo "make signoff        release 3.2: layout, sign-off of both grades, own checks, power, gate cost, views, LEF pins"
 	@echo "make unlock-sim     the register core's UNLOCK: set, cleared, and kept by an event over a clear"
 	@echo "make unlock-sim-fault  the same bench with the clear winning, where it must fail"
 	@echo "make regport-sim    the register block with a request held or lowered across core and port resets, at both grades"
@@ -154,7 +154,7 @@ signoff-early: place-report $(PIN_START)
 check-targets: place-report
 	python3 scripts/check_targets.py --def $(RESULTS)/3_place.def --config flow/config.mk
 
-# Whole sign-off of release 3.1: the layout at the fast grade, then sign-off of both grades one after the other,
+# Whole sign-off of release 3.2: the layout at the fast grade, then sign-off of both grades one after the other,
 # the own checks, the power over the workload's steady window and the gate cost at each grade, the views of both
 # grades and the LEF pins against release 2.3's. Every step runs even where an earlier one failed.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
@@ -177,7 +177,7 @@ signoff: layout
 	step gate-cost-1062 gate-cost GRADE=1062; \
 	step views views; \
 	step lef-pins lef-pins; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed, so release 3.1 is not signed off (see above and signoff/pending)"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed, so release 3.2 is not signed off (see above and signoff/pending)"; \
 	  exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -72,7 +72,7 @@ $(RESULTS)/1_2_yosys.v: $(START_STAMP)
 
 # Spare plan from a routed DEF of the same floorplan, which gives the rows, taps and where each unit's cells lie.
 # The count is what the utilization tolerance leaves over the synthesized cells in whole clusters, less one.
-# Release 3.1's synthesis (run synth-4) leaves 82.8 um2 below 57.00%, or 28 clusters of 2.858 um2.
+# Release 3.2's synthesis (run synth-5) leaves 88.0 um2 below 57.00%, or 30 clusters of 2.858 um2.
 SPARE_PLAN_DEF    ?=
 SPARE_PLAN_SOURCE ?= $(SPARE_PLAN_DEF)
 SPARE_CLUSTERS    ?= 29

@@ -82,15 +82,29 @@ The port uses a four-phase handshake on ``clk_reg``:
 #. You lower ``reg_req``.
 #. The block lowers ``reg_ack``. A new request may start in the next cycle.
 
-``reg_rdata`` holds the last read value until the next read completes. No
-request is acknowledged while the core or the register-port logic is in reset,
-except an access that the core completed before ``rst_core_n`` took hold. That
-access can still be acknowledged up to three ``clk_reg`` cycles after
-``rst_core_n`` falls, and the reset returns a register that it wrote to its
-reset value. A reset of either side brings ``reg_ack`` low while it lasts, even
-with ``reg_req`` high, and a request that is still high when the reset ends is
-carried out again. Accesses to the SRAMs wait for a cycle in which the datapath
-does not use that SRAM, which delays ``reg_ack``.
+``reg_rdata`` holds the last read value until the next read is acknowledged.
+Accesses to the SRAMs wait for a cycle in which the datapath does not use that
+SRAM, which delays ``reg_ack``.
+
+``reg_ack`` rises only for a request that has stayed high since its access
+started, and never while ``reg_req`` is low. Once you have lowered ``reg_req``
+and seen ``reg_ack`` low, your access is over, and the next ``reg_ack`` answers
+your next request. This holds across resets as well:
+
+* No request is acknowledged while the core or the register-port logic is in
+  reset, except an access that the core completed before ``rst_core_n`` took
+  hold. That access can still be acknowledged up to three ``clk_reg`` cycles
+  after ``rst_core_n`` falls, and the reset returns a register that it wrote to
+  its reset value.
+* A reset of either side brings ``reg_ack`` low while it lasts, even with
+  ``reg_req`` high.
+* A request that is still high when the reset ends is carried out again, and
+  acknowledged if you keep ``reg_req`` high until ``reg_ack`` rises, as for any
+  request. This applies whether or not you saw ``reg_ack`` rise before the
+  reset.
+* If you lower ``reg_req`` during the reset or after it, before ``reg_ack``
+  rises again, no acknowledge follows for that request. A write ended this way
+  may or may not have taken effect, and a read returns no data.
 
 Register map
 ~~~~~~~~~~~~
@@ -101,7 +115,7 @@ writes. Unlisted bits read 0. Write to a read-only register has no effect.
 ========= ============ ====== ================================================================================
 Address   Name         Access Fields (reset value)
 ========= ============ ====== ================================================================================
-0x000     ``ID``       RO     [31:0] 0x444C_5306 in release 3.1 (see the release table below)
+0x000     ``ID``       RO     [31:0] 0x444C_5307 in release 3.2 (see the release table below)
 0x001     ``CTRL``     RW     [0] ``ENABLE`` (0), [12:8] ``PREAMBLE`` (0)
 0x002     ``INPUT``    RW     [3:0] ``ROUND_SHIFT`` (0)
 0x003     ``WINDOW``   RW     [11:0] ``WIN_START`` (64), legal 33 to 4,095; [19:16] ``WIN_LOG2`` (12), legal 5 to 12
@@ -135,6 +149,8 @@ Release ``ID``        Change at the ports
                       slower grade
 3.1     0x444C_5306   ``reg_ack`` falls during a reset of either side of the register port, and a
                       request held high across the reset is carried out after it
+3.2     0x444C_5307   ``reg_ack`` rises only for a request that has stayed high since its access
+                      started, also when a request held across a reset is lowered after it
 ======= ============= ==========================================================================
 
 Release 2.0 is a new layout of the same ports and outline, with its pins on the
@@ -162,6 +178,13 @@ grades. At the ports it differs from release 3.0 in ``ID`` and in the register
 port under reset (Register port above). In release 3.0 a core reset left
 ``reg_ack`` high, and a request held high across the reset was not carried out
 again.
+
+Release 3.2 is a new layout of the same pins and outline at the same two
+grades. At the ports it differs from release 3.1 in ``ID`` and in the register
+port after a reset (Register port above). In release 3.1 a request that was
+carried out again after a reset raised ``reg_ack`` when the core completed it,
+even when ``reg_req`` had been lowered since, so the host's next access could
+take that acknowledge.
 
 ``LOCK`` equals ``tim_lock``. ``ALIGNED`` is high while a locked timing is
 applied and the lock has not been lost since. ``RANGE`` is set two ``clk_core``

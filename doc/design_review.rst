@@ -946,3 +946,39 @@ and one on the documents. Release 3.1 fixes both.
      - the register block bench of run ``regport-sim-1`` checks the bound
        (``reg_ack`` low from the fourth ``clk_reg`` edge after the fall); the
        other closings are read from the RTL and not simulated apart
+
+Findings against release 3.1
+----------------------------
+
+One finding against release 3.1 came in after its release, on the RTL.
+Release 3.2 fixes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - ``clk_reg`` at 250 MHz, the stream idle: a write of ``MEM_SEL``
+       acknowledged at cycle 5, ``rst_core_n`` low from cycle 4.85 for
+       32.5 ns, ``reg_ack`` low at cycle 8, ``reg_req`` lowered at cycle 15
+       and ``reg_ack`` seen low at 16, then a read of ``WINDOW`` raised at
+       cycle 17. ``reg_ack`` rose at cycle 19 with the ``ID`` value: the port
+       had started the held write again when its hold ended and acknowledged
+       it after ``reg_req`` had fallen. After a port reset ``reg_ack`` rose
+       with no request at all. Against the interface's Register port (the
+       four-phase handshake).
+     - major
+     - The port acknowledges, and loads ``reg_rdata``, only for a request
+       that has stayed high since its access started, so ``reg_ack`` never
+       rises while ``reg_req`` is low, and starts no request already
+       lowered. The interface states what the host sees across a reset.
+       ``ID`` 0x444C_5307, new layout (release 3.2).
+     - the register block bench (``make regport-sim`` and ``make
+       regport-sim-drop-fault`` in CI): the drop sweep and the filed cases
+       at both grades, failing on the release 3.1 port; runs ``signoff-29``
+       to ``signoff-31``

@@ -797,88 +797,92 @@ synthesized cells, taps and SRAMs plus the spares counted from the placed
 layout. The clusters fill what the tolerance leaves below 57.00% over the
 synthesized cells, in whole clusters, less one, so that the check is not
 decided by the last cluster's rounding. The figures are those of release
-3.1's synthesis (``make synth``, run ``synth-4``) as the utilization check
+3.2's synthesis (``make synth``, run ``synth-5``) as the utilization check
 counts them:
 
 ================================== ==========
 Item                               Area (um2)
 ================================== ==========
-Synthesized cells (34,773)         5,579.9
+Synthesized cells (34,719)         5,574.7
 Taps                               129.0
 SRAMs (11)                         12,915.4
-Sum, 56.75% of the core            18,624.3
+Sum, 56.73% of the core            18,619.1
 Core                               32,819.4
 57.00% of the core                 18,707.1
-Left below 57.00%                  82.8
+Left below 57.00%                  88.0
 ================================== ==========
 
-The 82.8 um2 hold 28 whole clusters (28.96), so the flow places 27 (648
-cells, 77.2 um2), and the starting utilization with them is 56.98% (``make
-check-targets`` on the first layout, run ``route-28``). The count is
+The 88.0 um2 hold 30 whole clusters (30.79), so the flow places 29 (696
+cells, 82.9 um2), and the starting utilization with them is 56.98% (``make
+check-targets`` on the first layout, run ``route-30``). The count is
 ``SPARE_CLUSTERS`` of the flow settings.
 
 Synthesis runs at high effort, which also builds at the default effort and
-keeps the better netlist. The default effort alone gives this RTL 5,653.2 um2
-of cells (56.97%, run ``synth-4``), which would leave 9.5 um2, or two
-clusters by the rule, fewer than the eight units that need one each. Release
-2.2 placed 17 clusters by the same rule over release 2.1's netlist (run
-``signoff-17``), and release 3.0 nine (Release 3.0, Area and spares).
+keeps the better netlist (for release 3.2 the high-effort build, with the
+default's rated 0.4% worse, run ``synth-5``). The default effort alone gave
+release 3.1's RTL 5,653.2 um2 of cells (56.97%, run ``synth-4``), which would
+have left 9.5 um2, or two clusters by the rule, fewer than the eight units
+that need one each. Release 2.2 placed 17 clusters by the same rule over
+release 2.1's netlist (run ``signoff-17``), release 3.0 nine (Release 3.0,
+Area and spares) and release 3.1 27.
 
 The plan table ``flow/spares.csv`` gives every spare's master, place and
 orientation, with the cluster's region and clock domain.
 ``scripts/spare_plan.py`` generates it (``make spare-plan``) from release
-3.0's routed DEF as run ``spares-5`` rebuilt it byte for byte from commit
-``f32eabd``, whose floorplan release 3.1 keeps, and leaves out that DEF's own
-216 spares. The register core (cells named ``registers.core``) counts as a
+3.1's routed DEF as run ``signoff-28`` built it from commit ``29308f3``,
+whose floorplan release 3.2 keeps, and leaves out that DEF's own 648 spares
+(run ``spares-6``). The register core (cells named ``registers.core``) counts as a
 unit of its own, apart from the register port. One cluster stands at the
 densest point of each unit's named cells and takes that unit as its region,
 so that every unit has one. Each further cluster goes to the design cell
 farthest from any, is then centred on the cells that it serves, and takes the
 unit with the most cells nearby as its region. Each cluster then takes the
 nearest free place on three rows clear of taps and SRAM halos. Clusters 00 to
-07 stand at the units' densest points, and clusters 08 to 26 where the design
+07 stand at the units' densest points, and clusters 08 to 28 where the design
 cells lay farthest from a cluster. A centre below is the mean of the centres
 of the cluster's 24 cells, as ``make spare-report`` gives it:
 
 ======= ================== ============ ================
 Cluster Region             Domain       Centre (um)
 ======= ================== ============ ================
-00      ``input_stage``    ``clk_dfe``  149.2, 110.6
-01      ``registers``      ``clk_reg``  25.3, 154.1
-02      ``correlator``     ``clk_core`` 123.3, 142.2
-03      ``energy_window``  ``clk_core`` 82.5, 45.5
-04      ``control``        ``clk_core`` 29.1, 95.0
-05      ``resampler``      ``clk_core`` 140.3, 69.0
-06      ``output_stage``   ``clk_half`` 208.1, 103.3
-07      ``registers_core`` ``clk_core`` 125.1, 102.5
-08      ``resampler``      ``clk_core`` 189.6, 10.7
-09      ``control``        ``clk_core`` 33.2, 5.6
-10      ``resampler``      ``clk_core`` 140.0, 11.3
-11      ``resampler``      ``clk_core`` 172.8, 146.8
-12      ``correlator``     ``clk_core`` 78.4, 124.9
-13      ``resampler``      ``clk_core`` 189.5, 56.9
-14      ``control``        ``clk_core`` 28.8, 50.7
-15      ``energy_window``  ``clk_core`` 78.9, 12.3
-16      ``energy_window``  ``clk_core`` 90.9, 88.7
-17      ``control``        ``clk_core`` 9.3, 124.1
-18      ``correlator``     ``clk_core`` 88.4, 145.4
-19      ``resampler``      ``clk_core`` 175.0, 88.7
-20      ``input_stage``    ``clk_dfe``  179.4, 121.7
-21      ``resampler``      ``clk_core`` 138.2, 36.1
-22      ``correlator``     ``clk_core`` 148.5, 145.4
-23      ``control``        ``clk_core`` 60.7, 99.0
-24      ``correlator``     ``clk_core`` 104.5, 120.6
-25      ``resampler``      ``clk_core`` 189.6, 26.4
-26      ``control``        ``clk_core`` 22.5, 124.1
+00      ``input_stage``    ``clk_dfe``  158.5, 119.0
+01      ``registers``      ``clk_reg``  25.3, 150.3
+02      ``correlator``     ``clk_core`` 130.8, 134.4
+03      ``energy_window``  ``clk_core`` 83.2, 41.8
+04      ``control``        ``clk_core`` 22.0, 112.5
+05      ``resampler``      ``clk_core`` 139.1, 75.2
+06      ``output_stage``   ``clk_half`` 207.2, 100.9
+07      ``registers_core`` ``clk_core`` 128.9, 102.0
+08      ``resampler``      ``clk_core`` 189.6, 17.5
+09      ``energy_window``  ``clk_core`` 29.6, 12.9
+10      ``resampler``      ``clk_core`` 139.3, 17.2
+11      ``control``        ``clk_core`` 28.9, 75.0
+12      ``correlator``     ``clk_core`` 79.4, 106.0
+13      ``resampler``      ``clk_core`` 186.4, 79.3
+14      ``resampler``      ``clk_core`` 172.8, 139.0
+15      ``energy_window``  ``clk_core`` 84.9, 75.2
+16      ``energy_window``  ``clk_core`` 82.1, 11.5
+17      ``correlator``     ``clk_core`` 109.1, 138.4
+18      ``control``        ``clk_core`` 50.2, 97.4
+19      ``input_stage``    ``clk_dfe``  162.3, 100.1
+20      ``input_stage``    ``clk_dfe``  149.0, 140.6
+21      ``resampler``      ``clk_core`` 136.7, 46.6
+22      ``registers``      ``clk_reg``  16.2, 139.2
+23      ``correlator``     ``clk_core`` 81.6, 138.4
+24      ``resampler``      ``clk_core`` 188.2, 111.7
+25      ``correlator``     ``clk_core`` 106.3, 105.8
+26      ``control``        ``clk_core`` 19.1, 94.1
+27      ``resampler``      ``clk_core`` 189.7, 48.2
+28      ``control``        ``clk_core`` 28.9, 45.8
 ======= ================== ============ ================
 
 The gate of a cluster in the input FIFO takes ``clk_dfe``, in the register
 port ``clk_reg``, in the output stage ``clk_half``, and elsewhere, the
 register core included, ``clk_core``. That gives 23 clusters on ``clk_core``,
-two on ``clk_dfe`` and one each on ``clk_half`` and ``clk_reg``. By region,
-the resampler has eight, the controller six, the correlator five, the energy
-window three, the input stage two, and the register port, register core and
-output stage one each.
+three on ``clk_dfe``, two on ``clk_reg`` and one on ``clk_half``. By region,
+the resampler has eight, the controller and the correlator five each, the
+energy window four, the input stage three, the register port two, and the
+register core and output stage one each.
 
 The register core's cluster ``spare_07`` is on ``clk_core``, so a metal change
 to a ``clk_core`` register of the register block finds flops beside it. In
@@ -887,12 +891,12 @@ release 2.3 the register block's only cluster, ``spare_01``, was on
 ``spare_02``, about 31 um away (:doc:`design_review`, Review of release 2.2
 for release 2.3, R11).
 
-The 27 clusters reach every standard cell of release 3.0's layout within
-25.5 um before legalizing, and ``make spare-report`` bounds the distance at
-29 um. That keeps the margin of 3.2 um that release 2.2 left for cells that a
-new placement moves. In the first placement of release 3.1 the farthest design
-cell, ``control.fraction.remainder3[8]``, lies 26.15 um from cluster 04 (run
-``route-28``).
+The 29 clusters reach every standard cell of release 3.1's layout within
+22.0 um before legalizing, and ``make spare-report`` bounds the distance at
+26 um. That keeps the margin of 3.2 um that release 2.2 left for cells that a
+new placement moves. In the first placement of release 3.2 the farthest design
+cell, the inverter ``rebuffer1100``, lies 21.73 um from cluster 23 (run
+``route-30``).
 
 The flow places and fixes the clusters after the power grid, before the
 design's cells are placed. The logic and tie cells and the tie-low nets are
@@ -1189,22 +1193,11 @@ SLVT (``make vt-share``).
 Release 3.1
 -----------
 
-Release 3.1 mends the register port and is a new layout of the mended RTL in
-release 3.0's floorplan, pins and outline, signed off at both grades. ``ID``
-reads 0x444C_5306.
-
-Register port under reset
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The port holds its side of the crossing while either side is in reset: its
-own ``rst_reg``, its reset request until the core has seen it, and the
-core's reset request and acknowledge through two-stage synchronizers. While
-it holds, it drops the request to the core, the completion synchronizer and
-``reg_ack``. A request that is still high when the hold ends starts again,
-since a start needs ``reg_ack`` low. The core side clears its completion
-level on its own hold, which includes the port's reset, so no acknowledge
-of either side outlives a reset of the other (:doc:`interface`, Register
-port, for the bound on an access completed just before the reset).
+Release 3.1 mends the register port under reset and is a new layout of the
+mended RTL in release 3.0's floorplan, pins and outline, signed off at both
+grades. ``ID`` reads 0x444C_5306. The port drops ``reg_ack`` while either
+side is in reset, and a request still high when the reset ends starts again
+(Release 3.2, Register port, describes the port as it now stands).
 
 Synthesis and spares
 ~~~~~~~~~~~~~~~~~~~~
@@ -1230,3 +1223,52 @@ The targets are release 3.0's. Sign-off gives 48.07 mW with 10.92 mW of logic
 at 1,125 MHz and 47.60 mW with 10.46 mW of logic at 1,062.5 MHz (runs
 ``signoff-26``, ``signoff-27``), and 11.14% of the 38,975 design cells are on
 SLVT (``make vt-share``).
+
+Release 3.2
+-----------
+
+Release 3.2 mends the register port after a reset and is a new layout of the
+mended RTL in release 3.1's floorplan, pins and outline, signed off at both
+grades. ``ID`` reads 0x444C_5307.
+
+Register port
+~~~~~~~~~~~~~
+
+The port registers ``reg_req`` and the access fields once, then passes the
+access to the core as a request level with the fields held beside it, and
+the core answers with a completion level. Each level crosses through a
+two-stage synchronizer.
+
+The port holds its side of the crossing while either side is in reset: its
+own ``rst_reg``, its reset request until the core has seen it, and the core's
+reset request and acknowledge through two-stage synchronizers. While it
+holds, it drops the request to the core, the completion synchronizer and
+``reg_ack``. The core side clears its completion level on its own hold, which
+includes the port's reset, so no acknowledge of either side outlives a reset
+of the other.
+
+An access starts when ``reg_req`` and its registered copy are both high,
+``reg_ack`` is low and the completion level of the previous access has
+fallen, so a request that is still high when a hold ends starts again. A
+request that falls while its access is in flight marks the access as
+dropped. The port then finishes the access when the core completes it but
+raises no ``reg_ack`` and loads no ``reg_rdata``, and the next access waits
+until the completion level has fallen. ``reg_ack`` rises only when ``reg_req``
+and its registered copy are high and the access has not been dropped, so it
+never rises while ``reg_req`` is low (:doc:`interface`, Register port, gives
+what the host sees). Outside a reset the host keeps ``reg_req`` high until
+``reg_ack`` rises, so a plain access takes the same cycles as in release 3.1.
+
+``reg_req`` now reaches the ``reg_ack`` and ``reg_rdata`` flops through logic
+as well as through its input register. The path stays within the input
+budget of 1,600 ps of the 4,000 ps ``clk_reg`` period.
+
+Synthesis and spares
+~~~~~~~~~~~~~~~~~~~~
+
+The mended RTL synthesized at 888.9 ps gives 5,574.7 um2 of kit cells, 56.73%
+before spares (run ``synth-5``), and the rule of Spare cells gives 29 clusters,
+planned from release 3.1's routed DEF (Spare cells, for their places and
+reach). Synthesis now places 65 clock gates for registers that load under an
+enable, against release 3.1's 57. The eight new gates clock 48 flops of the
+resampler's ``digits`` register, six each.

@@ -1,15 +1,65 @@
-Verification of releases 2.0 to 3.1
+Verification of releases 2.0 to 3.2
 ===================================
 
 The testbench of release 1.1 judges every later release unchanged. Its
 description, ``tb/README.rst``, belongs to that bench and names the mutants of
-the 1.1 draw. Release 3.1 has the function of release 3.0 with the register
-port mended under reset and ``ID`` 0x444C_5306, in ``rtl/``, ``model/`` and
-``tests/cases``, and it is verified at both grades, with ``clk_core`` at
-1,125 MHz and at 1,062.5 MHz. The sections after Release 3.1 keep what earlier
-releases added: the new draw's numbers for the same survivors, the logic that
+the 1.1 draw. Release 3.2 has the function of release 3.0 with the register
+port mended under reset and after it, and ``ID`` 0x444C_5307, in ``rtl/``,
+``model/`` and ``tests/cases``, and it is verified at both grades, with
+``clk_core`` at 1,125 MHz and at 1,062.5 MHz. The sections after Release 3.2
+keep what earlier releases added: the new draw's numbers for the same survivors, the logic that
 the bench cannot see, the checks of the pins, of the spare cells, of the
 ``UNLOCK`` cases and of the register block under reset.
+
+Release 3.2
+-----------
+
+The benches of release 3.1 run on release 3.2's RTL, with ``ID`` 0x444C_5307
+in the generated cases and in the register core's and register block's
+benches. The register block's bench adds a drop sweep and two directed cases,
+in which the host lowers ``reg_req`` after a reset whatever ``reg_ack`` does,
+and a second planted fault, release 3.1's port (Directed simulation of the
+register block, below):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Bench
+     - Make target
+     - Runs
+   * - ``tb/dlsync_tb.sv`` with the ten case sets of ``tests/cases``, in
+       Verilator as sign-off runs it
+     - ``make signoff-ci``, ``make signoff-ci-1062``
+     - ``signoff-29``, ``signoff-30``
+   * - ``tests/regport/registers_tb.sv``, the register block with its reset
+       synchronizers
+     - ``make regport-sim``, ``make regport-sim-fault``, ``make
+       regport-sim-drop-fault``
+     - ``regport-sim-2``
+   * - ``tests/unlock/registers_core_tb.sv``, the register core alone
+     - ``make unlock-sim``, ``make unlock-sim-fault``
+     - CI (15 of 15, and 4 wrong on its fault)
+   * - sign-off's planted faults
+     - ``signoff run ... --only faults``
+     - ``signoff-29``, ``signoff-30``
+
+Sign-off at both grades gave 98.50% of lines (1,115 of 1,132) and 97.11% of
+branches (437 of 450), against release 3.1's 98.67% and 97.32%. The one new
+branch that the locked bench leaves uncovered is the port's note of a request
+that falls while its access is in flight, since that bench's host never
+lowers ``reg_req`` before ``reg_ack`` rises. The register block's bench takes
+that branch in its drop sweep. Mutants were caught 28 of 30 (93%) and 17 of
+20 in the control logic (85%), with release 3.1's five survivors (8, 29, 99,
+101 and 105), strobe latency 25 to 26 cycles and 983.04 Msample/s (runs
+``signoff-29``, ``signoff-30``). Survivors 101 (``finish`` without ``~hold &
+cross_req``) and 105 (the access fields loaded on every cycle) lie in the
+register port, and the register block's bench passes on both at both grades
+as well (copies of ``rtl/`` with each applied, run ``regport-sim-2``), so they
+stay listed survivors. The SRAM data-pin check passed on the new RTL (run
+``sram-data-5``). Gate-level simulation, the scan shift bench, the
+unknown-output bench and the spare checks ran on the final netlist and layout
+in run ``signoff-31``.
 
 Release 3.1
 -----------
@@ -512,46 +562,69 @@ Directed simulation of the register block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A reset of either side of the register port brings ``reg_ack`` low while it
-lasts, and a request still high when it ends is carried out again
-(Dolina-DLSYNC interface, Register port). The directed bench
+lasts, a request still high when it ends is carried out again, and
+``reg_ack`` rises only for a request that has stayed high since its access
+started (Dolina-DLSYNC interface, Register port). The directed bench
 ``tests/regport/registers_tb.sv`` drives ``dlsync_registers`` of ``rtl/`` at
-its own ports and holds a write to ``DELAY`` across each reset, with
-``rst_core_n`` and ``rst_reg_n`` each passing its own ``dlsync_reset_sync`` as
-in the top level. Monitors watch ``reg_ack`` at every change from the bound
-after a reset's fall until the reset rises. ``tests/regport/README.rst``
-describes the cases and derives the bounds:
+its own ports, with ``rst_core_n`` and ``rst_reg_n`` each passing its own
+``dlsync_reset_sync`` as in the top level. Monitors watch ``reg_ack`` at every
+change. ``tests/regport/README.rst`` describes the cases and derives the
+bounds:
 
 ============================================== ==========================================================
 Case                                           Expected
 ============================================== ==========================================================
-plain accesses                                 ``ID`` reads 0x444C_5306, ``DELAY`` reads back 0x1ABC
+plain accesses                                 ``ID`` reads 0x444C_5307, ``DELAY`` reads back 0x1ABC
 write held across ``rst_core_n`` low for       ``reg_ack`` low from the fourth ``clk_reg`` edge after the
 120 ns after the acknowledge, and for 25 ns    fall until the rise, the held write acknowledged again
 at 32 points around it                         after the reset, ``DELAY`` read back
 write held across ``rst_reg_n`` low for 25 ns  ``reg_ack`` low from the third ``clk_reg`` edge after the
 before and for 120 ns after the acknowledge    fall (never high in the short reset), the held write
                                                acknowledged again, ``DELAY`` read back
+drop sweep: a write of ``MEM_SEL`` whose       ``reg_ack`` never rises while ``reg_req`` is low, the read
+``reg_req`` falls N cycles after the first     of ``WINDOW`` returns ``WINDOW``'s value, ``MEM_SEL`` holds
+acknowledge, then a read of ``WINDOW``, for    the written value (or 0 after a core reset)
+core resets of three ``clk_core`` cycles and
+120 ns and port resets of 6 ns and 120 ns,
+with N over every ``clk_reg`` edge from before
+the port's hold ends to after the repeated
+acknowledge
+the same with ``rst_core_n`` low from cycle    the same
+4.85 for 32.5 ns and ``reg_req`` lowered at
+cycle 15, and with ``rst_reg_n`` low from
+cycle 4.18 for 52.6 ns and ``reg_req`` lowered
+at cycle 24
 ============================================== ==========================================================
 
 ``make regport-sim`` runs the bench with ``clk_core`` at 888.889 ps and at
-941.177 ps and must print ``registers_tb: PASS, 181 checks`` at each. ``make regport-sim-fault``
-applies ``tests/faults/regport_ack_survives_reset.patch`` to a copy of the
-RTL, in which only the port's own reset clears ``reg_ack``, as in release 3.0.
-The bench must then fail at each grade at the core reset's ``reg_ack``,
-held-write and read-back checks and at no other. In run ``regport-sim-1`` all
-181 checks passed at each grade on ``rtl/``, and on the fault 87 of 181 were
-wrong at each grade, all of them core reset checks. Both targets run in
-``make ci``.
+941.177 ps and must print ``registers_tb: PASS, 443 checks`` at each. Two
+planted faults must make it fail. ``make regport-sim-fault`` applies
+``tests/faults/regport_ack_survives_reset.patch``, in which only the port's
+own reset clears ``reg_ack``, as in release 3.0, and the bench must fail at
+each grade at core-reset checks only. ``make regport-sim-drop-fault`` applies
+``tests/faults/regport_ack_after_drop.patch``, release 3.1's port, which
+acknowledges an access started again after a reset whatever ``reg_req`` has
+done since, and the bench must fail at each grade in every form of the drop
+sweep and in both directed cases, and nowhere else. In run ``regport-sim-2``
+all 443 checks passed at each grade on ``rtl/``, 89 were wrong on the first
+fault and 23 on the second at each grade. All three targets run in ``make
+ci``.
 
 The bench does not cover these:
 
 - The simulation has no gate delays, so no synchronizer flop goes metastable.
-- The status inputs and the memory handshakes are tied off and every write
-  goes to ``DELAY``, so a ``STATUS`` clear (write 1 to clear) or a
-  ``MEM_DATA`` access that a held request repeats is not simulated.
+- The status inputs and the memory handshakes are tied off, and the accesses
+  go to ``DELAY``, ``MEM_SEL`` and ``WINDOW``, so a ``STATUS`` clear (write 1 to
+  clear) or a ``MEM_DATA`` access that a reset repeats is not simulated.
 - A write that the core carried out before a reset is carried out again
   after it while its request is held, so it takes effect twice. For
-  ``DELAY`` the second write leaves the same value.
+  ``DELAY`` and ``MEM_SEL`` the second write leaves the same value.
+- The drop sweep runs at one phase of ``clk_core``, with the reset falling
+  1 ns after the first acknowledge. The directed cases have a fall just
+  before the acknowledging edge, each with one fall of ``reg_req``.
+- The ``MEM_SEL`` checks fail on neither planted fault. Runs outside the
+  bench on other faulty copies made them fail (tests/regport/README.rst,
+  Limits).
 
 Four-state read of STATUS
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -881,3 +881,75 @@ its name.
      - 0
      - clean (71 of 352 windows)
      - 6,787.0
+   * - synth-5
+     - da86ddf
+     - release 3.2's RTL synthesized at 888.9 ps, high effort kept (default rated 0.4% worse): 34,795 cells, 9,158 registers, 65 clock gates from synthesis, 56.73% before spares
+     - +3 (estimate)
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - 5,574.7 at synthesis
+   * - route-29
+     - da86ddf
+     - release 3.2's RTL with release 3.1's 27 spare clusters: utilization 56.97%, but the rule gives 29 clusters; not signed off, replaced by route-30
+     - +23.1 (flow)
+     - 0.0
+     - +8.9 (FF, flow)
+     - 0
+     - 0
+     - 6,758.6
+   * - spares-6
+     - 5f3b8b5
+     - release 3.2's spare plan: 29 clusters from synth-5's 88.0 um2 below 57.00%, planned from release 3.1's routed DEF, farthest cell 22.0 um, bound 26 um; spare report (21.73 um) and spare faults (10 of 10) passed on route-30
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 5,574.7 at synthesis
+   * - route-30
+     - 5f3b8b5
+     - release 3.2's layout: one endpoint failing after the tree before repair (-9.3, correlator.corr_q[12]), none into an SRAM pin (+115.3); 55 long scan hops buffered; clk_reg 4 to 5 buffers deep
+     - +21.8 (flow)
+     - 0.0
+     - +7.4 (FF, flow)
+     - 0
+     - 0
+     - 6,769.6
+   * - signoff-29
+     - aa9f76a
+     - signoff run signoff/dlsync.toml --record on route-30: SIGNOFF PASS dlsync, 30 passed; 48.18 mW, logic 11.03 mW, 0.53% drop on VSS at sram_clock_feed_0
+     - +31.1
+     - 0.0
+     - +7.1 (FF)
+     - 0
+     - clean (71 of 352 windows)
+     - 6,769.6
+   * - signoff-30
+     - aa9f76a
+     - signoff run signoff/dlsync_1062.toml --record on route-30: SIGNOFF PASS dlsync-1062, 30 passed; 47.70 mW, logic 10.56 mW
+     - +83.4
+     - 0.0
+     - +7.1 (FF)
+     - 0
+     - clean (71 of 352 windows)
+     - 6,769.6
+   * - regport-sim-2
+     - aa9f76a
+     - make regport-sim, regport-sim-fault and regport-sim-drop-fault: 443 of 443 checks at each grade on rtl/; 89 wrong on release 3.0's port (core-reset checks only) and 23 on release 3.1's (drop sweep and the two directed cases only)
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not synthesized
+   * - sram-data-5
+     - aa9f76a
+     - no data-pin change at an idle SRAM over the ten bench runs of release 3.2's RTL; fails at the four energy banks on their gates stuck open
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not synthesized

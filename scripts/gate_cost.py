@@ -243,6 +243,14 @@ def main():
             return False
         return (outputs[0]["function"] or "").replace(" ", "").strip("()") in (inputs[0], f"!{inputs[0]}")
 
+    def is_repeater(name):
+        if not is_buffer(name):
+            return False
+        cell = liberty[master_of(name)]
+        inputs = [pin for pin, value in cell["pins"].items() if value["direction"] == "input"]
+        output = next(value for value in cell["pins"].values() if value["direction"] == "output")
+        return (output["function"] or "").replace(" ", "").strip("()") == inputs[0]
+
     def input_nets(name):
         cell = liberty[master_of(name)]
         return {pin: nets[0] for pin, nets in instances[name][1].items()
@@ -267,13 +275,29 @@ def main():
         if len(bus) != args.width:
             fail(f"{bank}.{DATA_BUS} has {len(bus)} bits, expected {args.width}")
 
-    # Gates are the two-input cells that drive the data pins and nothing else
+    # Gates are the two-input cells that drive the data pins and nothing else. Hold repair may put
+    # non-inverting buffers between a gate and its pin, each driving only the next.
     gates = {}
+    gate_nets = {}
+    gate_loads = {}
+    repeaters = set()
     for bank in banks:
         for position, net in enumerate(instances[bank][1][DATA_BUS]):
             bit = args.width - 1 - position
             if net not in driver:
                 fail(f"{bank}.{DATA_BUS}[{bit}] is not driven by a cell ({net})")
+            load_capacitance = None
+            while is_repeater(driver[net][0]):
+                name = driver[net][0]
+                if len(loads[net]) != 1:
+                    fail(f"buffer {name} before {bank}.{DATA_BUS}[{bit}] drives {len(loads[net])} pins, not one")
+                if name in repeaters or len(repeaters) > 10000:
+                    fail(f"buffer {name} lies before more than one data pin")
+                repeaters.add(name)
+                input_pin, net = next(iter(input_nets(name).items()))
+                load_capacitance = liberty[master_of(name)]["pins"][input_pin]["capacitance"]
+                if net not in driver:
+                    fail(f"buffer {name} before {bank}.{DATA_BUS}[{bit}] is not driven by a cell ({net})")
             name = driver[net][0]
             cell = liberty.get(master_of(name))
             if cell is None or cell["sequential"] or len(input_nets(name)) != 2:
@@ -281,6 +305,8 @@ def main():
             if len(loads[net]) != 1:
                 fail(f"gate {name} drives {len(loads[net])} pins, not only {bank}.{DATA_BUS}[{bit}]")
             gates[name] = (bank, bit)
+            gate_nets[name] = net
+            gate_loads[name] = load_capacitance
     if not gates:
         fail("no gate at the data pins")
 
@@ -321,7 +347,7 @@ def main():
     drivers = set().union(*enable_driver.values())
 
     # Buffers that exist only for the gates: every load is a gate, an enable driver or another such buffer
-    related = set(gates) | drivers
+    related = set(gates) | drivers | repeaters
     candidates = set()
     enable_side = set()
     for name in gates:
@@ -350,7 +376,8 @@ def main():
                                              input_nets(name).items() if trace(net)[1] not in drivers)):
         fail("a buffer lies on both an enable and a data path")
     groups = [("gates", sorted(gates)), ("enable drivers", sorted(drivers)),
-              ("enable buffers", sorted(buffers & enable_side)), ("data buffers", sorted(buffers - enable_side))]
+              ("enable buffers", sorted(buffers & enable_side)), ("data buffers", sorted(buffers - enable_side)),
+              ("buffers at the pins", sorted(repeaters))]
     pins = ", ".join(f"{count} on {pin}" for pin, count in sorted(enable_pins.items()))
     print(f"gate_cost: {len(gates)} gates at {len(banks)} banks' {DATA_BUS}, enable {pins}, data from "
           f"{len(reference)} shared registers", flush=True)
@@ -400,8 +427,8 @@ def main():
               f"(gate-side pin capacitance only)", flush=True)
     print(f"gate_cost: {shared_nets} shared nets feed the gates or their buffers", flush=True)
 
-    # Check the switching model on the gates' own outputs
-    gate_outputs = {instances[bank][1][DATA_BUS][args.width - 1 - bit]: name for name, (bank, bit) in gates.items()}
+    # Check the switching model on the gates' own outputs, whose load is the data pin or the first buffer
+    gate_outputs = {gate_nets[name]: name for name in gates}
     wires = read_wire_caps(spef_path, gate_outputs)
     bank_cell = liberty[master_of(banks[0])]
     data_pin = bank_cell["pins"].get(DATA_BUS)
@@ -413,7 +440,8 @@ def main():
         key = f"{bank}.{DATA_BUS}[{bit}]"
         if key not in activity:
             fail(f"no activity at {key}")
-        modelled += 0.5 * (wires[net] + data_pin["capacitance"]) * 1e-15 * voltage ** 2 * activity[key] * 1e6
+        load = data_pin["capacitance"] if gate_loads[name] is None else gate_loads[name]
+        modelled += 0.5 * (wires[net] + load) * 1e-15 * voltage ** 2 * activity[key] * 1e6
     reported = totals["gates"][2]
     print(f"gate_cost: gates' switching {reported:.3f} uW reported, {modelled:.3f} uW as 0.5 C V^2 rate "
           f"with wire and pin capacitance", flush=True)
@@ -459,12 +487,13 @@ def main():
           f"{ungated_total:7.3f} uW ({len(banks)} banks following the shared registers)", flush=True)
     print(f"gate_cost: saving at the data pins           {ungated_total - gated_total:7.3f} uW", flush=True)
 
-    # Sum
+    # Sum, with the buffers at the pins counted as cost, since their output switching stands for the gates'
     cells = sum(totals["gates"][:2]) + sum(totals["enable drivers"]) + sum(totals["enable buffers"]) + \
-        sum(totals["data buffers"])
+        sum(totals["data buffers"]) + sum(totals["buffers at the pins"][:2])
     extra = sum(shared.values())
+    outputs = totals["gates"][2] + totals["buffers at the pins"][2]
     print(f"gate_cost: cost without the gates' output switching {cells + extra:7.3f} uW", flush=True)
-    print(f"gate_cost: cost with the gates' output switching    {cells + extra + totals['gates'][2]:7.3f} uW",
+    print(f"gate_cost: cost with the gates' output switching    {cells + extra + outputs:7.3f} uW",
           flush=True)
     print("gate_cost: done", flush=True)
     return 0

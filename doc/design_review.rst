@@ -978,7 +978,7 @@ Release 3.2 fixes it.
        rises while ``reg_req`` is low, and starts no request already
        lowered. The interface states what the host sees across a reset.
        ``ID`` 0x444C_5307, new layout (release 3.2).
-     - the register block bench (``make regport-sim`` and ``make
-       regport-sim-drop-fault`` in CI): the drop sweep and the filed cases
-       at both grades, failing on the release 3.1 port; runs ``signoff-29``
-       to ``signoff-31``
+     - run ``regport-sim-2`` (``make regport-sim`` and ``make
+       regport-sim-drop-fault`` in CI): the drop sweep and the two directed
+       cases at both grades, 443 checks, 23 wrong on the release 3.1 port;
+       runs ``signoff-29`` to ``signoff-33``

@@ -372,6 +372,57 @@ sign-off times at both grades. The models are written one corner a session,
 from constraints without the driving cells, so the FF model's arcs are the
 fast corner's (``clk_core`` to ``tim_*`` 294.1 ps late at FF).
 
+Release 3.2
+~~~~~~~~~~~
+
+Release 3.2 is a new layout that drops into release 3.1's place at both
+grades: every signal pin, the outline and the supply pins are release 3.1's,
+and the 346 PIN sections of ``dlsync.lef`` equal release 2.3's (``make
+lef-pins``, run ``signoff-33``), so a top routed to release 3.1 takes 3.2
+without being routed again. For the top this changes:
+
+* Register port. ``reg_ack`` rises only for a request that has stayed high
+  since its access started, and never while ``reg_req`` is low, also after a
+  reset of either side (:doc:`interface`, Register port). A host that lowers
+  ``reg_req`` after a reset and before the repeated access is acknowledged
+  gets no acknowledge for it, and its next access gets its own. A host that
+  keeps ``reg_req`` high until ``reg_ack`` rises sees the same cycles as with
+  release 3.1.
+* ``reg_req`` now reaches the ``reg_ack`` and ``reg_rdata`` flops through
+  logic as well as through its input register. The input budget is
+  unchanged.
+* ``ID`` reads 0x444C_5307.
+* Spares. 29 clusters stand in the base layers, every design cell within
+  21.78 um of one (see Spare cells).
+* Views. The timing models are new, as below, and the top is timed again with
+  them at either grade. The minimum period of ``clk_core`` in the SS model is
+  858.5 ps (estimate).
+
+The arcs at SS against release 3.1 (``figures.txt`` of ``make views``, runs
+``signoff-33`` and ``signoff-28``), in ps:
+
+========================================= ======================== ========================
+Arc at SS                                 Release 3.2, both grades Release 3.1, both grades
+========================================= ======================== ========================
+``clk_core`` to ``tim_*``                 542.2 late, 437.6 early  559.9 late, 461.5 early
+``clk_half`` to ``fft_*``                 520.7 late, 447.3 early  504.8 late, 437.4 early
+``clk_reg`` to ``reg_ack``, ``reg_rdata`` 632.1 late, 404.0 early  478.1 late, 338.2 early
+``dfe_*`` setup, hold                     262.4, 165.8             288.1, 146.6
+``reg_*`` inputs setup, hold              350.7, 127.8             7.1, 119.1
+``clk_core`` to ``scan_out`` (shift)      863.8 late, 459.4 early  625.3 late, 435.7 early
+``clk_core`` insertion                    231.7 to 304.2           230.4 to 306.6
+``clk_reg`` insertion                     175.3 to 189.0           142.6 to 149.7
+========================================= ======================== ========================
+
+The register port's inputs need 343.6 ps more setup at the pins than in
+release 3.1, because ``reg_req`` now reaches the ``reg_ack`` and ``reg_rdata``
+flops through logic, and its outputs come 154.0 ps later, with the
+``clk_reg`` tree one buffer deeper and 39.3 ps later at its latest pin (the
+rest was not traced). Both stay well within
+the port budgets of 1,600 ps in the 4,000 ps period, which sign-off times at
+both grades. The ``scan_out`` arc in shift mode is 238.5 ps later, within the
+4 ns shift budget. The ``dfe_*`` inputs need 19.2 ps more hold.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -827,8 +878,8 @@ shift, ``scan_in`` and ``scan_out`` have 4 ns budgets against the 100 MHz clock,
 and ``scan_en`` has 7 ns against each clock (see Scan shift models).
 In functional mode tie ``scan_en`` and ``scan_mode`` to 0. ``scan_out`` is
 then 0, as in release 1.1, because the scan insertion ends each chain with an
-AND gate with ``scan_mode``. The ``ID`` register reads 0x444C_5306 in release
-3.1, 0x444C_5305 in release 3.0, 0x444C_5304 in release 2.3, 0x444C_5303 in
+AND gate with ``scan_mode``. The ``ID`` register reads 0x444C_5307 in release
+3.2, 0x444C_5306 in release 3.1, 0x444C_5305 in release 3.0, 0x444C_5304 in release 2.3, 0x444C_5303 in
 releases 2.0 to 2.2 and 0x444C_5302 in release 1.1.
 
 Power and IR drop
@@ -893,8 +944,8 @@ above, and the 35 mW stays in the analysis.
 Spare cells
 -----------
 
-Release 3.1 carries 27 spare clusters in its base layers (release 3.0 carried
-9, release 2.2 17), so that a later change of a few gates and flip-flops can be
+Release 3.2 carries 29 spare clusters in its base layers (release 3.1 carried
+27, release 3.0 9, release 2.2 17), so that a later change of a few gates and flip-flops can be
 made in the metal and via layers alone. One cluster stands in each unit's
 region, one of them on ``clk_core`` in the register core (cluster 07), and the
 others where the design's cells lay farthest from a cluster. Each cluster holds four NAND2, four NOR2, four inverters, two buffers,
@@ -906,11 +957,11 @@ and the TIEHI cell has no connection. The gate takes its clock from the
 ungated tree of the cluster's domain and its test enable from ``scan_en``, so
 the spare flops shift in their domain's chain and hold in functional mode.
 ``flow/spares.csv`` gives each spare's instance (``spare_NN_ROLE``), master,
-place, unit and domain. Every standard cell lies within 29 um of a cluster
-(26.12 um at most in release 3.1, run ``signoff-28``; 67.18 um with release
-3.0's nine clusters). Release 2.3 took 15 spares of release 2.2's ``spare_02``
-and ``spare_01`` into use (see Release 2.3). In release 3.1 no spare is in
-use.
+place, unit and domain. Every standard cell lies within 26 um of a cluster
+(21.78 um at most in release 3.2, run ``signoff-33``; 26.12 um with release
+3.1's 27 clusters and 67.18 um with release 3.0's nine). Release 2.3 took 15
+spares of release 2.2's ``spare_02`` and ``spare_01`` into use (see Release
+2.3). In release 3.2 no spare is in use.
 
 The constraints of both modes take each unused spare gate's output as
 unknown, but the timer takes the tied-low enable as a constant that holds the

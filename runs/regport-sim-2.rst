@@ -3,7 +3,10 @@ regport-sim-2: the register block bench on release 3.2's port
 
 Run ``regport-sim-2`` is ``make regport-sim``, ``make regport-sim-fault`` and
 ``make regport-sim-drop-fault`` at commit ``aa9f76a``, with the drop sweep and
-the two directed cases of the failing handshake added to the bench.
+the two directed cases of the failing handshake added to the bench. ``make
+unlock-sim unlock-sim-fault`` on the same RTL, with ``ID`` 0x444C_5307, passed
+15 of 15 checks and failed 4 of 15 on its planted fault, at the event-wins
+check and its read-back only.
 
 ============================================ ============== ==============
 Target                                       1,125 MHz      1,062.5 MHz

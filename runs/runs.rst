@@ -953,3 +953,21 @@ its name.
      - not placed
      - not routed
      - not synthesized
+   * - signoff-31
+     - 97586f6
+     - make signoff from a clean clone with an empty build folder: layout equal to route-30's, SIGNOFF PASS dlsync and dlsync-1062 (31 passed each), own checks, steady window 54.55 and 53.87 mW, views and lef-pins passed; gate-cost failed at both grades on a hold buffer between a write-data gate and its SRAM pin; the script follows such buffers since (671ce29); 66.1 minutes
+     - +31.1 (1,125 MHz), +83.4 (1,062.5 MHz)
+     - 0.0
+     - +7.1 (FF)
+     - 0
+     - clean (71 of 352 windows)
+     - 6,769.6
+   * - signoff-32
+     - 0fc3723
+     - make signoff from a clean clone, stopped in the 1,062.5 MHz sign-off after SIGNOFF PASS dlsync (31 passed), since it had the gate-cost script that signoff-31 failed on
+     - +31.1
+     - 0.0
+     - +7.1 (FF)
+     - 0
+     - clean (71 of 352 windows)
+     - 6,769.6

@@ -1272,3 +1272,21 @@ planned from release 3.1's routed DEF (Spare cells, for their places and
 reach). Synthesis now places 65 clock gates for registers that load under an
 enable, against release 3.1's 57. The eight new gates clock 48 flops of the
 resampler's ``digits`` register, six each.
+
+Layout
+~~~~~~
+
+The layout steps are release 3.1's. After the tree and before repair one
+endpoint failed, -9.3 ps into ``correlator.corr_q[12]``, and none into an SRAM
+pin, which keep +115.3 ps (run ``route-30``), so the SRAM places and clock
+advance stay. The ``history`` registers keep 123.3 ps, so the ``history_gate``
+lead stays bounded at 50 ps. Every SRAM clock leads the mean flop by at least
+29.9 ps at FF.
+
+Targets
+~~~~~~~
+
+The targets are release 3.0's. Sign-off gives 48.18 mW with 11.03 mW of logic
+at 1,125 MHz and 47.70 mW with 10.56 mW of logic at 1,062.5 MHz (runs
+``signoff-29``, ``signoff-30``), and 12.94% of the 38,813 design cells are on
+SLVT (``make vt-share``).

@@ -60,7 +60,8 @@ East port
 Each valid time sample gives two transfers on consecutive or later
 ``clk_half`` cycles: antennas 0 and 1 with ``fft_ant`` low, then antennas 2 and 3
 with ``fft_ant`` high. ``fft_data`` and ``fft_ant`` hold their values while
-``fft_valid`` is low. ``fft_sym`` is low whenever ``fft_valid`` is low, and can be
+``fft_valid`` is low, except that a reset of the core or of the output stage sets
+``fft_ant`` to 0. ``fft_sym`` is low whenever ``fft_valid`` is low, and can be
 high only on a transfer with ``fft_ant`` low.
 
 North timing result

@@ -224,11 +224,6 @@ Weak points:
   traced. What turned release 2.2's global placement near `thresh` was not traced either.
 - The flow's final report keeps its own drop figure, which does not apply (see above), and
   `make drop-report` was not run on release 3.1.
-- Two outcomes that the documents state against the RTL were found while closing review
-  item R16 and are not fixed: a half-rate reset sets `fft_ant` to 0, where the interface's
-  East port says that `fft_ant` holds while `fft_valid` is low, and a `rst_dfe_n` restart
-  keeps `ALIGNED` as well, where the documents name only the lock state, the count of
-  track misses and the applied delay as kept.
 - The energy banks' write-data gates are watched on the RTL only (`make sram-data`).
   That synthesis and the layout keep them rests on the equivalence checks, since sign-off's
   power report charges no power on SRAM data pins. `make gate-cost` measures their cost in

@@ -971,3 +971,30 @@ its name.
      - 0
      - clean (71 of 352 windows)
      - 6,769.6
+   * - signoff-33
+     - 671ce29
+     - make signoff from a clean clone, cut off by a machine shutdown in the 1,062.5 MHz sign-off after SIGNOFF PASS dlsync (31 passed); its build and log were lost, and nothing of it is used
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - signoff-34
+     - aadd053
+     - make signoff from a clean clone with an empty build folder on a new machine: layout equal to route-30's, SIGNOFF PASS dlsync and dlsync-1062 (31 passed each, record 21 of 21), own checks, steady window 54.55 and 53.87 mW, gate cost, views of both grades, lef-pins 346 of 346; git status clean; 116.7 minutes
+     - +31.1 (1,125 MHz), +83.4 (1,062.5 MHz)
+     - 0.0
+     - +7.1 (FF)
+     - 0
+     - clean (71 of 352 windows)
+     - 6,769.6
+   * - release-13, release-14
+     - aadd053
+     - signoff run --release of dlsync and dlsync-1062 on signoff-34's build: SIGNOFF PASS, 31 passed each
+     - +31.1, +83.4
+     - 0.0
+     - +7.1 (FF)
+     - 0
+     - clean (71 of 352 windows)
+     - 6,769.6

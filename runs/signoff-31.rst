@@ -41,7 +41,9 @@ altered copies of the netlist showed:
 On this run's sign-off folders the mended script gives, at 1,125 MHz, a cost
 of 2.4 uW (3.0 uW with the outputs switching) against 3.8 uW saved over the
 workload, and 3.9 (5.1) uW against 7.7 uW over the steady window. Run
-``signoff-33`` is ``make signoff`` of the mended commit.
+``signoff-33``, ``make signoff`` of the mended commit, was cut off when its
+machine was shut down, and run ``signoff-34`` repeated it on commit
+``aadd053``, which has the same script.
 
 A second clean run, ``signoff-32``, had started from commit ``0fc3723``, which
 named release 3.2 in the Makefile but had the same script. It was stopped in

@@ -981,4 +981,4 @@ Release 3.2 fixes it.
      - run ``regport-sim-2`` (``make regport-sim`` and ``make
        regport-sim-drop-fault`` in CI): the drop sweep and the two directed
        cases at both grades, 443 checks, 23 wrong on the release 3.1 port;
-       runs ``signoff-29`` to ``signoff-33``
+       runs ``signoff-29``, ``signoff-30`` and ``signoff-34``

@@ -378,7 +378,7 @@ Release 3.2
 Release 3.2 is a new layout that drops into release 3.1's place at both
 grades: every signal pin, the outline and the supply pins are release 3.1's,
 and the 346 PIN sections of ``dlsync.lef`` equal release 2.3's (``make
-lef-pins``, run ``signoff-33``), so a top routed to release 3.1 takes 3.2
+lef-pins``, run ``signoff-34``), so a top routed to release 3.1 takes 3.2
 without being routed again. For the top this changes:
 
 * Register port. ``reg_ack`` rises only for a request that has stayed high
@@ -399,7 +399,7 @@ without being routed again. For the top this changes:
   858.5 ps (estimate).
 
 The arcs at SS against release 3.1 (``figures.txt`` of ``make views``, runs
-``signoff-33`` and ``signoff-28``), in ps:
+``signoff-34`` and ``signoff-28``), in ps:
 
 ========================================= ======================== ========================
 Arc at SS                                 Release 3.2, both grades Release 3.1, both grades
@@ -958,7 +958,7 @@ ungated tree of the cluster's domain and its test enable from ``scan_en``, so
 the spare flops shift in their domain's chain and hold in functional mode.
 ``flow/spares.csv`` gives each spare's instance (``spare_NN_ROLE``), master,
 place, unit and domain. Every standard cell lies within 26 um of a cluster
-(21.78 um at most in release 3.2, run ``signoff-33``; 26.12 um with release
+(21.78 um at most in release 3.2, run ``signoff-34``; 26.12 um with release
 3.1's 27 clusters and 67.18 um with release 3.0's nine). Release 2.3 took 15
 spares of release 2.2's ``spare_02`` and ``spare_01`` into use (see Release
 2.3). In release 3.2 no spare is in use.

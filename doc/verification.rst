@@ -59,7 +59,7 @@ as well (copies of ``rtl/`` with each applied, run ``regport-sim-2``), so they
 stay listed survivors. The SRAM data-pin check passed on the new RTL (run
 ``sram-data-5``). Gate-level simulation, the scan shift bench, the
 unknown-output bench and the spare checks ran on the final netlist and layout
-in run ``signoff-33``.
+in run ``signoff-34``.
 
 Release 3.1
 -----------

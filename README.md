@@ -172,8 +172,10 @@ and on commit `0e6e3b0` of release 3.2 in 18 minutes, beside run `signoff-34`.
 
 Closed on release 3.2: every target of the table above at both grades but the coverage
 aim, sign-off whole and at the release bars at both grades, and every own check.
-`signoff/pending` is empty, and no locked limit misstates the requirements. What is not
-judged or only partly judged is listed under weak points, each with its reason.
+`signoff/pending` holds one row, the project's own, for the missed coverage aim with its
+figure and cause (see weak points); it names no check of sign-off, so both verdicts stand.
+No locked limit misstates the requirements. What is not judged or only partly judged is
+listed under weak points, each with its reason.
 
 Weak points:
 
